@@ -1,0 +1,135 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and
+worked only from the requirements and the plan. They worked concrete cases
+through it and reported only faults that they could show. A second review of
+the plan later added three cases (rows 12 to 14). Every fault below was fixed
+in the specification before the RTL was written.
+
+Figures that the review recomputed and found to hold: macro area 341,655 um2,
+the latency table (256 a stage), about 160 chip-buffer accesses against the
+transform window, ping-pong banks never rewritten while in use, the SRAM read
+path at 144 MHz with the capture register at the pins, the pins per edge (west
+35, east 35, north 87, south 21), and the handshake under a reset of either
+side with the request or the acknowledge up.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The freeze gate accepted -0.36 ns at 7.2338 ns, which is -0.64 ns at
+       6.9444 ns, while the ECO may add no flop and change at most 4% of the
+       instances.
+     - serious
+     - The placed design is also timed at 6.9444 ns and must come within 5%
+       of that period before freeze. After the base route, the endpoints under
+       0.29 ns of slack estimate the ECO's changes.
+     - runs/ placement record at both periods; ECO estimate in the first
+       routed run's record
+   * - 2
+     - After a sample-domain reset in mid-frame the Gold generators are not
+       frame-aligned until the next in_frame, while out_valid is already high,
+       so the limiter works in the wrong code basis.
+     - serious
+     - The rebuilt error is held at zero until the stage has taken carrier
+       settings at an in_frame since the reset and that frame has reached its
+       up-mix. Status bit CORRECTING.
+     - bench run ``test=sample_reset`` (case reset_tail)
+   * - 3
+     - A commit landing between stage 0's and stage 1's frame strobes reaches
+       stage 1 one data frame early, and an up-mix reading the shared register
+       breaks the phase repeat.
+     - serious
+     - The set travels with the data, each holder copying it from the one
+       before at its own frame strobe.
+     - bench run ``test=frames`` (case frames)
+   * - 4
+     - A base core at exactly 54% puts the ECO database, which keeps the
+       outline and adds area, at 54.3 to 54.6%.
+     - serious
+     - 54% is a ceiling for both databases and the base outline is sized for
+       53.5%.
+     - the project's utilization script on both routed databases
+   * - 5
+     - 48 limit writes take longer than a symbol, and an NCO word and its code
+       number are two writes.
+     - minor
+     - Carrier settings go through a commit register. Each limit applies from
+       the first window after its write, and the split is stated in the
+       interface notes.
+     - bench runs ``test=registers`` and ``test=limits``
+   * - 6
+     - Three or four cycles per stage put y(n) after x(n+513), so the latency
+       reads as 513 or 514.
+     - minor
+     - y(n) leaves a fixed c = 3 cycles after x(n+512) enters, with the delay
+       line read ahead in the slot.
+     - FIGURE latency_samples in ``test=workload`` and ``test=rate``
+   * - 7
+     - The ports section gave the output strobes the per-stage latency.
+     - minor
+     - 512 slots, 256 a stage; the strobes repeat those of the same sample.
+     - the bench's strobe checks in every data run
+   * - 8
+     - A stopped sample clock leaves hreadyout low and stalls the AHB fabric.
+     - minor
+     - ERROR after 32 hclk cycles, ERROR until the acknowledge rises, and a
+       timed-out write may take effect.
+     - bench run ``test=clock_stop``
+   * - 9
+     - Stage 1's delay line centred at the east edge blocks the output pins
+       with its halo.
+     - minor
+     - It stands at least 60 um off the edge, leaving a column for the output
+       registers and pins.
+     - the floorplan check in CI; output paths in the placement report
+   * - 10
+     - About 6,400 storage flops at N = 3 give 0.75 to 0.8 mm2 of standard
+       cells, not 0.67.
+     - minor
+     - The estimate is restated and the first synthesis sets the figure.
+     - the first synthesis record in runs/
+   * - 11
+     - The slow Liberty asks 0.85 to 0.9 ns of hold on the SRAM address and
+       data, and balanced clocks leave each input 0.55 ns short (about 350
+       hold buffers).
+     - minor
+     - Every SRAM clock pin leads its neighbouring registers by about 0.6 ns
+       by design.
+     - the first routed run's hold report at both corners, with the count of
+       buffers on SRAM inputs
+   * - 12
+     - The plan indexed limits by "code" without a numbering. A 16-point
+       transform gives Hadamard rows, which are the bit-reversed OVSF numbers,
+       so a limit written for code 1 would act on code 8.
+     - serious
+     - Limits and coefficients are indexed by the 3GPP OVSF number k of
+       C(16, k), mapped to Hadamard row rev4(k). The model measures code
+       energy with OVSF codes from the recursion, not with the transform.
+     - ``model/test_model.py``; bench run ``test=limits`` (limits on codes 1
+       and 8)
+   * - 13
+     - After an AHB timeout, a request caught in the synchronizer could be
+       performed when the sample clock restarts, while the slave already
+       loads the next transfer's payload, giving a write of mixed address and
+       data or a read ended by a stale acknowledge.
+     - serious
+     - After a timeout the slave holds the request and payload and answers
+       ERROR until the acknowledge has risen, then drops the request, and
+       takes a new transfer only after the acknowledge has fallen.
+     - bench run ``test=clock_stop``
+   * - 14
+     - A commit landing in the 24 samples between stage 0's down-mix frame
+       strobe and its descrambler's gave one frame the old NCO words and the
+       new scrambling codes.
+     - serious
+     - Only the down-mix holder reads the pending set. The descrambler copies
+       its code from the down-mix holder at its own strobe.
+     - bench run ``test=frames`` (commit just after a frame strobe)

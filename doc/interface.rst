@@ -1,0 +1,301 @@
+Beluga-CFR interface
+====================
+
+The block has a composite sample port in and out, an AHB-Lite slave for
+configuration, and the test and reset pins. This note gives what is seen at
+the ports and in the registers, with enough detail to verify from.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Description
+   * - in_valid
+     - in
+     - 1
+     - sample_clk
+     - west
+     - starts a sample slot
+   * - in_i, in_q
+     - in
+     - 16 each
+     - sample_clk
+     - west
+     - composite sample, two's complement
+   * - in_symbol
+     - in
+     - 1
+     - sample_clk
+     - west
+     - first sample of an SF16 symbol (qualified by in_valid)
+   * - in_frame
+     - in
+     - 1
+     - sample_clk
+     - west
+     - first sample of a frame, also a symbol start
+   * - out_valid, out_i, out_q, out_symbol, out_frame
+     - out
+     - 1, 16, 16, 1, 1
+     - sample_clk
+     - east
+     - the same fields 512 samples later
+   * - hclk
+     - in
+     - 1
+     - (clock)
+     - north
+     - AHB-Lite clock, 50 MHz, asynchronous to sample_clk
+   * - hresetn
+     - in
+     - 1
+     - hclk
+     - south
+     - AHB-Lite reset, active low
+   * - hsel, haddr[11:0], htrans[1:0], hwrite, hsize[2:0], hwdata[31:0], hready
+     - in
+     -
+     - hclk
+     - north
+     - AHB-Lite slave inputs
+   * - hreadyout, hrdata[31:0], hresp
+     - out
+     -
+     - hclk
+     - north
+     - AHB-Lite slave outputs
+   * - sample_clk
+     - in
+     - 1
+     - (clock)
+     - south
+     - sample clock, 138.24 MHz (144 MHz after the ECO)
+   * - sample_rst_n
+     - in
+     - 1
+     - asynchronous
+     - south
+     - sample-domain reset, active low
+   * - test_mode, scan_en
+     - in
+     - 1 each
+     - static / sample_clk
+     - south
+     - 0 in functional mode, 1 in scan shift
+   * - scan_in[7:0], scan_out[7:0]
+     - in, out
+     - 8 each
+     - chain's clock
+     - south
+     - scan chains 0 to 6 on sample_clk, 7 on hclk
+
+hburst, hprot and hmastlock are not ports, because the slave ignores them.
+Every output is driven from a register.
+
+Composite port
+--------------
+
+A sample is taken at each rising edge of sample_clk with ``in_valid`` high.
+The output sample y(n) leaves with ``out_valid`` high exactly three cycles
+after x(n + 512) is taken, and ``out_symbol`` and ``out_frame`` repeat the
+strobes that came with x(n). Between output samples ``out_valid`` is low and
+the data hold their last value.
+
+* Input spacing must be four cycles or more. An ``in_valid`` one to three
+  cycles after an accepted one is dropped and sets ``OVERRUN``. The following
+  samples are taken as if the dropped one had never come.
+* ``out_valid`` stays low for the first 512 accepted samples after a
+  sample-domain reset (256 to fill each stage's delay line).
+* A missing or misplaced ``in_symbol`` or ``in_frame`` realigns the stage's
+  counters and sets ``SYMBOL_ERR`` or ``FRAME_ERR`` (see the specification's
+  Sequencer section). The output strobes still repeat the input strobes. The
+  data of symbols cut short by a realignment are undefined until the next
+  aligned symbol has passed through.
+* With the sample clock stopped, the composite port and the stages hold their
+  state and resume where they stopped when the clock returns.
+
+Registers
+---------
+
+Addresses are byte addresses on haddr[11:0]. Every register is 32 bits wide
+and takes word accesses only. Unused bits read as zero and ignore writes. N is
+``CARRIERS``, c a carrier (0 to N - 1), s a stage (0 or 1) and k an OVSF code
+number of C(16, k).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x43465201
+     - block identifier
+   * - 0x004
+     - CONFIG
+     - RO
+     - 0x0000002N
+     - [3:0] CARRIERS, [7:4] stages (2)
+   * - 0x008
+     - STATUS
+     - RO / W1C
+     - 0
+     - see below
+   * - 0x00C
+     - COMMIT
+     - WO, reads 0
+     - 0
+     - [0] write 1 to commit the carrier bank
+   * - 0x010 + 4s
+     - THRESHOLD(s)
+     - RW
+     - 0x0000FFFF
+     - [15:0] clip magnitude T of stage s
+   * - 0x040 + 8c
+     - NCO_FREQ(c)
+     - RW
+     - 0
+     - [31:0] frequency word F, 30.72 MHz / 2^32 a step, two's complement
+   * - 0x044 + 8c
+     - SCRAMBLE_CODE(c)
+     - RW
+     - 0
+     - [17:0] downlink scrambling code number n
+   * - 0x400 + 0x100 s + 0x40 c + 4k
+     - LIMIT(s, c, k)
+     - RW
+     - 0x0000FFFF
+     - [15:0] limit of code k, the magnitude bound on C being LIMIT x 256
+
+STATUS bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Access
+     - Meaning
+   * - 0, 1
+     - CORRECTING(s)
+     - RO
+     - stage s subtracts its rebuilt error
+   * - 2
+     - COMMIT_BUSY
+     - RO
+     - the code shift of a commit is running
+   * - 3
+     - COMMIT_PENDING
+     - RO
+     - a committed set waits for stage 0's next frame strobe
+   * - 8
+     - OVERRUN
+     - W1C
+     - an input sample came less than four cycles after the one before
+   * - 9, 10
+     - SYMBOL_ERR(s)
+     - W1C
+     - stage s saw a misplaced or missing symbol strobe, or dropped an output strobe
+   * - 11, 12
+     - FRAME_ERR(s)
+     - W1C
+     - stage s saw a frame strobe at a symbol other than its count's first, or none where its count wrapped
+   * - 13, 14
+     - WINDOW_LATE(s)
+     - W1C
+     - stage s's transform window missed its deadline
+
+A sticky bit that is set in the same cycle as its clearing write stays set.
+
+Error responses
+---------------
+
+The slave gives the two-cycle AHB ERROR response, with no effect on any
+register, to:
+
+* a transfer with hsize other than word (3'b010) or haddr[1:0] not zero;
+* an address that no register occupies, including carriers c >= N;
+* a write to ID or CONFIG (COMMIT reads as 0 with OKAY);
+* any transfer while the sample domain is in reset, as the slave sees it
+  through its synchronizer;
+* any transfer after a timeout, until the timed-out request has ended (below).
+
+BUSY transfers get a zero-wait OKAY, as AHB-Lite requires, and IDLE transfers
+are ignored.
+
+Register accesses
+-----------------
+
+Every other transfer crosses to the sample clock as one four-phase handshake.
+The slave inserts wait states until the acknowledge comes back through its
+synchronizer, then ends the transfer with OKAY (for a read, with the register's
+value at the cycle in which the register bank performed the access). A write
+takes effect in the sample-clock cycle in which the register bank sees the
+request. The slave takes a new transfer only once the acknowledge of the one
+before has fallen; until then the new transfer waits.
+
+A transfer is accepted in the first cycle after ``hresetn`` rises.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+* A write to NCO_FREQ or SCRAMBLE_CODE changes only the bank. The carriers
+  change only when a commit's set is taken at stage 0's frame strobe. A COMMIT
+  write captures the bank as it is in the cycle of the write. A commit that
+  finishes its code shift in the cycle of the strobe is taken at the next one.
+* A commit while a set is busy or pending replaces it, and its shift starts
+  again. A set that was already taken is not affected.
+* A THRESHOLD write applies from the next sample slot of that stage.
+* A LIMIT write applies from the first transform window that starts after the
+  write. Each window reads every limit once, so a set of limits written across
+  a window start applies in parts, and the order within a symbol is free.
+* A write of a sticky STATUS bit clears it unless the event recurs in the same
+  cycle.
+
+Resets
+~~~~~~
+
+* ``sample_rst_n`` alone: the sample domain returns to its reset values (all
+  registers above, the bank, any commit, the stages), in mid-traffic too. The
+  AHB slave sees the reset through a two-flop synchronizer and answers every
+  transfer with ERROR while it lasts, from two to three hclk cycles after the
+  pin falls until two to three cycles after the sample domain's internal reset
+  is released. A request already in flight is held with its payload: if the
+  register bank had not performed it before the reset, it is performed once
+  the reset ends, so a write caught by a sample reset either takes effect or
+  not. That transfer itself ends with ERROR. Samples are accepted from the third
+  rising edge of sample_clk after the pin rises.
+* ``hresetn`` alone: the slave returns to idle. A request in flight drops, and
+  a write in it either takes effect or not. Its payload registers have no reset
+  and stay stable, so a write never takes a mixed address and data. The sample
+  domain and the data path carry on untouched. The first transfer after the
+  reset waits until the acknowledge of the dropped request has fallen.
+
+Stopped sample clock
+~~~~~~~~~~~~~~~~~~~~
+
+A transfer that waits 32 hclk cycles without acknowledge ends with ERROR. The
+slave then keeps the request and its payload unchanged, and answers every
+transfer with ERROR, until the acknowledge has risen. It then drops the
+request, and takes new transfers once the acknowledge has fallen again. A
+write that timed out may therefore still take effect when the clock returns,
+but never with another transfer's address or data.
+
+Reset values on the ports
+-------------------------
+
+While ``sample_rst_n`` is low, ``out_valid``, ``out_symbol`` and ``out_frame``
+are low and ``out_i`` and ``out_q`` are zero. While ``hresetn`` is low,
+``hreadyout`` is high, ``hresp`` is OKAY and ``hrdata`` is zero. ``scan_out``
+is low in functional mode.

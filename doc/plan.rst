@@ -1,0 +1,478 @@
+Beluga-CFR specification
+========================
+
+Beluga-CFR is the code-domain-constrained crest factor reduction block of a
+multicarrier WCDMA/LTE transmit front end. The chip has two transmit paths with
+one block each. A block holds two identical stages in series (``u_stage0`` and
+``u_stage1``), an AHB-Lite slave for configuration, and six single-port SRAMs.
+It is implemented flat in IHP SG13G2 (level ``beluga_cfr``) at 138.24 MHz, and
+the routed database is then taken to 144 MHz by a timing ECO.
+
+Each stage clips the composite of ``CARRIERS`` WCDMA carriers against a
+magnitude threshold and splits the clipping error per carrier. Each carrier's
+error is mixed down, filtered and decimated to chip rate, descrambled, and
+transformed onto the 16 spreading-factor-16 codes. A limiter scales each code's
+error to its limit, the inverse transform takes it back to chips, and the
+stage rescrambles, interpolates and mixes the result up again. The rebuilt
+error is subtracted from the delayed input. Limiting at SF16 bounds every
+longer code below it, so the peak code-domain error holds for every code in
+use.
+
+``CARRIERS`` is planned at 3 and may be 2 or 3. The figures below are given
+for N = ``CARRIERS``.
+
+Rates and the sample slot
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Sample clock
+     - 138.24 MHz (7.2338 ns), 144 MHz (6.9444 ns) after the ECO
+   * - Composite rate
+     - 30.72 MSPS, 4.5 cycles a sample at 138.24 MHz
+   * - Accepted input spacing
+     - one sample every 4 cycles or more
+   * - Chip rate
+     - 3.84 Mcps, 8 samples a chip
+   * - SF16 symbol
+     - 16 chips, 128 samples
+   * - Frame
+     - 2,400 symbols, 38,400 chips, 307,200 samples
+   * - Latency
+     - 256 samples a stage, 512 in all
+
+Each accepted ``in_valid`` starts a slot of four cycles (phases 0 to 3,
+phase 0 being the cycle after the edge that samples ``in_valid``). Every unit
+that runs at the sample rate does its work for one sample inside one slot.
+A gap in the input only delays the next slot. Below, *slot t* is the slot of
+input sample t of a stage.
+
+Latency is counted in samples. A stage emits y(n) in slot n + 256, one cycle
+after x(n + 256) is sampled. Stage 1 samples stage 0's output register, so the
+block emits y(n) c = 3 cycles after x(n + 512) is sampled at the pins. Since
+c < 4, y(n) always leaves before x(n + 513) can enter, and the latency is
+exactly 512 samples at every legal input rate. The testbench counts
+``latency_samples`` as the number of ``in_valid`` pulses after x(n) up to the
+last one before y(n) leaves.
+
+An ``in_valid`` sampled one, two or three cycles after an accepted one is an
+overrun. The sample is dropped (it is neither stored nor counted) and the
+sticky ``OVERRUN`` status bit is set.
+
+Arithmetic
+----------
+
+All values are two's complement integers. ``a >> s`` is the arithmetic shift
+(floor division by 2^s). ``rnd(a, s) = (a + 2^(s-1)) >> s``.
+``sat(a, b)`` clamps a to [-2^(b-1), 2^(b-1) - 1]. The reference model in
+``model/`` implements exactly these definitions, and the RTL must match it
+bit for bit.
+
+Magnitude limit core
+~~~~~~~~~~~~~~~~~~~~
+
+The clip and the code limiter both need g = v min(1, L/|v|) for a complex v
+and a magnitude L. Both use the same CORDIC definition, with K = 16 iterations
+and G = 2 guard bits. The constants are A_Q = 53961 (the CORDIC gain 1.64676
+in units of 2^-15) and B_Q = 19898 (its inverse).
+
+::
+
+    X = vi << 2;  Y = vq << 2;  flip = X < 0
+    if flip: X = -X; Y = -Y
+    RX = (L * B_Q) >> 13;  RY = 0
+    for i in 0 .. 15:
+        if Y >= 0:
+            X, Y   = X + (Y >> i),   Y - (X >> i)
+            RX, RY = RX - (RY >> i), RY + (RX >> i)
+        else:
+            X, Y   = X - (Y >> i),   Y + (X >> i)
+            RX, RY = RX + (RY >> i), RY - (RX >> i)
+    if X <= (L * A_Q) >> 13:  g = v                    (inside the limit)
+    else:
+        if flip: RX = -RX; RY = -RY
+        g = (rnd(RX, 2), rnd(RY, 2))
+
+The vectoring pair (X, Y) and the rotation pair (RX, RY) step together, each
+rotation step using the decision of the same vectoring step. Inside the limit
+the input passes unchanged, so an unlimited round trip through the transforms
+is exact. The rotated output is within 4 LSB of L v / |v| for 16-bit inputs,
+and within 6e-5 L + 3 LSB for coefficients.
+
+Clip
+~~~~
+
+T is the stage's 16-bit threshold register (unsigned, reset 0xFFFF, which never
+clips). For input x(n) = (xi, xq), 16 bits each::
+
+    e(n) = x(n) - g(x(n), T)
+
+so e is zero while |x| is within T. The clip runs the core as four pipeline
+stages of four iterations, one iteration a cycle, and delivers e(n) at the end
+of slot n + 3.
+
+NCO and mixers
+~~~~~~~~~~~~~~
+
+Each carrier lane has a 32-bit phase P and a 32-bit frequency word F (the
+``NCO_FREQ`` register, two's complement, one LSB is 30.72 MHz / 2^32). Sample
+n is mixed with phase P(n), and P(n + 1) = P(n) + F(n) modulo 2^32, where F(n)
+is the word held for sample n. Reset clears P and F of both NCOs of a lane,
+and they hold those values until the first take, so the samples before the
+first frame are mixed with phase 0.
+
+The phase index is p = P >> 22 (10 bits). The quarter-wave table holds
+Q[k] = floor(32767 sin(2 pi k / 1024) + 0.5) for k = 0 to 256. With
+q = p >> 8 and r = p & 255::
+
+    sin(p) = Q[r], Q[256 - r], -Q[r], -Q[256 - r]   for q = 0, 1, 2, 3
+    cos(p) = sin((p + 256) & 1023)
+
+The table is generated by ``model/gen_sine_table.py`` into
+``rtl/cfr_sine_table.sv``.
+
+The down-mix of e(n) = (ei, eq) with c = cos(p), s = sin(p) gives z(n), 17 bits::
+
+    zi = rnd(ei c + eq s, 15)
+    zq = rnd(eq c - ei s, 15)
+
+The up-mix of v(n) gives the carrier's rebuilt error::
+
+    ri = rnd(vi c - vq s, 15)
+    rq = rnd(vi s + vq c, 15)
+
+with c and s taken from the up-mix phase of the same sample (see Carrier
+settings).
+
+Filter taps
+~~~~~~~~~~~
+
+The matched filter and the interpolator share one root-raised-cosine filter:
+roll-off 0.22, 8 samples a chip, 49 taps (a span of 6 chips), scaled to unit
+energy and rounded to h[j] = floor(32768 g[j] + 0.5). The taps are symmetric,
+h[j] = h[48 - j], and h[0] to h[24] are::
+
+    -443, -178, 173, 555, 896, 1122, 1166, 986, 574, -33,
+    -757, -1486, -2080, -2399, -2318, -1751, -665, 906, 2862, 5044,
+    7254, 9272, 10891, 11939, 12301
+
+The sum of |h| is 143,801, and the sum of h^2 is 2^30 within 0.004%.
+
+Chips
+~~~~~
+
+The stage's symbol counter (see Sequencer) places chip k of a symbol whose
+first sample is S at the centre sample c = S + 8k. The matched filter gives
+the chip, 24 bits::
+
+    r(c) = rnd( sum over j = 0 .. 48 of h[j] z(c + 24 - j), 11 )
+
+so chip k is complete once z(S + 8k + 24) is in. r fits 24 bits without
+saturation (|r| <= 143801 * 65535 / 2048).
+
+Scrambling code
+~~~~~~~~~~~~~~~
+
+Each carrier uses the downlink Gold code of its code number n (the
+``SCRAMBLE_CODE`` register, 18 bits), as in 3GPP TS 25.213, "Scrambling code"
+in the downlink spreading chapter. The x and y shift registers hold bits
+x[0..17] and y[0..17], x[0] being the current chip. Per chip::
+
+    zI = x[0] ^ y[0]
+    zQ = x[4] ^ x[6] ^ x[15] ^ y[5] ^ y[6] ^ y[8] ^ y[9] ^ y[10] ^ y[11]
+         ^ y[12] ^ y[13] ^ y[14] ^ y[15]
+    sI = 1 - 2 zI;  sQ = 1 - 2 zQ
+    then shift: x gets x[0] ^ x[7] at x[17]; y gets y[0] ^ y[5] ^ y[7] ^ y[10] at y[17]
+
+The Q taps give the sequence 131,072 chips ahead, as the standard defines. At
+the first chip of each frame, y is loaded with all ones and x with the state
+that (1, 0, ..., 0) reaches after n shifts. That state is computed once at
+commit (see Carrier settings) and travels with the set.
+
+Descrambling of chip r with code chip (sI, sQ), 24 bits::
+
+    di = (ri sI + rq sQ) >> 1
+    dq = (rq sI - ri sQ) >> 1
+
+Rescrambling of a return chip d' gives u, 25 bits::
+
+    ui = d'i sI - d'q sQ
+    uq = d'i sQ + d'q sI
+
+The chip index i within the frame (0 to 38,399) selects the code chip for both.
+
+Transform and limiter
+~~~~~~~~~~~~~~~~~~~~~
+
+The limits and coefficients are indexed by the 3GPP OVSF code number k of
+C(16, k). Code k is Hadamard row rev4(k), where rev4 reverses the four index
+bits, so its chip i is w_k[i] = (-1)^popcount(i & rev4(k)). For example,
+code 1 is eight +1 chips followed by eight -1 chips. For the 16 descrambled
+chips d[0..15] of a carrier's symbol::
+
+    C[k]  = sum over i of d[i] w_k[i]                      (28 bits)
+    C'[k] = g(C[k], Lim[k] << 8)                           (limit core)
+    d'[i] = sat( rnd( sum over k of C'[k] w_k[i], 4 ), 24 )
+
+Lim[k] is the 16-bit ``LIMIT`` register of the stage, carrier and code
+(reset 0xFFFF), so the limit on |C| runs to 1.7e7 in steps of 256. A code of
+the composite at an RMS level of 7,000 has |C| of about 7e5, and its error
+coefficients are smaller still, so the step is about 1% of a typical limit and
+the top of the range never binds. With no code over its limit, d' = d exactly.
+
+Interpolator and output
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The rescrambled return chips u(c), placed at their centre samples, are filtered
+by the same taps::
+
+    v(n) = rnd( sum over chips c with |n - c| <= 24 of h[n - c + 24] u(c), 19 )
+
+and mixed up to the carrier's rebuilt error (ri, rq) as above. The output is::
+
+    y(n) = sat( x(n) - sum over carriers of (ri, rq), 16 )     per component
+
+While the stage is not correcting (see Resets), the rebuilt error is zero and
+y(n) = x(n).
+
+Timing inside a stage
+---------------------
+
+The latency of 256 samples is split as follows. The chip of centre c is taken
+at c + 24 by the matched filter, and its return chip is first needed by the
+interpolator for output sample c - 24.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Samples
+   * - Input register, clip (slots n to n + 3), down-mix (slot n + 4)
+     - 5
+   * - Matched filter accumulation (slot n + 5), descrambling and chip write (slot n + 6)
+     - 2
+   * - Matched filter group delay
+     - 24
+   * - Collecting the 16 chips of a symbol
+     - 120
+   * - Transform window W (forward, limit, inverse for N carriers)
+     - 77
+   * - Interpolator group delay
+     - 24
+   * - Return chip read (slot n + 252), rescrambling (n + 253), interpolation (n + 254), up-mix (n + 255)
+     - 4
+   * - Total
+     - 256
+
+For the symbol that starts at S, chip k is written to the chip buffer in slot
+S + 8k + 30, the window runs from the start of slot S + 151 to the start of
+slot S + 228, and return chip k is read in slot S + 8k + 228. The output
+y(n) is formed at the end of phase 0 of slot n + 256 from the delay-line word
+x(n), read in slot n + 255, and the rebuilt error of slot n + 255.
+
+Chip buffer schedule
+~~~~~~~~~~~~~~~~~~~~
+
+The chip buffer has one port. Its address is {direction, bank, carrier, chip}
+(1, 1, 2 and 4 bits): direction 0 holds forward chips d, direction 1 return
+chips d'. The bank is the parity of the symbol counter, so symbol s + 1 never
+touches the banks in use for symbol s. The lanes' accesses are fixed in the
+slot: in a slot where some chip is written, lane c writes in phase c, and in a
+slot where some return chip is read, lane c reads in phase c. Write slots are
+S + 8k + 30 and read slots S + 8k + 228, which differ modulo 8, so a lane
+access never meets another. The engine takes every other cycle.
+
+Transform window
+~~~~~~~~~~~~~~~~
+
+At the fastest input rate the window has 77 x 4 = 308 cycles. Over it, the
+lanes take at most 20 slots x N cycles of the chip buffer (60 for N = 3), and
+the engine needs 16N chip reads and 16N return-chip writes (96). The
+coefficient buffer carries 16N forward writes and 16N reads for the limiter
+(96), with no other user. The limiter accepts one coefficient every two cycles
+(8 pipeline stages of two iterations), 96 cycles for N = 3. The engine runs
+the carriers in order: forward transform of carrier c, its limit and inverse
+while the forward transform of carrier c + 1 runs. For N = 3 the schedule
+needs about 220 cycles in the worst lane phase, which leaves about 90 cycles of
+margin. The engine flags a window that does not finish before its deadline
+with an assertion in simulation and the sticky ``WINDOW_LATE`` status bit;
+neither has been seen in any run.
+
+Each limit is read once per symbol, in the window, so a limit written through
+the bus applies from the first window that starts after the write completes.
+A set of limits written across a window start applies in parts.
+
+Sequencer
+---------
+
+Each stage counts its input samples. The position in the symbol, pos (0 to
+127), and the symbol in the frame, sym (0 to 2399), are set by the strobes of
+the stage's input:
+
+* A sample with ``in_symbol`` or ``in_frame`` has pos = 0. Otherwise pos is the
+  previous pos plus one, modulo 128. ``in_frame`` marks a symbol start too.
+* A sample with ``in_frame`` has sym = 0. Otherwise sym advances by one,
+  modulo 2400, at each pos = 0.
+* The counters are not aligned after reset until the first ``in_symbol`` or
+  ``in_frame``. Chips are formed only for symbols that start while aligned.
+* ``in_symbol`` at a pos other than 0 of the running count, or pos wrapping to
+  0 without ``in_symbol``, sets the sticky ``SYMBOL_ERR`` bit of the stage.
+  ``in_frame`` at a sym other than 0 of the running count, or sym wrapping to
+  0 without ``in_frame``, sets ``FRAME_ERR``. The counters follow the strobe,
+  and the chips of a symbol cut short by a realignment are undefined, as is
+  the output that they reach.
+
+A frame strobe at a symbol boundary other than the 2,400th is legal for the
+data path: the frame restarts there (only ``FRAME_ERR`` records it). The
+testbench uses this for short frames.
+
+The output strobes repeat the input strobes of the same sample. The stage
+keeps the position (modulo 256) and kind of up to four input strobes in a
+queue, and marks the output sample that leaves 256 slots later. A fifth
+strobe within 256 samples is dropped and sets ``SYMBOL_ERR``.
+
+Carrier settings
+----------------
+
+Carrier settings (frequency word and scrambling code number) are written once
+for both stages into a bank in ``cfr_config``. Writing ``COMMIT`` copies the
+bank into a commit set and starts, for every carrier, the shift of the x
+register by its code number, one shift a cycle (at most 262,142 cycles, about
+1.9 ms). ``COMMIT_BUSY`` is high meanwhile. The set then becomes pending
+(``COMMIT_PENDING``). A commit while a set is busy or pending replaces it and
+starts again.
+
+The set travels with the data. Each of these holders takes it at its own frame
+strobe, from the holder before it:
+
+1. Stage 0 down-mix: the pending set, at the sample with ``in_frame``. It also
+   records its phase P of that sample as the set's start phase. The pending
+   flag clears. With nothing pending it keeps its set and records the phase.
+2. Stage 0 descrambler: from the stage 0 down-mix holder, at the first chip of
+   the frame.
+3. Stage 0 rescrambler: from the descrambler holder, at the read of the
+   frame's first return chip.
+4. Stage 0 up-mix: frequency word and start phase from the down-mix holder,
+   code from the rescrambler holder, at the output sample of the frame strobe.
+   It loads its phase with the start phase, so every sample meets the same
+   phase at its down-mix and its up-mix, frequency changes included.
+5. Stage 1 down-mix: from the stage 0 up-mix holder, at its ``in_frame``
+   (stage 0's ``out_frame``), then the same chain in stage 1.
+
+The down-mix holder is the only one that reads ``cfr_config``, so a commit
+that lands between the stages' frame strobes, or between a down-mix and its
+descrambler, changes nothing until the next frame of stage 0. Each holder's
+copy is made one frame strobe at a time, and the next strobe of the same
+holder is a frame later, so a copy is never overwritten while in use.
+
+Threshold and limits belong to each stage. The threshold applies from the next
+slot after its write.
+
+Resets
+------
+
+``sample_rst_n`` is asserted asynchronously and released through
+``cfr_reset_sync`` (two flops). ``in_valid`` is ignored while the internal
+reset is asserted: the first sample accepted is the one sampled at the third
+rising edge of ``sample_clk`` after ``sample_rst_n`` rises (the fourth if the
+rise falls inside the synchronizer's capture window).
+
+After a sample-domain reset every sample-domain register returns to its reset
+value, the carrier holders are marked not valid, and the stages pass their
+delayed input with the rebuilt error held at zero. Stage 0's down-mix holder
+becomes valid when it takes a pending set. Every later holder is valid when it
+copied a valid set. A stage is correcting (status bit ``CORRECTING``) once its
+up-mix holder is valid, so correction starts exactly at the frame whose
+settings were taken after the reset. Return chips rescrambled while the
+rescrambler holder is not valid are zero, so the chips of symbols from before
+that frame never reach the output.
+
+``out_valid`` stays low until the stage's delay line holds 256 samples. Words
+not written since reset are never used, and each chip-buffer bank has a valid
+flag that reset clears; a read from a bank that is not valid gives zero.
+
+Reset of the hclk domain alone is described in the interface notes.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory (per stage)
+     - Macro
+     - Word
+     - Address
+   * - Delay line
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - {I, Q}, 16 bits each
+     - sample count modulo 256; read oldest in slot n - 1, write newest in slot n
+   * - Chip buffer
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - {I, Q}, 24 bits each
+     - {direction, bank, carrier, chip}
+   * - Coefficient buffer
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - {I, Q}, 32 bits each (28 used, sign-extended)
+     - {carrier, code}
+
+Each SRAM sits behind a wrapper (``cfr_sram_256x32``, ``cfr_sram_256x48``,
+``cfr_sram_64x64``) that ties the BIST inputs low and A_DLY high. Read data
+goes straight into a register placed at the macro's pins.
+
+SRAM timing
+~~~~~~~~~~~
+
+At the slow corner the macros' clock-to-output is 5.2 to 5.3 ns, 5.6 ns with
+the 5% derate. At 7.2338 ns that leaves about 1.3 ns for wire, setup and skew,
+and 1.0 ns at 6.9444 ns. The slow Liberty asks 0.85 to 0.9 ns of hold on
+A_ADDR and A_DIN. Every SRAM clock pin is clocked about 0.6 ns ahead of its
+neighbouring registers by the clock tree. That meets input hold without
+buffers at both corners, and costs the read path the same 0.6 ns, while the
+address and write-data paths keep several nanoseconds of setup.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - func
+     - shift
+   * - sample_clk
+     - 7.2338 ns (6.9444 ns after the ECO)
+     - 40 ns
+   * - hclk
+     - 20 ns, asynchronous to sample_clk
+     - 40 ns
+
+The AHB slave (hclk) and the register bank (sample_clk) meet in a four-phase
+request and acknowledge handshake through ``cfr_sync``. Address, write data,
+direction and read data are held in registers while the request is up. Those
+payload registers have no reset, so a reset of either side can never turn a
+stale payload into a write. The crossings are bounded with set_max_delay of
+6.9 ns (one sample period at 144 MHz) with -ignore_clock_latency, and
+set_false_path -hold.
+
+func mode has ``test_mode`` and ``scan_en`` at 0. shift mode has both at 1,
+with both clocks at 25 MHz. In test mode the internal resets follow the reset
+pins directly, and every clock gate (``cfr_clock_gate``, sg13g2_slgcp_1) is
+opened by ``scan_en``.
+
+Timing plan
+-----------
+
+* No cycle holds more than one multiplier array, or a multiplier's final adder
+  and one more adder. Multipliers are split by a register, which the four-cycle
+  slot makes free in throughput.
+* Accumulators close in one cycle as one adder and one select.
+* The clip and limiter cores are pipelined, one CORDIC iteration a cycle per
+  pipeline stage, never held with a multicycle path.
+* Before the RTL is frozen, the placed design, with scan flops, clock gates,
+  5% OCV and 3% uncertainty, must come within 5% of the period at the slow
+  corner at 7.2338 ns and, on the same placement, at 6.9444 ns, because the
+  ECO can add no flop.

@@ -1,0 +1,589 @@
+import bisect
+import math
+from dataclasses import dataclass, field, replace
+
+import numpy as np
+
+# FRAMING
+SAMPLES_PER_CHIP = 8
+CHIPS_PER_SYMBOL = 16
+SAMPLES_PER_SYMBOL = SAMPLES_PER_CHIP * CHIPS_PER_SYMBOL
+SYMBOLS_PER_FRAME = 2400
+STAGES = 2
+STAGE_LATENCY = 256
+SAMPLE_RATE_HZ = 30.72e6
+
+# SCHEDULE WITHIN A STAGE
+DOWN_MIX_SLOT = 4               # after the input slot of the sample
+CHIP_WRITE_SLOT = 30            # after the chip centre
+WINDOW_START_SLOT = 151         # after the symbol start
+RETURN_READ_SLOT = 228          # after the chip centre
+UP_MIX_SLOT = 255               # after the input slot of the sample
+
+# MAGNITUDE LIMIT CORE
+CORDIC_ITERATIONS = 16
+CORDIC_GUARD_BITS = 2
+GAIN_Q = 53961
+INVERSE_GAIN_Q = 19898
+LIMIT_SHIFT = 8
+
+# FILTER
+FILTER_HALF_TAPS = [
+    -443, -178, 173, 555, 896, 1122, 1166, 986, 574, -33,
+    -757, -1486, -2080, -2399, -2318, -1751, -665, 906, 2862, 5044,
+    7254, 9272, 10891, 11939, 12301,
+]
+FILTER_TAPS = np.array(FILTER_HALF_TAPS + FILTER_HALF_TAPS[-2::-1], dtype=np.int64)
+FILTER_DELAY = 24
+MATCHED_SHIFT = 11
+INTERPOLATOR_SHIFT = 19
+INVERSE_SHIFT = 4
+
+# WORD WIDTHS
+SAMPLE_BITS = 16
+MIXED_BITS = 17
+CHIP_BITS = 24
+COEFFICIENT_BITS = 28
+RETURN_BITS = 25
+
+# REGISTER MAP
+ADDRESS_COMMIT = 0x00C
+ADDRESS_THRESHOLD = 0x010
+ADDRESS_NCO_FREQ = 0x040
+ADDRESS_SCRAMBLE_CODE = 0x044
+ADDRESS_LIMIT = 0x400
+RESET_THRESHOLD = 0xFFFF
+RESET_LIMIT = 0xFFFF
+CODE_NUMBER_BITS = 18
+
+
+def threshold_address(stage):
+    return ADDRESS_THRESHOLD + 4 * stage
+
+
+def nco_freq_address(carrier):
+    return ADDRESS_NCO_FREQ + 8 * carrier
+
+
+def scramble_code_address(carrier):
+    return ADDRESS_SCRAMBLE_CODE + 8 * carrier
+
+
+def limit_address(stage, carrier, code):
+    return ADDRESS_LIMIT + 0x100 * stage + 0x40 * carrier + 4 * code
+
+
+def frequency_word(offset_hz):
+    return int(round(offset_hz / SAMPLE_RATE_HZ * 2**32))
+
+
+# ARITHMETIC
+def rnd(value, shift):
+    return (value + (1 << (shift - 1))) >> shift
+
+
+def sat(value, bits):
+    low = -(1 << (bits - 1))
+    high = (1 << (bits - 1)) - 1
+    return np.clip(value, low, high) if isinstance(value, np.ndarray) else min(max(value, low), high)
+
+
+def fits(value, bits):
+    low = -(1 << (bits - 1))
+    high = (1 << (bits - 1)) - 1
+    if isinstance(value, np.ndarray):
+        return value.size == 0 or (value.min() >= low and value.max() <= high)
+    return low <= value <= high
+
+
+def to_signed(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def magnitude_limit(vi, vq, limit):
+    x = vi << CORDIC_GUARD_BITS
+    y = vq << CORDIC_GUARD_BITS
+    flip = x < 0
+    if flip:
+        x = -x
+        y = -y
+    rx = (limit * INVERSE_GAIN_Q) >> 13
+    ry = 0
+
+    for i in range(CORDIC_ITERATIONS):
+        if y >= 0:
+            x, y = x + (y >> i), y - (x >> i)
+            rx, ry = rx - (ry >> i), ry + (rx >> i)
+        else:
+            x, y = x - (y >> i), y + (x >> i)
+            rx, ry = rx + (ry >> i), ry - (rx >> i)
+
+    if x <= (limit * GAIN_Q) >> 13:
+        return vi, vq, False
+    if flip:
+        rx = -rx
+        ry = -ry
+    return rnd(rx, CORDIC_GUARD_BITS), rnd(ry, CORDIC_GUARD_BITS), True
+
+
+# NCO
+def quarter_wave_table():
+    table = []
+    for k in range(257):
+        exact = 32767 * math.sin(2 * math.pi * k / 1024)
+        assert abs(exact - math.floor(exact) - 0.5) > 1e-6, "sine entry too close to a rounding tie"
+        table.append(math.floor(exact + 0.5))
+    return table
+
+
+QUARTER_WAVE = quarter_wave_table()
+
+
+def sine(index):
+    quadrant = (index >> 8) & 3
+    offset = index & 255
+    if quadrant == 0:
+        return QUARTER_WAVE[offset]
+    if quadrant == 1:
+        return QUARTER_WAVE[256 - offset]
+    if quadrant == 2:
+        return -QUARTER_WAVE[offset]
+    return -QUARTER_WAVE[256 - offset]
+
+
+SINE = np.array([sine(p) for p in range(1024)], dtype=np.int64)
+COSINE = np.array([sine((p + 256) & 1023) for p in range(1024)], dtype=np.int64)
+
+
+def mix_down(error_i, error_q, phase):
+    index = phase >> 22
+    c = COSINE[index]
+    s = SINE[index]
+    return rnd(error_i * c + error_q * s, 15), rnd(error_q * c - error_i * s, 15)
+
+
+def mix_up(value_i, value_q, phase):
+    index = phase >> 22
+    c = COSINE[index]
+    s = SINE[index]
+    return rnd(value_i * c - value_q * s, 15), rnd(value_i * s + value_q * c, 15)
+
+
+# SCRAMBLING CODE
+X_MASK_Q = (1 << 4) | (1 << 6) | (1 << 15)
+Y_MASK_Q = sum(1 << b for b in (5, 6, 8, 9, 10, 11, 12, 13, 14, 15))
+Y_START = (1 << 18) - 1
+
+
+def parity(value):
+    return bin(value).count("1") & 1
+
+
+def shift_x(state):
+    feedback = (state ^ (state >> 7)) & 1
+    return (state >> 1) | (feedback << 17)
+
+
+def shift_y(state):
+    feedback = (state ^ (state >> 5) ^ (state >> 7) ^ (state >> 10)) & 1
+    return (state >> 1) | (feedback << 17)
+
+
+def code_start_state(code_number):
+    state = 1
+    for _ in range(code_number):
+        state = shift_x(state)
+    return state
+
+
+_scrambling_cache = {}
+
+
+def scrambling_chips(code_number, count):
+    cached = _scrambling_cache.get(code_number)
+    if cached is not None and len(cached[0]) >= count:
+        return cached[0][:count], cached[1][:count]
+    x = code_start_state(code_number)
+    y = Y_START
+    chip_i = np.empty(count, dtype=np.int64)
+    chip_q = np.empty(count, dtype=np.int64)
+    for i in range(count):
+        z_i = (x ^ y) & 1
+        z_q = parity(x & X_MASK_Q) ^ parity(y & Y_MASK_Q)
+        chip_i[i] = 1 - 2 * z_i
+        chip_q[i] = 1 - 2 * z_q
+        x = shift_x(x)
+        y = shift_y(y)
+    _scrambling_cache[code_number] = (chip_i, chip_q)
+    return chip_i, chip_q
+
+
+# TRANSFORM
+def reverse4(k):
+    return int(f"{k:04b}"[::-1], 2)
+
+
+def ovsf_matrix():
+    matrix = np.empty((CHIPS_PER_SYMBOL, CHIPS_PER_SYMBOL), dtype=np.int64)
+    for k in range(CHIPS_PER_SYMBOL):
+        row = reverse4(k)
+        for i in range(CHIPS_PER_SYMBOL):
+            matrix[k, i] = -1 if parity(i & row) else 1
+    return matrix
+
+
+OVSF = ovsf_matrix()
+
+
+def limit_symbol(chips_i, chips_q, limits):
+    coefficient_i = OVSF @ chips_i
+    coefficient_q = OVSF @ chips_q
+    assert fits(coefficient_i, COEFFICIENT_BITS) and fits(coefficient_q, COEFFICIENT_BITS)
+
+    limited_i = np.empty(CHIPS_PER_SYMBOL, dtype=np.int64)
+    limited_q = np.empty(CHIPS_PER_SYMBOL, dtype=np.int64)
+    active = np.zeros(CHIPS_PER_SYMBOL, dtype=bool)
+    for k in range(CHIPS_PER_SYMBOL):
+        gi, gq, hit = magnitude_limit(int(coefficient_i[k]), int(coefficient_q[k]), limits[k] << LIMIT_SHIFT)
+        limited_i[k] = gi
+        limited_q[k] = gq
+        active[k] = hit
+
+    return_i = sat(rnd(OVSF.T @ limited_i, INVERSE_SHIFT), CHIP_BITS)
+    return_q = sat(rnd(OVSF.T @ limited_q, INVERSE_SHIFT), CHIP_BITS)
+    return (coefficient_i, coefficient_q), (limited_i, limited_q), active, (return_i, return_q)
+
+
+# REGISTERS
+@dataclass(frozen=True)
+class CarrierSet:
+    freq: tuple
+    code: tuple
+
+
+@dataclass
+class RegisterState:
+    threshold: list
+    freq: list
+    code: list
+    limit: list                                 # [stage][carrier][code]
+
+    def copy(self):
+        return RegisterState(
+            list(self.threshold), list(self.freq), list(self.code),
+            [[list(row) for row in stage] for stage in self.limit],
+        )
+
+
+class Registers:
+    # Times are stage 0 slots. The setup writes are followed by one COMMIT before the first sample.
+
+    def __init__(self, carriers, setup_writes, events):
+        self.carriers = carriers
+        state = RegisterState(
+            [RESET_THRESHOLD] * STAGES, [0] * carriers, [0] * carriers,
+            [[[RESET_LIMIT] * CHIPS_PER_SYMBOL for _ in range(carriers)] for _ in range(STAGES)],
+        )
+        for address, data in setup_writes:
+            self._write(state, address, data, None, None)
+        self.commits = [(0, self._bank(state))]
+        self.snapshots = [(-1, state.copy())]
+        for index, address, data in sorted(events, key=lambda event: event[0]):
+            self._write(state, address, data, self.commits, index)
+            self.snapshots.append((index, state.copy()))
+        self._indices = [index for index, _ in self.snapshots]
+
+    def _bank(self, state):
+        return CarrierSet(tuple(state.freq), tuple(state.code))
+
+    def _write(self, state, address, data, commits, index):
+        n = self.carriers
+        if address == ADDRESS_COMMIT:
+            if data & 1 and commits is not None:
+                commits.append((index, self._bank(state)))
+        elif ADDRESS_THRESHOLD <= address < ADDRESS_THRESHOLD + 4 * STAGES:
+            state.threshold[(address - ADDRESS_THRESHOLD) // 4] = data & 0xFFFF
+        elif ADDRESS_NCO_FREQ <= address < ADDRESS_NCO_FREQ + 8 * n and address % 8 == 0:
+            state.freq[(address - ADDRESS_NCO_FREQ) // 8] = to_signed(data, 32)
+        elif ADDRESS_SCRAMBLE_CODE <= address < ADDRESS_SCRAMBLE_CODE + 8 * n and address % 8 == 4:
+            state.code[(address - ADDRESS_SCRAMBLE_CODE) // 8] = data & ((1 << CODE_NUMBER_BITS) - 1)
+        elif ADDRESS_LIMIT <= address < ADDRESS_LIMIT + 0x100 * STAGES:
+            offset = address - ADDRESS_LIMIT
+            stage, carrier, code = offset // 0x100, (offset % 0x100) // 0x40, (offset % 0x40) // 4
+            if carrier >= n:
+                raise ValueError(f"LIMIT write to carrier {carrier} of {n}")
+            state.limit[stage][carrier][code] = data & 0xFFFF
+        else:
+            raise ValueError(f"write to unsupported address 0x{address:03X}")
+
+    def at(self, slot):
+        position = bisect.bisect_right(self._indices, slot) - 1
+        return self.snapshots[position][1]
+
+    def commit_for_frame(self, frame_slot, last_taken):
+        latest = None
+        for number, (index, bank) in enumerate(self.commits):
+            if index <= frame_slot:
+                latest = number
+        if latest is None or latest == last_taken:
+            return None, last_taken
+        return self.commits[latest][1], latest
+
+
+# CARRIER SETTINGS
+@dataclass(frozen=True)
+class HolderState:
+    valid: bool
+    freq: tuple
+    code: tuple
+    start_phase: tuple
+
+
+class Holder:
+
+    def __init__(self, carriers):
+        zero = (0,) * carriers
+        self.slots = [-(1 << 40)]
+        self.states = [HolderState(False, zero, zero, zero)]
+
+    def take(self, slot, state):
+        assert slot >= self.slots[-1]
+        self.slots.append(slot)
+        self.states.append(state)
+
+    def at(self, slot):
+        return self.states[bisect.bisect_right(self.slots, slot) - 1]
+
+
+# STAGE
+@dataclass
+class Window:
+    start: int                  # symbol start sample, stage local
+    carrier: int
+    chips: tuple                # d
+    coefficients: tuple         # C
+    limited: tuple              # C'
+    active: np.ndarray
+    returned: tuple             # d'
+    limits: list
+
+
+@dataclass
+class StageResult:
+    out_i: np.ndarray
+    out_q: np.ndarray
+    out_symbol: np.ndarray
+    out_frame: np.ndarray
+    clipped: np.ndarray
+    error_i: np.ndarray
+    error_q: np.ndarray
+    correcting: np.ndarray
+    rebuilt_i: np.ndarray       # carrier sum of the rebuilt error
+    rebuilt_q: np.ndarray
+    windows: list = field(default_factory=list)
+    up_holder: Holder = None
+    thresholds: np.ndarray = None
+    down_phase: np.ndarray = None
+
+
+def sequence(symbol, frame):
+    count = len(symbol)
+    pos = np.zeros(count, dtype=np.int64)
+    sym = np.zeros(count, dtype=np.int64)
+    aligned = np.zeros(count, dtype=bool)
+    current_pos, current_sym, is_aligned = SAMPLES_PER_SYMBOL - 1, 0, False
+    for n in range(count):
+        if frame[n]:
+            current_pos, current_sym, is_aligned = 0, 0, True
+        elif symbol[n]:
+            current_pos, current_sym, is_aligned = 0, (current_sym + 1) % SYMBOLS_PER_FRAME, True
+        else:
+            current_pos = (current_pos + 1) % SAMPLES_PER_SYMBOL
+            if current_pos == 0:
+                current_sym = (current_sym + 1) % SYMBOLS_PER_FRAME
+        pos[n], sym[n], aligned[n] = current_pos, current_sym, is_aligned
+    return pos, sym, aligned
+
+
+def run_stage(stage, in_i, in_q, in_symbol, in_frame, registers, source):
+    # source(sample, slot) gives the set offered to the down-mix holder at a frame strobe, or None.
+    count = len(in_i)
+    carriers = registers.carriers
+    base = STAGE_LATENCY * stage
+    out_count = max(count - STAGE_LATENCY, 0)
+    pos, sym, aligned = sequence(in_symbol, in_frame)
+    frames = [n for n in range(count) if in_frame[n]]
+
+    # clip error
+    thresholds = np.array([registers.at(base + n).threshold[stage] for n in range(count)], dtype=np.int64)
+    error_i = np.zeros(count, dtype=np.int64)
+    error_q = np.zeros(count, dtype=np.int64)
+    clipped = np.zeros(count, dtype=bool)
+    for n in range(count):
+        gi, gq, hit = magnitude_limit(int(in_i[n]), int(in_q[n]), int(thresholds[n]))
+        error_i[n] = in_i[n] - gi
+        error_q[n] = in_q[n] - gq
+        clipped[n] = hit
+    assert fits(error_i, SAMPLE_BITS) and fits(error_q, SAMPLE_BITS)
+
+    # down-mix holder and NCO
+    down = Holder(carriers)
+    current = down.at(0)
+    phase = [0] * carriers
+    down_phase = np.zeros((carriers, count), dtype=np.int64)
+    for n in range(count):
+        if in_frame[n]:
+            slot = base + n + DOWN_MIX_SLOT
+            offered = source(n, slot)
+            if offered is not None:
+                current = HolderState(True, offered.freq, offered.code, tuple(phase))
+            else:
+                current = replace(current, start_phase=tuple(phase))
+            down.take(slot, current)
+        for c in range(carriers):
+            down_phase[c, n] = phase[c]
+            phase[c] = (phase[c] + current.freq[c]) & 0xFFFFFFFF
+
+    # later holders
+    descrambler = Holder(carriers)
+    rescrambler = Holder(carriers)
+    up = Holder(carriers)
+    for f in frames:
+        slot = base + f + CHIP_WRITE_SLOT
+        descrambler.take(slot, down.at(slot))
+    for f in frames:
+        slot = base + f + RETURN_READ_SLOT
+        rescrambler.take(slot, descrambler.at(slot))
+    for f in frames:
+        slot = base + f + UP_MIX_SLOT
+        settings = down.at(slot)
+        code = rescrambler.at(slot)
+        up.take(slot, HolderState(settings.valid and code.valid, settings.freq, code.code, settings.start_phase))
+
+    # down-mix and matched filter
+    filtered = []
+    for c in range(carriers):
+        zi, zq = mix_down(error_i, error_q, down_phase[c])
+        assert fits(zi, MIXED_BITS) and fits(zq, MIXED_BITS)
+        tail = np.zeros(SAMPLES_PER_SYMBOL, dtype=np.int64)
+        ri = rnd(np.convolve(np.concatenate([zi, tail]), FILTER_TAPS), MATCHED_SHIFT)
+        rq = rnd(np.convolve(np.concatenate([zq, tail]), FILTER_TAPS), MATCHED_SHIFT)
+        filtered.append((ri, rq))
+
+    # symbols
+    starts = [n for n in range(count) if aligned[n] and pos[n] == 0]
+    returned_i = np.zeros((carriers, count), dtype=np.int64)
+    returned_q = np.zeros((carriers, count), dtype=np.int64)
+    windows = []
+    for start in starts:
+        centres = start + SAMPLES_PER_CHIP * np.arange(CHIPS_PER_SYMBOL)
+        centres_in = centres[centres < count]
+        first_index = int(sym[start]) * CHIPS_PER_SYMBOL
+        window_slot = base + start + WINDOW_START_SLOT
+        for c in range(carriers):
+
+            # descramble chips
+            chips_i = np.zeros(CHIPS_PER_SYMBOL, dtype=np.int64)
+            chips_q = np.zeros(CHIPS_PER_SYMBOL, dtype=np.int64)
+            for k, centre in enumerate(centres):
+                settings = descrambler.at(base + int(centre) + CHIP_WRITE_SLOT)
+                s_i, s_q = scrambling_chips(settings.code[c], first_index + CHIPS_PER_SYMBOL)
+                ri = int(filtered[c][0][centre + FILTER_DELAY])
+                rq = int(filtered[c][1][centre + FILTER_DELAY])
+                assert fits(ri, CHIP_BITS) and fits(rq, CHIP_BITS)
+                index = first_index + k
+                chips_i[k] = (ri * s_i[index] + rq * s_q[index]) >> 1
+                chips_q[k] = (rq * s_i[index] - ri * s_q[index]) >> 1
+
+            # transform and limit
+            limits = registers.at(window_slot).limit[stage][c]
+            coefficients, limited, active, (back_i, back_q) = limit_symbol(chips_i, chips_q, limits)
+            windows.append(Window(start, c, (chips_i, chips_q), coefficients, limited, active,
+                                  (back_i, back_q), list(limits)))
+
+            # rescramble return chips
+            for k, centre in enumerate(centres_in):
+                settings = rescrambler.at(base + int(centre) + RETURN_READ_SLOT)
+                if not settings.valid:
+                    continue                        # zero until the rescrambler holds a valid set
+                s_i, s_q = scrambling_chips(settings.code[c], first_index + CHIPS_PER_SYMBOL)
+                index = first_index + k
+                returned_i[c, centre] = back_i[k] * s_i[index] - back_q[k] * s_q[index]
+                returned_q[c, centre] = back_i[k] * s_q[index] + back_q[k] * s_i[index]
+    assert fits(returned_i, RETURN_BITS) and fits(returned_q, RETURN_BITS)
+
+    # up-mix NCO
+    up_phase = np.zeros((carriers, out_count), dtype=np.int64)
+    phase = [0] * carriers
+    freq = [0] * carriers
+    correcting = np.zeros(out_count, dtype=bool)
+    for n in range(out_count):
+        slot = base + n + UP_MIX_SLOT
+        state = up.at(slot)
+        if in_frame[n]:
+            phase = list(state.start_phase)
+            freq = list(state.freq)
+        correcting[n] = state.valid
+        for c in range(carriers):
+            up_phase[c, n] = phase[c]
+            phase[c] = (phase[c] + freq[c]) & 0xFFFFFFFF
+
+    # interpolate, mix up and combine
+    rebuilt_i = np.zeros(out_count, dtype=np.int64)
+    rebuilt_q = np.zeros(out_count, dtype=np.int64)
+    for c in range(carriers):
+        vi = rnd(np.convolve(returned_i[c], FILTER_TAPS)[FILTER_DELAY:FILTER_DELAY + out_count], INTERPOLATOR_SHIFT)
+        vq = rnd(np.convolve(returned_q[c], FILTER_TAPS)[FILTER_DELAY:FILTER_DELAY + out_count], INTERPOLATOR_SHIFT)
+        ri, rq = mix_up(vi, vq, up_phase[c])
+        rebuilt_i += ri
+        rebuilt_q += rq
+    rebuilt_i[~correcting] = 0
+    rebuilt_q[~correcting] = 0
+    out_i = sat(np.asarray(in_i[:out_count], dtype=np.int64) - rebuilt_i, SAMPLE_BITS)
+    out_q = sat(np.asarray(in_q[:out_count], dtype=np.int64) - rebuilt_q, SAMPLE_BITS)
+
+    return StageResult(
+        out_i, out_q,
+        np.asarray(in_symbol[:out_count], dtype=np.int64), np.asarray(in_frame[:out_count], dtype=np.int64),
+        clipped, error_i, error_q, correcting, rebuilt_i, rebuilt_q, windows, up, thresholds, down_phase,
+    )
+
+
+# BLOCK
+@dataclass
+class Case:
+    carriers: int
+    in_i: np.ndarray
+    in_q: np.ndarray
+    in_symbol: np.ndarray
+    in_frame: np.ndarray
+    setup_writes: list          # (address, data), then COMMIT
+    events: list                # (sample_index, address, data)
+
+
+@dataclass
+class BlockResult:
+    out_i: np.ndarray
+    out_q: np.ndarray
+    out_symbol: np.ndarray
+    out_frame: np.ndarray
+    stages: list
+
+
+def run_block(case):
+    registers = Registers(case.carriers, case.setup_writes, case.events)
+    last_taken = [None]
+
+    def pending_set(sample, slot):
+        bank, last_taken[0] = registers.commit_for_frame(sample, last_taken[0])
+        return bank
+
+    first = run_stage(0, case.in_i, case.in_q, case.in_symbol, case.in_frame, registers, pending_set)
+
+    def stage0_up_set(sample, slot):
+        state = first.up_holder.at(slot)
+        return CarrierSet(state.freq, state.code) if state.valid else None
+
+    second = run_stage(1, first.out_i, first.out_q, first.out_symbol, first.out_frame, registers, stage0_up_set)
+    return BlockResult(second.out_i, second.out_q, second.out_symbol, second.out_frame, [first, second])

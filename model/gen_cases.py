@@ -1,0 +1,370 @@
+import argparse
+import math
+import shutil
+from dataclasses import dataclass
+from pathlib import Path
+
+import numpy as np
+
+import beluga_model as model
+
+REPOSITORY = Path(__file__).resolve().parent.parent
+CHIPS_PER_FRAME = model.SYMBOLS_PER_FRAME * model.CHIPS_PER_SYMBOL
+
+# CARRIER PLAN
+OFFSETS_HZ = {2: (-2.5e6, 2.5e6), 3: (-5e6, 0.0, 5e6)}
+CODE_NUMBERS = (0, 16, 32)
+DATA_CODES = ((1, 2, 3, 4, 5, 6, 7, 8), (4, 5, 6, 7, 8, 9, 10, 11, 12), (1, 2, 5, 8, 11, 13, 14))
+PILOT_SHARE = 0.1
+CLIP_FRACTION = 0.03
+SIGNAL_RMS = 7000.0
+PULSE_SPAN_CHIPS = 16
+ROLL_OFF = 0.22
+STAGE0_SHARE = 0.5
+
+
+@dataclass
+class Frame:
+    start: int                  # sample of in_frame
+    freq: tuple
+    code: tuple
+
+
+# SIGNAL
+def ovsf_code(length, k):
+    if length == 1:
+        return np.ones(1, dtype=np.int64)
+    parent = ovsf_code(length // 2, k // 2)
+    return np.concatenate([parent, parent if k % 2 == 0 else -parent])
+
+
+def rrc_pulse():
+    t = (np.arange(PULSE_SPAN_CHIPS * model.SAMPLES_PER_CHIP + 1) - PULSE_SPAN_CHIPS * model.SAMPLES_PER_CHIP / 2) \
+        / model.SAMPLES_PER_CHIP
+    a = ROLL_OFF
+    pulse = np.empty_like(t)
+    for j, x in enumerate(t):
+        if x == 0:
+            pulse[j] = 1 - a + 4 * a / math.pi
+        else:
+            pulse[j] = (math.sin(math.pi * x * (1 - a)) + 4 * a * x * math.cos(math.pi * x * (1 + a))) \
+                / (math.pi * x * (1 - (4 * a * x) ** 2))
+    return pulse / np.sqrt(np.sum(pulse**2))
+
+
+def frame_of(frames, sample):
+    number = 0
+    for j, frame in enumerate(frames):
+        if frame.start <= sample:
+            number = j
+    return number
+
+
+def carrier_chips(rng, carrier, frames, first_chip, last_chip):
+    codes = DATA_CODES[carrier]
+    data_amplitude = math.sqrt((1 - PILOT_SHARE) / len(codes))
+    pilot_amplitude = math.sqrt(PILOT_SHARE)
+    spreading = {k: ovsf_code(model.CHIPS_PER_SYMBOL, k) for k in codes}
+    qpsk = np.array([1 + 1j, 1 - 1j, -1 + 1j, -1 - 1j]) / math.sqrt(2)
+
+    chips = np.zeros(last_chip - first_chip, dtype=complex)
+    symbol_values = {}
+    for j in range(first_chip, last_chip):
+        frame = frames[frame_of(frames, j * model.SAMPLES_PER_CHIP)]
+        index = (j - frame.start // model.SAMPLES_PER_CHIP) % CHIPS_PER_FRAME
+        symbol = j // model.CHIPS_PER_SYMBOL
+        if symbol not in symbol_values:
+            symbol_values[symbol] = rng.choice(qpsk, size=len(codes))
+        value = pilot_amplitude * (1 + 1j) / math.sqrt(2)
+        for amplitude, k in zip(symbol_values[symbol], codes):
+            value += data_amplitude * amplitude * spreading[k][j % model.CHIPS_PER_SYMBOL]
+        s_i, s_q = model.scrambling_chips(frame.code[carrier], index + 1)
+        chips[j - first_chip] = value * (s_i[index] + 1j * s_q[index]) / math.sqrt(2)
+    return chips
+
+
+def composite(rng, carriers, count, frames):
+    margin = PULSE_SPAN_CHIPS
+    first_chip = -margin
+    last_chip = count // model.SAMPLES_PER_CHIP + margin
+    pulse = rrc_pulse()
+    half = len(pulse) // 2
+    total = np.zeros(count, dtype=complex)
+    for c in range(carriers):
+        chips = carrier_chips(rng, c, frames, first_chip, last_chip)
+        impulses = np.zeros((last_chip - first_chip) * model.SAMPLES_PER_CHIP, dtype=complex)
+        impulses[::model.SAMPLES_PER_CHIP] = chips
+        shaped = np.convolve(impulses, pulse)
+        offset = -first_chip * model.SAMPLES_PER_CHIP + half
+        baseband = shaped[offset:offset + count]
+
+        phase = 0
+        rotation = np.empty(count, dtype=complex)
+        for n in range(count):
+            rotation[n] = np.exp(2j * math.pi * phase / 2**32)
+            phase = (phase + frames[frame_of(frames, n)].freq[c]) & 0xFFFFFFFF
+        total += baseband * rotation
+    return total
+
+
+def quantize(signal):
+    scaled = signal * SIGNAL_RMS / np.sqrt(np.mean(np.abs(signal) ** 2))
+    limit = 2**15 - 1
+    in_i = np.clip(np.round(scaled.real), -limit - 1, limit).astype(np.int64)
+    in_q = np.clip(np.round(scaled.imag), -limit - 1, limit).astype(np.int64)
+    return in_i, in_q
+
+
+def clip_threshold(in_i, in_q):
+    magnitude = np.sqrt(in_i.astype(float) ** 2 + in_q.astype(float) ** 2)
+    return int(np.quantile(magnitude, 1 - CLIP_FRACTION))
+
+
+def strobes(count, frame_starts):
+    symbol = np.zeros(count, dtype=np.int64)
+    frame = np.zeros(count, dtype=np.int64)
+    symbol[::model.SAMPLES_PER_SYMBOL] = 1
+    for start in frame_starts:
+        frame[start] = 1
+    return symbol, frame
+
+
+# CARRIER SETTINGS AND LIMITS
+def base_settings(carriers):
+    freq = tuple(model.frequency_word(offset) for offset in OFFSETS_HZ[carriers])
+    return freq, CODE_NUMBERS[:carriers]
+
+
+def carrier_writes(freq, code):
+    writes = []
+    for c, (word, number) in enumerate(zip(freq, code)):
+        writes.append((model.nco_freq_address(c), word & 0xFFFFFFFF))
+        writes.append((model.scramble_code_address(c), number))
+    return writes
+
+
+def signal_code_levels(case):
+    # With the threshold at 0 the clipping error is the whole signal, so its coefficients give the code levels.
+    probe = model.Case(case.carriers, case.in_i, case.in_q, case.in_symbol, case.in_frame,
+                       [(model.threshold_address(0), 0)] + carrier_writes(*base_settings(case.carriers)), [])
+    result = model.run_block(probe)
+    levels = np.zeros((case.carriers, model.CHIPS_PER_SYMBOL))
+    counts = np.zeros(case.carriers)
+    frame_starts = list(np.flatnonzero(case.in_frame)) + [len(case.in_i)]
+    for window in result.stages[0].windows:
+        if frame_starts[0] <= window.start < frame_starts[1] - 2 * model.SAMPLES_PER_SYMBOL:
+            levels[window.carrier] += np.hypot(window.coefficients[0], window.coefficients[1])
+            counts[window.carrier] += 1
+    return levels / counts[:, None]
+
+
+def data_code_limits(levels, carriers, fraction):
+    limits = []
+    for c in range(carriers):
+        row = [model.RESET_LIMIT] * model.CHIPS_PER_SYMBOL
+        for k in DATA_CODES[c]:
+            bound = fraction * STAGE0_SHARE * levels[c][k]
+            row[k] = max(1, min(model.RESET_LIMIT, int(round(bound / (1 << model.LIMIT_SHIFT)))))
+        limits.append(row)
+    return limits
+
+
+def limit_writes(stage, limits):
+    writes = []
+    for c, row in enumerate(limits):
+        for k, value in enumerate(row):
+            if value != model.RESET_LIMIT:
+                writes.append((model.limit_address(stage, c, k), value))
+    return writes
+
+
+def setup_writes(threshold, freq, code, limits):
+    thresholds = [(model.threshold_address(stage), threshold) for stage in range(model.STAGES)]
+    return thresholds + carrier_writes(freq, code) + limit_writes(0, limits) + limit_writes(1, limits)
+
+
+def build_case(rng, carriers, count, frames, frame_starts):
+    in_i, in_q = quantize(composite(rng, carriers, count, frames))
+    in_symbol, in_frame = strobes(count, frame_starts)
+    return model.Case(carriers, in_i, in_q, in_symbol, in_frame, [], [])
+
+
+def event_sample(symbol):
+    return symbol * model.SAMPLES_PER_SYMBOL + 64
+
+
+# CASES
+def workload_case(carriers, rng):
+    freq, code = base_settings(carriers)
+    case = build_case(rng, carriers, 2600, [Frame(0, freq, code)], [0])
+    threshold = clip_threshold(case.in_i, case.in_q)
+    limits = data_code_limits(signal_code_levels(case), carriers, 0.06)
+    case.setup_writes = setup_writes(threshold, freq, code, limits)
+    return case
+
+
+def limits_case(carriers, rng):
+    freq, code = base_settings(carriers)
+    case = build_case(rng, carriers, 2600, [Frame(0, freq, code)], [0])
+    threshold = clip_threshold(case.in_i, case.in_q)
+    levels = signal_code_levels(case)
+    limits = data_code_limits(levels, carriers, 0.06)
+
+    # Code 1 and code 8 are bit-reversed Hadamard rows of each other, so each is tight where the other is open.
+    tight = [
+        {1: 1, 8: model.RESET_LIMIT},
+        {1: model.RESET_LIMIT, 8: 1},
+        {1: 2, 8: 2, 13: 0},
+    ]
+    for c in range(carriers):
+        for k, value in tight[c].items():
+            limits[c][k] = value
+    case.setup_writes = setup_writes(threshold, freq, code, limits)
+
+    case.events = [
+        (event_sample(4), model.threshold_address(0), 0x0000),
+        (event_sample(6), model.threshold_address(0), threshold),
+        (event_sample(8), model.limit_address(0, 0, 1), 0x0000),
+        (event_sample(8), model.limit_address(0, 1, 8), model.RESET_LIMIT),
+        (event_sample(10), model.threshold_address(1), 0xFFFF),
+        (event_sample(10), model.limit_address(1, 0, 8), 0x0000),
+        (event_sample(12), model.threshold_address(0), 0xFFFF),
+        (event_sample(12), model.limit_address(0, 0, 1), model.RESET_LIMIT),
+        (event_sample(14), model.threshold_address(0), threshold),
+        (event_sample(14), model.threshold_address(1), threshold),
+        (event_sample(14), model.limit_address(1, carriers - 1, 8), 0x0000),
+    ]
+    return case
+
+
+def frames_case(carriers, rng):
+    freq, code = base_settings(carriers)
+    first = Frame(0, freq, code)
+    second_freq = list(freq)
+    second_code = list(code)
+    second_code[0] = 48
+    second_freq[-1] = model.frequency_word(OFFSETS_HZ[carriers][-1] - 0.2e6)
+    second = Frame(1024, tuple(second_freq), tuple(second_code))
+    third_freq = list(second_freq)
+    third_code = list(second_code)
+    third_code[1] = 8
+    third_freq[0] = model.frequency_word(OFFSETS_HZ[carriers][0] - 0.2e6)
+    third = Frame(2048, tuple(third_freq), tuple(third_code))
+
+    case = build_case(rng, carriers, 2900, [first, second, third], [0, 1024, 2048])
+    threshold = clip_threshold(case.in_i, case.in_q)
+    limits = data_code_limits(signal_code_levels(case), carriers, 0.06)
+    case.setup_writes = setup_writes(threshold, freq, code, limits)
+
+    # Between stage 0's strobe at 0 and stage 1's at 256, then just after stage 0's strobe at 1024.
+    events = []
+    for sample, settings in ((event_sample(1), second), (event_sample(8), third)):
+        events += [(sample, address, data) for address, data in carrier_writes(settings.freq, settings.code)]
+        events.append((sample, model.ADDRESS_COMMIT, 1))
+    case.events = events
+    return case
+
+
+def reset_tail_case(carriers, rng):
+    freq, code = base_settings(carriers)
+    frame_start = 6 * model.SAMPLES_PER_SYMBOL
+    case = build_case(rng, carriers, 2600, [Frame(frame_start, freq, code)], [frame_start])
+    threshold = clip_threshold(case.in_i, case.in_q)
+    limits = data_code_limits(signal_code_levels(case), carriers, 0.06)
+    case.setup_writes = setup_writes(threshold, freq, code, limits)
+    return case
+
+
+CASES = {
+    "workload": workload_case,
+    "limits": limits_case,
+    "frames": frames_case,
+    "reset_tail": reset_tail_case,
+}
+
+
+# FILES
+def sample_word(frame, symbol, i, q):
+    return (int(frame) << 33) | (int(symbol) << 32) | ((int(i) & 0xFFFF) << 16) | (int(q) & 0xFFFF)
+
+
+def write_lines(path, lines):
+    header = "// Generated by model/gen_cases.py, do not edit.\n"
+    path.write_text(header + "".join(line + "\n" for line in lines))
+
+
+def write_case(directory, case, result):
+    directory.mkdir(parents=True, exist_ok=True)
+    count = len(case.in_i)
+    outputs = len(result.out_i)
+    write_lines(directory / "header.hex", [
+        f"{value:08x}" for value in (count, outputs, len(case.setup_writes), len(case.events), case.carriers)
+    ])
+    write_lines(directory / "registers.hex", [f"{address:03x}{data:08x}" for address, data in case.setup_writes])
+    write_lines(directory / "stimulus.hex", [
+        f"{sample_word(case.in_frame[n], case.in_symbol[n], case.in_i[n], case.in_q[n]):09x}" for n in range(count)
+    ])
+    write_lines(directory / "expected.hex", [
+        f"{sample_word(result.out_frame[n], result.out_symbol[n], result.out_i[n], result.out_q[n]):09x}"
+        for n in range(outputs)
+    ])
+    write_lines(directory / "events.hex", [
+        f"{index:08x}{address:03x}{data:08x}" for index, address, data in case.events
+    ])
+
+
+def read_words(path):
+    lines = path.read_text().splitlines()
+    return [int(line, 16) for line in lines if line and not line.startswith("//")]
+
+
+def read_case(directory):
+    count, outputs, writes, events, carriers = read_words(directory / "header.hex")
+    stimulus = read_words(directory / "stimulus.hex")
+    assert len(stimulus) == count
+    in_i = np.array([model.to_signed(word >> 16, 16) for word in stimulus], dtype=np.int64)
+    in_q = np.array([model.to_signed(word, 16) for word in stimulus], dtype=np.int64)
+    in_symbol = np.array([(word >> 32) & 1 for word in stimulus], dtype=np.int64)
+    in_frame = np.array([(word >> 33) & 1 for word in stimulus], dtype=np.int64)
+    setup = [(word >> 32, word & 0xFFFFFFFF) for word in read_words(directory / "registers.hex")]
+    timed = [(word >> 44, (word >> 32) & 0xFFF, word & 0xFFFFFFFF) for word in read_words(directory / "events.hex")]
+    expected = read_words(directory / "expected.hex")
+    assert len(setup) == writes and len(timed) == events and len(expected) == outputs
+    return model.Case(carriers, in_i, in_q, in_symbol, in_frame, setup, timed), expected
+
+
+# STATISTICS
+def summary(name, case, result):
+    first, second = result.stages
+    lines = [f"{name}: {len(case.in_i)} samples in, {len(result.out_i)} out, "
+             f"{len(case.setup_writes)} writes, {len(case.events)} events"]
+    for stage, part in enumerate(result.stages):
+        clipped = part.clipped
+        limited = sum(int(w.active.sum()) for w in part.windows if w.start + 144 < len(part.clipped))
+        coefficients = sum(len(w.active) for w in part.windows if w.start + 144 < len(part.clipped))
+        start = int(np.argmax(part.correcting)) if part.correcting.any() else None
+        lines.append(f"  stage {stage}: clip rate {clipped.mean():.2%} ({int(clipped.sum())} samples), "
+                     f"limited codes {limited} of {coefficients}, correcting from sample {start}")
+    return "\n".join(lines)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the test cases of the reference model.")
+    parser.add_argument("--carriers", type=int, default=3, choices=sorted(OFFSETS_HZ))
+    parser.add_argument("--output", type=Path, default=REPOSITORY / "tests" / "cases")
+    parser.add_argument("--seed", type=int, default=20261221)
+    arguments = parser.parse_args()
+
+    for number, (name, build) in enumerate(CASES.items()):
+        rng = np.random.default_rng(arguments.seed + number)
+        case = build(arguments.carriers, rng)
+        result = model.run_block(case)
+        directory = arguments.output / name
+        if directory.exists():
+            shutil.rmtree(directory)
+        write_case(directory, case, result)
+        print(summary(name, case, result))
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,315 @@
+import math
+import sys
+import time
+from dataclasses import replace
+
+import numpy as np
+
+import beluga_model as model
+import gen_cases
+
+CASES_DIRECTORY = gen_cases.REPOSITORY / "tests" / "cases"
+CASES_SIZE_LIMIT = 3 * 1024 * 1024
+Q_OFFSET = 131072
+GOLD_PERIOD = (1 << 18) - 1
+CHIPS_PER_FRAME = gen_cases.CHIPS_PER_FRAME
+
+
+def expect_failure(check, *arguments):
+    try:
+        check(*arguments)
+    except AssertionError:
+        return
+    raise AssertionError(f"{check.__name__} passed a broken input")
+
+
+# FILTER AND TABLES
+def check_filter_taps(taps):
+    t = (np.arange(49) - 24) / 8.0
+    a = 0.22
+    pulse = np.where(
+        t == 0, 1 - a + 4 * a / math.pi,
+        (np.sin(math.pi * t * (1 - a)) + 4 * a * t * np.cos(math.pi * t * (1 + a)))
+        / (math.pi * np.where(t == 0, 1, t) * (1 - (4 * a * t) ** 2)),
+    )
+    pulse /= np.sqrt(np.sum(pulse**2))
+    assert np.array_equal(np.floor(32768 * pulse + 0.5).astype(np.int64), taps)
+    assert np.array_equal(taps, taps[::-1])
+    assert int(np.abs(taps).sum()) == 143801
+    assert abs(int((taps**2).sum()) / 2**30 - 1) < 4e-5
+
+
+def test_filter_taps():
+    check_filter_taps(model.FILTER_TAPS)
+    broken = model.FILTER_TAPS.copy()
+    broken[24] += 1
+    expect_failure(check_filter_taps, broken)
+
+
+def test_sine_table():
+    assert model.QUARTER_WAVE[0] == 0 and model.QUARTER_WAVE[256] == 32767
+    for p in range(1024):
+        angle = 2 * math.pi * p / 1024
+        assert abs(model.SINE[p] - 32767 * math.sin(angle)) <= 0.5
+        assert abs(model.COSINE[p] - 32767 * math.cos(angle)) <= 0.5
+
+
+# MAGNITUDE LIMIT CORE
+def check_magnitude_limit(limit_core, rng):
+    for _ in range(3000):
+        vi, vq = (int(v) for v in rng.integers(-32768, 32768, 2))
+        limit = int(rng.integers(0, 65536))
+        gi, gq, active = limit_core(vi, vq, limit)
+        magnitude = math.hypot(vi, vq)
+        if not active:
+            assert (gi, gq) == (vi, vq) and magnitude <= limit * 1.0001 + 1
+        else:
+            assert magnitude >= limit * 0.9999 - 1
+            assert math.hypot(gi - limit * vi / magnitude, gq - limit * vq / magnitude) <= 4
+    for trial in range(6000):
+        vi, vq = (int(v) for v in rng.integers(-(1 << 27), 1 << 27, 2))
+        limit = int(rng.integers(0, 65536 if trial % 2 else 8)) << model.LIMIT_SHIFT
+        gi, gq, active = limit_core(vi, vq, limit)
+        magnitude = math.hypot(vi, vq)
+        if active:
+            assert math.hypot(gi - limit * vi / magnitude, gq - limit * vq / magnitude) <= 6e-5 * limit + 3
+        else:
+            assert (gi, gq) == (vi, vq)
+
+
+def test_magnitude_limit():
+    check_magnitude_limit(model.magnitude_limit, np.random.default_rng(1))
+
+    def without_gain(vi, vq, limit):
+        return model.magnitude_limit(vi, vq, (limit * model.GAIN_Q) >> 15)
+
+    expect_failure(check_magnitude_limit, without_gain, np.random.default_rng(1))
+
+
+# OVSF CODES
+def recursion_codes(length):
+    if length == 1:
+        return [np.ones(1, dtype=np.int64)]
+    shorter = recursion_codes(length // 2)
+    codes = []
+    for code in shorter:
+        codes.append(np.concatenate([code, code]))
+        codes.append(np.concatenate([code, -code]))
+    return codes
+
+
+def check_ovsf_order(matrix):
+    for k, code in enumerate(recursion_codes(model.CHIPS_PER_SYMBOL)):
+        assert np.array_equal(matrix[k], code), f"code {k}"
+    assert list(matrix[1]) == [1] * 8 + [-1] * 8
+
+
+def natural_hadamard():
+    return np.array([[1 - 2 * model.parity(i & k) for i in range(16)] for k in range(16)], dtype=np.int64)
+
+
+def test_ovsf_order():
+    check_ovsf_order(model.OVSF)
+    expect_failure(check_ovsf_order, natural_hadamard())
+
+
+# SCRAMBLING CODE
+def gold_sequences():
+    x = bytearray(GOLD_PERIOD + 18)
+    y = bytearray(GOLD_PERIOD + 18)
+    x[0] = 1
+    for i in range(18):
+        y[i] = 1
+    for i in range(GOLD_PERIOD):
+        x[i + 18] = x[i + 7] ^ x[i]
+        y[i + 18] = y[i + 10] ^ y[i + 7] ^ y[i + 5] ^ y[i]
+    return np.frombuffer(bytes(x[:GOLD_PERIOD]), dtype=np.uint8), np.frombuffer(bytes(y[:GOLD_PERIOD]), dtype=np.uint8)
+
+
+def check_gold(code_number, sequences, q_offset):
+    x, y = sequences
+    i = np.arange(CHIPS_PER_FRAME)
+
+    def z(index):
+        return x[(index + code_number) % GOLD_PERIOD] ^ y[index % GOLD_PERIOD]
+
+    direct_i = 1 - 2 * z(i).astype(np.int64)
+    direct_q = 1 - 2 * z(i + q_offset).astype(np.int64)
+    chip_i, chip_q = model.scrambling_chips(code_number, CHIPS_PER_FRAME)
+    assert np.array_equal(chip_i, direct_i), f"I chips of code {code_number}"
+    assert np.array_equal(chip_q, direct_q), f"Q chips of code {code_number}"
+
+
+def test_gold_code():
+    sequences = gold_sequences()
+    for code_number in (0, 1, 16, 32, 48, 8191, 24575, GOLD_PERIOD - 1):
+        check_gold(code_number, sequences, Q_OFFSET)
+    expect_failure(check_gold, 16, sequences, Q_OFFSET - 1)
+
+
+# ROUND TRIP AND IN-BAND PROJECTION
+def unlimited(case):
+    writes = [(a, d) for a, d in case.setup_writes if not a >= model.ADDRESS_LIMIT]
+    return replace(case, setup_writes=writes, events=[])
+
+
+def check_round_trip(windows):
+    assert windows
+    for window in windows:
+        assert not window.active.any()
+        assert np.array_equal(window.returned[0], window.chips[0])
+        assert np.array_equal(window.returned[1], window.chips[1])
+
+
+def projection(stage, x_i, x_q):
+    taps = model.FILTER_TAPS.astype(float)
+    error = stage.error_i + 1j * stage.error_q
+    count = len(stage.out_i)
+    rebuilt = np.zeros(count, dtype=complex)
+    chip_mask = np.zeros(len(error))
+    chip_mask[::model.SAMPLES_PER_CHIP] = 1
+    for c in range(stage.down_phase.shape[0]):
+        angle = 2 * math.pi * (stage.down_phase[c] >> 22) / 1024
+        mixed = error * np.exp(-1j * angle)
+        chips = np.convolve(mixed, taps)[model.FILTER_DELAY:model.FILTER_DELAY + len(error)] / 2**11 * chip_mask
+        back = np.convolve(chips, taps)[model.FILTER_DELAY:model.FILTER_DELAY + count] / 2**19
+        rebuilt += back * np.exp(1j * angle[:count])
+    return x_i[:count] - rebuilt.real, x_q[:count] - rebuilt.imag
+
+
+def check_projection(stage, x_i, x_q, tolerance):
+    reference_i, reference_q = projection(stage, x_i, x_q)
+    assert np.max(np.abs(stage.out_i - reference_i)) <= tolerance
+    assert np.max(np.abs(stage.out_q - reference_q)) <= tolerance
+
+
+def test_round_trip_and_projection():
+    case = unlimited(gen_cases.read_case(CASES_DIRECTORY / "workload")[0])
+    result = model.run_block(case)
+    first = result.stages[0]
+    check_round_trip(first.windows + result.stages[1].windows)
+    assert first.clipped.any() and first.correcting.all()
+    check_projection(first, case.in_i, case.in_q, 3)
+
+    broken = model.run_block(gen_cases.read_case(CASES_DIRECTORY / "workload")[0])
+    expect_failure(check_round_trip, broken.stages[0].windows)
+    count = len(first.out_i)
+    doubled = replace(first, out_i=2 * first.out_i - case.in_i[:count], out_q=2 * first.out_q - case.in_q[:count])
+    expect_failure(check_projection, doubled, case.in_i, case.in_q, 3)
+
+
+# CODE ENERGY
+def check_code_energy(windows):
+    codes16 = recursion_codes(16)
+    codes32 = recursion_codes(32)
+    by_start = {(w.start, w.carrier): w for w in windows}
+    for window in windows:
+        returned = window.returned[0] + 1j * window.returned[1]
+        for k, code in enumerate(codes16):
+            bound = window.limits[k] << model.LIMIT_SHIFT
+            assert abs(returned @ code) <= bound * 1.0001 + 16, f"code {k} at {window.start}"
+
+        following = by_start.get((window.start + model.SAMPLES_PER_SYMBOL, window.carrier))
+        if (window.start // model.SAMPLES_PER_SYMBOL) % 2 or following is None:
+            continue
+        pair = np.concatenate([returned, following.returned[0] + 1j * following.returned[1]])
+        for k, code in enumerate(codes32):
+            bound = (window.limits[k // 2] + following.limits[k // 2]) << model.LIMIT_SHIFT
+            assert abs(pair @ code) <= bound * 1.0001 + 32, f"SF32 code {k} at {window.start}"
+
+
+def hadamard_order_windows(windows):
+    matrix = natural_hadamard()
+    broken = []
+    for window in windows:
+        ci = matrix @ window.chips[0]
+        cq = matrix @ window.chips[1]
+        li, lq = np.empty(16, dtype=np.int64), np.empty(16, dtype=np.int64)
+        for k in range(16):
+            li[k], lq[k], _ = model.magnitude_limit(int(ci[k]), int(cq[k]), window.limits[k] << model.LIMIT_SHIFT)
+        returned = (model.sat(model.rnd(matrix.T @ li, 4), 24), model.sat(model.rnd(matrix.T @ lq, 4), 24))
+        broken.append(replace(window, returned=returned))
+    return broken
+
+
+def test_code_energy():
+    case = gen_cases.read_case(CASES_DIRECTORY / "limits")[0]
+    result = model.run_block(case)
+    windows = result.stages[0].windows + result.stages[1].windows
+    assert sum(int(w.active.sum()) for w in windows) > 100
+    assert any(w.active[1] for w in windows) and any(w.active[8] for w in windows)
+    check_code_energy(result.stages[0].windows)
+    check_code_energy(result.stages[1].windows)
+    expect_failure(check_code_energy, hadamard_order_windows(result.stages[0].windows))
+
+
+# SEQUENCING
+def test_frames_switch_together():
+    case = gen_cases.read_case(CASES_DIRECTORY / "frames")[0]
+    result = model.run_block(case)
+    first, second = result.stages
+    registers = model.Registers(case.carriers, case.setup_writes, case.events)
+    expected = [bank for _, bank in registers.commits]
+    for number, frame in enumerate((0, 1024, 2048)):
+        for stage, part in enumerate(result.stages):
+            slot = model.STAGE_LATENCY * stage + frame + model.UP_MIX_SLOT
+            state = part.up_holder.at(slot)
+            assert state.valid and state.code == expected[number].code and state.freq == expected[number].freq
+    assert first.correcting.all() and second.correcting.all()
+
+
+def test_reset_tail():
+    case = gen_cases.read_case(CASES_DIRECTORY / "reset_tail")[0]
+    result = model.run_block(case)
+    frame = int(np.argmax(case.in_frame))
+    assert frame > 0
+    for part in result.stages:
+        assert not part.correcting[:frame].any() and part.correcting[frame:].all()
+    assert np.array_equal(result.out_i[:frame], case.in_i[:frame])
+    assert np.array_equal(result.out_q[:frame], case.in_q[:frame])
+    assert np.any(result.out_i[frame:] != case.in_i[frame:len(result.out_i)])
+
+
+# COMMITTED CASES
+def check_case(directory, expected=None):
+    case, committed = gen_cases.read_case(directory)
+    if expected is not None:
+        committed = expected
+    result = model.run_block(case)
+    computed = [gen_cases.sample_word(f, s, i, q) for f, s, i, q in
+                zip(result.out_frame, result.out_symbol, result.out_i, result.out_q)]
+    assert computed == committed, f"{directory.name}: expected.hex differs from the model"
+    assert result.out_symbol.tolist() == case.in_symbol[:len(computed)].tolist()
+    assert result.out_frame.tolist() == case.in_frame[:len(computed)].tolist()
+
+
+def test_committed_cases():
+    names = sorted(path.name for path in CASES_DIRECTORY.iterdir())
+    assert names == sorted(gen_cases.CASES), names
+    size = sum(path.stat().st_size for path in CASES_DIRECTORY.rglob("*") if path.is_file())
+    assert size < CASES_SIZE_LIMIT, size
+    for name in names:
+        check_case(CASES_DIRECTORY / name)
+
+    _, committed = gen_cases.read_case(CASES_DIRECTORY / "workload")
+    committed[1000] ^= 1
+    expect_failure(check_case, CASES_DIRECTORY / "workload", committed)
+
+
+def main():
+    tests = [value for name, value in globals().items() if name.startswith("test_")]
+    failures = 0
+    for test in tests:
+        start = time.time()
+        try:
+            test()
+            print(f"PASS {test.__name__} ({time.time() - start:.1f} s)")
+        except Exception as error:
+            failures += 1
+            print(f"FAIL {test.__name__}: {type(error).__name__} {error}")
+    print(f"{len(tests) - failures} of {len(tests)} passed")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
