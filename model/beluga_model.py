@@ -29,14 +29,18 @@ LIMIT_SHIFT = 8
 
 # FILTER
 FILTER_HALF_TAPS = [
-    -443, -178, 173, 555, 896, 1122, 1166, 986, 574, -33,
-    -757, -1486, -2080, -2399, -2318, -1751, -665, 906, 2862, 5044,
-    7254, 9272, 10891, 11939, 12301,
+    -55, -22, 22, 69, 112, 140, 146, 123, 72, -4,
+    -95, -186, -260, -300, -290, -219, -83, 113, 358, 631,
+    907, 1159, 1361, 1492, 1538,
 ]
 FILTER_TAPS = np.array(FILTER_HALF_TAPS + FILTER_HALF_TAPS[-2::-1], dtype=np.int64)
 FILTER_DELAY = 24
-MATCHED_SHIFT = 11
-INTERPOLATOR_SHIFT = 19
+MATCHED_SHIFT = 8
+INTERPOLATOR_SHIFT = 10
+RETURN_SHIFT = 6
+NCO_AMPLITUDE = 2047
+MIX_SHIFT = 11
+NORMALISED_BITS = 16
 INVERSE_SHIFT = 4
 
 # WORD WIDTHS
@@ -44,7 +48,8 @@ SAMPLE_BITS = 16
 MIXED_BITS = 17
 CHIP_BITS = 24
 COEFFICIENT_BITS = 28
-RETURN_BITS = 25
+RETURN_BITS = 20
+INTERPOLATED_BITS = 18
 
 # REGISTER MAP
 ADDRESS_COMMIT = 0x00C
@@ -127,11 +132,25 @@ def magnitude_limit(vi, vq, limit):
     return rnd(rx, CORDIC_GUARD_BITS), rnd(ry, CORDIC_GUARD_BITS), True
 
 
+def limit_coefficient(ci, cq, limit):
+    # The core runs on 16 bits: both parts are shifted right by the same s until they fit, and a
+    # limited result is shifted back. A coefficient inside its limit passes exactly.
+    largest = max(abs(ci), abs(cq))
+    shift = 0
+    while (largest >> shift) >= 1 << (NORMALISED_BITS - 1):
+        shift += 1
+    scaled_limit = min(limit >> shift, (1 << NORMALISED_BITS) - 1)
+    gi, gq, hit = magnitude_limit(ci >> shift, cq >> shift, scaled_limit)
+    if not hit:
+        return ci, cq, False
+    return gi << shift, gq << shift, True
+
+
 # NCO
 def quarter_wave_table():
     table = []
     for k in range(257):
-        exact = 32767 * math.sin(2 * math.pi * k / 1024)
+        exact = NCO_AMPLITUDE * math.sin(2 * math.pi * k / 1024)
         assert abs(exact - math.floor(exact) - 0.5) > 1e-6, "sine entry too close to a rounding tie"
         table.append(math.floor(exact + 0.5))
     return table
@@ -160,14 +179,14 @@ def mix_down(error_i, error_q, phase):
     index = phase >> 22
     c = COSINE[index]
     s = SINE[index]
-    return rnd(error_i * c + error_q * s, 15), rnd(error_q * c - error_i * s, 15)
+    return rnd(error_i * c + error_q * s, MIX_SHIFT), rnd(error_q * c - error_i * s, MIX_SHIFT)
 
 
 def mix_up(value_i, value_q, phase):
     index = phase >> 22
     c = COSINE[index]
     s = SINE[index]
-    return rnd(value_i * c - value_q * s, 15), rnd(value_i * s + value_q * c, 15)
+    return rnd(value_i * c - value_q * s, MIX_SHIFT), rnd(value_i * s + value_q * c, MIX_SHIFT)
 
 
 # SCRAMBLING CODE
@@ -245,7 +264,7 @@ def limit_symbol(chips_i, chips_q, limits):
     limited_q = np.empty(CHIPS_PER_SYMBOL, dtype=np.int64)
     active = np.zeros(CHIPS_PER_SYMBOL, dtype=bool)
     for k in range(CHIPS_PER_SYMBOL):
-        gi, gq, hit = magnitude_limit(int(coefficient_i[k]), int(coefficient_q[k]), limits[k] << LIMIT_SHIFT)
+        gi, gq, hit = limit_coefficient(int(coefficient_i[k]), int(coefficient_q[k]), limits[k] << LIMIT_SHIFT)
         limited_i[k] = gi
         limited_q[k] = gq
         active[k] = hit
@@ -509,8 +528,8 @@ def run_stage(stage, in_i, in_q, in_symbol, in_frame, registers, source):
                     continue                        # zero until the rescrambler holds a valid set
                 s_i, s_q = scrambling_chips(settings.code[c], first_index + CHIPS_PER_SYMBOL)
                 index = first_index + k
-                returned_i[c, centre] = back_i[k] * s_i[index] - back_q[k] * s_q[index]
-                returned_q[c, centre] = back_i[k] * s_q[index] + back_q[k] * s_i[index]
+                returned_i[c, centre] = rnd(back_i[k] * s_i[index] - back_q[k] * s_q[index], RETURN_SHIFT)
+                returned_q[c, centre] = rnd(back_i[k] * s_q[index] + back_q[k] * s_i[index], RETURN_SHIFT)
     assert fits(returned_i, RETURN_BITS) and fits(returned_q, RETURN_BITS)
 
     # up-mix NCO
@@ -533,8 +552,10 @@ def run_stage(stage, in_i, in_q, in_symbol, in_frame, registers, source):
     rebuilt_i = np.zeros(out_count, dtype=np.int64)
     rebuilt_q = np.zeros(out_count, dtype=np.int64)
     for c in range(carriers):
-        vi = rnd(np.convolve(returned_i[c], FILTER_TAPS)[FILTER_DELAY:FILTER_DELAY + out_count], INTERPOLATOR_SHIFT)
-        vq = rnd(np.convolve(returned_q[c], FILTER_TAPS)[FILTER_DELAY:FILTER_DELAY + out_count], INTERPOLATOR_SHIFT)
+        vi = sat(rnd(np.convolve(returned_i[c], FILTER_TAPS)[FILTER_DELAY:FILTER_DELAY + out_count], INTERPOLATOR_SHIFT),
+                 INTERPOLATED_BITS)
+        vq = sat(rnd(np.convolve(returned_q[c], FILTER_TAPS)[FILTER_DELAY:FILTER_DELAY + out_count], INTERPOLATOR_SHIFT),
+                 INTERPOLATED_BITS)
         ri, rq = mix_up(vi, vq, up_phase[c])
         rebuilt_i += ri
         rebuilt_q += rq

@@ -33,10 +33,10 @@ def check_filter_taps(taps):
         / (math.pi * np.where(t == 0, 1, t) * (1 - (4 * a * t) ** 2)),
     )
     pulse /= np.sqrt(np.sum(pulse**2))
-    assert np.array_equal(np.floor(32768 * pulse + 0.5).astype(np.int64), taps)
+    assert np.array_equal(np.floor(4096 * pulse + 0.5).astype(np.int64), taps)
     assert np.array_equal(taps, taps[::-1])
-    assert int(np.abs(taps).sum()) == 143801
-    assert abs(int((taps**2).sum()) / 2**30 - 1) < 4e-5
+    assert int(np.abs(taps).sum()) == 17976
+    assert abs(int((taps**2).sum()) / 2**24 - 1) < 4e-5
 
 
 def test_filter_taps():
@@ -47,11 +47,11 @@ def test_filter_taps():
 
 
 def test_sine_table():
-    assert model.QUARTER_WAVE[0] == 0 and model.QUARTER_WAVE[256] == 32767
+    assert model.QUARTER_WAVE[0] == 0 and model.QUARTER_WAVE[256] == model.NCO_AMPLITUDE
     for p in range(1024):
         angle = 2 * math.pi * p / 1024
-        assert abs(model.SINE[p] - 32767 * math.sin(angle)) <= 0.5
-        assert abs(model.COSINE[p] - 32767 * math.cos(angle)) <= 0.5
+        assert abs(model.SINE[p] - model.NCO_AMPLITUDE * math.sin(angle)) <= 0.5
+        assert abs(model.COSINE[p] - model.NCO_AMPLITUDE * math.cos(angle)) <= 0.5
 
 
 # MAGNITUDE LIMIT CORE
@@ -170,10 +170,13 @@ def projection(stage, x_i, x_q):
     chip_mask[::model.SAMPLES_PER_CHIP] = 1
     for c in range(stage.down_phase.shape[0]):
         angle = 2 * math.pi * (stage.down_phase[c] >> 22) / 1024
-        mixed = error * np.exp(-1j * angle)
-        chips = np.convolve(mixed, taps)[model.FILTER_DELAY:model.FILTER_DELAY + len(error)] / 2**11 * chip_mask
-        back = np.convolve(chips, taps)[model.FILTER_DELAY:model.FILTER_DELAY + count] / 2**19
-        rebuilt += back * np.exp(1j * angle[:count])
+        gain = model.NCO_AMPLITUDE / 2**model.MIX_SHIFT
+        mixed = error * gain * np.exp(-1j * angle)
+        chips = np.convolve(mixed, taps)[model.FILTER_DELAY:model.FILTER_DELAY + len(error)] * chip_mask
+        chips /= 2**model.MATCHED_SHIFT
+        back = np.convolve(chips, taps)[model.FILTER_DELAY:model.FILTER_DELAY + count]
+        back /= 2**(model.RETURN_SHIFT + model.INTERPOLATOR_SHIFT)
+        rebuilt += back * gain * np.exp(1j * angle[:count])
     return x_i[:count] - rebuilt.real, x_q[:count] - rebuilt.imag
 
 
@@ -189,13 +192,13 @@ def test_round_trip_and_projection():
     first = result.stages[0]
     check_round_trip(first.windows + result.stages[1].windows)
     assert first.clipped.any() and first.correcting.all()
-    check_projection(first, case.in_i, case.in_q, 3)
+    check_projection(first, case.in_i, case.in_q, 4)
 
     broken = model.run_block(gen_cases.read_case(CASES_DIRECTORY / "workload")[0])
     expect_failure(check_round_trip, broken.stages[0].windows)
     count = len(first.out_i)
     doubled = replace(first, out_i=2 * first.out_i - case.in_i[:count], out_q=2 * first.out_q - case.in_q[:count])
-    expect_failure(check_projection, doubled, case.in_i, case.in_q, 3)
+    expect_failure(check_projection, doubled, case.in_i, case.in_q, 4)
 
 
 # CODE ENERGY
@@ -226,7 +229,7 @@ def hadamard_order_windows(windows):
         cq = matrix @ window.chips[1]
         li, lq = np.empty(16, dtype=np.int64), np.empty(16, dtype=np.int64)
         for k in range(16):
-            li[k], lq[k], _ = model.magnitude_limit(int(ci[k]), int(cq[k]), window.limits[k] << model.LIMIT_SHIFT)
+            li[k], lq[k], _ = model.limit_coefficient(int(ci[k]), int(cq[k]), window.limits[k] << model.LIMIT_SHIFT)
         returned = (model.sat(model.rnd(matrix.T @ li, 4), 24), model.sat(model.rnd(matrix.T @ lq, 4), 24))
         broken.append(replace(window, returned=returned))
     return broken
