@@ -202,7 +202,7 @@ STATUS bits:
    * - 8
      - OVERRUN
      - W1C
-     - an input sample came less than four cycles after the one before
+     - an input sample came less than four cycles after the one before (at either stage's input)
    * - 9, 10
      - SYMBOL_ERR(s)
      - W1C
@@ -271,21 +271,29 @@ Resets
   AHB slave sees the reset through a two-flop synchronizer and answers every
   transfer with ERROR while it lasts, from two to three hclk cycles after the
   pin falls until two to three cycles after the sample domain's internal reset
-  is released. A request already in flight is held with its payload: if the
+  is released. A request already in flight is held with its payload. If the
   register bank had not performed it before the reset, it is performed once
   the reset ends, so a write caught by a sample reset either takes effect or
-  not. That transfer itself ends with ERROR. Samples are accepted from the third
-  rising edge of sample_clk after the pin rises.
-* ``hresetn`` alone: the slave returns to idle. A request in flight drops, and
-  a write in it either takes effect or not. Its payload registers have no reset
-  and stay stable, so a write never takes a mixed address and data. The sample
-  domain and the data path carry on untouched. The first transfer after the
-  reset waits until the acknowledge of the dropped request has fallen.
+  not. The transfer that carried it ends with ERROR, and a new transfer waits
+  until that request has been acknowledged. A sample reset shorter than about
+  one hclk cycle can pass unseen by the synchronizer; the transfer then ends
+  with OKAY once the held request is performed. Samples are accepted from the
+  third rising edge of sample_clk after the pin rises.
+* ``hresetn`` alone: the slave returns to idle at once (``hreadyout`` high).
+  A request already in flight is kept up until the register bank has
+  acknowledged it, so a write in it takes effect, and the first transfer after
+  the reset waits until that acknowledge has fallen. The payload registers
+  have no reset and stay stable, so a write never takes a mixed address and
+  data. The sample domain and the data path carry on untouched.
+* At power-up both resets must be asserted together. The handshake's own
+  state clears only while both are asserted.
 
 Stopped sample clock
 ~~~~~~~~~~~~~~~~~~~~
 
-A transfer that waits 32 hclk cycles without acknowledge ends with ERROR. The
+A transfer that waits 32 hclk cycles without acknowledge ends with ERROR, in
+its 33rd data-phase cycle. The same count runs while a transfer waits for an
+earlier acknowledge to fall. The
 slave then keeps the request and its payload unchanged, and answers every
 transfer with ERROR, until the acknowledge has risen. It then drops the
 request, and takes new transfers once the acknowledge has fallen again. A

@@ -340,12 +340,19 @@ the stage's input:
   modulo 2400, at each pos = 0.
 * The counters are not aligned after reset until the first ``in_symbol`` or
   ``in_frame``. Chips are formed only for symbols that start while aligned.
-* ``in_symbol`` at a pos other than 0 of the running count, or pos wrapping to
-  0 without ``in_symbol``, sets the sticky ``SYMBOL_ERR`` bit of the stage.
+* Once aligned, ``in_symbol`` (or ``in_frame``) at a pos other than 0 of the
+  running count, or pos wrapping to 0 without either, sets the sticky
+  ``SYMBOL_ERR`` bit of the stage. Once a first ``in_frame`` has come,
   ``in_frame`` at a sym other than 0 of the running count, or sym wrapping to
-  0 without ``in_frame``, sets ``FRAME_ERR``. The counters follow the strobe,
+  0 without ``in_frame``, sets ``FRAME_ERR``. So the first strobes after a
+  reset, wherever they fall, set neither bit. The counters follow the strobe,
   and the chips of a symbol cut short by a realignment are undefined, as is
   the output that they reach.
+* A window opens only for a symbol counted whole (positions 0 to 120 while
+  aligned, without a break), so the engine never reads a forward word that was
+  not written. Where a misplaced strobe brings a chip write and a return-chip
+  read into one slot, the write keeps the port and the read gives a zero
+  chip.
 
 A frame strobe at a symbol boundary other than the 2,400th is legal for the
 data path: the frame restarts there (only ``FRAME_ERR`` records it). The
@@ -354,7 +361,8 @@ testbench uses this for short frames.
 The output strobes repeat the input strobes of the same sample. The stage
 keeps the position (modulo 256) and kind of up to four input strobes in a
 queue, and marks the output sample that leaves 256 slots later. A fifth
-strobe within 256 samples is dropped and sets ``SYMBOL_ERR``.
+strobe within 256 samples is dropped, for the data path too, and sets
+``SYMBOL_ERR``.
 
 Carrier settings
 ----------------
@@ -390,8 +398,8 @@ descrambler, changes nothing until the next frame of stage 0. Each holder's
 copy is made one frame strobe at a time, and the next strobe of the same
 holder is a frame later, so a copy is never overwritten while in use.
 
-Threshold and limits belong to each stage. The threshold applies from the next
-slot after its write.
+Threshold and limits belong to each stage. The clip samples the threshold in
+phase 0 of each slot, so a write applies from the next slot.
 
 Resets
 ------

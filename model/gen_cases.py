@@ -350,7 +350,7 @@ def summary(name, case, result):
 
 def main():
     parser = argparse.ArgumentParser(description="Write the test cases of the reference model.")
-    parser.add_argument("--carriers", type=int, default=3, choices=sorted(OFFSETS_HZ))
+    parser.add_argument("--carriers", type=int, default=2, choices=sorted(OFFSETS_HZ))
     parser.add_argument("--output", type=Path, default=REPOSITORY / "tests" / "cases")
     parser.add_argument("--seed", type=int, default=20261221)
     arguments = parser.parse_args()

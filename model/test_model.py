@@ -202,6 +202,13 @@ def test_round_trip_and_projection():
 
 
 # CODE ENERGY
+def normalising_slack(window, k):
+    # The limiter's 16-bit core is within 4 LSB of the limit before its result shifts back by s.
+    largest = max(abs(int(window.coefficients[0][k])), abs(int(window.coefficients[1][k])))
+    shift = max(0, largest.bit_length() - (model.NORMALISED_BITS - 1))
+    return 4 << shift
+
+
 def check_code_energy(windows):
     codes16 = recursion_codes(16)
     codes32 = recursion_codes(32)
@@ -210,7 +217,8 @@ def check_code_energy(windows):
         returned = window.returned[0] + 1j * window.returned[1]
         for k, code in enumerate(codes16):
             bound = window.limits[k] << model.LIMIT_SHIFT
-            assert abs(returned @ code) <= bound * 1.0001 + 16, f"code {k} at {window.start}"
+            slack = normalising_slack(window, k)
+            assert abs(returned @ code) <= bound * 1.0001 + slack + 16, f"code {k} at {window.start}"
 
         following = by_start.get((window.start + model.SAMPLES_PER_SYMBOL, window.carrier))
         if (window.start // model.SAMPLES_PER_SYMBOL) % 2 or following is None:
@@ -218,7 +226,8 @@ def check_code_energy(windows):
         pair = np.concatenate([returned, following.returned[0] + 1j * following.returned[1]])
         for k, code in enumerate(codes32):
             bound = (window.limits[k // 2] + following.limits[k // 2]) << model.LIMIT_SHIFT
-            assert abs(pair @ code) <= bound * 1.0001 + 32, f"SF32 code {k} at {window.start}"
+            slack = normalising_slack(window, k // 2) + normalising_slack(following, k // 2)
+            assert abs(pair @ code) <= bound * 1.0001 + slack + 32, f"SF32 code {k} at {window.start}"
 
 
 def hadamard_order_windows(windows):

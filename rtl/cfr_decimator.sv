@@ -1,0 +1,256 @@
+// Matched filter and 8:1 decimator, transposed polyphase on three time-shared multipliers.
+module cfr_decimator (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic [3:0]         slot_cycle,
+  input  logic               step,          // phase 0: accumulate this slot's sample
+  input  logic [2:0]         offset,        // phase 0: sample position in its chip
+  input  logic               chip,          // phase 0: the oldest chip completes
+  input  logic signed [16:0] in_i,          // phases 0 and 1
+  input  logic signed [16:0] in_q,          // phases 2 and 3
+  output logic               out_valid,     // phase 3 of the completing slot
+  output logic signed [23:0] out_i,
+  output logic signed [23:0] out_q
+);
+
+  localparam int MULTIPLICAND_WIDTH = 17;
+  localparam int DIGITS = 6;
+  localparam int PRODUCT_WIDTH = 32;
+  localparam int ENTRIES = 4;
+
+  typedef logic [PRODUCT_WIDTH-1:0] word_t;
+
+  localparam word_t HALF = word_t'(128);   // rnd(., 8), preloaded into every new chip
+
+  // h[0] to h[24]; h[j] = h[48 - j]
+  localparam logic signed [11:0] TAPS [25] = '{
+    -12'sd55, -12'sd22, 12'sd22, 12'sd69, 12'sd112, 12'sd140, 12'sd146, 12'sd123, 12'sd72, -12'sd4,
+    -12'sd95, -12'sd186, -12'sd260, -12'sd300, -12'sd290, -12'sd219, -12'sd83, 12'sd113, 12'sd358,
+    12'sd631, 12'sd907, 12'sd1159, 12'sd1361, 12'sd1492, 12'sd1538
+  };
+
+  // Booth digits of tap h[index], {negative, double, single} from the lowest digit up.
+  function automatic logic [3*DIGITS-1:0] tap_digits(input int index);
+    logic [12:0]           bits;
+    logic [3*DIGITS-1:0]   digits;
+    bits = {TAPS[index <= 24 ? index : 48 - index], 1'b0};
+    for (int r = 0; r < DIGITS; r++) begin
+      digits[3*r] = bits[2*r+1] ^ bits[2*r];
+      digits[3*r+1] = (bits[2*r+2] & !bits[2*r+1] & !bits[2*r]) | (!bits[2*r+2] & bits[2*r+1] & bits[2*r]);
+      digits[3*r+2] = bits[2*r+2];
+    end
+    return digits;
+  endfunction
+
+  // Radix-4 Booth product in carry-save form, modulo 2^PRODUCT_WIDTH. A digit is {negative,
+  // double, single}. Each row keeps an inverted sign bit instead of a sign extension, and one
+  // constant row takes the difference back out.
+  function automatic logic [2*PRODUCT_WIDTH-1:0] booth_product(
+    input logic signed [MULTIPLICAND_WIDTH-1:0] multiplicand,
+    input logic [3*DIGITS-1:0]                  digits
+  );
+    logic [PRODUCT_WIDTH-1:0]    rows [DIGITS+2];
+    logic [MULTIPLICAND_WIDTH:0] extended;
+    logic [MULTIPLICAND_WIDTH:0] selected;
+    logic [PRODUCT_WIDTH-1:0]    first;
+    logic [PRODUCT_WIDTH-1:0]    second;
+    logic [PRODUCT_WIDTH-1:0]    third;
+    int                          count;
+    int                          reduced;
+
+    // PARTIAL PRODUCTS
+    extended = {multiplicand[MULTIPLICAND_WIDTH-1], multiplicand};
+    rows[DIGITS] = '0;
+    rows[DIGITS+1] = '0;
+    for (int r = 0; r < DIGITS; r++) begin
+      for (int i = 0; i <= MULTIPLICAND_WIDTH; i++) begin
+        selected[i] = ((digits[3*r] & extended[i]) | (digits[3*r+1] & (i > 0 ? extended[i-1] : 1'b0)))
+                      ^ digits[3*r+2];
+      end
+      selected[MULTIPLICAND_WIDTH] = !selected[MULTIPLICAND_WIDTH];
+      rows[r] = PRODUCT_WIDTH'(selected) << (2 * r);
+      rows[DIGITS][2*r] = digits[3*r+2];
+      rows[DIGITS+1] = rows[DIGITS+1] - (PRODUCT_WIDTH'(1) << (MULTIPLICAND_WIDTH + 2 * r));
+    end
+
+    // CARRY-SAVE REDUCTION
+    count = DIGITS + 2;
+    while (count > 2) begin
+      reduced = 0;
+      for (int k = 0; k + 2 < count; k += 3) begin
+        first = rows[k];
+        second = rows[k+1];
+        third = rows[k+2];
+        rows[reduced] = first ^ second ^ third;
+        rows[reduced+1] = ((first & second) | (first & third) | (second & third)) << 1;
+        reduced += 2;
+      end
+      for (int k = count - count % 3; k < count; k++) begin
+        rows[reduced] = rows[k];
+        reduced++;
+      end
+      count = reduced;
+    end
+    return {rows[0], rows[1]};
+  endfunction
+
+  // MULTIPLY STAGE
+  // Sample t meets chip slots s = 1 to 6 with tap h[8 s - offset], the chip of slot s completing
+  // 8 s - offset samples later. Multiplier a serves slots 3 and 4, b slots 2 and 5, c slots 1 and
+  // 6, so the narrow outer taps share multipliers. Phases 0 and 1 multiply zi, phases 2 and 3 zq.
+  // Slot 0, tap h[0] = -55 of the completing chip, is added by shifts in its final sum.
+  logic        stepping;
+  logic [2:0]  held_offset;
+  logic        held_chip;
+  logic [2:0]  current_offset;
+  logic        current_chip;
+  logic        multiplying;
+  logic        second;
+  logic signed [16:0] operand;
+  logic [3*DIGITS-1:0] digits_a;
+  logic [3*DIGITS-1:0] digits_b;
+  logic [3*DIGITS-1:0] digits_c;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stepping <= 1'b0;
+      held_offset <= '0;
+      held_chip <= 1'b0;
+    end else if (slot_cycle[0]) begin
+      stepping <= step;
+      held_offset <= offset;
+      held_chip <= chip;
+    end
+  end
+
+  assign current_offset = slot_cycle[0] ? offset : held_offset;
+  assign current_chip = slot_cycle[0] ? chip : held_chip;
+  assign multiplying = slot_cycle[0] ? step : stepping && (slot_cycle[1] || slot_cycle[2] || slot_cycle[3]);
+  assign second = slot_cycle[1] || slot_cycle[3];
+  assign operand = slot_cycle[0] || slot_cycle[1] ? in_i : in_q;
+
+  always_comb begin
+    digits_a = '0;
+    digits_b = '0;
+    digits_c = '0;
+    for (int o = 0; o < 8; o++) begin
+      if (current_offset == 3'(o)) begin
+        digits_a = second ? tap_digits(32 - o) : tap_digits(24 - o);
+        digits_b = second ? tap_digits(40 - o) : tap_digits(16 - o);
+        digits_c = second ? tap_digits(48 - o) : tap_digits(8 - o);
+      end
+    end
+  end
+
+  word_t product_a [2];
+  word_t product_b [2];
+  word_t product_c [2];
+  logic  accumulating;
+  logic  product_second;
+  logic  product_shift;   // offset 0: every chip moves down one slot
+  logic  product_complete;
+  logic  product_q;        // completing chip: zq
+
+  always_ff @(posedge clk) begin
+    {product_a[0], product_a[1]} <= booth_product(operand, digits_a);
+    {product_b[0], product_b[1]} <= booth_product(operand, digits_b);
+    {product_c[0], product_c[1]} <= booth_product(operand, digits_c);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      accumulating <= 1'b0;
+      product_second <= 1'b0;
+      product_shift <= 1'b0;
+      product_complete <= 1'b0;
+      product_q <= 1'b0;
+    end else begin
+      accumulating <= multiplying;
+      product_second <= second;
+      product_shift <= current_offset == 3'd0;
+      product_complete <= multiplying && current_offset == 3'd0 && current_chip && (slot_cycle[0] || slot_cycle[1]);
+      product_q <= slot_cycle[1];
+    end
+  end
+
+  // ACCUMULATE STAGE
+  // Each multiplier owns a ring of four partial sums in the order of its products (first zi,
+  // second zi, first zq, second zq), so its adder always reads entry 0 and writes entry 3. On a
+  // shift a chip moves to the next lower slot, whose sum the neighbouring ring holds in the same
+  // cycle; slot 3 finds slot 4 one entry further on in its own ring.
+  word_t ring_a [ENTRIES];
+  word_t ring_b [ENTRIES];
+  word_t ring_c [ENTRIES];
+  word_t base_a;
+  word_t base_b;
+  word_t base_c;
+  word_t total_a;
+  word_t total_b;
+  word_t total_c;
+
+  always_comb begin
+    base_a = ring_a[0];
+    base_b = ring_b[0];
+    base_c = ring_c[0];
+    if (product_shift) begin
+      base_a = product_second ? ring_b[0] : ring_a[1];
+      base_b = product_second ? ring_c[0] : ring_a[0];
+      base_c = product_second ? HALF : ring_b[0];
+    end
+  end
+
+  assign total_a = base_a + product_a[0] + product_a[1];
+  assign total_b = base_b + product_b[0] + product_b[1];
+  assign total_c = base_c + product_c[0] + product_c[1];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < ENTRIES; k++) begin
+        ring_a[k] <= HALF;
+        ring_b[k] <= HALF;
+        ring_c[k] <= HALF;
+      end
+    end else if (accumulating) begin
+      for (int k = 0; k < ENTRIES - 1; k++) begin
+        ring_a[k] <= ring_a[k+1];
+        ring_b[k] <= ring_b[k+1];
+        ring_c[k] <= ring_c[k+1];
+      end
+      ring_a[ENTRIES-1] <= total_a;
+      ring_b[ENTRIES-1] <= total_b;
+      ring_c[ENTRIES-1] <= total_c;
+    end
+  end
+
+  // COMPLETED CHIP
+  // The chip leaving slot 1 takes its last term, -55 z = 8 z + z - 64 z, while the sample is at
+  // the input: zi in phase 1 from ring entry 0, zq in phase 2 from entry 1, where its slot 1 sum
+  // waits behind the second zi sum.
+  word_t wide_operand;
+  word_t chip_base;
+  /* verilator lint_off UNUSEDSIGNAL */
+  word_t completed;   // the low eight bits fall to the rounding
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign wide_operand = word_t'(operand);
+  assign chip_base = product_q ? ring_c[1] : ring_c[0];
+  assign completed = chip_base + (wide_operand << 3) + wide_operand - (wide_operand << 6);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      out_i <= '0;
+      out_q <= '0;
+    end else begin
+      out_valid <= accumulating && product_complete && product_q;
+      if (accumulating && product_complete) begin
+        if (product_q) begin
+          out_q <= completed[31:8];
+        end else begin
+          out_i <= completed[31:8];
+        end
+      end
+    end
+  end
+
+endmodule

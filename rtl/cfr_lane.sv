@@ -1,0 +1,426 @@
+// Per-carrier lane: down-mix, matched filter, descrambler, rescrambler, interpolator and up-mix.
+module cfr_lane #(
+  parameter int CARRIER = 0
+) (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic [3:0]         slot_cycle,
+  input  logic               slot_start,
+
+  // DOWN PATH
+  input  logic               down_step,
+  input  logic               down_frame,
+  input  logic signed [15:0] error_i,
+  input  logic signed [15:0] error_q,
+  input  logic               source_valid,
+  input  logic [31:0]        source_freq,
+  input  logic [17:0]        source_xinit,
+  output logic               taken,
+  input  logic               filter_step,
+  input  logic [2:0]         filter_offset,
+  input  logic               filter_chip,
+  input  logic               chip_write,
+  input  logic               chip_frame_first,
+  output logic               chip_write_request,
+  output logic [47:0]        chip_write_data,
+
+  // UP PATH
+  input  logic               return_read,
+  input  logic               return_frame_first,
+  input  logic               return_bank_valid,
+  output logic               return_read_request,
+  input  logic               return_data_valid,
+  input  logic [47:0]        return_data,
+  input  logic               interp_step,
+  input  logic [2:0]         interp_offset,
+  input  logic               up_step,
+  input  logic               up_frame,
+  output logic signed [20:0] rebuilt_i,
+  output logic signed [20:0] rebuilt_q,
+  output logic               up_valid,
+  output logic [31:0]        up_freq,
+  output logic [17:0]        up_xinit
+);
+
+  // Sum of two terms, each negated on request, with the negations folded into one adder.
+  function automatic logic signed [25:0] signed_sum(
+    input logic signed [24:0] a,
+    input logic               negate_a,
+    input logic signed [24:0] b,
+    input logic               negate_b
+  );
+    logic signed [25:0] wide_a;
+    logic signed [25:0] wide_b;
+    wide_a = 26'(a) ^ {26{negate_a}};
+    wide_b = 26'(b) ^ {26{negate_b}};
+    return wide_a + wide_b + 26'(negate_a) + 26'(negate_b);
+  endfunction
+
+  // SLOT STROBES HELD AFTER PHASE 0
+  logic write_held;
+  logic write_first_held;
+  logic read_held;
+  logic read_pending;
+  logic load_due;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_held <= 1'b0;
+      write_first_held <= 1'b0;
+      read_held <= 1'b0;
+      read_pending <= 1'b0;
+      load_due <= 1'b0;
+    end else if (slot_start) begin
+      write_held <= chip_write;
+      write_first_held <= chip_frame_first;
+      read_held <= return_read;
+      read_pending <= return_read;
+      load_due <= read_pending;
+    end
+  end
+
+  // DOWN-MIX HOLDER
+  logic        down_valid;
+  logic [31:0] down_freq;
+  logic [17:0] down_xinit;
+  logic [31:0] down_start_phase;
+  logic [31:0] down_phase;
+  logic        down_take;
+  logic        down_stepping;
+  logic        down_took;
+
+  assign down_take = slot_start && down_step && down_frame;
+  assign taken = down_take && source_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      down_valid <= 1'b0;
+      down_freq <= '0;
+      down_xinit <= '0;
+      down_start_phase <= '0;
+    end else if (down_take) begin
+      down_start_phase <= down_phase;
+      if (source_valid) begin
+        down_valid <= 1'b1;
+        down_freq <= source_freq;
+        down_xinit <= source_xinit;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      down_stepping <= 1'b0;
+      down_took <= 1'b0;
+    end else if (slot_start) begin
+      down_stepping <= down_step;
+      down_took <= down_take;
+    end
+  end
+
+  // NCOS AND THEIR SHARED TABLE
+  // The down NCO looks up the cosine and sine of sample t in phases 0 and 1 of its slot t + 4.
+  // The up NCO looks up sample n one slot ahead, in phases 2 and 3 of slot n + 254, since its
+  // mixer multiplies in phases 1 and 2 of slot n + 255. A frame strobe is only known in that
+  // slot, so at a frame the up-mix takes the start phase's cosine and sine, kept from the
+  // down-mix that recorded the start phase.
+  logic        up_take;
+  logic        up_stepping;
+  logic [8:0]  down_index;
+  logic        down_negate;
+  logic [8:0]  up_index;
+  logic        up_negate;
+  logic [8:0]  table_index;
+  logic        table_negate;
+  logic [10:0] table_value;
+  logic [11:0] table_word;
+  logic [11:0] down_cosine;
+  logic [11:0] down_sine;
+  logic [11:0] start_cosine;
+  logic [11:0] start_sine;
+  logic [11:0] up_cosine;
+  logic [11:0] up_sine;
+
+  assign up_take = slot_start && up_step && up_frame;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      up_stepping <= 1'b0;
+    end else if (slot_start) begin
+      up_stepping <= up_step;
+    end
+  end
+
+  cfr_nco u_down_nco (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .load         (1'b0),
+    .load_phase   ('0),
+    .advance      (slot_cycle[1] && down_stepping),
+    .frequency    (down_freq),
+    .sine         (slot_cycle[1]),
+    .table_index  (down_index),
+    .table_negate (down_negate),
+    .phase        (down_phase)
+  );
+
+  cfr_nco u_up_nco (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .load         (up_take),
+    .load_phase   (down_start_phase),
+    .advance      (slot_cycle[1] && up_stepping),
+    .frequency    (up_freq),
+    .sine         (slot_cycle[3]),
+    .table_index  (up_index),
+    .table_negate (up_negate),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .phase        ()   // only the down-mix records a start phase
+    /* verilator lint_on PINCONNECTEMPTY */
+  );
+
+  assign table_index = slot_cycle[0] || slot_cycle[1] ? down_index : up_index;
+  assign table_negate = slot_cycle[0] || slot_cycle[1] ? down_negate : up_negate;
+
+  cfr_sine_table u_sine_table (
+    .index (table_index),
+    .value (table_value)
+  );
+
+  assign table_word = {table_negate, table_value};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      down_cosine <= '0;
+      down_sine <= '0;
+      start_cosine <= '0;
+      start_sine <= '0;
+      up_cosine <= '0;
+      up_sine <= '0;
+    end else begin
+      if (slot_cycle[0]) begin
+        down_cosine <= table_word;
+      end
+      if (slot_cycle[1]) begin
+        down_sine <= table_word;
+      end
+      if (slot_cycle[2] && down_took) begin
+        start_cosine <= down_cosine;
+        start_sine <= down_sine;
+      end
+      if (slot_cycle[2]) begin
+        up_cosine <= table_word;
+      end else if (up_take) begin
+        up_cosine <= start_cosine;
+      end
+      if (slot_cycle[3]) begin
+        up_sine <= table_word;
+      end else if (up_take) begin
+        up_sine <= start_sine;
+      end
+    end
+  end
+
+  // DOWN-MIX
+  logic signed [16:0] mixed_i;
+  logic signed [16:0] mixed_q;
+
+  cfr_mixer #(
+    .UP           (1'b0),
+    .INPUT_WIDTH  (16),
+    .OUTPUT_WIDTH (17)
+  ) u_down_mix (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .slot_cycle (slot_cycle),
+    .step       (down_step),
+    .in_i       (error_i),
+    .in_q       (error_q),
+    .cosine     (down_cosine),
+    .sine       (down_sine),
+    .out_i      (mixed_i),
+    .out_q      (mixed_q)
+  );
+
+  // MATCHED FILTER
+  logic               filtered_valid;
+  logic signed [23:0] filtered_i;
+  logic signed [23:0] filtered_q;
+
+  cfr_decimator u_decimator (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .slot_cycle (slot_cycle),
+    .step       (filter_step),
+    .offset     (filter_offset),
+    .chip       (filter_chip),
+    .in_i       (mixed_i),
+    .in_q       (mixed_q),
+    .out_valid  (filtered_valid),
+    .out_i      (filtered_i),
+    .out_q      (filtered_q)
+  );
+
+  // DESCRAMBLER
+  // Every chip is descrambled in the filter slot with both the running and the restarted code,
+  // because the frame's first chip is only known in the write slot, where lane 0 already writes
+  // in phase 0.
+  logic        descrambler_valid;
+  logic [17:0] descrambler_xinit;
+  logic [1:0]  descramble_code;
+  logic [1:0]  descramble_restart_code;
+  logic [47:0] running_chip;
+  logic [47:0] restarted_chip;
+  logic        write_now;
+  logic        write_first_now;
+
+  assign write_now = slot_start ? chip_write : write_held;
+  assign write_first_now = slot_start ? chip_frame_first : write_first_held;
+
+  cfr_scrambler u_descrambler (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .advance      (slot_start && chip_write),
+    .restart      (chip_frame_first),
+    .source_valid (down_valid),
+    .source_xinit (down_xinit),
+    .holder_valid (descrambler_valid),
+    .holder_xinit (descrambler_xinit),
+    .code         (descramble_code),
+    .restart_code (descramble_restart_code)
+  );
+
+  function automatic logic [47:0] descramble(
+    input logic signed [23:0] chip_i,
+    input logic signed [23:0] chip_q,
+    input logic [1:0]         code
+  );
+    logic signed [25:0] sum_i;
+    logic signed [25:0] sum_q;
+    sum_i = signed_sum(25'(chip_i), code[1], 25'(chip_q), code[0]);
+    sum_q = signed_sum(25'(chip_q), code[1], 25'(chip_i), !code[0]);
+    return {24'(sum_i >>> 1), 24'(sum_q >>> 1)};
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (filtered_valid) begin
+      running_chip <= descramble(filtered_i, filtered_q, descramble_code);
+      restarted_chip <= descramble(filtered_i, filtered_q, descramble_restart_code);
+    end
+  end
+
+  assign chip_write_request = write_now && slot_cycle[CARRIER];
+  assign chip_write_data = write_first_now ? restarted_chip : running_chip;
+
+  // RESCRAMBLER
+  logic        rescrambler_valid;
+  logic [17:0] rescrambler_xinit;
+  logic [1:0]  rescramble_running_code;
+  logic [1:0]  rescramble_restart_code;
+  logic [1:0]  return_code;
+  logic        return_zero;
+  logic [47:0] return_word;
+  logic        read_now;
+  logic        read_start;
+
+  assign read_now = slot_start ? return_read : read_held;
+  assign read_start = slot_start && return_read;
+  assign return_read_request = read_now && slot_cycle[CARRIER];
+
+  cfr_scrambler u_rescrambler (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .advance      (read_start),
+    .restart      (return_frame_first),
+    .source_valid (descrambler_valid),
+    .source_xinit (descrambler_xinit),
+    .holder_valid (rescrambler_valid),
+    .holder_xinit (rescrambler_xinit),
+    .code         (rescramble_running_code),
+    .restart_code (rescramble_restart_code)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      return_code <= '0;
+      return_zero <= 1'b1;
+    end else if (read_start) begin
+      return_code <= return_frame_first ? rescramble_restart_code : rescramble_running_code;
+      return_zero <= !return_bank_valid || !(return_frame_first ? descrambler_valid : rescrambler_valid);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (return_data_valid) begin
+      return_word <= return_data;
+    end
+  end
+
+  // w = rnd(d' s, 6), 20 bits
+  logic signed [25:0] rescrambled_i;
+  logic signed [25:0] rescrambled_q;
+  logic signed [19:0] history_in_i;
+  logic signed [19:0] history_in_q;
+
+  assign rescrambled_i = signed_sum(25'($signed(return_word[47:24])), return_code[1],
+                                    25'($signed(return_word[23:0])), !return_code[0]) + 26'sd32;
+  assign rescrambled_q = signed_sum(25'($signed(return_word[47:24])), return_code[0],
+                                    25'($signed(return_word[23:0])), return_code[1]) + 26'sd32;
+  assign history_in_i = return_zero ? '0 : 20'(rescrambled_i >>> 6);
+  assign history_in_q = return_zero ? '0 : 20'(rescrambled_q >>> 6);
+
+  // INTERPOLATOR
+  logic signed [17:0] interpolated_i;
+  logic signed [17:0] interpolated_q;
+
+  cfr_interpolator u_interpolator (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .slot_cycle (slot_cycle),
+    .load       (load_due),
+    .chip_i     (history_in_i),
+    .chip_q     (history_in_q),
+    .step       (interp_step),
+    .offset     (interp_offset),
+    .out_i      (interpolated_i),
+    .out_q      (interpolated_q)
+  );
+
+  // UP-MIX HOLDER
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      up_valid <= 1'b0;
+      up_freq <= '0;
+      up_xinit <= '0;
+    end else if (up_take) begin
+      up_valid <= down_valid && rescrambler_valid;
+      up_freq <= down_freq;
+      up_xinit <= rescrambler_xinit;
+    end
+  end
+
+  // UP-MIX
+  logic signed [18:0] up_mixed_i;
+  logic signed [18:0] up_mixed_q;
+
+  cfr_mixer #(
+    .UP           (1'b1),
+    .INPUT_WIDTH  (18),
+    .OUTPUT_WIDTH (19)
+  ) u_up_mix (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .slot_cycle (slot_cycle),
+    .step       (up_step),
+    .in_i       (interpolated_i),
+    .in_q       (interpolated_q),
+    .cosine     (up_cosine),
+    .sine       (up_sine),
+    .out_i      (up_mixed_i),
+    .out_q      (up_mixed_q)
+  );
+
+  assign rebuilt_i = 21'(up_mixed_i);
+  assign rebuilt_q = 21'(up_mixed_q);
+
+endmodule

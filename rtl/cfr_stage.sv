@@ -1,0 +1,355 @@
+// One crest factor reduction stage: clip, carrier lanes, code-domain limiting and the delayed output.
+module cfr_stage #(
+  parameter int CARRIERS = 3
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  // The stage holds no clock gate, so the scan enable is not used here.
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic        scan_enable,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // COMPOSITE IN AND OUT
+  input  logic        in_valid,
+  input  logic [15:0] in_i,
+  input  logic [15:0] in_q,
+  input  logic        in_symbol,
+  input  logic        in_frame,
+  output logic        out_valid,
+  output logic [15:0] out_i,
+  output logic [15:0] out_q,
+  output logic        out_symbol,
+  output logic        out_frame,
+
+  // REGISTERS
+  input  logic [15:0] threshold,
+  input  logic        limit_write,
+  input  logic [1:0]  limit_carrier,
+  input  logic [3:0]  limit_code,
+  input  logic [15:0] limit_write_data,
+  input  logic [1:0]  limit_read_carrier,
+  input  logic [3:0]  limit_read_code,
+  output logic [15:0] limit_read_data,
+
+  // CARRIER SETTINGS
+  input  logic        source_valid,
+  input  logic [31:0] source_freq [CARRIERS],
+  input  logic [17:0] source_xinit [CARRIERS],
+  output logic        taken,
+  output logic        up_valid,
+  output logic [31:0] up_freq [CARRIERS],
+  output logic [17:0] up_xinit [CARRIERS],
+
+  // STATUS
+  output logic        correcting,
+  output logic        overrun,
+  output logic        symbol_error,
+  output logic        frame_error,
+  output logic        window_late
+);
+
+  localparam int REBUILT_WIDTH = 21;     // rebuilt error of a lane
+
+  // SEQUENCER
+  logic       accept;
+  logic       slot_start;
+  logic [3:0] slot_cycle;
+  logic       down_step;
+  logic       down_frame;
+  logic       filter_step;
+  logic [2:0] filter_offset;
+  logic       filter_chip;
+  logic       chip_write;
+  logic       chip_frame_first;
+  logic       chip_bank;
+  logic [3:0] chip_index;
+  logic       window_start;
+  logic       window_deadline;
+  logic       window_bank;
+  logic       return_read;
+  logic       return_frame_first;
+  logic       return_bank;
+  logic       return_bank_valid;
+  logic [3:0] return_index;
+  logic       interp_step;
+  logic [2:0] interp_offset;
+  logic       up_step;
+  logic       up_frame;
+  logic       output_symbol;
+  logic       output_frame;
+
+  cfr_stage_sequencer u_sequencer (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .in_valid           (in_valid),
+    .in_symbol          (in_symbol),
+    .in_frame           (in_frame),
+    .accept             (accept),
+    .slot_start         (slot_start),
+    .slot_cycle         (slot_cycle),
+    .overrun            (overrun),
+    .symbol_error       (symbol_error),
+    .frame_error        (frame_error),
+    .down_step          (down_step),
+    .down_frame         (down_frame),
+    .filter_step        (filter_step),
+    .filter_offset      (filter_offset),
+    .filter_chip        (filter_chip),
+    .chip_write         (chip_write),
+    .chip_frame_first   (chip_frame_first),
+    .chip_bank          (chip_bank),
+    .chip_index         (chip_index),
+    .window_start       (window_start),
+    .window_deadline    (window_deadline),
+    .window_bank        (window_bank),
+    .return_read        (return_read),
+    .return_frame_first (return_frame_first),
+    .return_bank        (return_bank),
+    .return_bank_valid  (return_bank_valid),
+    .return_index       (return_index),
+    .interp_step        (interp_step),
+    .interp_offset      (interp_offset),
+    .up_step            (up_step),
+    .up_frame           (up_frame),
+    .output_symbol      (output_symbol),
+    .output_frame       (output_frame)
+  );
+
+  // INPUT REGISTER
+  logic [15:0] sample_i;
+  logic [15:0] sample_q;
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      sample_i <= in_i;
+      sample_q <= in_q;
+    end
+  end
+
+  // CLIP
+  logic [15:0] error_i;
+  logic [15:0] error_q;
+
+  cfr_clip u_clip (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .slot_start (slot_start),
+    .sample_i   (sample_i),
+    .sample_q   (sample_q),
+    .threshold  (threshold),
+    .error_i    (error_i),
+    .error_q    (error_q)
+  );
+
+  // CARRIER LANES
+  logic [CARRIERS-1:0]        chip_write_request;
+  logic [CARRIERS-1:0][47:0]  chip_write_data;
+  logic [CARRIERS-1:0]        return_read_request;
+  logic [CARRIERS-1:0]        lane_read;
+  logic [CARRIERS-1:0]        return_data_valid;
+  logic [CARRIERS-1:0][7:0]   lane_address;
+  logic [CARRIERS-1:0][REBUILT_WIDTH-1:0] rebuilt_i;
+  logic [CARRIERS-1:0][REBUILT_WIDTH-1:0] rebuilt_q;
+  logic [CARRIERS-1:0]        lane_taken;
+  logic [CARRIERS-1:0]        lane_up_valid;
+  logic [47:0]                chip_read_data;
+
+  for (genvar c = 0; c < CARRIERS; c++) begin : gen_lane
+    cfr_lane #(
+      .CARRIER (c)
+    ) u_lane (
+      .clk                 (clk),
+      .rst_n               (rst_n),
+      .slot_start          (slot_start),
+      .slot_cycle          (slot_cycle),
+      .down_step           (down_step),
+      .down_frame          (down_frame),
+      .error_i             (error_i),
+      .error_q             (error_q),
+      .source_valid        (source_valid),
+      .source_freq         (source_freq[c]),
+      .source_xinit        (source_xinit[c]),
+      .taken               (lane_taken[c]),
+      .filter_step         (filter_step),
+      .filter_offset       (filter_offset),
+      .filter_chip         (filter_chip),
+      .chip_write          (chip_write),
+      .chip_frame_first    (chip_frame_first),
+      .chip_write_request  (chip_write_request[c]),
+      .chip_write_data     (chip_write_data[c]),
+      .return_read         (return_read),
+      .return_frame_first  (return_frame_first),
+      .return_bank_valid   (return_bank_valid),
+      .return_read_request (return_read_request[c]),
+      .return_data_valid   (return_data_valid[c]),
+      .return_data         (chip_read_data),
+      .interp_step         (interp_step),
+      .interp_offset       (interp_offset),
+      .up_step             (up_step),
+      .up_frame            (up_frame),
+      .rebuilt_i           (rebuilt_i[c]),
+      .rebuilt_q           (rebuilt_q[c]),
+      .up_valid            (lane_up_valid[c]),
+      .up_freq             (up_freq[c]),
+      .up_xinit            (up_xinit[c])
+    );
+
+    // A zero chip needs no buffer access, which also keeps a read that meets a write off the port.
+    assign lane_read[c] = return_read_request[c] & return_bank_valid;
+
+    // {direction, bank, carrier, chip}
+    assign lane_address[c] = chip_write_request[c] ? {1'b0, chip_bank, 2'(c), chip_index}
+                                                   : {1'b1, return_bank, 2'(c), return_index};
+  end
+
+  // HOLDER STATUS
+  // Every lane takes its set at the same strobes, so the lanes agree.
+  assign taken = |lane_taken;
+  assign up_valid = &lane_up_valid;
+  assign correcting = &lane_up_valid;
+
+  // CHIP BUFFER
+  logic        engine_request;
+  logic        engine_write;
+  logic [7:0]  engine_address;
+  logic [47:0] engine_write_data;
+  logic        engine_grant;
+  logic        engine_read_valid;
+
+  cfr_chip_buffer #(
+    .CARRIERS (CARRIERS)
+  ) u_chip_buffer (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .lane_write        (chip_write_request),
+    .lane_read         (lane_read),
+    .lane_address      (lane_address),
+    .lane_write_data   (chip_write_data),
+    .lane_read_valid   (return_data_valid),
+    .engine_request    (engine_request),
+    .engine_write      (engine_write),
+    .engine_address    (engine_address),
+    .engine_write_data (engine_write_data),
+    .engine_grant      (engine_grant),
+    .engine_read_valid (engine_read_valid),
+    .read_data         (chip_read_data)
+  );
+
+  // TRANSFORM ENGINE, COEFFICIENT BUFFER AND CODE LIMITER
+  logic        coeff_write;
+  logic        coeff_read;
+  logic [5:0]  coeff_address;
+  logic [27:0] coeff_write_i;
+  logic [27:0] coeff_write_q;
+  logic        coeff_read_valid;
+  logic [27:0] coeff_read_i;
+  logic [27:0] coeff_read_q;
+  logic        limited_valid;
+  logic [28:0] limited_i;
+  logic [28:0] limited_q;
+
+  cfr_fht_engine #(
+    .CARRIERS (CARRIERS)
+  ) u_fht_engine (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .window_start      (window_start),
+    .window_bank       (window_bank),
+    .window_deadline   (window_deadline),
+    .window_late       (window_late),
+    .engine_request    (engine_request),
+    .engine_write      (engine_write),
+    .engine_address    (engine_address),
+    .engine_write_data (engine_write_data),
+    .engine_grant      (engine_grant),
+    .engine_read_valid (engine_read_valid),
+    .chip_read_data    (chip_read_data),
+    .coeff_write       (coeff_write),
+    .coeff_read        (coeff_read),
+    .coeff_address     (coeff_address),
+    .coeff_write_i     (coeff_write_i),
+    .coeff_write_q     (coeff_write_q),
+    .limited_valid     (limited_valid),
+    .limited_i         (limited_i),
+    .limited_q         (limited_q)
+  );
+
+  cfr_coeff_buffer u_coeff_buffer (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .write      (coeff_write),
+    .read       (coeff_read),
+    .address    (coeff_address),
+    .write_i    (coeff_write_i),
+    .write_q    (coeff_write_q),
+    .read_valid (coeff_read_valid),
+    .read_i     (coeff_read_i),
+    .read_q     (coeff_read_q)
+  );
+
+  cfr_code_limiter #(
+    .CARRIERS (CARRIERS)
+  ) u_code_limiter (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .limit_write        (limit_write),
+    .limit_carrier      (limit_carrier),
+    .limit_code         (limit_code),
+    .limit_write_data   (limit_write_data),
+    .limit_read_carrier (limit_read_carrier),
+    .limit_read_code    (limit_read_code),
+    .limit_read_data    (limit_read_data),
+    .lookup             (coeff_read),
+    .lookup_address     (coeff_address),
+    .coefficient_valid  (coeff_read_valid),
+    .coefficient_i      (coeff_read_i),
+    .coefficient_q      (coeff_read_q),
+    .limited_valid      (limited_valid),
+    .limited_i          (limited_i),
+    .limited_q          (limited_q)
+  );
+
+  // DELAY LINE
+  logic [31:0] delayed_sample;
+  logic        history_full;
+
+  cfr_delay_line u_delay_line (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .slot_cycle     (slot_cycle[2:0]),
+    .sample         ({sample_i, sample_q}),
+    .delayed_sample (delayed_sample),
+    .full           (history_full)
+  );
+
+  // OUTPUT
+  cfr_combine #(
+    .CARRIERS      (CARRIERS),
+    .REBUILT_WIDTH (REBUILT_WIDTH)
+  ) u_combine (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .slot_start     (slot_start),
+    .history_full   (history_full),
+    .correcting     (correcting),
+    .delayed_sample (delayed_sample),
+    .rebuilt_i      (rebuilt_i),
+    .rebuilt_q      (rebuilt_q),
+    .output_symbol  (output_symbol),
+    .output_frame   (output_frame),
+    .out_valid      (out_valid),
+    .out_i          (out_i),
+    .out_q          (out_q),
+    .out_symbol     (out_symbol),
+    .out_frame      (out_frame)
+  );
+
+  // ASSERTIONS
+  // Lane chip-buffer accesses keep to their own phase, one access a cycle.
+  logic [2*CARRIERS-1:0] lane_access;
+
+  assign lane_access = {chip_write_request, lane_read};
+
+  assert property (@(posedge clk) (lane_access & (lane_access - 1'b1)) == '0);
+
+endmodule

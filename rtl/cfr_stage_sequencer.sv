@@ -1,0 +1,384 @@
+// Slot timing, symbol and frame counters, and the per-slot strobes of a stage.
+module cfr_stage_sequencer (
+  input  logic       clk,
+  input  logic       rst_n,
+
+  // COMPOSITE INPUT
+  input  logic       in_valid,
+  input  logic       in_symbol,
+  input  logic       in_frame,
+  output logic       accept,
+  output logic       slot_start,
+  output logic [3:0] slot_cycle,
+
+  // STATUS PULSES
+  output logic       overrun,
+  output logic       symbol_error,
+  output logic       frame_error,
+
+  // DOWN PATH
+  output logic       down_step,
+  output logic       down_frame,
+  output logic       filter_step,
+  output logic [2:0] filter_offset,
+  output logic       filter_chip,
+  output logic       chip_write,
+  output logic       chip_frame_first,
+  output logic       chip_bank,
+  output logic [3:0] chip_index,
+
+  // TRANSFORM WINDOW
+  output logic       window_start,
+  output logic       window_deadline,
+  output logic       window_bank,
+
+  // UP PATH
+  output logic       return_read,
+  output logic       return_frame_first,
+  output logic       return_bank,
+  output logic       return_bank_valid,
+  output logic [3:0] return_index,
+  output logic       interp_step,
+  output logic [2:0] interp_offset,
+  output logic       up_step,
+  output logic       up_frame,
+
+  // OUTPUT STROBES
+  output logic       output_symbol,
+  output logic       output_frame
+);
+
+  localparam int SYMBOLS_PER_FRAME = 2400;
+  localparam int QUEUE_DEPTH = 4;
+
+  // Lag in slots from a sample's own slot to the slot of each event.
+  localparam int DOWN_LAG = 4;
+  localparam int FILTER_LAG = 5;
+  localparam int CHIP_LAG = 30;
+  localparam int RETURN_LAG = 228;
+  localparam int INTERP_LAG = 254;
+  localparam int UP_LAG = 255;
+  localparam int OUTPUT_LAG = 256;
+  localparam int WINDOW_SLOTS = 77;
+
+  typedef struct packed {
+    logic        aligned;
+    logic        frame_aligned;
+    logic [11:0] symbol;
+    logic [6:0]  position;
+  } count_t;
+
+  typedef struct packed {
+    logic       valid;
+    logic       frame;
+    logic       symbol;
+    logic [7:0] age;
+  } strobe_entry_t;
+
+  // One sample step of the position and symbol counters.
+  function automatic count_t count_step(count_t current, logic [1:0] strobes);
+    count_t next;
+    logic   symbol_strobe;
+    symbol_strobe = |strobes;
+    next.aligned = current.aligned | symbol_strobe;
+    next.frame_aligned = current.frame_aligned | strobes[1];
+    next.position = symbol_strobe ? 7'd0 : current.position + 7'd1;
+    if (strobes[1]) begin
+      next.symbol = 12'd0;
+    end else if (next.position != 7'd0) begin
+      next.symbol = current.symbol;
+    end else if (current.symbol == 12'(SYMBOLS_PER_FRAME - 1)) begin
+      next.symbol = 12'd0;
+    end else begin
+      next.symbol = current.symbol + 12'd1;
+    end
+    return next;
+  endfunction
+
+  // Queue entries of one age. At the start of slot u, age L - 1 holds the strobes of sample u - L.
+  function automatic logic [QUEUE_DEPTH-1:0] entries_aged(strobe_entry_t [QUEUE_DEPTH-1:0] entries,
+                                                          logic [7:0] age);
+    logic [QUEUE_DEPTH-1:0] found;
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      found[i] = entries[i].valid & (entries[i].age == age);
+    end
+    return found;
+  endfunction
+
+  // SLOT TIMING
+  logic slot_busy;
+
+  assign slot_busy = slot_cycle[0] | slot_cycle[1] | slot_cycle[2];
+  assign accept = in_valid & ~slot_busy;
+  assign slot_start = slot_cycle[0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_cycle <= 4'd0;
+      overrun <= 1'b0;
+    end else begin
+      slot_cycle <= {slot_cycle[2:0], accept};
+      overrun <= in_valid & slot_busy;
+    end
+  end
+
+  // INPUT STROBES
+  logic [1:0] sample_strobes;           // {frame, symbol} of the sample in the input register
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_strobes <= 2'b00;
+    end else if (accept) begin
+      sample_strobes <= {in_frame, in_symbol};
+    end
+  end
+
+  // INPUT COUNTERS AND ALIGNMENT CHECKS
+  count_t input_count;
+  count_t input_next;
+  logic   running_wrap;
+  logic   running_first_symbol;
+  logic   symbol_fault;
+  logic   frame_fault;
+
+  assign input_next = count_step(input_count, sample_strobes);
+  assign running_wrap = input_count.position == 7'd127;
+  assign running_first_symbol = running_wrap ? input_count.symbol == 12'(SYMBOLS_PER_FRAME - 1)
+                                             : input_count.symbol == 12'd0;
+  assign symbol_fault = input_count.aligned & ((|sample_strobes) ^ running_wrap);
+
+  always_comb begin
+    if (sample_strobes[1]) begin
+      frame_fault = input_count.frame_aligned & ~running_first_symbol;
+    end else begin
+      frame_fault = input_count.frame_aligned & (input_next.position == 7'd0)
+                    & (input_count.symbol == 12'(SYMBOLS_PER_FRAME - 1));
+    end
+  end
+
+  // STROBE QUEUE
+  strobe_entry_t [QUEUE_DEPTH-1:0] queue;
+  logic [QUEUE_DEPTH-1:0]          entry_expiring;
+  logic [QUEUE_DEPTH-1:0]          entry_free;
+  logic [QUEUE_DEPTH-1:0]          entry_push;
+  logic                            queue_overflow;
+  logic [QUEUE_DEPTH-1:0]          entry_frame;
+  logic [QUEUE_DEPTH-1:0]          entry_symbol;
+
+  // LOWEST FREE ENTRY
+  always_comb begin
+    entry_push = '0;
+    for (int i = QUEUE_DEPTH - 1; i >= 0; i--) begin
+      entry_frame[i] = queue[i].frame;
+      entry_symbol[i] = queue[i].symbol;
+      entry_expiring[i] = queue[i].valid & (queue[i].age == 8'(OUTPUT_LAG - 1));
+      entry_free[i] = ~queue[i].valid | entry_expiring[i];
+    end
+    for (int i = QUEUE_DEPTH - 1; i >= 0; i--) begin
+      if (entry_free[i]) begin
+        entry_push = '0;
+        entry_push[i] = |sample_strobes;
+      end
+    end
+  end
+
+  assign queue_overflow = (|sample_strobes) & ~(|entry_free);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      input_count <= '0;
+      queue <= '0;
+      symbol_error <= 1'b0;
+      frame_error <= 1'b0;
+    end else begin
+      symbol_error <= 1'b0;
+      frame_error <= 1'b0;
+      if (slot_start) begin
+        input_count <= input_next;
+        symbol_error <= symbol_fault | queue_overflow;
+        frame_error <= frame_fault;
+        for (int i = 0; i < QUEUE_DEPTH; i++) begin
+          if (entry_push[i]) begin
+            queue[i].valid <= 1'b1;
+            queue[i].frame <= sample_strobes[1];
+            queue[i].symbol <= sample_strobes[0];
+            queue[i].age <= 8'd0;
+          end else if (entry_expiring[i]) begin
+            queue[i].valid <= 1'b0;
+          end else if (queue[i].valid) begin
+            queue[i].age <= queue[i].age + 8'd1;
+          end
+        end
+      end
+    end
+  end
+
+  // OUTPUT STROBES
+  // Read in phase 0 of the output slot, before the ages move at its end.
+  logic [QUEUE_DEPTH-1:0] output_entry;
+
+  assign output_entry = entries_aged(queue, 8'(OUTPUT_LAG - 1));
+  assign output_frame = |(output_entry & entry_frame);
+  assign output_symbol = |(output_entry & entry_symbol);
+
+  // LAGGED COUNTERS
+  // Each copy of the counters replays the input strobes from the queue at its lag, so every event
+  // uses the position and symbol of the sample it belongs to. A copy only steps for samples that
+  // exist, which keeps it in step with the input counters from reset.
+  logic [7:0] slot_count;               // slots since reset, saturating
+  logic [2:0] filter_position;
+  logic       filter_aligned;
+  count_t     chip_count;
+  count_t     return_count;
+  count_t     return_next;
+  logic [2:0] interp_position;
+  logic       chip_present;
+  logic       return_present;
+  logic [QUEUE_DEPTH-1:0] down_entry;
+  logic [QUEUE_DEPTH-1:0] filter_entry;
+  logic [QUEUE_DEPTH-1:0] chip_entry;
+  logic [QUEUE_DEPTH-1:0] return_entry;
+  logic [QUEUE_DEPTH-1:0] interp_entry;
+  logic [QUEUE_DEPTH-1:0] up_entry;
+
+  assign down_entry = entries_aged(queue, 8'(DOWN_LAG - 1));
+  assign filter_entry = entries_aged(queue, 8'(FILTER_LAG - 1));
+  assign chip_entry = entries_aged(queue, 8'(CHIP_LAG - 1));
+  assign return_entry = entries_aged(queue, 8'(RETURN_LAG - 1));
+  assign interp_entry = entries_aged(queue, 8'(INTERP_LAG - 1));
+  assign up_entry = entries_aged(queue, 8'(UP_LAG - 1));
+  assign return_next = count_step(return_count,
+                                  {|(return_entry & entry_frame), |(return_entry & entry_symbol)});
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_count <= 8'd0;
+      down_step <= 1'b0;
+      down_frame <= 1'b0;
+      filter_step <= 1'b0;
+      filter_position <= 3'd0;
+      filter_aligned <= 1'b0;
+      chip_present <= 1'b0;
+      chip_count <= '0;
+      return_present <= 1'b0;
+      return_count <= '0;
+      interp_step <= 1'b0;
+      interp_position <= 3'd0;
+      up_step <= 1'b0;
+      up_frame <= 1'b0;
+    end else if (accept) begin
+      if (slot_count != 8'hff) begin
+        slot_count <= slot_count + 8'd1;
+      end
+      down_step <= slot_count >= 8'(DOWN_LAG);
+      down_frame <= |(down_entry & entry_frame);
+      filter_step <= slot_count >= 8'(FILTER_LAG);
+      if (slot_count >= 8'(FILTER_LAG)) begin
+        filter_position <= (|filter_entry) ? 3'd0 : filter_position + 3'd1;
+        filter_aligned <= filter_aligned | (|filter_entry);
+      end
+      chip_present <= slot_count >= 8'(CHIP_LAG);
+      if (slot_count >= 8'(CHIP_LAG)) begin
+        chip_count <= count_step(chip_count,
+                                 {|(chip_entry & entry_frame), |(chip_entry & entry_symbol)});
+      end
+      return_present <= slot_count >= 8'(RETURN_LAG);
+      if (slot_count >= 8'(RETURN_LAG)) begin
+        return_count <= return_next;
+      end
+      interp_step <= slot_count >= 8'(INTERP_LAG);
+      if (slot_count >= 8'(INTERP_LAG)) begin
+        interp_position <= (|interp_entry) ? 3'd0 : interp_position + 3'd1;
+      end
+      up_step <= slot_count >= 8'(UP_LAG);
+      up_frame <= |(up_entry & entry_frame);
+    end
+  end
+
+  // DOWN PATH STROBES
+  assign filter_offset = filter_position;
+  assign filter_chip = filter_step & filter_aligned & (filter_position == 3'd0);
+  assign chip_write = chip_present & chip_count.aligned & (chip_count.position[2:0] == 3'd0);
+  assign chip_index = chip_count.position[6:3];
+  assign chip_bank = chip_count.symbol[0];
+  assign chip_frame_first = chip_write & chip_count.frame_aligned & (chip_count.position == 7'd0)
+                            & (chip_count.symbol == 12'd0);
+
+  // TRANSFORM WINDOW
+  // A window opens in the slot after the last chip of a symbol that was counted whole while
+  // aligned, and its deadline falls WINDOW_SLOTS later, where that symbol's first return chip is read.
+  logic       window_opening;
+  logic       window_active;
+  logic       window_closing;
+  logic [6:0] window_age;
+  logic       window_start_slot;
+  logic       window_deadline_slot;
+
+  assign window_opening = chip_write & (chip_index == 4'd15);
+  assign window_closing = window_active & (window_age == 7'(WINDOW_SLOTS - 1));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_active <= 1'b0;
+      window_age <= 7'd0;
+      window_bank <= 1'b0;
+      window_start_slot <= 1'b0;
+      window_deadline_slot <= 1'b0;
+    end else if (accept) begin
+      window_start_slot <= window_opening;
+      window_deadline_slot <= window_closing;
+      if (window_opening) begin
+        window_active <= 1'b1;
+        window_age <= 7'd0;
+        window_bank <= chip_bank;
+      end else if (window_closing) begin
+        window_active <= 1'b0;
+      end else if (window_active) begin
+        window_age <= window_age + 7'd1;
+      end
+    end
+  end
+
+  assign window_start = window_start_slot & slot_start;
+  assign window_deadline = window_deadline_slot & slot_start;
+
+  // RETURN BANK VALID
+  // A symbol's return chips are valid only if its window ran, and a bank counts as written once a
+  // window has closed on it since reset.
+  logic [1:0] bank_written;
+  logic       symbol_windowed;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_written <= 2'b00;
+      symbol_windowed <= 1'b0;
+    end else if (accept) begin
+      if (window_closing) begin
+        bank_written[window_bank] <= 1'b1;
+      end
+      if (slot_count >= 8'(RETURN_LAG) && return_next.position == 7'd0) begin
+        symbol_windowed <= window_closing;
+      end
+    end
+  end
+
+  // UP PATH STROBES
+  assign return_read = return_present & (return_count.position[2:0] == 3'd0);
+  assign return_index = return_count.position[6:3];
+  assign return_bank = return_count.symbol[0];
+
+  // After a misplaced strobe a read slot can meet a write slot. The write keeps the slot, and the
+  // read goes ahead as a zero chip without its buffer access, so the interpolator stays in step.
+  assign return_bank_valid = symbol_windowed & bank_written[return_count.symbol[0]] & ~chip_write;
+  assign return_frame_first = return_read & return_count.frame_aligned
+                              & (return_count.position == 7'd0) & (return_count.symbol == 12'd0);
+
+  assign interp_offset = interp_position;
+
+  // ASSERTIONS
+  assert property (@(posedge clk) (slot_cycle & (slot_cycle - 4'd1)) == 4'd0);
+
+  // Complete symbols are at least 121 slots apart and a window lasts 77.
+  assert property (@(posedge clk) !(accept && window_opening && window_active));
+
+endmodule
