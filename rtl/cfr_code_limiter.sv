@@ -4,6 +4,7 @@ module cfr_code_limiter #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_enable,
 
   // LIMIT REGISTERS
   input  logic        limit_write,
@@ -35,19 +36,26 @@ module cfr_code_limiter #(
   logic [15:0] limit_selected;
 
   // REGISTER FILE
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int c = 0; c < CARRIERS; c++) begin
-        for (int k = 0; k < 16; k++) begin
+  // Each limit word has its own clock gate, opened only by a bus write to it.
+  for (genvar c = 0; c < CARRIERS; c++) begin : gen_carrier
+    for (genvar k = 0; k < 16; k++) begin : gen_code
+      logic word_write;
+      logic word_clk;
+
+      assign word_write = limit_write && limit_carrier == 2'(c) && limit_code == 4'(k);
+
+      cfr_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (word_write),
+        .scan_enable (scan_enable),
+        .gated_clk   (word_clk)
+      );
+
+      always_ff @(posedge word_clk or negedge rst_n) begin
+        if (!rst_n) begin
           limit_inverted[c][k] <= '0;
-        end
-      end
-    end else begin
-      for (int c = 0; c < CARRIERS; c++) begin
-        for (int k = 0; k < 16; k++) begin
-          if (limit_write && limit_carrier == 2'(c) && limit_code == 4'(k)) begin
-            limit_inverted[c][k] <= ~limit_write_data;
-          end
+        end else begin
+          limit_inverted[c][k] <= ~limit_write_data;
         end
       end
     end

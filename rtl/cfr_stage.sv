@@ -4,10 +4,7 @@ module cfr_stage #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
-  // The stage holds no clock gate, so the scan enable is not used here.
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic        scan_enable,
-  /* verilator lint_on UNUSEDSIGNAL */
 
   // COMPOSITE IN AND OUT
   input  logic        in_valid,
@@ -292,6 +289,7 @@ module cfr_stage #(
   ) u_code_limiter (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_enable        (scan_enable),
     .limit_write        (limit_write),
     .limit_carrier      (limit_carrier),
     .limit_code         (limit_code),
