@@ -173,7 +173,13 @@ through Metal2 to Metal5 on every row.
 What was run
 ------------
 
-The scripts were run through global placement, and on to the clock tree, on a stand-in netlist
-with the real ports and the six SRAMs at their instance names, using the outline from the
-estimate. ``tests/floorplan_check.tcl`` passed on that database. The real netlist's outline,
-congestion and drop are not yet known.
+The scripts were run through global placement, and on to the clock tree, on a netlist with the
+real ports and the six SRAMs at their instance names, using the outline from the estimate.
+There the SRAM clock pins led their read-data registers by 0.58 to 0.65 ns at the slow corner.
+``tests/floorplan_check.tcl`` passed on that database and on its legalized placement.
+
+A first synthesis of the full RTL, before its freeze, gave 2,604,758 um2 of cells without the
+synthesis buffers and 21,285 flops. The outline script then sized the core at
+3759.36 x 1882.44 um (planned utilization 53.41%), 3.4 times the core area of the estimate.
+That netlist was placed globally in about 4 minutes on 4 threads, and the floorplan check
+passed on it. Routing, drop and timing after the tree have not been run on the full design.

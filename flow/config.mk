@@ -1,0 +1,75 @@
+export DESIGN_NAME = beluga_cfr
+export DESIGN_NICKNAME = beluga_cfr
+export PLATFORM = ihp-sg13g2
+
+export BELUGA_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+export BELUGA_FLOW = $(BELUGA_ROOT)/flow
+
+# SOURCES AND CONSTRAINTS
+export VERILOG_FILES ?= $(sort $(wildcard $(BELUGA_ROOT)/rtl/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(BELUGA_ROOT)/constraints/beluga_cfr_func.sdc
+export BELUGA_SDC = $(SDC_FILE)
+export SAMPLE_PERIOD_NS ?= 7.2338
+export BELUGA_TEST_PINS_FREE = 1
+
+# SRAM VIEWS
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_NAMES = RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lef/$(name).lef)
+export ADDITIONAL_SLOW_LIBS = $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lib/$(name)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lib/$(name)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lib/$(name)_typ_1p20V_25C.lib)
+export ADDITIONAL_GDS = $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/gds/$(name).gds)
+
+# CORNERS
+# Synthesis maps against the slow corner, where the limits are judged.
+export CORNERS = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# SYNTHESIS
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+# The limit tables and transform delay words are flop arrays by design, the largest 7,680 bits.
+export SYNTH_MEMORY_MAX_BITS = 16384
+export ABC_CLOCK_PERIOD_IN_PS = $(shell awk 'BEGIN { printf "%d", $(SAMPLE_PERIOD_NS) * 1000 }')
+
+# FLOORPLAN
+# The outline follows the synthesized area (flow/outline.tcl). STDCELL_AREA_UM2, when given, replaces
+# the estimate of the final standard-cell area.
+export PRE_FLOORPLAN_TCL = $(BELUGA_FLOW)/outline.tcl
+export BELUGA_UTILIZATION = 0.535
+export BELUGA_CELL_GROWTH = 0.18
+export STDCELL_AREA_UM2 ?=
+export MAKE_TRACKS = $(BELUGA_FLOW)/tracks.tcl
+export FASTROUTE_TCL = $(BELUGA_FLOW)/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(BELUGA_FLOW)/scan.tcl
+export MACRO_PLACE_HALO = 20 20
+export TAPCELL_TCL = $(BELUGA_FLOW)/tapcell.tcl
+export MACRO_PLACEMENT_TCL = $(BELUGA_FLOW)/floorplan.tcl
+export POST_MACRO_PLACE_TCL = $(BELUGA_FLOW)/pin_order.tcl
+export PDN_TCL = $(BELUGA_FLOW)/pdn.tcl
+export BELUGA_STRAP_PITCH = 75.6
+export BELUGA_STRAP_OFFSET = 13.6
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+# improve_placement loses track of cells beside the upright delay lines and fails its own check
+# (DPL-0033, then a crash). The legalizer alone places them cleanly.
+export ENABLE_DPO = 0
+
+# CLOCK TREE
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(BELUGA_FLOW)/cts_detach.tcl
+export POST_CTS_TCL = $(BELUGA_FLOW)/cts.tcl
+export SRAM_CLOCK_LEAD_NS = 0.6
+export HOLD_SLACK_MARGIN = 0.05
+
+# ROUTING
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5

@@ -1,0 +1,26 @@
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+FLOW_WORK ?= $(CURDIR)/build/flow
+FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/beluga_cfr/base
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES)
+
+.PHONY: synth floorplan place cts floorplan-check clean-flow
+
+synth:
+	$(ORFS) synth
+
+floorplan:
+	$(ORFS) floorplan
+
+place:
+	$(ORFS) $(FLOW_RESULTS)/3_3_place_gp.odb
+
+cts:
+	$(ORFS) cts
+
+floorplan-check:
+	FLOORPLAN_CHECK_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb openroad -no_init -exit -threads $(NUM_CORES) tests/floorplan_check.tcl
+
+clean-flow:
+	rm -rf $(FLOW_WORK)

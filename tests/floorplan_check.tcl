@@ -1,0 +1,286 @@
+proc env_or {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
+  return $default
+}
+
+set odb_file [env_or FLOORPLAN_CHECK_ODB build/flow/results/ihp-sg13g2/beluga_cfr/base/3_3_place_gp.odb]
+set config_file [env_or FLOORPLAN_CHECK_CONFIG flow/config.mk]
+set failures 0
+
+proc check {ok message} {
+  if {$ok} {
+    puts "PASS: $message"
+  } else {
+    puts "FAIL: $message"
+    incr ::failures
+  }
+}
+
+proc um {value} {
+  return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+# INPUTS
+if {![file exists $odb_file]} {
+  puts "FAIL: placed database $odb_file is missing"
+  exit 1
+}
+if {![file exists $config_file]} {
+  puts "FAIL: flow settings $config_file are missing"
+  exit 1
+}
+read_db $odb_file
+set block [ord::get_db_block]
+set settings {}
+set stream [open $config_file]
+foreach line [split [read $stream] "\n"] {
+  if {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} { dict set settings $name $value }
+}
+close $stream
+
+set core [$block getCoreArea]
+set core_left [um [$core xMin]]
+set core_bottom [um [$core yMin]]
+set core_right [um [$core xMax]]
+set core_top [um [$core yMax]]
+set core_width [expr {$core_right - $core_left}]
+set core_height [expr {$core_top - $core_bottom}]
+
+# OUTLINE AND UTILIZATION
+check [expr {abs($core_width / $core_height - 2.0) < 0.01}] \
+  [format "core %.2f x %.2f um is 2:1, long side west to east" $core_width $core_height]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {![$master isFiller] && ![string match sg13g2_decap* [$master getName]]} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+check [expr {$utilization <= 54.0}] [format "utilization %.2f%% (cells and SRAMs over the core) is at most 54%%" $utilization]
+check [expr {[dict get $settings BELUGA_UTILIZATION] == 0.535}] "the outline is sized for 53.5% utilization"
+
+# SRAM ROLES, ORIENTATION AND PIN EDGE
+set roles {*_64x64_* {coefficient R0 south} *_256x48_* {chip MX north} *_256x32_* {delay R270 west}}
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} continue
+  set expected {}
+  dict for {pattern role} $roles {
+    if {[string match $pattern [$master getName]]} { set expected $role }
+  }
+  if {$expected eq "" || ![regexp {u_stage([01])} [$inst getName] -> stage]} {
+    check 0 "SRAM [$inst getName] has a known role and stage"
+    continue
+  }
+  lassign $expected role orient side
+  dict set macros $stage $role $inst
+  set box [$inst getBBox]
+  set left [um [$box xMin]]
+  set bottom [um [$box yMin]]
+  set right [um [$box xMax]]
+  set top [um [$box yMax]]
+  check [expr {[$inst getPlacementStatus] in {FIRM LOCKED}}] "[$inst getName] is fixed"
+  check [expr {[$inst getOrient] eq $orient}] "[$inst getName] is $orient (found [$inst getOrient])"
+  set sums {0.0 0.0}
+  set count 0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+    set pin [$iterm getBBox]
+    lset sums 0 [expr {[lindex $sums 0] + [um [$pin xMin]] + [um [$pin xMax]]}]
+    lset sums 1 [expr {[lindex $sums 1] + [um [$pin yMin]] + [um [$pin yMax]]}]
+    incr count 2
+  }
+  set pin_x [expr {[lindex $sums 0] / $count}]
+  set pin_y [expr {[lindex $sums 1] / $count}]
+  set distances [dict create west [expr {$pin_x - $left}] east [expr {$right - $pin_x}] \
+    south [expr {$pin_y - $bottom}] north [expr {$top - $pin_y}]]
+  set facing [lindex [lsort -real -stride 2 -index 1 $distances] 0]
+  check [expr {$facing eq $side}] "[$inst getName] pins face $side (found $facing)"
+  check [expr {$left >= $core_left && $right <= $core_right && $bottom >= $core_bottom && $top <= $core_top}] \
+    "[$inst getName] lies inside the core"
+  switch $role {
+    coefficient { check [expr {abs($top - $core_top) < 0.01}] "[$inst getName] lies along the north edge" }
+    chip { check [expr {abs($bottom - $core_bottom) < 0.01}] "[$inst getName] lies along the south edge" }
+    delay {
+      set stage_right [expr {$core_left + ($stage + 1) * $core_width / 2.0}]
+      check [expr {$right <= $stage_right && $right > $stage_right - 200.0}] "[$inst getName] stands at the east end of stage $stage"
+      if {$stage == 1} {
+        check [expr {$core_right - $right >= 60.0}] [format "%s is %.2f um off the east edge (at least 60)" [$inst getName] [expr {$core_right - $right}]]
+      }
+    }
+  }
+  set stage_left [expr {$core_left + $stage * $core_width / 2.0}]
+  check [expr {$left >= $stage_left - 0.01 && $right <= $stage_left + $core_width / 2.0 + 0.01}] "[$inst getName] lies in the half of stage $stage"
+}
+foreach stage {0 1} {
+  foreach role {coefficient chip delay} {
+    check [dict exists $macros $stage $role] "stage $stage has its $role SRAM"
+  }
+}
+
+# KEEP-OUTS
+# No row reaches within 20 um of an SRAM, no cell centre lies there, and a channel narrower than
+# 40 um carries a soft blockage.
+set halo 20.0
+set soft {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$blockage isSoft]} { lappend soft [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]] }
+}
+set rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend rows [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+check [expr {[llength $rows] > 0}] "the core has rows"
+set keepouts {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set outline [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  set keepout [list [expr {[lindex $outline 0] - $halo}] [expr {[lindex $outline 1] - $halo}] \
+    [expr {[lindex $outline 2] + $halo}] [expr {[lindex $outline 3] + $halo}]]
+  set inside 0
+  foreach row $rows {
+    if {[lindex $row 0] < [lindex $keepout 2] - 0.01 && [lindex $row 2] > [lindex $keepout 0] + 0.01 &&
+        [lindex $row 1] < [lindex $keepout 3] - 0.01 && [lindex $row 3] > [lindex $keepout 1] + 0.01} { incr inside }
+  }
+  check [expr {$inside == 0}] "no row lies within the 20 um halo of [$inst getName] ($inside found)"
+  lappend keepouts [list [$inst getName] $keepout $outline]
+}
+set intruders 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+  set box [$inst getBBox]
+  set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+  foreach keepout $keepouts {
+    lassign [lindex $keepout 1] left bottom right top
+    if {$x > $left && $x < $right && $y > $bottom && $y < $top} { incr intruders }
+  }
+}
+# Global placement is not legal yet and leaves some cells, tie cells at the SRAM pins above all, on
+# the keep-outs, and the detailed placer moves them out. Only a legalized database is held to this.
+if {[regexp {(^|/)(3_5|3_place|4_|5_|6_)} [file tail $odb_file]]} {
+  check [expr {$intruders == 0}] "no cell centre lies within an SRAM halo ($intruders found)"
+} else {
+  puts "NOTE: $intruders cell centres lie within SRAM halos before legalization; not judged on [file tail $odb_file]"
+}
+set walls [list [list -1e9 -1e9 $core_left 1e9] [list $core_right -1e9 1e9 1e9] \
+  [list -1e9 -1e9 1e9 $core_bottom] [list -1e9 $core_top 1e9 1e9]]
+foreach keepout $keepouts {
+  lassign [lindex $keepout 2] left bottom right top
+  foreach other [concat [lmap item $keepouts {lindex $item 2}] $walls] {
+    lassign $other other_left other_bottom other_right other_top
+    set gap ""
+    if {min($top, $other_top) > max($bottom, $other_bottom) && $other_left >= $right} {
+      set gap [expr {$other_left - $right}]
+      set channel [list $right [expr {max($bottom, $other_bottom)}] $other_left [expr {min($top, $other_top)}]]
+    }
+    if {min($top, $other_top) > max($bottom, $other_bottom) && $other_right <= $left && $other_left < -1e8} {
+      set gap [expr {$left - $other_right}]
+      set channel [list $other_right [expr {max($bottom, $other_bottom)}] $left [expr {min($top, $other_top)}]]
+    }
+    if {min($right, $other_right) > max($left, $other_left) && $other_bottom >= $top} {
+      set gap [expr {$other_bottom - $top}]
+      set channel [list [expr {max($left, $other_left)}] $top [expr {min($right, $other_right)}] $other_bottom]
+    }
+    if {min($right, $other_right) > max($left, $other_left) && $other_top <= $bottom && $other_bottom < -1e8} {
+      set gap [expr {$bottom - $other_top}]
+      set channel [list [expr {max($left, $other_left)}] $other_top [expr {min($right, $other_right)}] $bottom]
+    }
+    if {$gap eq "" || $gap <= 0.01 || $gap >= 40.0} continue
+    set covered 0
+    foreach rect $soft {
+      if {[lindex $rect 0] <= [lindex $channel 0] + 0.01 && [lindex $rect 1] <= [lindex $channel 1] + 0.01 &&
+          [lindex $rect 2] >= [lindex $channel 2] - 0.01 && [lindex $rect 3] >= [lindex $channel 3] - 0.01} { set covered 1 }
+    }
+    check $covered [format "the %.2f um channel beside %s has a soft blockage" $gap [lindex $keepout 0]]
+  }
+}
+
+# PIN EDGES
+set die [$block getDieArea]
+set die_left [um [$die xMin]]
+set die_bottom [um [$die yMin]]
+set die_right [um [$die xMax]]
+set die_top [um [$die yMax]]
+set edges {
+  west  {in_*}
+  east  {out_*}
+  north {hclk hsel haddr* htrans* hwrite hsize* hwdata* hready hreadyout hrdata* hresp}
+  south {sample_clk sample_rst_n hresetn test_mode scan_en scan_in* scan_out*}
+}
+foreach {edge patterns} $edges {
+  set expected_edge [env_or FLOORPLAN_CHECK_EDGE_[string toupper $edge] $edge]
+  set along {}
+  set wrong {}
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set member 0
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} { set member 1 }
+    }
+    if {!$member} continue
+    incr count
+    set box [$bterm getBBox]
+    set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set distances [dict create west [expr {$x - $die_left}] east [expr {$die_right - $x}] \
+      south [expr {$y - $die_bottom}] north [expr {$die_top - $y}]]
+    set side [lindex [lsort -real -stride 2 -index 1 $distances] 0]
+    if {$side ne $expected_edge || [dict get $distances $side] > 1.0} { lappend wrong $name }
+    lappend along [expr {$side in {north south} ? $x : $y}]
+    foreach pin [$bterm getBPins] {
+      foreach pin_box [$pin getBoxes] {
+        if {[[$pin_box getTechLayer] getName] ni {Metal2 Metal3 Metal4 Metal5}} { lappend wrong "$name (layer)" }
+      }
+    }
+  }
+  check [expr {$count > 0 && [llength $wrong] == 0}] "$count pins on the $expected_edge edge ([llength $wrong] misplaced: [lrange $wrong 0 4])"
+  if {$count > 0} {
+    set middle [expr {([tcl::mathfunc::min {*}$along] + [tcl::mathfunc::max {*}$along]) / 2.0}]
+    set centre [expr {$edge in {north south} ? ($die_left + $die_right) / 2.0 : ($die_bottom + $die_top) / 2.0}]
+    set length [expr {$edge in {north south} ? $die_right - $die_left : $die_top - $die_bottom}]
+    check [expr {abs($middle - $centre) < 0.05 * $length}] [format "the $edge pins are centred (%.2f um off)" [expr {$middle - $centre}]]
+  }
+}
+
+# ROUTING LAYERS
+check [expr {[dict get $settings MIN_ROUTING_LAYER] eq "Metal2" && [dict get $settings MAX_ROUTING_LAYER] eq "Metal5"}] \
+  "signals route on Metal2 to Metal5 (Metal1 for pin access)"
+set stream [open [file join [file dirname $config_file] fastroute.tcl]]
+set fastroute [read $stream]
+close $stream
+check [regexp {set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5} $fastroute] "global routing is limited to Metal5"
+set top_metal2 0
+set supply_pin_layers {}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal2"} { incr top_metal2 }
+    }
+  }
+  if {[$net getSigType] in {POWER GROUND}} {
+    foreach bterm [$net getBTerms] {
+      foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] { dict set supply_pin_layers [[$box getTechLayer] getName] 1 }
+      }
+    }
+  }
+}
+check [expr {$top_metal2 == 0}] "TopMetal2 is empty ($top_metal2 shapes)"
+check [expr {[dict keys $supply_pin_layers] eq {TopMetal1}}] "supply pins are on TopMetal1 ([dict keys $supply_pin_layers])"
+
+if {$failures} {
+  puts "floorplan check: $failures failed"
+  exit 1
+}
+puts "floorplan check: all passed"
