@@ -279,6 +279,36 @@ foreach net [$block getNets] {
 check [expr {$top_metal2 == 0}] "TopMetal2 is empty ($top_metal2 shapes)"
 check [expr {[dict keys $supply_pin_layers] eq {TopMetal1}}] "supply pins are on TopMetal1 ([dict keys $supply_pin_layers])"
 
+# MACRO LEGALITY AND SUPPLIES
+# Every SRAM lies inside the core and clear of the others, and every supply pin of every instance
+# is on a supply net of its kind.
+set die [$block getDieArea]
+set boxes {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  check [expr {[$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin] && [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax]}] \
+    "[$inst getName] lies inside the core"
+  foreach other $boxes {
+    lassign $other name x0 y0 x1 y1
+    set apart [expr {[$box xMax] <= $x0 || $x1 <= [$box xMin] || [$box yMax] <= $y0 || $y1 <= [$box yMin]}]
+    check $apart "[$inst getName] does not overlap $name"
+  }
+  lappend boxes [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set unconnected {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ni {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $type} {
+      lappend unconnected "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+check [expr {[llength $unconnected] == 0}] "every supply pin is on a supply net ([llength $unconnected] not: [lrange $unconnected 0 4])"
+
 if {$failures} {
   puts "floorplan check: $failures failed"
   exit 1
