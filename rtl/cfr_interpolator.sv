@@ -22,7 +22,7 @@ module cfr_interpolator (
   localparam word_t HALF = word_t'(512);   // rnd(., 10)
 
   // h[0] to h[24]; h[j] = h[48 - j]
-  localparam logic signed [11:0] TAPS [25] = '{
+  localparam logic [299:0] TAPS = {
     -12'sd55, -12'sd22, 12'sd22, 12'sd69, 12'sd112, 12'sd140, 12'sd146, 12'sd123, 12'sd72, -12'sd4,
     -12'sd95, -12'sd186, -12'sd260, -12'sd300, -12'sd290, -12'sd219, -12'sd83, 12'sd113, 12'sd358,
     12'sd631, 12'sd907, 12'sd1159, 12'sd1361, 12'sd1492, 12'sd1538
@@ -32,7 +32,7 @@ module cfr_interpolator (
   function automatic logic [3*DIGITS-1:0] tap_digits(input int index);
     logic [12:0]           bits;
     logic [3*DIGITS-1:0]   digits;
-    bits = {TAPS[index <= 24 ? index : 48 - index], 1'b0};
+    bits = {TAPS[12 * (24 - (index <= 24 ? index : 48 - index)) +: 12], 1'b0};
     for (int r = 0; r < DIGITS; r++) begin
       digits[3*r] = bits[2*r+1] ^ bits[2*r];
       digits[3*r+1] = (bits[2*r+2] & !bits[2*r+1] & !bits[2*r]) | (!bits[2*r+2] & bits[2*r+1] & bits[2*r]);

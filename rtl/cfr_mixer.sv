@@ -105,12 +105,12 @@ module cfr_mixer #(
 
     // UP-MIX PRODUCTS
     // Phase 1 forms vi cos and vq cos, phase 2 -vq sin and vi sin; the sums close in phase 3.
-    word_t product_i [2];
-    word_t product_q [2];
+    word_t [1:0] product_i;
+    word_t [1:0] product_q;
     word_t sum_i;
     word_t sum_q;
-    word_t earlier_i [2];
-    word_t earlier_q [2];
+    word_t [1:0] earlier_i;
+    word_t [1:0] earlier_q;
     logic [17:0] trig_digits;
     logic [17:0] negated_digits;
 
@@ -155,8 +155,8 @@ module cfr_mixer #(
     logic [11:0] trig;
     logic [17:0] trig_digits;
     logic [17:0] multiplier_digits;
-    word_t       product [2];
-    word_t       earlier [2];
+    word_t [1:0] product;
+    word_t [1:0] earlier;
     word_t       sum;
 
     always_ff @(posedge clk or negedge rst_n) begin

@@ -159,6 +159,7 @@ module cfr_stage_sequencer (
   // STROBE QUEUE
   strobe_entry_t [QUEUE_DEPTH-1:0] queue;
   logic [QUEUE_DEPTH-1:0]          entry_expiring;
+  logic [QUEUE_DEPTH-1:0]          entry_valid;
   logic [QUEUE_DEPTH-1:0]          entry_free;
   logic [QUEUE_DEPTH-1:0]          entry_push;
   logic                            queue_overflow;
@@ -172,6 +173,7 @@ module cfr_stage_sequencer (
       entry_frame[i] = queue[i].frame;
       entry_symbol[i] = queue[i].symbol;
       entry_expiring[i] = queue[i].valid & (queue[i].age == 8'(OUTPUT_LAG - 1));
+      entry_valid[i] = queue[i].valid;
       entry_free[i] = ~queue[i].valid | entry_expiring[i];
     end
     for (int i = QUEUE_DEPTH - 1; i >= 0; i--) begin
@@ -199,14 +201,11 @@ module cfr_stage_sequencer (
         frame_error <= frame_fault;
         for (int i = 0; i < QUEUE_DEPTH; i++) begin
           if (entry_push[i]) begin
-            queue[i].valid <= 1'b1;
-            queue[i].frame <= sample_strobes[1];
-            queue[i].symbol <= sample_strobes[0];
-            queue[i].age <= 8'd0;
+            queue[i] <= {1'b1, sample_strobes[1], sample_strobes[0], 8'd0};
           end else if (entry_expiring[i]) begin
-            queue[i].valid <= 1'b0;
-          end else if (queue[i].valid) begin
-            queue[i].age <= queue[i].age + 8'd1;
+            queue[i] <= queue[i] & 11'h3FF;
+          end else if (entry_valid[i]) begin
+            queue[i] <= queue[i] + 11'd1;
           end
         end
       end

@@ -1459,6 +1459,7 @@ module beluga_cfr_tb;
     check_clean_status(first >= 0 && stream_length > first + LATENCY + 64 ? CORRECTING0 | CORRECTING1 : 32'h0,
                        "after case reset_tail");
     check_test_mode_reset();
+    check_test_mode_short_reset();
   endtask
 
   // In test mode the internal reset follows the pin, so the first edge after the
@@ -1481,6 +1482,37 @@ module beluga_cfr_tb;
     test_mode = 1'b0;
     hclk_cycles(6);
     status_check(OVERRUN, "after pulses at the first two edges after a reset in test mode");
+  endtask
+
+  // A reset pulse in test mode, short enough to hold no sample clock edge, within
+  // a sample cycle of the end of a write. The bank returns to its reset values and
+  // must not perform the finished request a second time.
+  bit short_reset_armed = 1'b0;
+
+  always begin : short_reset_pulser
+    wait (short_reset_armed);
+    @(posedge hreadyout);
+    @(negedge sample_clk);
+    #0.5;
+    sample_rst_n = 1'b0;
+    #1;
+    sample_rst_n = 1'b1;
+    short_reset_armed = 1'b0;
+  end
+
+  task automatic check_test_mode_short_reset();
+    test_mode = 1'b1;
+    hclk_cycles(4);
+    short_reset_armed = 1'b1;
+    ahb_write(threshold_address(1), 32'h0000_2468);
+    wait (!short_reset_armed);
+    hclk_cycles(8);
+    test_mode = 1'b0;
+    hclk_cycles(6);
+    shadow_reset();
+    ahb_check(threshold_address(1), 32'h0000_FFFF, "THRESHOLD(1) after a test-mode reset right behind its write");
+    status_check(32'h0, "after a test-mode reset right behind a write");
+    check_all_registers("after a test-mode reset right behind a write");
   endtask
 
   // HCLK RESET
@@ -1600,6 +1632,51 @@ module beluga_cfr_tb;
     hclk_reset_with_clock_stopped();
     finish_stream();
     check_clean_status(CORRECTING0 | CORRECTING1, "after case workload");
+    both_resets_with_request_held();
+  endtask
+
+  // Both resets fall together, as at power-up, while a write that timed out on the
+  // stopped sample clock still holds its request. The handshake clears, so the
+  // write never reaches the register bank.
+  task automatic both_resets_with_request_held();
+    logic [31:0] data;
+    bit          error;
+    logic [11:0] held;
+    held = threshold_address(0);
+    ahb_acquire();
+    stop_sample_clock();
+    ahb_transfer(held, 1'b1, SIZE_WORD, 32'h0000_2468, TRANS_NONSEQ, data, error);
+    ahb_release();
+    if (!error) begin
+      fail("both_resets", "write with the sample clock stopped answered OKAY");
+    end
+
+    #1;
+    sample_rst_n = 1'b0;
+    hresetn = 1'b0;
+    hclk_cycles(3);
+    sample_clock_enable = 1'b1;
+    hclk_cycles(3);
+    @(posedge hclk);
+    #1;
+    hresetn = 1'b1;
+    @(negedge sample_clk);
+    sample_rst_n = 1'b1;
+    hclk_cycles(6);
+    shadow_reset();
+
+    ahb_acquire();
+    ahb_transfer(held, 1'b0, SIZE_WORD, '0, TRANS_NONSEQ, data, error);
+    ahb_release();
+    if (error || ahb_wait_cycles >= TIMEOUT_WAITS) begin
+      fail("both_resets", $sformatf("first read after both resets: error %0d after %0d wait states", error,
+                                    ahb_wait_cycles));
+    end else if (data != 32'h0000_FFFF) begin
+      fail("both_resets", $sformatf("THRESHOLD(0) reads 0x%08h after both resets caught a timed-out write of it",
+                                    data));
+    end
+    check_all_registers("after both resets caught a timed-out write");
+    status_check(32'h0, "after both resets caught a timed-out write");
   endtask
 
   // STOPPED SAMPLE CLOCK
