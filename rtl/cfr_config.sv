@@ -59,8 +59,13 @@ module cfr_config #(
   logic [1:0]  window_late_flag;
 
   // HANDSHAKE
-  // The payload is held by the slave while the request is up, so it is used
-  // directly in the cycle in which the synchronized request rises.
+  // The payload is captured into this domain in the cycle after the synchronized request rises,
+  // so the crossing ends on these registers and the decode below starts from them.
+  logic [9:0]  held_address;
+  logic        held_write;
+  logic [31:0] held_write_data;
+  logic        captured;
+
   cfr_sync u_request_sync (
     .clk      (clk),
     .rst_n    (rst_n),
@@ -70,25 +75,35 @@ module cfr_config #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      captured <= 1'b0;
       acknowledge <= 1'b0;
     end else begin
-      acknowledge <= request_seen;
+      captured <= request_seen;
+      acknowledge <= captured;
     end
   end
 
-  assign perform = request_seen & ~acknowledge;
-  assign write = perform & request_write;
+  always_ff @(posedge clk) begin
+    if (request_seen && !captured) begin
+      held_address <= request_address;
+      held_write <= request_write;
+      held_write_data <= request_write_data;
+    end
+  end
+
+  assign perform = captured & ~acknowledge;
+  assign write = perform & held_write;
 
   // ADDRESS DECODE
-  assign control_selected = (request_address[9:3] == 7'h00);
-  assign control_index = request_address[2:0];
-  assign carrier_selected = (request_address[9:3] == 7'h02);
-  assign carrier = request_address[2:1];
-  assign code_selected = request_address[0];
-  assign limit_selected = (request_address[9:7] == 3'b010);
-  assign limit_stage = request_address[6];
+  assign control_selected = (held_address[9:3] == 7'h00);
+  assign control_index = held_address[2:0];
+  assign carrier_selected = (held_address[9:3] == 7'h02);
+  assign carrier = held_address[2:1];
+  assign code_selected = held_address[0];
+  assign limit_selected = (held_address[9:7] == 3'b010);
+  assign limit_stage = held_address[6];
 
-  assign commit_write = write & control_selected & (control_index == 3'd3) & request_write_data[0];
+  assign commit_write = write & control_selected & (control_index == 3'd3) & held_write_data[0];
   assign status_write = write & control_selected & (control_index == 3'd2);
 
   // THRESHOLDS
@@ -97,7 +112,7 @@ module cfr_config #(
       if (!rst_n) begin
         threshold[s] <= 16'hFFFF;
       end else if (write && control_selected && control_index == 3'(4 + s)) begin
-        threshold[s] <= request_write_data[15:0];
+        threshold[s] <= held_write_data[15:0];
       end
     end
   end
@@ -107,9 +122,9 @@ module cfr_config #(
     assign limit_write[s] = write & limit_selected & (limit_stage == 1'(s));
   end
 
-  assign limit_carrier = request_address[5:4];
-  assign limit_code = request_address[3:0];
-  assign limit_write_data = request_write_data[15:0];
+  assign limit_carrier = held_address[5:4];
+  assign limit_code = held_address[3:0];
+  assign limit_write_data = held_write_data[15:0];
 
   // CARRIER BANK AND COMMIT SET
   for (genvar c = 0; c < CARRIERS; c++) begin : gen_carrier
@@ -119,9 +134,9 @@ module cfr_config #(
         scramble_code[c] <= 18'd0;
       end else if (write && carrier_selected && carrier == 2'(c)) begin
         if (code_selected) begin
-          scramble_code[c] <= request_write_data[17:0];
+          scramble_code[c] <= held_write_data[17:0];
         end else begin
-          nco_freq[c] <= request_write_data;
+          nco_freq[c] <= held_write_data;
         end
       end
     end
@@ -167,10 +182,10 @@ module cfr_config #(
       frame_error_flag <= 2'b00;
       window_late_flag <= 2'b00;
     end else if (status_write) begin
-      overrun_flag <= (|overrun) | (overrun_flag & ~request_write_data[8]);
-      symbol_error_flag <= symbol_error | (symbol_error_flag & ~request_write_data[10:9]);
-      frame_error_flag <= frame_error | (frame_error_flag & ~request_write_data[12:11]);
-      window_late_flag <= window_late | (window_late_flag & ~request_write_data[14:13]);
+      overrun_flag <= (|overrun) | (overrun_flag & ~held_write_data[8]);
+      symbol_error_flag <= symbol_error | (symbol_error_flag & ~held_write_data[10:9]);
+      frame_error_flag <= frame_error | (frame_error_flag & ~held_write_data[12:11]);
+      window_late_flag <= window_late | (window_late_flag & ~held_write_data[14:13]);
     end else begin
       overrun_flag <= (|overrun) | overrun_flag;
       symbol_error_flag <= symbol_error | symbol_error_flag;
@@ -207,7 +222,7 @@ module cfr_config #(
 
   // Read data is held with the acknowledge and needs no reset.
   always_ff @(posedge clk) begin
-    if (perform && !request_write) begin
+    if (perform && !held_write) begin
       read_data <= register_value;
     end
   end
