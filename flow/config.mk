@@ -56,7 +56,10 @@ export BELUGA_STRAP_OFFSET = 13.6
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(BELUGA_FLOW)/supplies.tcl
+# The scan chains are stitched in placement order once global placement is done. The stock flow's
+# placement without pins, where stitching usually goes, is skipped here because the pins are placed
+# with the floorplan.
+export POST_GLOBAL_PLACE_TCL = $(BELUGA_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(BELUGA_FLOW)/supplies.tcl
 # improve_placement loses track of cells beside the upright delay lines and fails its own check
 # (DPL-0033, then a crash). The legalizer alone places them cleanly.

@@ -5,7 +5,7 @@ FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/beluga_cfr/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place cts floorplan-check clean-flow
+.PHONY: synth floorplan place cts floorplan-check scan-check clean-flow
 
 synth:
 	$(ORFS) synth
@@ -21,6 +21,10 @@ cts:
 
 floorplan-check:
 	FLOORPLAN_CHECK_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb openroad -no_init -exit -threads $(NUM_CORES) tests/floorplan_check.tcl
+
+scan-check:
+	NUM_CORES=$(NUM_CORES) tests/scan_shift.sh $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_RESULTS)/scan_chains.txt \
+	  $(FLOW_WORK)/scan_shift
 
 clean-flow:
 	rm -rf $(FLOW_WORK)

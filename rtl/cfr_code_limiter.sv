@@ -94,11 +94,19 @@ module cfr_code_limiter #(
 
   // NORMALISATION
   // The core works on 16 bits: both parts shift right by the smallest s that brings the larger
-  // magnitude under 2^15, and a limited result shifts back by the same s.
+  // magnitude under 2^15, and a limited result shifts back by the same s. The coefficient is
+  // captured at the macro's pins, s is found in the next cycle and the shift done in the one after.
+  // Coefficients come at least four cycles apart, so the capture register holds through both.
+  logic        captured_valid;
+  logic signed [27:0] captured_i;
+  logic signed [27:0] captured_q;
   logic [27:0] magnitude_i;
   logic [27:0] magnitude_q;
   logic [27:0] magnitude_or;
   logic [3:0]  shift;
+  logic        shift_valid;
+  logic [3:0]  shift_selected;
+  logic [15:0] shift_limit;
   logic [23:0] limit_scaled;
   logic        normal_valid;
   logic signed [15:0] normal_i;
@@ -110,13 +118,34 @@ module cfr_code_limiter #(
   logic signed [16:0] core_i;
   logic signed [16:0] core_q;
   logic        core_active;
-  logic signed [27:0] held_i;
-  logic signed [27:0] held_q;
+  logic signed [27:0] normal_held_i;
+  logic signed [27:0] normal_held_q;
   logic signed [27:0] core_coefficient_i;
   logic signed [27:0] core_coefficient_q;
 
-  assign magnitude_i = coefficient_i[27] ? 28'(-coefficient_i) : coefficient_i;
-  assign magnitude_q = coefficient_q[27] ? 28'(-coefficient_q) : coefficient_q;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      captured_valid <= 1'b0;
+      shift_valid <= 1'b0;
+      normal_valid <= 1'b0;
+    end else begin
+      captured_valid <= coefficient_valid;
+      shift_valid <= captured_valid;
+      normal_valid <= shift_valid;
+    end
+  end
+
+  // CAPTURE
+  always_ff @(posedge clk) begin
+    if (coefficient_valid) begin
+      captured_i <= coefficient_i;
+      captured_q <= coefficient_q;
+    end
+  end
+
+  // SHIFT
+  assign magnitude_i = captured_i[27] ? 28'(-captured_i) : captured_i;
+  assign magnitude_q = captured_q[27] ? 28'(-captured_q) : captured_q;
   assign magnitude_or = magnitude_i | magnitude_q;
 
   always_comb begin
@@ -128,24 +157,24 @@ module cfr_code_limiter #(
     end
   end
 
-  assign limit_scaled = {limit_selected, 8'd0} >> shift;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      normal_valid <= 1'b0;
-    end else begin
-      normal_valid <= coefficient_valid;
+  always_ff @(posedge clk) begin
+    if (captured_valid) begin
+      shift_selected <= shift;
+      shift_limit <= limit_selected;
     end
   end
 
+  // SCALED INPUTS
+  assign limit_scaled = {shift_limit, 8'd0} >> shift_selected;
+
   always_ff @(posedge clk) begin
-    if (coefficient_valid) begin
-      normal_i <= 16'($signed(coefficient_i) >>> shift);
-      normal_q <= 16'($signed(coefficient_q) >>> shift);
+    if (shift_valid) begin
+      normal_i <= 16'(captured_i >>> shift_selected);
+      normal_q <= 16'(captured_q >>> shift_selected);
       normal_limit <= (limit_scaled[23:16] != '0) ? 16'hFFFF : limit_scaled[15:0];
-      normal_shift <= shift;
-      held_i <= coefficient_i;
-      held_q <= coefficient_q;
+      normal_shift <= shift_selected;
+      normal_held_i <= captured_i;
+      normal_held_q <= captured_q;
     end
   end
 
@@ -192,8 +221,8 @@ module cfr_code_limiter #(
 
   always_ff @(posedge clk) begin
     if (normal_valid) begin
-      wait_i[wait_write] <= held_i;
-      wait_q[wait_write] <= held_q;
+      wait_i[wait_write] <= normal_held_i;
+      wait_q[wait_write] <= normal_held_q;
       wait_shift[wait_write] <= normal_shift;
     end
   end

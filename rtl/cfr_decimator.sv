@@ -2,7 +2,7 @@
 module cfr_decimator (
   input  logic               clk,
   input  logic               rst_n,
-  input  logic [3:0]         slot_cycle,
+  input  logic               slot_start,    // phase 0 of a slot
   input  logic               step,          // phase 0: accumulate this slot's sample
   input  logic [2:0]         offset,        // phase 0: sample position in its chip
   input  logic               chip,          // phase 0: the oldest chip completes
@@ -99,7 +99,7 @@ module cfr_decimator (
   // 8 s - offset samples later. Multiplier a serves slots 3 and 4, b slots 2 and 5, c slots 1 and
   // 6, so the narrow outer taps share multipliers. Phases 0 and 1 multiply zi, phases 2 and 3 zq.
   // Slot 0, tap h[0] = -55 of the completing chip, is added by shifts in its final sum.
-  logic        stepping;
+  logic [3:1]  phase;
   logic [2:0]  held_offset;
   logic        held_chip;
   logic [2:0]  current_offset;
@@ -111,23 +111,28 @@ module cfr_decimator (
   logic [3*DIGITS-1:0] digits_b;
   logic [3*DIGITS-1:0] digits_c;
 
+  // Phases 1 to 3 of a slot that filters. They are counted here, so that the sequencer's phase
+  // flops drive no multiplier, and qualified by step, so that synthesis keeps them apart from
+  // the other units' copies.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stepping <= 1'b0;
+      phase <= '0;
       held_offset <= '0;
       held_chip <= 1'b0;
-    end else if (slot_cycle[0]) begin
-      stepping <= step;
-      held_offset <= offset;
-      held_chip <= chip;
+    end else begin
+      phase <= {phase[2:1], slot_start && step};
+      if (slot_start) begin
+        held_offset <= offset;
+        held_chip <= chip;
+      end
     end
   end
 
-  assign current_offset = slot_cycle[0] ? offset : held_offset;
-  assign current_chip = slot_cycle[0] ? chip : held_chip;
-  assign multiplying = slot_cycle[0] ? step : stepping && (slot_cycle[1] || slot_cycle[2] || slot_cycle[3]);
-  assign second = slot_cycle[1] || slot_cycle[3];
-  assign operand = slot_cycle[0] || slot_cycle[1] ? in_i : in_q;
+  assign current_offset = phase[1] || phase[2] || phase[3] ? held_offset : offset;
+  assign current_chip = slot_start ? chip : held_chip;
+  assign multiplying = slot_start ? step : phase[1] || phase[2] || phase[3];
+  assign second = phase[1] || phase[3];
+  assign operand = phase[2] || phase[3] ? in_q : in_i;
 
   always_comb begin
     digits_a = '0;
@@ -168,8 +173,8 @@ module cfr_decimator (
       accumulating <= multiplying;
       product_second <= second;
       product_shift <= current_offset == 3'd0;
-      product_complete <= multiplying && current_offset == 3'd0 && current_chip && (slot_cycle[0] || slot_cycle[1]);
-      product_q <= slot_cycle[1];
+      product_complete <= multiplying && current_offset == 3'd0 && current_chip && (slot_start || phase[1]);
+      product_q <= phase[1];
     end
   end
 
@@ -225,16 +230,19 @@ module cfr_decimator (
   // COMPLETED CHIP
   // The chip leaving slot 1 takes its last term, -55 z = 8 z + z - 64 z, while the sample is at
   // the input: zi in phase 1 from ring entry 0, zq in phase 2 from entry 1, where its slot 1 sum
-  // waits behind the second zi sum.
-  word_t wide_operand;
-  word_t chip_base;
+  // waits behind the second zi sum. Each part has its own adder, which keeps the operand select
+  // out of the path.
+  word_t wide_i;
+  word_t wide_q;
   /* verilator lint_off UNUSEDSIGNAL */
-  word_t completed;   // the low eight bits fall to the rounding
+  word_t completed_i;   // the low eight bits fall to the rounding
+  word_t completed_q;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign wide_operand = word_t'(operand);
-  assign chip_base = product_q ? ring_c[1] : ring_c[0];
-  assign completed = chip_base + (wide_operand << 3) + wide_operand - (wide_operand << 6);
+  assign wide_i = word_t'(in_i);
+  assign wide_q = word_t'(in_q);
+  assign completed_i = ring_c[0] + (wide_i << 3) + wide_i - (wide_i << 6);
+  assign completed_q = ring_c[1] + (wide_q << 3) + wide_q - (wide_q << 6);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -245,9 +253,9 @@ module cfr_decimator (
       out_valid <= accumulating && product_complete && product_q;
       if (accumulating && product_complete) begin
         if (product_q) begin
-          out_q <= completed[31:8];
+          out_q <= completed_q[31:8];
         end else begin
-          out_i <= completed[31:8];
+          out_i <= completed_i[31:8];
         end
       end
     end

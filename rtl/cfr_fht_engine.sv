@@ -36,7 +36,7 @@ module cfr_fht_engine #(
   localparam int FILL = 18;                               // advances before a block's first output
   localparam int TOTAL = FORWARD + CHIPS + FILL;
   localparam int COUNT_WIDTH = $clog2(TOTAL + 1);
-  localparam int QUEUE_DEPTH = (CARRIERS > 3) ? 4 : 2;    // covers one lane burst between pushes
+  localparam int QUEUE_DEPTH = 4;                       // covers a lane burst and the flush without pop credit
   localparam int POINTER_WIDTH = $clog2(QUEUE_DEPTH);
   localparam int QUEUE_COUNT_WIDTH = $clog2(QUEUE_DEPTH + 1);
 
@@ -49,7 +49,7 @@ module cfr_fht_engine #(
   logic        forward_reading;
   logic        read_issue;
   logic        idle_issue;
-  logic [1:0]  idle_pipe;
+  logic [2:0]  idle_pipe;         // follows the chip buffer's three-cycle read
   count_t      issued;
 
   logic        limit_open;
@@ -59,6 +59,7 @@ module cfr_fht_engine #(
 
   logic        forward_phase;
   logic        flush;
+  logic        flush_open;        // every limited coefficient has entered the pipeline
   logic        request;
   count_t      requested;
   logic        advance;
@@ -132,7 +133,7 @@ module cfr_fht_engine #(
       issued <= '0;
       idle_pipe <= '0;
     end else begin
-      idle_pipe <= {idle_pipe[0], idle_issue};
+      idle_pipe <= {idle_pipe[1:0], idle_issue};
       if (read_issue || idle_issue) begin
         issued <= issued + 1'b1;
       end
@@ -177,15 +178,18 @@ module cfr_fht_engine #(
   // ADVANCE
   // Forward chips, then limited coefficients, then the flush. Each request loads the source
   // register and moves the pipeline one cycle later. The flush waits for room in the return queue,
-  // counting the pushes already on their way and this cycle's pop.
+  // counting the pushes already on their way. This cycle's pop is left out, so that the grant
+  // stays off the request path.
   assign return_count_next = return_count + QUEUE_COUNT_WIDTH'(return_output_valid) - QUEUE_COUNT_WIDTH'(return_pop);
-  assign flush = busy & (requested >= count_t'(FORWARD + CHIPS)) & (requested != count_t'(TOTAL))
-                 & ((return_count_next + QUEUE_COUNT_WIDTH'(advance & advance_return)) < QUEUE_COUNT_WIDTH'(QUEUE_DEPTH));
-  assign request = engine_read_valid | idle_pipe[1] | limited_valid | flush;
+  assign flush = busy & flush_open & (requested != count_t'(TOTAL))
+                 & ((return_count + QUEUE_COUNT_WIDTH'(return_output_valid) + QUEUE_COUNT_WIDTH'(advance & advance_return))
+                    < QUEUE_COUNT_WIDTH'(QUEUE_DEPTH));
+  assign request = engine_read_valid | idle_pipe[2] | limited_valid | flush;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       requested <= '0;
+      flush_open <= 1'b0;
       forward_phase <= 1'b0;
       advance <= 1'b0;
       advance_coeff <= 1'b0;
@@ -194,6 +198,7 @@ module cfr_fht_engine #(
       return_output_valid <= 1'b0;
     end else if (window_start) begin
       requested <= '0;
+      flush_open <= 1'b0;
       forward_phase <= 1'b1;
       advance <= 1'b0;
       advance_coeff <= 1'b0;
@@ -203,6 +208,9 @@ module cfr_fht_engine #(
     end else begin
       if (request) begin
         requested <= requested + 1'b1;
+      end
+      if (request && requested == count_t'(FORWARD + CHIPS - 1)) begin
+        flush_open <= 1'b1;
       end
       if (request && requested == count_t'(FORWARD - 1)) begin
         forward_phase <= 1'b0;

@@ -2,17 +2,17 @@
 module cfr_interpolator (
   input  logic               clk,
   input  logic               rst_n,
-  input  logic [3:0]         slot_cycle,
-  input  logic               load,          // phase 3: shift in the newest chip
+  input  logic               slot_start,    // phase 0 of a slot
+  input  logic               load,          // shift in the newest chip
   input  logic signed [19:0] chip_i,
   input  logic signed [19:0] chip_q,
   input  logic               step,          // phase 0: interpolate one sample in this slot
   input  logic [2:0]         offset,        // phase 0: sample position after the newest centre
-  output logic signed [17:0] out_i,         // from the end of phase 2
-  output logic signed [17:0] out_q          // from the cycle after phase 3
+  output logic signed [17:0] out_i,         // from phase 3
+  output logic signed [17:0] out_q          // from the next phase 1
 );
 
-  localparam int CHIPS = 7;
+  localparam int CHIPS = 6;
   localparam int MULTIPLICAND_WIDTH = 20;
   localparam int DIGITS = 6;
   localparam int PRODUCT_WIDTH = 35;
@@ -93,10 +93,32 @@ module cfr_interpolator (
     return {rows[0], rows[1]};
   endfunction
 
+  // SLOT PHASES
+  // Phases 1 to 3 of a slot that interpolates. They are counted here, so that the sequencer's
+  // phase flops drive no multiplier, and qualified by step, so that synthesis keeps them apart
+  // from the other units' copies.
+  logic [3:1] phase;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase <= '0;
+    end else begin
+      phase <= {phase[2:1], slot_start && step};
+    end
+  end
+
   // CHIP HISTORY
   // Entry k holds the chip 8 k + offset samples after the output sample, which takes tap h[offset + 8 k].
+  // The chip leaving entry 5 lives on only as its term of tap h[48], which counts at offset 0.
   logic signed [19:0] history_i [CHIPS];
   logic signed [19:0] history_q [CHIPS];
+  word_t              edge_i;   // rounding constant and the entry 6 term, -55 w = 8 w + w - 64 w
+  word_t              edge_q;
+  word_t              fifth_i;
+  word_t              fifth_q;
+
+  assign fifth_i = word_t'(history_i[5]);
+  assign fifth_q = word_t'(history_q[5]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -104,7 +126,11 @@ module cfr_interpolator (
         history_i[k] <= '0;
         history_q[k] <= '0;
       end
-    end else if (load && slot_cycle[3]) begin
+      edge_i <= HALF;
+      edge_q <= HALF;
+    end else if (load) begin
+      edge_i <= HALF + (fifth_i << 3) + fifth_i - (fifth_i << 6);
+      edge_q <= HALF + (fifth_q << 3) + fifth_q - (fifth_q << 6);
       history_i[0] <= chip_i;
       history_q[0] <= chip_q;
       for (int k = 1; k < CHIPS; k++) begin
@@ -118,7 +144,6 @@ module cfr_interpolator (
   // Multiplier a takes entries 2 and 3, b entries 1 and 4, c entries 0 and 5, for I in phases 0
   // and 1 and for Q in phases 2 and 3. Entry 6 only counts at offset 0, with tap h[48] = -55,
   // and is added by shifts in the first sum.
-  logic        interpolating;
   logic [2:0]  held_offset;
   logic [2:0]  current_offset;
   logic        multiplying;
@@ -133,18 +158,16 @@ module cfr_interpolator (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      interpolating <= 1'b0;
       held_offset <= '0;
-    end else if (slot_cycle[0]) begin
-      interpolating <= step;
+    end else if (slot_start) begin
       held_offset <= offset;
     end
   end
 
-  assign current_offset = slot_cycle[0] ? offset : held_offset;
-  assign multiplying = slot_cycle[0] ? step : interpolating && (slot_cycle[1] || slot_cycle[2] || slot_cycle[3]);
-  assign second = slot_cycle[1] || slot_cycle[3];
-  assign quadrature = slot_cycle[2] || slot_cycle[3];
+  assign current_offset = phase[1] || phase[2] || phase[3] ? held_offset : offset;
+  assign multiplying = slot_start ? step : phase[1] || phase[2] || phase[3];
+  assign second = phase[1] || phase[3];
+  assign quadrature = phase[2] || phase[3];
 
   always_comb begin
     if (quadrature) begin
@@ -171,10 +194,8 @@ module cfr_interpolator (
     end
   end
 
-  // The first sum of a component starts from the rounding constant and the entry 6 term,
-  // -55 w = 8 w + w - 64 w, formed here to keep it out of the accumulate cycle.
-  logic signed [19:0] edge_sample;
-  word_t edge_chip;
+  // The first sum of a component starts from the rounding constant, with the entry 6 term at
+  // offset 0. That term is formed when the chip moves into entry 6.
   word_t product_a [2];
   word_t product_b [2];
   word_t product_c [2];
@@ -183,14 +204,18 @@ module cfr_interpolator (
   logic  product_second;
   logic  product_quadrature;
 
-  assign edge_sample = current_offset == 3'd0 ? (quadrature ? history_q[6] : history_i[6]) : '0;
-  assign edge_chip = word_t'(edge_sample);
 
   always_ff @(posedge clk) begin
     {product_a[0], product_a[1]} <= booth_product(operand_a, digits_a);
     {product_b[0], product_b[1]} <= booth_product(operand_b, digits_b);
     {product_c[0], product_c[1]} <= booth_product(operand_c, digits_c);
-    start <= HALF + (edge_chip << 3) + edge_chip - (edge_chip << 6);
+    if (current_offset != 3'd0) begin
+      start <= HALF;
+    end else if (quadrature) begin
+      start <= edge_q;
+    end else begin
+      start <= edge_i;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -206,26 +231,16 @@ module cfr_interpolator (
   end
 
   // ACCUMULATE STAGE
-  // The second sum of a component closes it and saturates.
+  // The second sum of a component closes it. Its rounded value is saturated on the way out,
+  // where the up-mix registers it before its multipliers.
   word_t accumulator;
   word_t base;
   word_t total;
-  logic signed [24:0] rounded;
-  logic signed [17:0] saturated;
+  logic signed [24:0] rounded_i;
+  logic signed [24:0] rounded_q;
 
   assign base = product_second ? accumulator : start;
   assign total = base + product_a[0] + product_a[1] + product_b[0] + product_b[1] + product_c[0] + product_c[1];
-  assign rounded = 25'($signed(total) >>> 10);
-
-  always_comb begin
-    if (rounded > 25'sd131071) begin
-      saturated = 18'sd131071;
-    end else if (rounded < -25'sd131072) begin
-      saturated = -18'sd131072;
-    end else begin
-      saturated = 18'(rounded);
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (accumulating && !product_second) begin
@@ -235,15 +250,29 @@ module cfr_interpolator (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      out_i <= '0;
-      out_q <= '0;
+      rounded_i <= '0;
+      rounded_q <= '0;
     end else if (accumulating && product_second) begin
       if (product_quadrature) begin
-        out_q <= saturated;
+        rounded_q <= 25'($signed(total) >>> 10);
       end else begin
-        out_i <= saturated;
+        rounded_i <= 25'($signed(total) >>> 10);
       end
     end
   end
+
+  // SATURATION
+  function automatic logic signed [17:0] saturate(input logic signed [24:0] value);
+    if (value > 25'sd131071) begin
+      return 18'sd131071;
+    end else if (value < -25'sd131072) begin
+      return -18'sd131072;
+    end else begin
+      return 18'(value);
+    end
+  endfunction
+
+  assign out_i = saturate(rounded_i);
+  assign out_q = saturate(rounded_q);
 
 endmodule

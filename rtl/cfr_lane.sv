@@ -4,7 +4,11 @@ module cfr_lane #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  // Every unit counts its own phases from slot_start, which keeps the sequencer's phase flops
+  // off the multipliers, so slot_cycle is left unused.
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [3:0]         slot_cycle,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic               slot_start,
 
   // DOWN PATH
@@ -56,23 +60,33 @@ module cfr_lane #(
     return wide_a + wide_b + 26'(negate_a) + 26'(negate_b);
   endfunction
 
+  // SLOT PHASES
+  logic [3:1] phase;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase <= '0;
+    end else begin
+      phase <= {phase[2:1], slot_start};
+    end
+  end
+
   // SLOT STROBES HELD AFTER PHASE 0
-  logic write_held;
-  logic write_first_held;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic write_held;   // lane 0 makes its requests in phase 0 and needs neither
   logic read_held;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic read_pending;
   logic load_due;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_held <= 1'b0;
-      write_first_held <= 1'b0;
       read_held <= 1'b0;
       read_pending <= 1'b0;
       load_due <= 1'b0;
     end else if (slot_start) begin
       write_held <= chip_write;
-      write_first_held <= chip_frame_first;
       read_held <= return_read;
       read_pending <= return_read;
       load_due <= read_pending;
@@ -156,9 +170,9 @@ module cfr_lane #(
     .rst_n        (rst_n),
     .load         (1'b0),
     .load_phase   ('0),
-    .advance      (slot_cycle[1] && down_stepping),
+    .advance      (phase[1] && down_stepping),
     .frequency    (down_freq),
-    .sine         (slot_cycle[1]),
+    .sine         (phase[1]),
     .table_index  (down_index),
     .table_negate (down_negate),
     .phase        (down_phase)
@@ -169,9 +183,9 @@ module cfr_lane #(
     .rst_n        (rst_n),
     .load         (up_take),
     .load_phase   (down_start_phase),
-    .advance      (slot_cycle[1] && up_stepping),
+    .advance      (phase[1] && up_stepping),
     .frequency    (up_freq),
-    .sine         (slot_cycle[3]),
+    .sine         (phase[3]),
     .table_index  (up_index),
     .table_negate (up_negate),
     /* verilator lint_off PINCONNECTEMPTY */
@@ -179,8 +193,8 @@ module cfr_lane #(
     /* verilator lint_on PINCONNECTEMPTY */
   );
 
-  assign table_index = slot_cycle[0] || slot_cycle[1] ? down_index : up_index;
-  assign table_negate = slot_cycle[0] || slot_cycle[1] ? down_negate : up_negate;
+  assign table_index = phase[2] || phase[3] ? up_index : down_index;
+  assign table_negate = phase[2] || phase[3] ? up_negate : down_negate;
 
   cfr_sine_table u_sine_table (
     .index (table_index),
@@ -198,22 +212,22 @@ module cfr_lane #(
       up_cosine <= '0;
       up_sine <= '0;
     end else begin
-      if (slot_cycle[0]) begin
+      if (slot_start) begin
         down_cosine <= table_word;
       end
-      if (slot_cycle[1]) begin
+      if (phase[1]) begin
         down_sine <= table_word;
       end
-      if (slot_cycle[2] && down_took) begin
+      if (phase[2] && down_took) begin
         start_cosine <= down_cosine;
         start_sine <= down_sine;
       end
-      if (slot_cycle[2]) begin
+      if (phase[2]) begin
         up_cosine <= table_word;
       end else if (up_take) begin
         up_cosine <= start_cosine;
       end
-      if (slot_cycle[3]) begin
+      if (phase[3]) begin
         up_sine <= table_word;
       end else if (up_take) begin
         up_sine <= start_sine;
@@ -232,7 +246,7 @@ module cfr_lane #(
   ) u_down_mix (
     .clk        (clk),
     .rst_n      (rst_n),
-    .slot_cycle (slot_cycle),
+    .slot_start (slot_start),
     .step       (down_step),
     .in_i       (error_i),
     .in_q       (error_q),
@@ -250,7 +264,7 @@ module cfr_lane #(
   cfr_decimator u_decimator (
     .clk        (clk),
     .rst_n      (rst_n),
-    .slot_cycle (slot_cycle),
+    .slot_start (slot_start),
     .step       (filter_step),
     .offset     (filter_offset),
     .chip       (filter_chip),
@@ -271,11 +285,7 @@ module cfr_lane #(
   logic [1:0]  descramble_restart_code;
   logic [47:0] running_chip;
   logic [47:0] restarted_chip;
-  logic        write_now;
-  logic        write_first_now;
 
-  assign write_now = slot_start ? chip_write : write_held;
-  assign write_first_now = slot_start ? chip_frame_first : write_first_held;
 
   cfr_scrambler u_descrambler (
     .clk          (clk),
@@ -302,15 +312,37 @@ module cfr_lane #(
     return {24'(sum_i >>> 1), 24'(sum_q >>> 1)};
   endfunction
 
+  // At the frame's first chip the restarted word replaces the running one in phase 0, which
+  // leaves lane 0 alone with a select on its write data.
   always_ff @(posedge clk) begin
     if (filtered_valid) begin
       running_chip <= descramble(filtered_i, filtered_q, descramble_code);
       restarted_chip <= descramble(filtered_i, filtered_q, descramble_restart_code);
+    end else if (slot_start && chip_write && chip_frame_first) begin
+      running_chip <= restarted_chip;
     end
   end
 
-  assign chip_write_request = write_now && slot_cycle[CARRIER];
-  assign chip_write_data = write_first_now ? restarted_chip : running_chip;
+  if (CARRIER == 0) begin : gen_first_write
+    assign chip_write_request = slot_start && chip_write;
+    assign chip_write_data = slot_start && chip_frame_first ? restarted_chip : running_chip;
+  end else begin : gen_later_write
+    // Registered in the phase before the lane's own.
+    logic [3:0] slot_phase;
+    logic       write_now;
+
+    assign slot_phase = {phase, slot_start};
+    assign write_now = slot_start ? chip_write : write_held;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        chip_write_request <= 1'b0;
+      end else begin
+        chip_write_request <= write_now && slot_phase[CARRIER-1];
+      end
+    end
+    assign chip_write_data = running_chip;
+  end
 
   // RESCRAMBLER
   logic        rescrambler_valid;
@@ -320,12 +352,26 @@ module cfr_lane #(
   logic [1:0]  return_code;
   logic        return_zero;
   logic [47:0] return_word;
-  logic        read_now;
   logic        read_start;
 
-  assign read_now = slot_start ? return_read : read_held;
   assign read_start = slot_start && return_read;
-  assign return_read_request = read_now && slot_cycle[CARRIER];
+  if (CARRIER == 0) begin : gen_first_read
+    assign return_read_request = read_start;
+  end else begin : gen_later_read
+    logic [3:0] slot_phase;
+    logic       read_now;
+
+    assign slot_phase = {phase, slot_start};
+    assign read_now = slot_start ? return_read : read_held;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        return_read_request <= 1'b0;
+      end else begin
+        return_read_request <= read_now && slot_phase[CARRIER-1];
+      end
+    end
+  end
 
   cfr_scrambler u_rescrambler (
     .clk          (clk),
@@ -376,8 +422,8 @@ module cfr_lane #(
   cfr_interpolator u_interpolator (
     .clk        (clk),
     .rst_n      (rst_n),
-    .slot_cycle (slot_cycle),
-    .load       (load_due),
+    .slot_start (slot_start),
+    .load       (load_due && phase[3]),
     .chip_i     (history_in_i),
     .chip_q     (history_in_q),
     .step       (interp_step),
@@ -400,6 +446,9 @@ module cfr_lane #(
   end
 
   // UP-MIX
+  // The up-mix registers its factors in phase 0, before a take has reached up_cosine and up_sine.
+  logic [11:0]        up_mix_cosine;
+  logic [11:0]        up_mix_sine;
   logic signed [18:0] up_mixed_i;
   logic signed [18:0] up_mixed_q;
 
@@ -410,16 +459,18 @@ module cfr_lane #(
   ) u_up_mix (
     .clk        (clk),
     .rst_n      (rst_n),
-    .slot_cycle (slot_cycle),
+    .slot_start (slot_start),
     .step       (up_step),
     .in_i       (interpolated_i),
     .in_q       (interpolated_q),
-    .cosine     (up_cosine),
-    .sine       (up_sine),
+    .cosine     (up_mix_cosine),
+    .sine       (up_mix_sine),
     .out_i      (up_mixed_i),
     .out_q      (up_mixed_q)
   );
 
+  assign up_mix_cosine = up_take ? start_cosine : up_cosine;
+  assign up_mix_sine = up_take ? start_sine : up_sine;
   assign rebuilt_i = 21'(up_mixed_i);
   assign rebuilt_q = 21'(up_mixed_q);
 

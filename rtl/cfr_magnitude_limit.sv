@@ -205,26 +205,52 @@ module cfr_magnitude_limit #(
   end
 
   // DECISION AND ROUNDING AFTER ITERATION 15
+  // Iteration 15 is not formed on its own. Its step joins the bound comparison and the rounding
+  // as one more operand of a single sum each, so the last cycle holds one carry-save level and one
+  // adder. The step's shift is fixed at 15 here, since the last stage finishes only at that count.
   localparam int LAST = STAGES - 1;
+  localparam int FINAL_SHIFT = ITERATIONS - 1;
+  localparam int DECISION_WIDTH = VECTOR_WIDTH + 2;
 
-  logic                      outside;
-  rotation_t                 final_rx;
-  rotation_t                 final_ry;
+  logic                        final_positive;
+  vector_t                     final_step_x;
+  rotation_t                   final_step_rx;
+  rotation_t                   final_step_ry;
+  logic                        final_flip;
+  logic                        negate_i;
+  logic                        negate_q;
+  logic signed [DECISION_WIDTH-1:0] decision;
+  logic                        outside;
   // The rounded value is within a few LSB of |v|, so its top bits only repeat the sign.
   /* verilator lint_off UNUSEDSIGNAL */
-  rotation_t                 rounded_i;
-  rotation_t                 rounded_q;
+  rotation_t                   rounded_i;
+  rotation_t                   rounded_q;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic signed [DATA_WIDTH:0] limited_i;
-  logic signed [DATA_WIDTH:0] limited_q;
+  logic signed [DATA_WIDTH:0]  limited_i;
+  logic signed [DATA_WIDTH:0]  limited_q;
 
-  assign outside = next_x[LAST] > $signed({1'b0, stage_bound[LAST]});
+  assign final_positive = !stage_y[LAST][VECTOR_WIDTH-1];
+  assign final_step_x   = stage_y[LAST] >>> FINAL_SHIFT;
+  assign final_step_rx  = stage_ry[LAST] >>> FINAL_SHIFT;
+  assign final_step_ry  = stage_rx[LAST] >>> FINAL_SHIFT;
+  assign final_flip     = stage_flip[LAST];
 
-  // rnd(-R, 2) is (~R + 3) >> 2, which folds the flip into the rounding adder.
-  assign final_rx  = stage_flip[LAST] ? ~next_rx[LAST] : next_rx[LAST];
-  assign final_ry  = stage_flip[LAST] ? ~next_ry[LAST] : next_ry[LAST];
-  assign rounded_i = (final_rx + (stage_flip[LAST] ? ROTATION_WIDTH'(3) : ROTATION_WIDTH'(2))) >>> 2;
-  assign rounded_q = (final_ry + (stage_flip[LAST] ? ROTATION_WIDTH'(3) : ROTATION_WIDTH'(2))) >>> 2;
+  // X15 > bound, taken as the sign of X14 +- step - bound - 1
+  assign decision = DECISION_WIDTH'(stage_x[LAST])
+                  + (final_positive ? DECISION_WIDTH'(final_step_x) : ~DECISION_WIDTH'(final_step_x))
+                  + ~DECISION_WIDTH'({1'b0, stage_bound[LAST]})
+                  + DECISION_WIDTH'(!final_positive);
+  assign outside = !decision[DECISION_WIDTH-1];
+
+  // rnd(R, 2), or rnd(-R, 2) = (~R + 3) >> 2 when flipped, with R = R14 +- step
+  assign negate_i = final_positive ^ final_flip;
+  assign negate_q = !final_positive ^ final_flip;
+  assign rounded_i = ((final_flip ? ~stage_rx[LAST] : stage_rx[LAST])
+                      + (negate_i ? ~final_step_rx : final_step_rx)
+                      + ROTATION_WIDTH'(2) + ROTATION_WIDTH'(final_flip) + ROTATION_WIDTH'(negate_i)) >>> 2;
+  assign rounded_q = ((final_flip ? ~stage_ry[LAST] : stage_ry[LAST])
+                      + (negate_q ? ~final_step_ry : final_step_ry)
+                      + ROTATION_WIDTH'(2) + ROTATION_WIDTH'(final_flip) + ROTATION_WIDTH'(negate_q)) >>> 2;
   assign limited_i = (DATA_WIDTH + 1)'(rounded_i);
   assign limited_q = (DATA_WIDTH + 1)'(rounded_q);
 

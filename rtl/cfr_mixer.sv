@@ -6,9 +6,7 @@ module cfr_mixer #(
 ) (
   input  logic                           clk,
   input  logic                           rst_n,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [3:0]                     slot_cycle,  // the up-mix has no use for phase 2
-  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic                           slot_start,  // phase 0 of a slot
   input  logic                           step,        // phase 0: mix in this slot
   input  logic signed [INPUT_WIDTH-1:0]  in_i,
   input  logic signed [INPUT_WIDTH-1:0]  in_q,
@@ -91,42 +89,66 @@ module cfr_mixer #(
     return digits;
   endfunction
 
-  logic mixing;
+  // SLOT PHASES
+  // Phases 1 to 3 of a slot that mixes. They are counted here, so that the sequencer's phase
+  // flops drive no multiplier, and qualified by step, so that synthesis keeps them apart from
+  // the other units' copies.
+  logic [3:1] phase;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      mixing <= 1'b0;
-    end else if (slot_cycle[0]) begin
-      mixing <= step;
+      phase <= '0;
+    end else begin
+      phase <= {phase[2:1], slot_start && step};
     end
   end
 
   if (UP) begin : gen_up
 
-    // UP-MIX PRODUCTS
-    // Phase 1 forms vi cos and vq cos, phase 2 -vq sin and vi sin; the sums close in phase 3.
-    word_t [1:0] product_i;
-    word_t [1:0] product_q;
-    word_t sum_i;
-    word_t sum_q;
-    word_t [1:0] earlier_i;
-    word_t [1:0] earlier_q;
-    logic [17:0] trig_digits;
-    logic [17:0] negated_digits;
+    // UP-MIX OPERANDS
+    // Both multipliers take vi in phase 1 and vq in phase 2, so one operand register serves
+    // both. It is loaded a cycle ahead, which also gives the input's saturation its own cycle.
+    logic signed [INPUT_WIDTH-1:0] factor;
+    logic [17:0] digits_i;
+    logic [17:0] digits_q;
+    logic [17:0] cosine_digits;
+    logic [17:0] sine_digits;
+    logic [17:0] negated_sine_digits;
 
-    assign trig_digits = booth_digits(slot_cycle[1] ? cosine : sine);
+    assign cosine_digits = booth_digits(cosine);
+    assign sine_digits = booth_digits(sine);
 
     always_comb begin
-      negated_digits = trig_digits;
+      negated_sine_digits = sine_digits;
       for (int r = 0; r < DIGITS; r++) begin
-        negated_digits[3*r+2] = !trig_digits[3*r+2];
+        negated_sine_digits[3*r+2] = !sine_digits[3*r+2];
       end
     end
 
     always_ff @(posedge clk) begin
-      {product_i[0], product_i[1]} <= booth_product(slot_cycle[1] ? in_i : in_q,
-                                                   slot_cycle[1] ? trig_digits : negated_digits);
-      {product_q[0], product_q[1]} <= booth_product(slot_cycle[1] ? in_q : in_i, trig_digits);
+      if (phase[1]) begin
+        factor <= in_q;
+        digits_i <= negated_sine_digits;
+        digits_q <= cosine_digits;
+      end else begin
+        factor <= in_i;
+        digits_i <= cosine_digits;
+        digits_q <= sine_digits;
+      end
+    end
+
+    // UP-MIX PRODUCTS
+    // Phase 1 forms vi cos and vi sin, phase 2 -vq sin and vq cos; the sums close in phase 3.
+    word_t [1:0] product_i;
+    word_t [1:0] product_q;
+    word_t [1:0] earlier_i;
+    word_t [1:0] earlier_q;
+    word_t sum_i;
+    word_t sum_q;
+
+    always_ff @(posedge clk) begin
+      {product_i[0], product_i[1]} <= booth_product(factor, digits_i);
+      {product_q[0], product_q[1]} <= booth_product(factor, digits_q);
       earlier_i <= product_i;
       earlier_q <= product_q;
     end
@@ -138,7 +160,7 @@ module cfr_mixer #(
       if (!rst_n) begin
         out_i <= '0;
         out_q <= '0;
-      end else if (mixing && slot_cycle[3]) begin
+      end else if (phase[3]) begin
         out_i <= OUTPUT_WIDTH'($signed(sum_i) >>> 11);
         out_q <= OUTPUT_WIDTH'($signed(sum_q) >>> 11);
       end
@@ -151,10 +173,13 @@ module cfr_mixer #(
     // phase 0. zi closes in phase 3 and zq in the next phase 1, so the last product and its sum
     // wait for the following slot, however long the gap.
     logic        finishing;
+    logic        closing;
     logic        multiplying;
+    logic        late;           // phase 0 or a gap
     logic [11:0] trig;
     logic [17:0] trig_digits;
     logic [17:0] multiplier_digits;
+    logic signed [MULTIPLICAND_WIDTH-1:0] operand;
     word_t [1:0] product;
     word_t [1:0] earlier;
     word_t       sum;
@@ -162,27 +187,33 @@ module cfr_mixer #(
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         finishing <= 1'b0;
-      end else if (slot_cycle[3]) begin
-        finishing <= mixing;
-      end else if (slot_cycle[1]) begin
-        finishing <= 1'b0;
+        closing <= 1'b0;
+      end else begin
+        closing <= slot_start && finishing;
+        if (phase[3]) begin
+          finishing <= 1'b1;
+        end else if (slot_start) begin
+          finishing <= 1'b0;
+        end
       end
     end
 
-    assign multiplying = slot_cycle[0] ? finishing : mixing && (slot_cycle[1] || slot_cycle[2] || slot_cycle[3]);
-    assign trig = slot_cycle[1] || slot_cycle[3] ? cosine : sine;
+    assign late = !(phase[1] || phase[2] || phase[3]);
+    assign multiplying = (slot_start && finishing) || !late;
+    assign trig = phase[1] || phase[3] ? cosine : sine;
     assign trig_digits = booth_digits(trig);
+    assign operand = phase[2] || phase[3] ? in_q : in_i;
 
     always_comb begin
       multiplier_digits = trig_digits;
       for (int r = 0; r < DIGITS; r++) begin
-        multiplier_digits[3*r+2] = trig_digits[3*r+2] ^ slot_cycle[0];
+        multiplier_digits[3*r+2] = trig_digits[3*r+2] ^ late;
       end
     end
 
     always_ff @(posedge clk) begin
       if (multiplying) begin
-        {product[0], product[1]} <= booth_product(slot_cycle[0] || slot_cycle[1] ? in_i : in_q, multiplier_digits);
+        {product[0], product[1]} <= booth_product(operand, multiplier_digits);
         earlier <= product;
       end
     end
@@ -194,10 +225,10 @@ module cfr_mixer #(
         out_i <= '0;
         out_q <= '0;
       end else begin
-        if (mixing && slot_cycle[3]) begin
+        if (phase[3]) begin
           out_i <= OUTPUT_WIDTH'($signed(sum) >>> 11);
         end
-        if (finishing && slot_cycle[1]) begin
+        if (closing) begin
           out_q <= OUTPUT_WIDTH'($signed(sum) >>> 11);
         end
       end

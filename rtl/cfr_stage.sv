@@ -68,6 +68,9 @@ module cfr_stage #(
   logic       return_bank;
   logic       return_bank_valid;
   logic [3:0] return_index;
+  logic       read_ahead;
+  logic       read_ahead_bank;
+  logic [3:0] read_ahead_index;
   logic       interp_step;
   logic [2:0] interp_offset;
   logic       up_step;
@@ -104,6 +107,9 @@ module cfr_stage #(
     .return_bank        (return_bank),
     .return_bank_valid  (return_bank_valid),
     .return_index       (return_index),
+    .read_ahead         (read_ahead),
+    .read_ahead_bank    (read_ahead_bank),
+    .read_ahead_index   (read_ahead_index),
     .interp_step        (interp_step),
     .interp_offset      (interp_offset),
     .up_step            (up_step),
@@ -144,7 +150,6 @@ module cfr_stage #(
   logic [CARRIERS-1:0]        return_read_request;
   logic [CARRIERS-1:0]        lane_read;
   logic [CARRIERS-1:0]        return_data_valid;
-  logic [CARRIERS-1:0][7:0]   lane_address;
   logic [CARRIERS-1:0][REBUILT_WIDTH-1:0] rebuilt_i;
   logic [CARRIERS-1:0][REBUILT_WIDTH-1:0] rebuilt_q;
   logic [CARRIERS-1:0]        lane_taken;
@@ -193,10 +198,6 @@ module cfr_stage #(
 
     // A zero chip needs no buffer access, which also keeps a read that meets a write off the port.
     assign lane_read[c] = return_read_request[c] & return_bank_valid;
-
-    // {direction, bank, carrier, chip}
-    assign lane_address[c] = chip_write_request[c] ? {1'b0, chip_bank, 2'(c), chip_index}
-                                                   : {1'b1, return_bank, 2'(c), return_index};
   end
 
   // HOLDER STATUS
@@ -218,10 +219,19 @@ module cfr_stage #(
   ) u_chip_buffer (
     .clk               (clk),
     .rst_n             (rst_n),
+    .accept            (accept),
+    .slot_cycle        (slot_cycle[2:0]),
     .lane_write        (chip_write_request),
-    .lane_read         (lane_read),
-    .lane_address      (lane_address),
     .lane_write_data   (chip_write_data),
+    .write_bank        (chip_bank),
+    .write_index       (chip_index),
+    .lane_read         (lane_read),
+    .read_slot         (return_read & return_bank_valid),
+    .read_bank         (return_bank),
+    .read_index        (return_index),
+    .read_ahead        (read_ahead),
+    .read_ahead_bank   (read_ahead_bank),
+    .read_ahead_index  (read_ahead_index),
     .lane_read_valid   (return_data_valid),
     .engine_request    (engine_request),
     .engine_write      (engine_write),

@@ -38,6 +38,9 @@ module cfr_stage_sequencer (
   output logic       return_bank,
   output logic       return_bank_valid,
   output logic [3:0] return_index,
+  output logic       read_ahead,        // the next slot reads return chips from the chip buffer
+  output logic       read_ahead_bank,
+  output logic [3:0] read_ahead_index,
   output logic       interp_step,
   output logic [2:0] interp_offset,
   output logic       up_step,
@@ -213,17 +216,29 @@ module cfr_stage_sequencer (
   end
 
   // OUTPUT STROBES
-  // Read in phase 0 of the output slot, before the ages move at its end.
+  // Read in phase 0 of the output slot. The ages do not move between phase 1 of the slot before
+  // and the end of that phase 0, so the strobes are registered in phase 1.
   logic [QUEUE_DEPTH-1:0] output_entry;
 
   assign output_entry = entries_aged(queue, 8'(OUTPUT_LAG - 1));
-  assign output_frame = |(output_entry & entry_frame);
-  assign output_symbol = |(output_entry & entry_symbol);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      output_frame <= 1'b0;
+      output_symbol <= 1'b0;
+    end else if (slot_cycle[1]) begin
+      output_frame <= |(output_entry & entry_frame);
+      output_symbol <= |(output_entry & entry_symbol);
+    end
+  end
 
   // LAGGED COUNTERS
   // Each copy of the counters replays the input strobes from the queue at its lag, so every event
   // uses the position and symbol of the sample it belongs to. A copy only steps for samples that
   // exist, which keeps it in step with the input counters from reset.
+  // The queue and the counters hold still from phase 1 until the next accept, so every value that
+  // the accept loads is prepared in phase 1 (the *_load registers) and the accept only copies it.
+  // The reset value of each *_load register is the value prepared from the reset state.
   logic [7:0] slot_count;               // slots since reset, saturating
   logic [2:0] filter_position;
   logic       filter_aligned;
@@ -240,6 +255,21 @@ module cfr_stage_sequencer (
   logic [QUEUE_DEPTH-1:0] interp_entry;
   logic [QUEUE_DEPTH-1:0] up_entry;
 
+  logic [7:0] slot_count_load;
+  logic       down_step_load;
+  logic       down_frame_load;
+  logic       filter_step_load;
+  logic [2:0] filter_position_load;
+  logic       filter_aligned_load;
+  logic       chip_present_load;
+  count_t     chip_count_load;
+  logic       return_present_load;
+  count_t     return_count_load;
+  logic       interp_step_load;
+  logic [2:0] interp_position_load;
+  logic       up_step_load;
+  logic       up_frame_load;
+
   assign down_entry = entries_aged(queue, 8'(DOWN_LAG - 1));
   assign filter_entry = entries_aged(queue, 8'(FILTER_LAG - 1));
   assign chip_entry = entries_aged(queue, 8'(CHIP_LAG - 1));
@@ -249,6 +279,53 @@ module cfr_stage_sequencer (
   assign return_next = count_step(return_count,
                                   {|(return_entry & entry_frame), |(return_entry & entry_symbol)});
 
+  // PREPARE IN PHASE 1
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_count_load <= 8'd1;
+      down_step_load <= 1'b0;
+      down_frame_load <= 1'b0;
+      filter_step_load <= 1'b0;
+      filter_position_load <= 3'd0;
+      filter_aligned_load <= 1'b0;
+      chip_present_load <= 1'b0;
+      chip_count_load <= '0;
+      return_present_load <= 1'b0;
+      return_count_load <= '0;
+      interp_step_load <= 1'b0;
+      interp_position_load <= 3'd0;
+      up_step_load <= 1'b0;
+      up_frame_load <= 1'b0;
+    end else if (slot_cycle[1]) begin
+      slot_count_load <= (slot_count != 8'hff) ? slot_count + 8'd1 : slot_count;
+      down_step_load <= slot_count >= 8'(DOWN_LAG);
+      down_frame_load <= |(down_entry & entry_frame);
+      filter_step_load <= slot_count >= 8'(FILTER_LAG);
+      filter_position_load <= filter_position;
+      filter_aligned_load <= filter_aligned;
+      if (slot_count >= 8'(FILTER_LAG)) begin
+        filter_position_load <= (|filter_entry) ? 3'd0 : filter_position + 3'd1;
+        filter_aligned_load <= filter_aligned | (|filter_entry);
+      end
+      chip_present_load <= slot_count >= 8'(CHIP_LAG);
+      chip_count_load <= chip_count;
+      if (slot_count >= 8'(CHIP_LAG)) begin
+        chip_count_load <= count_step(chip_count,
+                                      {|(chip_entry & entry_frame), |(chip_entry & entry_symbol)});
+      end
+      return_present_load <= slot_count >= 8'(RETURN_LAG);
+      return_count_load <= (slot_count >= 8'(RETURN_LAG)) ? return_next : return_count;
+      interp_step_load <= slot_count >= 8'(INTERP_LAG);
+      interp_position_load <= interp_position;
+      if (slot_count >= 8'(INTERP_LAG)) begin
+        interp_position_load <= (|interp_entry) ? 3'd0 : interp_position + 3'd1;
+      end
+      up_step_load <= slot_count >= 8'(UP_LAG);
+      up_frame_load <= |(up_entry & entry_frame);
+    end
+  end
+
+  // LOAD AT ACCEPT
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_count <= 8'd0;
@@ -266,31 +343,20 @@ module cfr_stage_sequencer (
       up_step <= 1'b0;
       up_frame <= 1'b0;
     end else if (accept) begin
-      if (slot_count != 8'hff) begin
-        slot_count <= slot_count + 8'd1;
-      end
-      down_step <= slot_count >= 8'(DOWN_LAG);
-      down_frame <= |(down_entry & entry_frame);
-      filter_step <= slot_count >= 8'(FILTER_LAG);
-      if (slot_count >= 8'(FILTER_LAG)) begin
-        filter_position <= (|filter_entry) ? 3'd0 : filter_position + 3'd1;
-        filter_aligned <= filter_aligned | (|filter_entry);
-      end
-      chip_present <= slot_count >= 8'(CHIP_LAG);
-      if (slot_count >= 8'(CHIP_LAG)) begin
-        chip_count <= count_step(chip_count,
-                                 {|(chip_entry & entry_frame), |(chip_entry & entry_symbol)});
-      end
-      return_present <= slot_count >= 8'(RETURN_LAG);
-      if (slot_count >= 8'(RETURN_LAG)) begin
-        return_count <= return_next;
-      end
-      interp_step <= slot_count >= 8'(INTERP_LAG);
-      if (slot_count >= 8'(INTERP_LAG)) begin
-        interp_position <= (|interp_entry) ? 3'd0 : interp_position + 3'd1;
-      end
-      up_step <= slot_count >= 8'(UP_LAG);
-      up_frame <= |(up_entry & entry_frame);
+      slot_count <= slot_count_load;
+      down_step <= down_step_load;
+      down_frame <= down_frame_load;
+      filter_step <= filter_step_load;
+      filter_position <= filter_position_load;
+      filter_aligned <= filter_aligned_load;
+      chip_present <= chip_present_load;
+      chip_count <= chip_count_load;
+      return_present <= return_present_load;
+      return_count <= return_count_load;
+      interp_step <= interp_step_load;
+      interp_position <= interp_position_load;
+      up_step <= up_step_load;
+      up_frame <= up_frame_load;
     end
   end
 
@@ -312,9 +378,39 @@ module cfr_stage_sequencer (
   logic [6:0] window_age;
   logic       window_start_slot;
   logic       window_deadline_slot;
+  logic       window_active_load;
+  logic [6:0] window_age_load;
+  logic       window_bank_load;
+  logic       window_start_slot_load;
+  logic       window_deadline_slot_load;
 
   assign window_opening = chip_write & (chip_index == 4'd15);
   assign window_closing = window_active & (window_age == 7'(WINDOW_SLOTS - 1));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_active_load <= 1'b0;
+      window_age_load <= 7'd0;
+      window_bank_load <= 1'b0;
+      window_start_slot_load <= 1'b0;
+      window_deadline_slot_load <= 1'b0;
+    end else if (slot_cycle[1]) begin
+      window_start_slot_load <= window_opening;
+      window_deadline_slot_load <= window_closing;
+      window_active_load <= window_active;
+      window_age_load <= window_age;
+      window_bank_load <= window_bank;
+      if (window_opening) begin
+        window_active_load <= 1'b1;
+        window_age_load <= 7'd0;
+        window_bank_load <= chip_bank;
+      end else if (window_closing) begin
+        window_active_load <= 1'b0;
+      end else if (window_active) begin
+        window_age_load <= window_age + 7'd1;
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -324,17 +420,11 @@ module cfr_stage_sequencer (
       window_start_slot <= 1'b0;
       window_deadline_slot <= 1'b0;
     end else if (accept) begin
-      window_start_slot <= window_opening;
-      window_deadline_slot <= window_closing;
-      if (window_opening) begin
-        window_active <= 1'b1;
-        window_age <= 7'd0;
-        window_bank <= chip_bank;
-      end else if (window_closing) begin
-        window_active <= 1'b0;
-      end else if (window_active) begin
-        window_age <= window_age + 7'd1;
-      end
+      window_active <= window_active_load;
+      window_age <= window_age_load;
+      window_bank <= window_bank_load;
+      window_start_slot <= window_start_slot_load;
+      window_deadline_slot <= window_deadline_slot_load;
     end
   end
 
@@ -346,18 +436,32 @@ module cfr_stage_sequencer (
   // window has closed on it since reset.
   logic [1:0] bank_written;
   logic       symbol_windowed;
+  logic [1:0] bank_written_load;
+  logic       symbol_windowed_load;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_written_load <= 2'b00;
+      symbol_windowed_load <= 1'b0;
+    end else if (slot_cycle[1]) begin
+      bank_written_load <= bank_written;
+      if (window_closing) begin
+        bank_written_load[window_bank] <= 1'b1;
+      end
+      symbol_windowed_load <= symbol_windowed;
+      if (slot_count >= 8'(RETURN_LAG) && return_next.position == 7'd0) begin
+        symbol_windowed_load <= window_closing;
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bank_written <= 2'b00;
       symbol_windowed <= 1'b0;
     end else if (accept) begin
-      if (window_closing) begin
-        bank_written[window_bank] <= 1'b1;
-      end
-      if (slot_count >= 8'(RETURN_LAG) && return_next.position == 7'd0) begin
-        symbol_windowed <= window_closing;
-      end
+      bank_written <= bank_written_load;
+      symbol_windowed <= symbol_windowed_load;
     end
   end
 
@@ -373,6 +477,23 @@ module cfr_stage_sequencer (
                               & (return_count.position == 7'd0) & (return_count.symbol == 12'd0);
 
   assign interp_offset = interp_position;
+
+  // NEXT SLOT'S CHIP BUFFER READ
+  // Prepared in phase 2 from the loads, so the chip buffer can register the first lane's read
+  // address in the accept cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_ahead <= 1'b0;
+      read_ahead_bank <= 1'b0;
+      read_ahead_index <= 4'd0;
+    end else if (slot_cycle[2]) begin
+      read_ahead <= return_present_load & (return_count_load.position[2:0] == 3'd0)
+                    & symbol_windowed_load & bank_written_load[return_count_load.symbol[0]]
+                    & ~(chip_present_load & chip_count_load.aligned & (chip_count_load.position[2:0] == 3'd0));
+      read_ahead_bank <= return_count_load.symbol[0];
+      read_ahead_index <= return_count_load.position[6:3];
+    end
+  end
 
   // ASSERTIONS
   assert property (@(posedge clk) (slot_cycle & (slot_cycle - 4'd1)) == 4'd0);
