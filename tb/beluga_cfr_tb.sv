@@ -1635,22 +1635,43 @@ module beluga_cfr_tb;
     both_resets_with_request_held();
   endtask
 
-  // Both resets fall together, as at power-up, while a write that timed out on the
-  // stopped sample clock still holds its request. The handshake clears, so the
-  // write never reaches the register bank.
+  // BOTH RESETS WITH A REQUEST HELD
+  // A write request is left up three ways: by a sample reset right behind its
+  // address phase, alone and then with hresetn asserted during it, and by a
+  // timeout on the stopped sample clock with both resets falling together as at
+  // power-up. The sample reset alone performs the write after it; with both
+  // asserted the handshake clears and the write never reaches the register bank.
   task automatic both_resets_with_request_held();
     logic [31:0] data;
     bit          error;
-    logic [11:0] held;
-    held = threshold_address(0);
-    ahb_acquire();
-    stop_sample_clock();
-    ahb_transfer(held, 1'b1, SIZE_WORD, 32'h0000_2468, TRANS_NONSEQ, data, error);
-    ahb_release();
-    if (!error) begin
-      fail("both_resets", "write with the sample clock stopped answered OKAY");
-    end
 
+    // sample reset alone
+    write_held_by_sample_reset(threshold_address(1), 32'h0000_1357, "held over a sample reset");
+    hclk_cycles(4);
+    release_sample_reset();
+    poll_after_sample_reset("after a sample reset holding a write");
+    ahb_check(threshold_address(1), 32'h0000_1357, "THRESHOLD(1) written by the request held over a sample reset");
+
+    // hresetn inside the sample reset
+    write_held_by_sample_reset(threshold_address(0), 32'h0000_2468, "held when hresetn falls");
+    hclk_cycles(2);
+    @(posedge hclk);
+    #1;
+    hresetn = 1'b0;
+    hclk_cycles(3);
+    @(posedge hclk);
+    #1;
+    hresetn = 1'b1;
+    hclk_cycles(4);
+    ahb_expect_error(threshold_address(1), 1'b1, SIZE_WORD, "write after hresetn, inside the sample reset");
+    release_sample_reset();
+    poll_after_sample_reset("after both resets caught a held write");
+    shadow_reset();
+    ahb_check(threshold_address(0), 32'h0000_FFFF, "THRESHOLD(0) after both resets caught a held write of it");
+    check_all_registers("after both resets caught a held write");
+
+    // timeout, then both resets together
+    write_held_by_timeout(threshold_address(0), 32'h0000_2468);
     #1;
     sample_rst_n = 1'b0;
     hresetn = 1'b0;
@@ -1666,7 +1687,7 @@ module beluga_cfr_tb;
     shadow_reset();
 
     ahb_acquire();
-    ahb_transfer(held, 1'b0, SIZE_WORD, '0, TRANS_NONSEQ, data, error);
+    ahb_transfer(threshold_address(0), 1'b0, SIZE_WORD, '0, TRANS_NONSEQ, data, error);
     ahb_release();
     if (error || ahb_wait_cycles >= TIMEOUT_WAITS) begin
       fail("both_resets", $sformatf("first read after both resets: error %0d after %0d wait states", error,
@@ -1677,6 +1698,48 @@ module beluga_cfr_tb;
     end
     check_all_registers("after both resets caught a timed-out write");
     status_check(32'h0, "after both resets caught a timed-out write");
+  endtask
+
+  // The acknowledge of the transfer before falls some sample cycles after its
+  // OKAY. Each held write waits for that first, so that it raises its request at
+  // once instead of racing the reset or the timeout on the old acknowledge.
+  task automatic write_held_by_sample_reset(input logic [11:0] address, input logic [31:0] data,
+                                            input string what);
+    logic [31:0] read_data;
+    bit          error;
+    hclk_cycles(8);
+    ahb_acquire();
+    arm(ACTION_SAMPLE_RESET, 0);
+    ahb_transfer(address, 1'b1, SIZE_WORD, data, TRANS_NONSEQ, read_data, error);
+    ahb_release();
+    if (!error) begin
+      fail("reset_response", {"write caught by the sample reset answered OKAY, ", what});
+    end
+  endtask
+
+  task automatic release_sample_reset();
+    @(negedge sample_clk);
+    sample_rst_n = 1'b1;
+  endtask
+
+  // The immediate ERROR after the timeout shows that the request is kept up.
+  task automatic write_held_by_timeout(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] read_data;
+    bit          error;
+    hclk_cycles(8);
+    ahb_acquire();
+    stop_sample_clock();
+    ahb_transfer(address, 1'b1, SIZE_WORD, data, TRANS_NONSEQ, read_data, error);
+    if (!error || ahb_wait_cycles != TIMEOUT_WAITS) begin
+      fail("both_resets", $sformatf("write with the sample clock stopped: error %0d from data-phase cycle %0d, expected ERROR from cycle %0d",
+                                    error, ahb_wait_cycles + 1, TIMEOUT_WAITS + 1));
+    end
+    ahb_transfer(ADDRESS_ID, 1'b0, SIZE_WORD, '0, TRANS_NONSEQ, read_data, error);
+    ahb_release();
+    if (!error || ahb_wait_cycles > 2) begin
+      fail("both_resets", $sformatf("read after the timed-out write: error %0d after %0d wait states, expected an immediate ERROR",
+                                    error, ahb_wait_cycles));
+    end
   endtask
 
   // STOPPED SAMPLE CLOCK
