@@ -317,9 +317,10 @@ coefficient buffer carries 16N forward writes and 16N reads for the limiter
 (the clip's core, four pipeline stages of four iterations), 192 cycles for
 N = 3 and 128 for N = 2. The engine runs
 the carriers in order: forward transform of carrier c, its limit and inverse
-while the forward transform of carrier c + 1 runs. For N = 3 the limiter sets the pace and the
-schedule needs about 270 cycles, which leaves about 38 cycles of margin; for
-N = 2 about 200. The engine flags a window that does not finish before its deadline
+while the forward transform of carrier c + 1 runs. The limiter sets the pace. In the stage
+bench the engine finished 211 to 215 cycles after the window start for N = 2,
+which leaves about 93 cycles of margin, and 295 to 300 for N = 3, which leaves
+only 8. The engine flags a window that does not finish before its deadline
 with an assertion in simulation and the sticky ``WINDOW_LATE`` status bit;
 neither has been seen in any run.
 

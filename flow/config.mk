@@ -30,6 +30,10 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 # SYNTHESIS
 export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
+# Flat synthesis merged equal control registers of the two carrier lanes, so one register drove both
+# lanes across the stage. Keeping the lanes, stages and limit cores as modules stops that.
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 20000
 # The limit tables and transform delay words are flop arrays by design, the largest 7,680 bits.
 export SYNTH_MEMORY_MAX_BITS = 16384
 export ABC_CLOCK_PERIOD_IN_PS = $(shell awk 'BEGIN { printf "%d", $(SAMPLE_PERIOD_NS) * 1000 }')

@@ -51,13 +51,17 @@ module cfr_code_limiter #(
         .gated_clk   (word_clk)
       );
 
+      logic [15:0] word_inverted;
+
       always_ff @(posedge word_clk or negedge rst_n) begin
         if (!rst_n) begin
-          limit_inverted[c][k] <= '0;
+          word_inverted <= '0;
         end else begin
-          limit_inverted[c][k] <= ~limit_write_data;
+          word_inverted <= ~limit_write_data;
         end
       end
+
+      assign limit_inverted[c][k] = word_inverted;
     end
   end
 

@@ -134,18 +134,26 @@ module cfr_decimator (
   assign second = phase[1] || phase[3];
   assign operand = phase[2] || phase[3] ? in_q : in_i;
 
-  always_comb begin
-    digits_a = '0;
-    digits_b = '0;
-    digits_c = '0;
-    for (int o = 0; o < 8; o++) begin
-      if (current_offset == 3'(o)) begin
-        digits_a = second ? tap_digits(32 - o) : tap_digits(24 - o);
-        digits_b = second ? tap_digits(40 - o) : tap_digits(16 - o);
-        digits_c = second ? tap_digits(48 - o) : tap_digits(8 - o);
-      end
-    end
-  end
+  // TAP DIGITS
+  // One case over the offset gives a parallel select of constant digits, then the phase picks a half.
+  function automatic logic [18*DIGITS-1:0] offset_digits(input logic [2:0] position);
+    case (position)
+      3'd0: offset_digits = {tap_digits(32), tap_digits(40), tap_digits(48), tap_digits(24), tap_digits(16), tap_digits(8)};
+      3'd1: offset_digits = {tap_digits(31), tap_digits(39), tap_digits(47), tap_digits(23), tap_digits(15), tap_digits(7)};
+      3'd2: offset_digits = {tap_digits(30), tap_digits(38), tap_digits(46), tap_digits(22), tap_digits(14), tap_digits(6)};
+      3'd3: offset_digits = {tap_digits(29), tap_digits(37), tap_digits(45), tap_digits(21), tap_digits(13), tap_digits(5)};
+      3'd4: offset_digits = {tap_digits(28), tap_digits(36), tap_digits(44), tap_digits(20), tap_digits(12), tap_digits(4)};
+      3'd5: offset_digits = {tap_digits(27), tap_digits(35), tap_digits(43), tap_digits(19), tap_digits(11), tap_digits(3)};
+      3'd6: offset_digits = {tap_digits(26), tap_digits(34), tap_digits(42), tap_digits(18), tap_digits(10), tap_digits(2)};
+      3'd7: offset_digits = {tap_digits(25), tap_digits(33), tap_digits(41), tap_digits(17), tap_digits(9), tap_digits(1)};
+      default: offset_digits = '0;
+    endcase
+  endfunction
+
+  logic [18*DIGITS-1:0] offset_row;
+
+  assign offset_row = offset_digits(current_offset);
+  assign {digits_a, digits_b, digits_c} = second ? offset_row[18*DIGITS-1:9*DIGITS] : offset_row[9*DIGITS-1:0];
 
   word_t product_a [2];
   word_t product_b [2];
