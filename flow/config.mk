@@ -65,6 +65,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # with the floorplan.
 export POST_GLOBAL_PLACE_TCL = $(BELUGA_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(BELUGA_FLOW)/supplies.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(BELUGA_FLOW)/remove_chains.tcl
 # improve_placement loses track of cells beside the upright delay lines and fails its own check
 # (DPL-0033, then a crash). The legalizer alone places them cleanly.
 export ENABLE_DPO = 0

@@ -1,0 +1,76 @@
+Runs
+====
+
+One line per flow run that decided something. Slack in ns at the slow corner
+with ideal clocks, 5% OCV and 0.217 ns setup uncertainty, at 7.2338 ns unless
+marked; hold with ideal clocks at the fast corner where the flow reported it.
+Area is standard cells and SRAMs as the flow reports it after the stage
+reached. No run has been routed yet, so overflow and DRC counts do not exist;
+the placement column gives the global placer's congestion estimate instead.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - first synthesis, CARRIERS 2 and 3
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 145,557 / 188,707 logic cells
+     - first_synthesis.rst
+   * - place 1, flat
+     - 3_5 detailed placement
+     - -12.548
+     - -29,098.9
+     - -0.371
+     - 3.3% of tiles (estimate)
+     - not routed
+     - 2,613,308 planned cells
+     - placement_first.rst
+   * - place 2, flat, timing restructure
+     - 3_5 detailed placement
+     - -16.823
+     - -28,681.5
+     - -0.707
+     - 3.9% of tiles (estimate)
+     - not routed
+     - 2,907,046
+     - placement_gate.rst
+   * - place 3, flat, parallel digit selects
+     - 3_6 placement timing repair
+     - -2.167 (repair's own)
+     - -6,771
+     - met after 286 buffers
+     - 3.9% of tiles (estimate)
+     - not routed
+     - 2,907,046
+     - placement_gate.rst
+   * - place 4, hierarchical synthesis
+     - 3_6 placement timing repair
+     - -1.962
+     - -1,485.2
+     - +0.004 after 233 buffers
+     - 3.6% of tiles (estimate)
+     - not routed
+     - 2,963,405
+     - placement_gate.rst
+   * - place 4 with repair chains removed
+     - 3_6 plus chain removal
+     - -1.078 (-1.367 at 6.9444)
+     - -1,486.4 (-2,661.1)
+     - +0.004
+     - 3.6% of tiles (estimate)
+     - not routed
+     - 2,963,405
+     - placement_gate.rst

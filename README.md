@@ -12,15 +12,18 @@ by a timing ECO on the routed database.
 
 ![Placed layout](doc/images/beluga_cfr_placed.png)
 
-Placed database: stage 0 west, stage 1 east; registers of stage 0 in green,
-stage 1 in blue, shared registers orange, other logic grey, SRAMs dark grey,
-TopMetal1 supply straps red and blue.
+Placed database after timing repair (`make place-gate`): stage 0 west in
+green, stage 1 east in blue, the AHB-Lite slave and register bank in orange,
+the six SRAMs dark grey, TopMetal1 supply straps red and blue.
 
 ## Status
 
 The RTL, the testbench, the constraints and the flow through placement are in
 place; the design is **not signed off**. Routing, the clock trees on the full
-design, GDS and the full sign-off run have not been done yet.
+design, GDS and the full sign-off run have not been done yet, and the RTL is
+not frozen. Two targets are open: the cell count (the function needs far more
+than the estimate) and the placement timing gate at both periods. The
+figures below come from commit 974cb94 (RTL, flow) and the runs named, with the repair-chain removal of the commit after it.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
@@ -30,11 +33,11 @@ design, GDS and the full sign-off run have not been done yet.
 | Coverage 90% lines and branches | pass | `make function` |
 | Mutants 26 of 30, control 14 of 20 | 28 of 30, 19 of 20 | `make function` |
 | Cell count, about 31,000 (size check 93,000) | 143,016 logic cells at CARRIERS = 2 | `runs/first_synthesis.rst` (open) |
-| Utilization 54% ceiling, 53.5% planned | PLACEMENT_UTIL | `tests/floorplan_check.tcl` |
-| Outline 2:1, long side west to east | CORE_OUTLINE | `flow/outline.tcl` |
-| Placed slack at 7.2338 ns within 5% | GATE_BASE | `runs/placement_gate.rst` |
-| Placed slack at 6.9444 ns within 5% | GATE_ECO | `runs/placement_gate.rst` |
-| Scan: 8 chains, 7 on sample_clk within one flop | 8 chains, 17,719 flops, shift passes | `make scan-check` |
+| Utilization 54% ceiling, 53.5% planned | 53.40% planned; 47.46% on the global placement, before tree and repair | `flow/outline.tcl`, `make floorplan-check` |
+| Outline 2:1, long side west to east | core 3449.28 x 1727.46 um, die 3469.44 x 1750.14 um | `flow/outline.tcl` |
+| Placed slack at 7.2338 ns within 5% (-0.36 ns) | -1.078 ns, TNS -1,486 ns (open) | `make place-gate`, `runs/placement_gate.rst` |
+| Placed slack at 6.9444 ns within 5% (-0.35 ns) | -1.367 ns, TNS -2,661 ns (open) | `make place-gate`, `runs/placement_gate.rst` |
+| Scan: 8 chains, 7 on sample_clk within one flop | 7 x 2,536 or 2,537 sample_clk flops, 103 hclk flops; shift passes | `make scan-check` |
 
 ## Building and testing
 
