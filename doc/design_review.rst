@@ -41,7 +41,7 @@ side with the request or the acknowledge up.
      - The rebuilt error is held at zero until the stage has taken carrier
        settings at an in_frame since the reset and that frame has reached its
        up-mix. Status bit CORRECTING.
-     - bench run ``test=sample_reset`` (case reset_tail)
+     - bench run ``test=reset_sample`` (case reset_tail)
    * - 3
      - A commit landing between stage 0's and stage 1's frame strobes reaches
        stage 1 one data frame early, and an up-mix reading the shared register
@@ -64,7 +64,7 @@ side with the request or the acknowledge up.
      - Carrier settings go through a commit register. Each limit applies from
        the first window after its write, and the split is stated in the
        interface notes.
-     - bench runs ``test=registers`` and ``test=limits``
+     - bench run ``test=registers`` (case limits)
    * - 6
      - Three or four cycles per stage put y(n) after x(n+513), so the latency
        reads as 513 or 514.
@@ -113,8 +113,8 @@ side with the request or the acknowledge up.
      - Limits and coefficients are indexed by the 3GPP OVSF number k of
        C(16, k), mapped to Hadamard row rev4(k). The model measures code
        energy with OVSF codes from the recursion, not with the transform.
-     - ``model/test_model.py``; bench run ``test=limits`` (limits on codes 1
-       and 8)
+     - ``model/test_model.py``; bench run ``test=registers`` (case limits,
+       with limits on codes 1 and 8)
    * - 13
      - After an AHB timeout, a request caught in the synchronizer could be
        performed when the sample clock restarts, while the slave already

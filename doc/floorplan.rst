@@ -24,23 +24,29 @@ point.
 * The die adds 21 sites (10.08 um) on the west and east and 3 rows (11.34 um) on the south
   and north. There is no core ring, because the TopMetal1 straps are the supply pins.
 
-With the estimate this gives:
+The plan's estimate and the full design give:
 
 .. list-table::
    :header-rows: 1
 
    * - Quantity
-     - Value
-   * - Core area needed
-     - (780,000 + 341,655) / 0.535 = 2,096,551 um2
+     - Plan's estimate
+     - Full design (commit 974cb94)
+   * - Standard cells, final estimate
+     - 780,000 um2
+     - 2,763,034 um2 (2,084,359 synthesized, 17,855 scan flops)
    * - Core
      - 2048.64 x 1024.38 um
+     - 3449.28 x 1727.46 um
    * - Die
      - 2068.80 x 1047.06 um
+     - 3469.44 x 1750.14 um
    * - Planned utilization
      - 53.45%
-   * - ECO allowance to 54%
-     - 0.55 points, about 11,500 um2
+     - 53.40%
+
+The full design needs 2.8 times the plan's core area, because it holds about
+four times the cells the plan expected (``runs/first_synthesis.rst``).
 
 ``flow/outline.tcl`` prints the same lines from the real netlist at every floorplan, so the
 outline follows the design until it is frozen with the RTL.
@@ -118,7 +124,7 @@ Pins
    * - AHB-Lite (87)
      - north, centred
      - Metal2
-     - 1.92
+     - 4.80 (1.92 on the estimate's outline)
    * - Test and reset (21)
      - south, centred
      - Metal2
@@ -173,13 +179,13 @@ through Metal2 to Metal5 on every row.
 What was run
 ------------
 
-The scripts were run through global placement, and on to the clock tree, on a netlist with the
-real ports and the six SRAMs at their instance names, using the outline from the estimate.
-There the SRAM clock pins led their read-data registers by 0.58 to 0.65 ns at the slow corner.
-``tests/floorplan_check.tcl`` passed on that database and on its legalized placement.
-
-A first synthesis of the full RTL, before its freeze, gave 2,604,758 um2 of cells without the
-synthesis buffers and 21,285 flops. The outline script then sized the core at
-3759.36 x 1882.44 um (planned utilization 53.41%), 3.4 times the core area of the estimate.
-That netlist was placed globally in about 4 minutes on 4 threads, and the floorplan check
-passed on it. Routing, drop and timing after the tree have not been run on the full design.
+The scripts run on the full design through global placement in CI, and
+through the flow's timing repair on the placement (``make place-gate``).
+``tests/floorplan_check.tcl`` passes on the global placement: 47.46% of the
+core is cells and SRAMs before the clock tree and repair, the pins are
+centred on their edges, the SRAMs lie inside the core in their orientations,
+TopMetal2 is empty and every supply pin is on its net. The SRAM clock lead
+was measured only on a trial netlist before the full RTL existed (0.58 to
+0.65 ns at the slow corner); the clock tree, routing and drop of the full
+design have not been run. The drop estimate above assumed 100 mW; the full
+design will draw more, and the sign-off power run has to replace it.
