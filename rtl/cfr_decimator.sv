@@ -5,9 +5,9 @@ module cfr_decimator (
   input  logic               slot_start,    // phase 0 of a slot
   input  logic               step,          // phase 0: accumulate this slot's sample
   input  logic [2:0]         offset,        // phase 0: sample position in its chip
+  input  logic [2:0]         next_offset,   // from phase 3 of the slot before: the next slot's offset
   input  logic               chip,          // phase 0: the oldest chip completes
-  input  logic signed [16:0] in_i,          // phases 0 and 1
-  input  logic signed [16:0] in_q,          // phases 2 and 3
+  input  logic signed [16:0] in_value,      // zi in phases 0 and 1, zq in phases 2 and 3
   output logic               out_valid,     // phase 3 of the completing slot
   output logic signed [23:0] out_i,
   output logic signed [23:0] out_q
@@ -18,9 +18,13 @@ module cfr_decimator (
   localparam int PRODUCT_WIDTH = 32;
   localparam int ENTRIES = 4;
 
-  typedef logic [PRODUCT_WIDTH-1:0] word_t;
+  localparam int SPLIT = 16;
 
-  localparam word_t HALF = word_t'(128);   // rnd(., 8), preloaded into every new chip
+  typedef logic [PRODUCT_WIDTH-1:0] word_t;
+  typedef logic [PRODUCT_WIDTH:0]   entry_t;   // {carry into bit SPLIT, partial sum}
+
+  localparam word_t  HALF = word_t'(128);   // rnd(., 8), preloaded into every new chip
+  localparam entry_t HALF_ENTRY = entry_t'(HALF);
 
   // h[0] to h[24]; h[j] = h[48 - j]
   localparam logic [299:0] TAPS = {
@@ -102,14 +106,15 @@ module cfr_decimator (
   logic [3:1]  phase;
   logic [2:0]  held_offset;
   logic        held_chip;
-  logic [2:0]  current_offset;
+  logic [2:0]  coming_offset;
+  logic        coming_second;
   logic        current_chip;
   logic        multiplying;
-  logic        second;
-  logic signed [16:0] operand;
   logic [3*DIGITS-1:0] digits_a;
   logic [3*DIGITS-1:0] digits_b;
   logic [3*DIGITS-1:0] digits_c;
+  logic        multiply_shift;   // offset 0 in the multiply cycle
+  logic        multiply_second;
 
   // Phases 1 to 3 of a slot that filters. They are counted here, so that the sequencer's phase
   // flops drive no multiplier, and qualified by step, so that synthesis keeps them apart from
@@ -128,13 +133,26 @@ module cfr_decimator (
     end
   end
 
-  assign current_offset = phase[1] || phase[2] || phase[3] ? held_offset : offset;
   assign current_chip = slot_start ? chip : held_chip;
   assign multiplying = slot_start ? step : phase[1] || phase[2] || phase[3];
-  assign second = phase[1] || phase[3];
-  assign operand = phase[2] || phase[3] ? in_q : in_i;
 
   // TAP DIGITS
+  // The digits of the next cycle's products are registered a cycle ahead, so every multiplier
+  // starts from flops. A phase 0 product is prepared in phase 3 of the slot before, or in the gap
+  // after it, from the next slot's offset.
+  always_comb begin
+    if (slot_start) begin
+      coming_offset = offset;
+      coming_second = 1'b1;
+    end else if (phase[1] || phase[2]) begin
+      coming_offset = held_offset;
+      coming_second = phase[2];
+    end else begin
+      coming_offset = next_offset;
+      coming_second = 1'b0;
+    end
+  end
+
   // One case over the offset gives a parallel select of constant digits, then the phase picks a half.
   function automatic logic [18*DIGITS-1:0] offset_digits(input logic [2:0] position);
     case (position)
@@ -152,76 +170,103 @@ module cfr_decimator (
 
   logic [18*DIGITS-1:0] offset_row;
 
-  assign offset_row = offset_digits(current_offset);
-  assign {digits_a, digits_b, digits_c} = second ? offset_row[18*DIGITS-1:9*DIGITS] : offset_row[9*DIGITS-1:0];
+  assign offset_row = offset_digits(coming_offset);
+
+  always_ff @(posedge clk) begin
+    {digits_a, digits_b, digits_c} <= coming_second ? offset_row[18*DIGITS-1:9*DIGITS] : offset_row[9*DIGITS-1:0];
+    multiply_shift <= coming_offset == 3'd0;
+    multiply_second <= coming_second;
+  end
 
   word_t product_a [2];
   word_t product_b [2];
   word_t product_c [2];
   logic  accumulating;
-  logic  product_second;
-  logic  product_shift;   // offset 0: every chip moves down one slot
   logic  product_complete;
   logic  product_q;        // completing chip: zq
 
   always_ff @(posedge clk) begin
-    {product_a[0], product_a[1]} <= booth_product(operand, digits_a);
-    {product_b[0], product_b[1]} <= booth_product(operand, digits_b);
-    {product_c[0], product_c[1]} <= booth_product(operand, digits_c);
+    {product_a[0], product_a[1]} <= booth_product(in_value, digits_a);
+    {product_b[0], product_b[1]} <= booth_product(in_value, digits_b);
+    {product_c[0], product_c[1]} <= booth_product(in_value, digits_c);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       accumulating <= 1'b0;
-      product_second <= 1'b0;
-      product_shift <= 1'b0;
       product_complete <= 1'b0;
       product_q <= 1'b0;
     end else begin
       accumulating <= multiplying;
-      product_second <= second;
-      product_shift <= current_offset == 3'd0;
-      product_complete <= multiplying && current_offset == 3'd0 && current_chip && (slot_start || phase[1]);
+      product_complete <= multiplying && multiply_shift && current_chip && (slot_start || phase[1]);
       product_q <= phase[1];
     end
   end
 
+  // Partial sum plus a product in carry-save form. The carry out of the low half is kept with
+  // the sum instead of crossing into the high half, which halves the adder; the next step or
+  // the final sum takes it in.
+  function automatic entry_t accumulate(input entry_t base, input word_t first, input word_t second);
+    word_t                          sum;
+    word_t                          carry;
+    logic [SPLIT:0]                 low;
+    logic [PRODUCT_WIDTH-SPLIT-1:0] high;
+    sum = base[PRODUCT_WIDTH-1:0] ^ first ^ second;
+    carry = ((base[PRODUCT_WIDTH-1:0] & first) | (base[PRODUCT_WIDTH-1:0] & second) | (first & second)) << 1;
+    low = {1'b0, sum[SPLIT-1:0]} + {1'b0, carry[SPLIT-1:0]};
+    high = sum[PRODUCT_WIDTH-1:SPLIT] + carry[PRODUCT_WIDTH-1:SPLIT] + (PRODUCT_WIDTH-SPLIT)'(base[PRODUCT_WIDTH]);
+    return {low[SPLIT], high, low[SPLIT-1:0]};
+  endfunction
+
   // ACCUMULATE STAGE
   // Each multiplier owns a ring of four partial sums in the order of its products (first zi,
-  // second zi, first zq, second zq), so its adder always reads entry 0 and writes entry 3. On a
+  // second zi, first zq, second zq), so each sum starts from entry 0 and lands in entry 3. On a
   // shift a chip moves to the next lower slot, whose sum the neighbouring ring holds in the same
   // cycle; slot 3 finds slot 4 one entry further on in its own ring.
-  word_t ring_a [ENTRIES];
-  word_t ring_b [ENTRIES];
-  word_t ring_c [ENTRIES];
-  word_t base_a;
-  word_t base_b;
-  word_t base_c;
-  word_t total_a;
-  word_t total_b;
-  word_t total_c;
+  entry_t ring_a [ENTRIES];
+  entry_t ring_b [ENTRIES];
+  entry_t ring_c [ENTRIES];
+  entry_t coming_a0;
+  entry_t coming_a1;
+  entry_t coming_b0;
+  entry_t coming_c0;
+  entry_t base_a;
+  entry_t base_b;
+  entry_t base_c;
+  entry_t total_a;
+  entry_t total_b;
+  entry_t total_c;
 
-  always_comb begin
-    base_a = ring_a[0];
-    base_b = ring_b[0];
-    base_c = ring_c[0];
-    if (product_shift) begin
-      base_a = product_second ? ring_b[0] : ring_a[1];
-      base_b = product_second ? ring_c[0] : ring_a[0];
-      base_c = product_second ? HALF : ring_b[0];
+  // Each sum's base is chosen in the multiply cycle from the ring entries it will find after
+  // this cycle's rotation, so the accumulate adds three terms from flops with no select. Entry
+  // 3, which takes this cycle's total, is never a base of the next cycle.
+  assign coming_a0 = accumulating ? ring_a[1] : ring_a[0];
+  assign coming_a1 = accumulating ? ring_a[2] : ring_a[1];
+  assign coming_b0 = accumulating ? ring_b[1] : ring_b[0];
+  assign coming_c0 = accumulating ? ring_c[1] : ring_c[0];
+
+  always_ff @(posedge clk) begin
+    if (multiply_shift) begin
+      base_a <= multiply_second ? coming_b0 : coming_a1;
+      base_b <= multiply_second ? coming_c0 : coming_a0;
+      base_c <= multiply_second ? HALF_ENTRY : coming_b0;
+    end else begin
+      base_a <= coming_a0;
+      base_b <= coming_b0;
+      base_c <= coming_c0;
     end
   end
 
-  assign total_a = base_a + product_a[0] + product_a[1];
-  assign total_b = base_b + product_b[0] + product_b[1];
-  assign total_c = base_c + product_c[0] + product_c[1];
+  assign total_a = accumulate(base_a, product_a[0], product_a[1]);
+  assign total_b = accumulate(base_b, product_b[0], product_b[1]);
+  assign total_c = accumulate(base_c, product_c[0], product_c[1]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int k = 0; k < ENTRIES; k++) begin
-        ring_a[k] <= HALF;
-        ring_b[k] <= HALF;
-        ring_c[k] <= HALF;
+        ring_a[k] <= HALF_ENTRY;
+        ring_b[k] <= HALF_ENTRY;
+        ring_c[k] <= HALF_ENTRY;
       end
     end else if (accumulating) begin
       for (int k = 0; k < ENTRIES - 1; k++) begin
@@ -238,19 +283,16 @@ module cfr_decimator (
   // COMPLETED CHIP
   // The chip leaving slot 1 takes its last term, -55 z = 8 z + z - 64 z, while the sample is at
   // the input: zi in phase 1 from ring entry 0, zq in phase 2 from entry 1, where its slot 1 sum
-  // waits behind the second zi sum. Each part has its own adder, which keeps the operand select
-  // out of the path.
-  word_t wide_i;
-  word_t wide_q;
+  // waits behind the second zi sum. The entry select runs beside the sum of the shifted terms.
+  word_t  wide;
+  entry_t finished;
   /* verilator lint_off UNUSEDSIGNAL */
-  word_t completed_i;   // the low eight bits fall to the rounding
-  word_t completed_q;
+  word_t completed;   // the low eight bits fall to the rounding
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign wide_i = word_t'(in_i);
-  assign wide_q = word_t'(in_q);
-  assign completed_i = ring_c[0] + (wide_i << 3) + wide_i - (wide_i << 6);
-  assign completed_q = ring_c[1] + (wide_q << 3) + wide_q - (wide_q << 6);
+  assign wide = word_t'(in_value);
+  assign finished = product_q ? ring_c[1] : ring_c[0];
+  assign completed = finished[PRODUCT_WIDTH-1:0] + (word_t'(finished[PRODUCT_WIDTH]) << SPLIT) + (wide << 3) + wide - (wide << 6);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -261,9 +303,9 @@ module cfr_decimator (
       out_valid <= accumulating && product_complete && product_q;
       if (accumulating && product_complete) begin
         if (product_q) begin
-          out_q <= completed_q[31:8];
+          out_q <= completed[31:8];
         end else begin
-          out_i <= completed_i[31:8];
+          out_i <= completed[31:8];
         end
       end
     end

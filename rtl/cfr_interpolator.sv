@@ -8,6 +8,7 @@ module cfr_interpolator (
   input  logic signed [19:0] chip_q,
   input  logic               step,          // phase 0: interpolate one sample in this slot
   input  logic [2:0]         offset,        // phase 0: sample position after the newest centre
+  input  logic [2:0]         next_offset,   // from phase 3 of the slot before: the next slot's offset
   output logic signed [17:0] out_i,         // from phase 3
   output logic signed [17:0] out_q          // from the next phase 1
 );
@@ -41,39 +42,46 @@ module cfr_interpolator (
     return digits;
   endfunction
 
-  // Radix-4 Booth product in carry-save form, modulo 2^PRODUCT_WIDTH. A digit is {negative,
-  // double, single}. Each row keeps an inverted sign bit instead of a sign extension, and one
-  // constant row takes the difference back out.
-  function automatic logic [2*PRODUCT_WIDTH-1:0] booth_product(
-    input logic signed [MULTIPLICAND_WIDTH-1:0] multiplicand,
-    input logic [3*DIGITS-1:0]                  digits
+  // Sum of three radix-4 Booth products in carry-save form, modulo 2^PRODUCT_WIDTH, from one
+  // reduction tree. A digit is {negative, double, single}. Each row keeps an inverted sign bit
+  // instead of a sign extension, and one constant row takes the difference back out.
+  function automatic logic [2*PRODUCT_WIDTH-1:0] booth_sum(
+    input logic [3*MULTIPLICAND_WIDTH-1:0] multiplicands,
+    input logic [9*DIGITS-1:0]             digits
   );
-    logic [PRODUCT_WIDTH-1:0]    rows [DIGITS+2];
-    logic [MULTIPLICAND_WIDTH:0] extended;
-    logic [MULTIPLICAND_WIDTH:0] selected;
-    logic [PRODUCT_WIDTH-1:0]    first;
-    logic [PRODUCT_WIDTH-1:0]    second;
-    logic [PRODUCT_WIDTH-1:0]    third;
-    int                          count;
-    int                          reduced;
+    logic [PRODUCT_WIDTH-1:0]      rows [3*DIGITS+4];
+    logic [MULTIPLICAND_WIDTH-1:0] multiplicand;
+    logic [3*DIGITS-1:0]           set;
+    logic [MULTIPLICAND_WIDTH:0]   extended;
+    logic [MULTIPLICAND_WIDTH:0]   selected;
+    logic [PRODUCT_WIDTH-1:0]      first;
+    logic [PRODUCT_WIDTH-1:0]      second;
+    logic [PRODUCT_WIDTH-1:0]      third;
+    int                            count;
+    int                            reduced;
 
     // PARTIAL PRODUCTS
-    extended = {multiplicand[MULTIPLICAND_WIDTH-1], multiplicand};
-    rows[DIGITS] = '0;
-    rows[DIGITS+1] = '0;
-    for (int r = 0; r < DIGITS; r++) begin
-      for (int i = 0; i <= MULTIPLICAND_WIDTH; i++) begin
-        selected[i] = ((digits[3*r] & extended[i]) | (digits[3*r+1] & (i > 0 ? extended[i-1] : 1'b0)))
-                      ^ digits[3*r+2];
+    for (int p = 0; p < 4; p++) begin
+      rows[3*DIGITS+p] = '0;
+    end
+    for (int p = 0; p < 3; p++) begin
+      multiplicand = multiplicands[p*MULTIPLICAND_WIDTH +: MULTIPLICAND_WIDTH];
+      set = digits[p*3*DIGITS +: 3*DIGITS];
+      extended = {multiplicand[MULTIPLICAND_WIDTH-1], multiplicand};
+      for (int r = 0; r < DIGITS; r++) begin
+        for (int i = 0; i <= MULTIPLICAND_WIDTH; i++) begin
+          selected[i] = ((set[3*r] & extended[i]) | (set[3*r+1] & (i > 0 ? extended[i-1] : 1'b0)))
+                        ^ set[3*r+2];
+        end
+        selected[MULTIPLICAND_WIDTH] = !selected[MULTIPLICAND_WIDTH];
+        rows[p*DIGITS+r] = PRODUCT_WIDTH'(selected) << (2 * r);
+        rows[3*DIGITS+p][2*r] = set[3*r+2];
+        rows[3*DIGITS+3] = rows[3*DIGITS+3] - (PRODUCT_WIDTH'(1) << (MULTIPLICAND_WIDTH + 2 * r));
       end
-      selected[MULTIPLICAND_WIDTH] = !selected[MULTIPLICAND_WIDTH];
-      rows[r] = PRODUCT_WIDTH'(selected) << (2 * r);
-      rows[DIGITS][2*r] = digits[3*r+2];
-      rows[DIGITS+1] = rows[DIGITS+1] - (PRODUCT_WIDTH'(1) << (MULTIPLICAND_WIDTH + 2 * r));
     end
 
     // CARRY-SAVE REDUCTION
-    count = DIGITS + 2;
+    count = 3 * DIGITS + 4;
     while (count > 2) begin
       reduced = 0;
       for (int k = 0; k + 2 < count; k += 3) begin
@@ -110,15 +118,26 @@ module cfr_interpolator (
   // CHIP HISTORY
   // Entry k holds the chip 8 k + offset samples after the output sample, which takes tap h[offset + 8 k].
   // The chip leaving entry 5 lives on only as its term of tap h[48], which counts at offset 0.
+  // One adder forms the term from a register, for I in the cycle after the load and for Q in the
+  // cycle after that. The next I start is taken in phase 0 and the next Q start in phase 2 of the
+  // following slot, both later.
   logic signed [19:0] history_i [CHIPS];
   logic signed [19:0] history_q [CHIPS];
+  logic               loaded;        // the cycle after a load
+  logic               loaded_late;   // the cycle after that
+  logic signed [19:0] leaving_q;
+  logic signed [19:0] leaving;
   word_t              edge_i;   // rounding constant and the entry 6 term, -55 w = 8 w + w - 64 w
   word_t              edge_q;
-  word_t              fifth_i;
-  word_t              fifth_q;
+  word_t              leaving_wide;
+  word_t              leaving_term;
 
-  assign fifth_i = word_t'(history_i[5]);
-  assign fifth_q = word_t'(history_q[5]);
+  assign leaving_wide = word_t'(leaving);
+  assign leaving_term = HALF + (leaving_wide << 3) + leaving_wide - (leaving_wide << 6);
+
+  always_ff @(posedge clk) begin
+    leaving <= load ? history_i[5] : leaving_q;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -126,16 +145,28 @@ module cfr_interpolator (
         history_i[k] <= '0;
         history_q[k] <= '0;
       end
+      loaded <= 1'b0;
+      loaded_late <= 1'b0;
+      leaving_q <= '0;
       edge_i <= HALF;
       edge_q <= HALF;
-    end else if (load) begin
-      edge_i <= HALF + (fifth_i << 3) + fifth_i - (fifth_i << 6);
-      edge_q <= HALF + (fifth_q << 3) + fifth_q - (fifth_q << 6);
-      history_i[0] <= chip_i;
-      history_q[0] <= chip_q;
-      for (int k = 1; k < CHIPS; k++) begin
-        history_i[k] <= history_i[k-1];
-        history_q[k] <= history_q[k-1];
+    end else begin
+      loaded <= load;
+      loaded_late <= loaded;
+      if (loaded) begin
+        edge_i <= leaving_term;
+      end
+      if (loaded_late) begin
+        edge_q <= leaving_term;
+      end
+      if (load) begin
+        leaving_q <= history_q[5];
+        history_i[0] <= chip_i;
+        history_q[0] <= chip_q;
+        for (int k = 1; k < CHIPS; k++) begin
+          history_i[k] <= history_i[k-1];
+          history_q[k] <= history_q[k-1];
+        end
       end
     end
   end
@@ -145,10 +176,13 @@ module cfr_interpolator (
   // and 1 and for Q in phases 2 and 3. Entry 6 only counts at offset 0, with tap h[48] = -55,
   // and is added by shifts in the first sum.
   logic [2:0]  held_offset;
-  logic [2:0]  current_offset;
+  logic [2:0]  coming_offset;
+  logic        coming_second;
+  logic        coming_quadrature;
   logic        multiplying;
-  logic        second;
-  logic        quadrature;
+  logic        multiply_shift;   // offset 0 in the multiply cycle
+  logic        multiply_first;
+  logic        multiply_quadrature;
   logic signed [19:0] operand_a;
   logic signed [19:0] operand_b;
   logic signed [19:0] operand_c;
@@ -164,24 +198,37 @@ module cfr_interpolator (
     end
   end
 
-  assign current_offset = phase[1] || phase[2] || phase[3] ? held_offset : offset;
   assign multiplying = slot_start ? step : phase[1] || phase[2] || phase[3];
-  assign second = phase[1] || phase[3];
-  assign quadrature = phase[2] || phase[3];
 
+  // OPERANDS AND DIGITS
+  // The operands and digits of the next cycle's products are registered a cycle ahead, so every
+  // multiplier starts from flops. A phase 0 product is prepared in phase 3 of the slot before, or
+  // in the gap after it, from the next slot's offset and the history as it stands after a load.
   always_comb begin
-    if (quadrature) begin
-      operand_a = second ? history_q[3] : history_q[2];
-      operand_b = second ? history_q[4] : history_q[1];
-      operand_c = second ? history_q[5] : history_q[0];
+    if (slot_start) begin
+      coming_offset = offset;
+    end else if (phase[1] || phase[2]) begin
+      coming_offset = held_offset;
     end else begin
-      operand_a = second ? history_i[3] : history_i[2];
-      operand_b = second ? history_i[4] : history_i[1];
-      operand_c = second ? history_i[5] : history_i[0];
+      coming_offset = next_offset;
     end
   end
 
-  // TAP DIGITS
+  assign coming_second = slot_start || phase[2];
+  assign coming_quadrature = phase[1] || phase[2];
+
+  always_ff @(posedge clk) begin
+    if (coming_quadrature) begin
+      operand_a <= coming_second ? history_q[3] : history_q[2];
+      operand_b <= coming_second ? history_q[4] : history_q[1];
+      operand_c <= coming_second ? history_q[5] : history_q[0];
+    end else begin
+      operand_a <= coming_second ? history_i[3] : history_i[2];
+      operand_b <= coming_second ? history_i[4] : history_i[1];
+      operand_c <= coming_second ? history_i[5] : history_i[0];
+    end
+  end
+
   // One case over the offset gives a parallel select of constant digits, then the phase picks a half.
   function automatic logic [18*DIGITS-1:0] offset_digits(input logic [2:0] position);
     case (position)
@@ -199,31 +246,22 @@ module cfr_interpolator (
 
   logic [18*DIGITS-1:0] offset_row;
 
-  assign offset_row = offset_digits(current_offset);
-  assign {digits_a, digits_b, digits_c} = second ? offset_row[18*DIGITS-1:9*DIGITS] : offset_row[9*DIGITS-1:0];
+  assign offset_row = offset_digits(coming_offset);
 
-  // The first sum of a component starts from the rounding constant, with the entry 6 term at
-  // offset 0. That term is formed when the chip moves into entry 6.
-  word_t product_a [2];
-  word_t product_b [2];
-  word_t product_c [2];
-  word_t start;
+  always_ff @(posedge clk) begin
+    {digits_a, digits_b, digits_c} <= coming_second ? offset_row[18*DIGITS-1:9*DIGITS] : offset_row[9*DIGITS-1:0];
+    multiply_shift <= coming_offset == 3'd0;
+    multiply_first <= !coming_second;
+    multiply_quadrature <= coming_quadrature;
+  end
+
+  word_t product [2];   // all three products, in carry-save form
   logic  accumulating;
   logic  product_second;
   logic  product_quadrature;
 
-
   always_ff @(posedge clk) begin
-    {product_a[0], product_a[1]} <= booth_product(operand_a, digits_a);
-    {product_b[0], product_b[1]} <= booth_product(operand_b, digits_b);
-    {product_c[0], product_c[1]} <= booth_product(operand_c, digits_c);
-    if (current_offset != 3'd0) begin
-      start <= HALF;
-    end else if (quadrature) begin
-      start <= edge_q;
-    end else begin
-      start <= edge_i;
-    end
+    {product[0], product[1]} <= booth_sum({operand_c, operand_b, operand_a}, {digits_c, digits_b, digits_a});
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -233,26 +271,34 @@ module cfr_interpolator (
       product_quadrature <= 1'b0;
     end else begin
       accumulating <= multiplying;
-      product_second <= second;
-      product_quadrature <= quadrature;
+      product_second <= !multiply_first;
+      product_quadrature <= multiply_quadrature;
     end
   end
 
   // ACCUMULATE STAGE
-  // The second sum of a component closes it. Its rounded value is saturated on the way out,
-  // where the up-mix registers it before its multipliers.
-  word_t accumulator;
+  // One register holds the base of every sum: the start of a component, loaded in its first
+  // multiply cycle, then the first sum, loaded as it closes. A first sum and a first multiply
+  // never share a cycle. The start is the rounding constant, with the entry 6 term at offset 0;
+  // that term is formed when the chip moves into entry 6. The second sum closes the component,
+  // and its rounded value is saturated on the way out, where the up-mix registers it before its
+  // multipliers.
   word_t base;
   word_t total;
   logic signed [24:0] rounded_i;
   logic signed [24:0] rounded_q;
 
-  assign base = product_second ? accumulator : start;
-  assign total = base + product_a[0] + product_a[1] + product_b[0] + product_b[1] + product_c[0] + product_c[1];
+  assign total = base + product[0] + product[1];
 
   always_ff @(posedge clk) begin
     if (accumulating && !product_second) begin
-      accumulator <= total;
+      base <= total;
+    end else if (!multiply_shift) begin
+      base <= HALF;
+    end else if (multiply_quadrature) begin
+      base <= edge_q;
+    end else begin
+      base <= edge_i;
     end
   end
 

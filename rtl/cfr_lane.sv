@@ -22,6 +22,7 @@ module cfr_lane #(
   output logic               taken,
   input  logic               filter_step,
   input  logic [2:0]         filter_offset,
+  input  logic [2:0]         filter_next_offset,
   input  logic               filter_chip,
   input  logic               chip_write,
   input  logic               chip_frame_first,
@@ -37,6 +38,7 @@ module cfr_lane #(
   input  logic [47:0]        return_data,
   input  logic               interp_step,
   input  logic [2:0]         interp_offset,
+  input  logic [2:0]         interp_next_offset,
   input  logic               up_step,
   input  logic               up_frame,
   output logic signed [20:0] rebuilt_i,
@@ -236,8 +238,10 @@ module cfr_lane #(
   end
 
   // DOWN-MIX
-  logic signed [16:0] mixed_i;
-  logic signed [16:0] mixed_q;
+  // The mixer takes the sine's table word in phase 1, while down_sine is still being loaded.
+  // Its out_i carries zi and then zq, which the matched filter multiplies straight from the
+  // register.
+  logic signed [16:0] mixed;
 
   cfr_mixer #(
     .UP           (1'b0),
@@ -251,9 +255,11 @@ module cfr_lane #(
     .in_i       (error_i),
     .in_q       (error_q),
     .cosine     (down_cosine),
-    .sine       (down_sine),
-    .out_i      (mixed_i),
-    .out_q      (mixed_q)
+    .sine       (table_word),
+    .out_i      (mixed),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .out_q      ()   // zq reaches the filter through out_i
+    /* verilator lint_on PINCONNECTEMPTY */
   );
 
   // MATCHED FILTER
@@ -262,17 +268,17 @@ module cfr_lane #(
   logic signed [23:0] filtered_q;
 
   cfr_decimator u_decimator (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .slot_start (slot_start),
-    .step       (filter_step),
-    .offset     (filter_offset),
-    .chip       (filter_chip),
-    .in_i       (mixed_i),
-    .in_q       (mixed_q),
-    .out_valid  (filtered_valid),
-    .out_i      (filtered_i),
-    .out_q      (filtered_q)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .slot_start  (slot_start),
+    .step        (filter_step),
+    .offset      (filter_offset),
+    .next_offset (filter_next_offset),
+    .chip        (filter_chip),
+    .in_value    (mixed),
+    .out_valid   (filtered_valid),
+    .out_i       (filtered_i),
+    .out_q       (filtered_q)
   );
 
   // DESCRAMBLER
@@ -283,9 +289,10 @@ module cfr_lane #(
   logic [17:0] descrambler_xinit;
   logic [1:0]  descramble_code;
   logic [1:0]  descramble_restart_code;
+  logic [1:0]  held_code;
+  logic [1:0]  held_restart_code;
   logic [47:0] running_chip;
   logic [47:0] restarted_chip;
-
 
   cfr_scrambler u_descrambler (
     .clk          (clk),
@@ -312,12 +319,19 @@ module cfr_lane #(
     return {24'(sum_i >>> 1), 24'(sum_q >>> 1)};
   endfunction
 
+  // Both codes only change at the end of a phase 0, so copies a cycle late are exact in phase 3,
+  // where they keep the code logic out of the descrambling adders.
+  always_ff @(posedge clk) begin
+    held_code <= descramble_code;
+    held_restart_code <= descramble_restart_code;
+  end
+
   // At the frame's first chip the restarted word replaces the running one in phase 0, which
   // leaves lane 0 alone with a select on its write data.
   always_ff @(posedge clk) begin
     if (filtered_valid) begin
-      running_chip <= descramble(filtered_i, filtered_q, descramble_code);
-      restarted_chip <= descramble(filtered_i, filtered_q, descramble_restart_code);
+      running_chip <= descramble(filtered_i, filtered_q, held_code);
+      restarted_chip <= descramble(filtered_i, filtered_q, held_restart_code);
     end else if (slot_start && chip_write && chip_frame_first) begin
       running_chip <= restarted_chip;
     end
@@ -416,20 +430,23 @@ module cfr_lane #(
   assign history_in_q = return_zero ? '0 : 20'(rescrambled_q >>> 6);
 
   // INTERPOLATOR
+  // The newest chip enters in phase 2, where the return word is already held for any carrier,
+  // so the operands of the next slot's phase 0, registered in phase 3, find it in the history.
   logic signed [17:0] interpolated_i;
   logic signed [17:0] interpolated_q;
 
   cfr_interpolator u_interpolator (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .slot_start (slot_start),
-    .load       (load_due && phase[3]),
-    .chip_i     (history_in_i),
-    .chip_q     (history_in_q),
-    .step       (interp_step),
-    .offset     (interp_offset),
-    .out_i      (interpolated_i),
-    .out_q      (interpolated_q)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .slot_start  (slot_start),
+    .load        (load_due && phase[2]),
+    .chip_i      (history_in_i),
+    .chip_q      (history_in_q),
+    .step        (interp_step),
+    .offset      (interp_offset),
+    .next_offset (interp_next_offset),
+    .out_i       (interpolated_i),
+    .out_q       (interpolated_q)
   );
 
   // UP-MIX HOLDER

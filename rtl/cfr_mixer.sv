@@ -1,4 +1,4 @@
-// Complex mixer on time-shared Booth multipliers, one for the down-mix and two for the up-mix.
+// Complex mixer on two time-shared Booth multipliers.
 module cfr_mixer #(
   parameter bit UP           = 1'b0,   // 0: multiply by exp(-j theta), 1: by exp(+j theta)
   parameter int INPUT_WIDTH  = 16,
@@ -11,8 +11,8 @@ module cfr_mixer #(
   input  logic signed [INPUT_WIDTH-1:0]  in_i,
   input  logic signed [INPUT_WIDTH-1:0]  in_q,
   input  logic [11:0]                    cosine,      // {sign, magnitude}
-  input  logic [11:0]                    sine,
-  output logic signed [OUTPUT_WIDTH-1:0] out_i,
+  input  logic [11:0]                    sine,        // down: phase 1 only
+  output logic signed [OUTPUT_WIDTH-1:0] out_i,       // down: zi, then zq from phase 2 of the next slot
   output logic signed [OUTPUT_WIDTH-1:0] out_q
 );
 
@@ -57,6 +57,67 @@ module cfr_mixer #(
 
     // CARRY-SAVE REDUCTION
     count = DIGITS + 2;
+    while (count > 2) begin
+      reduced = 0;
+      for (int k = 0; k + 2 < count; k += 3) begin
+        first = rows[k];
+        second = rows[k+1];
+        third = rows[k+2];
+        rows[reduced] = first ^ second ^ third;
+        rows[reduced+1] = ((first & second) | (first & third) | (second & third)) << 1;
+        reduced += 2;
+      end
+      for (int k = count - count % 3; k < count; k++) begin
+        rows[reduced] = rows[k];
+        reduced++;
+      end
+      count = reduced;
+    end
+    return {rows[0], rows[1]};
+  endfunction
+
+  // Sum of two Booth products and a constant in carry-save form, modulo 2^PRODUCT_WIDTH, from one
+  // reduction tree. Rows as in booth_product; the constant rows of both and the extra constant
+  // are one row.
+  function automatic logic [2*PRODUCT_WIDTH-1:0] booth_pair_sum(
+    input logic signed [MULTIPLICAND_WIDTH-1:0] first_multiplicand,
+    input logic [3*DIGITS-1:0]                  first_digits,
+    input logic signed [MULTIPLICAND_WIDTH-1:0] second_multiplicand,
+    input logic [3*DIGITS-1:0]                  second_digits,
+    input logic [PRODUCT_WIDTH-1:0]             constant
+  );
+    logic [PRODUCT_WIDTH-1:0]    rows [2*DIGITS+3];
+    logic [MULTIPLICAND_WIDTH:0] extended;
+    logic [MULTIPLICAND_WIDTH:0] selected;
+    logic [3*DIGITS-1:0]         digits;
+    logic [PRODUCT_WIDTH-1:0]    first;
+    logic [PRODUCT_WIDTH-1:0]    second;
+    logic [PRODUCT_WIDTH-1:0]    third;
+    int                          count;
+    int                          reduced;
+
+    // PARTIAL PRODUCTS
+    rows[2*DIGITS] = '0;
+    rows[2*DIGITS+1] = '0;
+    rows[2*DIGITS+2] = constant;
+    for (int p = 0; p < 2; p++) begin
+      extended = p == 0 ? {first_multiplicand[MULTIPLICAND_WIDTH-1], first_multiplicand}
+                        : {second_multiplicand[MULTIPLICAND_WIDTH-1], second_multiplicand};
+      digits = p == 0 ? first_digits : second_digits;
+      for (int r = 0; r < DIGITS; r++) begin
+        for (int i = 0; i <= MULTIPLICAND_WIDTH; i++) begin
+          selected[i] = ((digits[3*r] & extended[i]) | (digits[3*r+1] & (i > 0 ? extended[i-1] : 1'b0)))
+                        ^ digits[3*r+2];
+        end
+        selected[MULTIPLICAND_WIDTH] = !selected[MULTIPLICAND_WIDTH];
+        rows[p*DIGITS+r] = PRODUCT_WIDTH'(selected) << (2 * r);
+        rows[2*DIGITS+p][2*r] = digits[3*r+2];
+        rows[2*DIGITS+2] = rows[2*DIGITS+2] - (PRODUCT_WIDTH'(1) << (MULTIPLICAND_WIDTH + 2 * r));
+      end
+    end
+
+    // CARRY-SAVE REDUCTION
+    count = 2 * DIGITS + 3;
     while (count > 2) begin
       reduced = 0;
       for (int k = 0; k + 2 < count; k += 3) begin
@@ -169,26 +230,31 @@ module cfr_mixer #(
   end else begin : gen_down
 
     // DOWN-MIX PRODUCTS
-    // One multiplier takes ei cos, eq sin, eq cos and -ei sin in phases 1, 2, 3 and the next
-    // phase 0. zi closes in phase 3 and zq in the next phase 1, so the last product and its sum
-    // wait for the following slot, however long the gap.
+    // Two multipliers take ei cos and eq sin in phase 2, eq cos and -ei sin in phase 3, from
+    // operands and digits registered in the phase before, and share one reduction tree with the
+    // rounding constant. The sine's digits come straight from
+    // the table in phase 1, since the table word only reaches its register at the end of it.
+    // zi closes in phase 3 and goes out at once; zq closes in the cycle after and waits for
+    // phase 1 of the next slot, however long the gap, so that out_i carries zi and then zq for a
+    // filter that multiplies it straight from this register.
+    logic        after_last;     // the cycle after phase 3
     logic        finishing;
     logic        closing;
-    logic        multiplying;
-    logic        late;           // phase 0 or a gap
-    logic [11:0] trig;
-    logic [17:0] trig_digits;
-    logic [17:0] multiplier_digits;
-    logic signed [MULTIPLICAND_WIDTH-1:0] operand;
+    logic signed [MULTIPLICAND_WIDTH-1:0] operand_cosine;
+    logic signed [MULTIPLICAND_WIDTH-1:0] operand_sine;
+    logic [17:0] digits_cosine;
+    logic [17:0] digits_sine;
+    logic [17:0] negated_digits_sine;
     word_t [1:0] product;
-    word_t [1:0] earlier;
     word_t       sum;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
+        after_last <= 1'b0;
         finishing <= 1'b0;
         closing <= 1'b0;
       end else begin
+        after_last <= phase[3];
         closing <= slot_start && finishing;
         if (phase[3]) begin
           finishing <= 1'b1;
@@ -198,27 +264,22 @@ module cfr_mixer #(
       end
     end
 
-    assign late = !(phase[1] || phase[2] || phase[3]);
-    assign multiplying = (slot_start && finishing) || !late;
-    assign trig = phase[1] || phase[3] ? cosine : sine;
-    assign trig_digits = booth_digits(trig);
-    assign operand = phase[2] || phase[3] ? in_q : in_i;
-
     always_comb begin
-      multiplier_digits = trig_digits;
+      negated_digits_sine = digits_sine;
       for (int r = 0; r < DIGITS; r++) begin
-        multiplier_digits[3*r+2] = trig_digits[3*r+2] ^ late;
+        negated_digits_sine[3*r+2] = !digits_sine[3*r+2];
       end
     end
 
     always_ff @(posedge clk) begin
-      if (multiplying) begin
-        {product[0], product[1]} <= booth_product(operand, multiplier_digits);
-        earlier <= product;
-      end
+      operand_cosine <= phase[2] ? in_q : in_i;
+      operand_sine <= phase[2] ? in_i : in_q;
+      digits_cosine <= booth_digits(cosine);
+      digits_sine <= phase[2] ? negated_digits_sine : booth_digits(sine);
+      {product[0], product[1]} <= booth_pair_sum(operand_cosine, digits_cosine, operand_sine, digits_sine, HALF);
     end
 
-    assign sum = earlier[0] + earlier[1] + product[0] + product[1] + HALF;
+    assign sum = product[0] + product[1];
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -227,8 +288,10 @@ module cfr_mixer #(
       end else begin
         if (phase[3]) begin
           out_i <= OUTPUT_WIDTH'($signed(sum) >>> 11);
+        end else if (closing) begin
+          out_i <= out_q;
         end
-        if (closing) begin
+        if (after_last) begin
           out_q <= OUTPUT_WIDTH'($signed(sum) >>> 11);
         end
       end

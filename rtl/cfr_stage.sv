@@ -55,6 +55,7 @@ module cfr_stage #(
   logic       down_frame;
   logic       filter_step;
   logic [2:0] filter_offset;
+  logic [2:0] filter_next_offset;
   logic       filter_chip;
   logic       chip_write;
   logic       chip_frame_first;
@@ -73,6 +74,7 @@ module cfr_stage #(
   logic [3:0] read_ahead_index;
   logic       interp_step;
   logic [2:0] interp_offset;
+  logic [2:0] interp_next_offset;
   logic       up_step;
   logic       up_frame;
   logic       output_symbol;
@@ -94,6 +96,7 @@ module cfr_stage #(
     .down_frame         (down_frame),
     .filter_step        (filter_step),
     .filter_offset      (filter_offset),
+    .filter_next_offset (filter_next_offset),
     .filter_chip        (filter_chip),
     .chip_write         (chip_write),
     .chip_frame_first   (chip_frame_first),
@@ -112,6 +115,7 @@ module cfr_stage #(
     .read_ahead_index   (read_ahead_index),
     .interp_step        (interp_step),
     .interp_offset      (interp_offset),
+    .interp_next_offset (interp_next_offset),
     .up_step            (up_step),
     .up_frame           (up_frame),
     .output_symbol      (output_symbol),
@@ -174,6 +178,7 @@ module cfr_stage #(
       .taken               (lane_taken[c]),
       .filter_step         (filter_step),
       .filter_offset       (filter_offset),
+      .filter_next_offset  (filter_next_offset),
       .filter_chip         (filter_chip),
       .chip_write          (chip_write),
       .chip_frame_first    (chip_frame_first),
@@ -187,6 +192,7 @@ module cfr_stage #(
       .return_data         (chip_read_data),
       .interp_step         (interp_step),
       .interp_offset       (interp_offset),
+      .interp_next_offset  (interp_next_offset),
       .up_step             (up_step),
       .up_frame            (up_frame),
       .rebuilt_i           (rebuilt_i[c]),

@@ -21,6 +21,7 @@ module cfr_stage_sequencer (
   output logic       down_frame,
   output logic       filter_step,
   output logic [2:0] filter_offset,
+  output logic [2:0] filter_next_offset,  // the next slot's filter_offset, from phase 2
   output logic       filter_chip,
   output logic       chip_write,
   output logic       chip_frame_first,
@@ -43,6 +44,7 @@ module cfr_stage_sequencer (
   output logic [3:0] read_ahead_index,
   output logic       interp_step,
   output logic [2:0] interp_offset,
+  output logic [2:0] interp_next_offset,  // the next slot's interp_offset, from phase 2
   output logic       up_step,
   output logic       up_frame,
 
@@ -362,6 +364,7 @@ module cfr_stage_sequencer (
 
   // DOWN PATH STROBES
   assign filter_offset = filter_position;
+  assign filter_next_offset = filter_position_load;
   assign filter_chip = filter_step & filter_aligned & (filter_position == 3'd0);
   assign chip_write = chip_present & chip_count.aligned & (chip_count.position[2:0] == 3'd0);
   assign chip_index = chip_count.position[6:3];
@@ -477,6 +480,7 @@ module cfr_stage_sequencer (
                               & (return_count.position == 7'd0) & (return_count.symbol == 12'd0);
 
   assign interp_offset = interp_position;
+  assign interp_next_offset = interp_position_load;
 
   // NEXT SLOT'S CHIP BUFFER READ
   // Prepared in phase 2 from the loads, so the chip buffer can register the first lane's read
