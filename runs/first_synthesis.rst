@@ -63,3 +63,11 @@ within 4 LSB of a floating-point projection, against 2.2 LSB before.
 The sign-off size check allows 1.5 times the planned 62,000 cells, 93,000.
 The design misses that by 56% and the miss is listed in ``signoff/pending``.
 No function was cut to approach it.
+
+Later counts
+------------
+
+The flow's own synthesis (``make synth``, logic cells without buffers and
+ties) counted 143,016 at the first flat placement, and 159,679 (18,808
+sequential) at commit f3bf9de, after the timing restructure and with the
+lanes, stages and limit cores kept as modules.

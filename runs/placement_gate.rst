@@ -4,8 +4,10 @@ Placement timing gate
 The gate asks for placed slack at the slow corner, with scan flops, clock
 gates, 5% OCV and the 0.217 ns setup uncertainty, within 5% of the period at
 7.2338 ns (-0.36 ns or better) and, on the same placement, at 6.9444 ns
-(-0.35 ns or better). It is **not met**. The best placement so far misses it
-by about 0.7 ns at the base period and 1.0 ns at the ECO period.
+(-0.35 ns or better). It is **not met**. The last placement (commit
+f3bf9de, ``make place-gate``) misses it by about 0.76 ns at the base period
+and 1.06 ns at the ECO period, with half the failing endpoints of the run
+before it.
 
 Runs
 ----
@@ -56,10 +58,16 @@ clocks, the committed func SDC (test pins held at 0), placement parasitics.
      - -2,657.1
    * - hierarchical, repair chains removed (``flow/remove_chains.tcl``)
      - 3_6 plus chain removal
-     - **-1.078**
-     - **-1,486.4**
-     - **-1.367**
-     - **-2,661.1**
+     - -1.078
+     - -1,486.4
+     - -1.367
+     - -2,661.1
+   * - operands and digits registered a cycle ahead (commit f3bf9de)
+     - 3_6 with chain removal (``make place-gate``)
+     - **-1.116**
+     - **-823.1**
+     - **-1.406**
+     - **-1,569.6**
 
 Hold with ideal clocks is met on the last database (+0.004 ns, 233 hold
 buffers from the flow's repair, mostly on SRAM data inputs, which the planned
@@ -95,8 +103,14 @@ What the runs showed
 What limits it now
 ------------------
 
-3,466 endpoints fail at 7.2338 ns, 2,009 of them by more than 0.36 ns. The
-worst groups:
+Before the last RTL change, 3,466 endpoints failed at 7.2338 ns, 2,009 of them
+by more than 0.36 ns, led by the matched filter's partial-sum adders (-1.08)
+and the interpolator's operand and digit selects ahead of its Booth arrays
+(-1.07). The lanes now take every multiplier operand and digit set from
+registers loaded a cycle earlier (the sequencer gives the next slot's offsets
+from phase 2), and the partial sums keep their low-half carry. On the placement
+of commit f3bf9de 2,037 endpoints fail, 1,030 of them by more than 0.36 ns,
+and no group stands out any more:
 
 .. list-table::
    :header-rows: 1
@@ -105,42 +119,39 @@ worst groups:
      - To
      - Endpoints
      - Worst (ns)
-   * - matched filter
-     - matched filter partial sums (``ring_*``)
-     - 479
-     - -1.08
-   * - interpolator
-     - interpolator products and sums
-     - 645
-     - -1.07
-   * - descrambler
-     - chip write data
-     - 25
-     - -0.98
-   * - code limiter
-     - code limiter core
-     - 242
-     - -0.97
-   * - down-mix
-     - down-mix products
-     - 124
-     - -0.93
-   * - transform engine pipeline
-     - transform engine
-     - 344
-     - -0.92
+   * - lane up-mix holder valid
+     - output register (correction gating, carrier sum, saturation)
+     - 58
+     - -1.12
    * - clip core
      - clip core
-     - 285
-     - -0.89
+     - 225
+     - -1.07
+   * - code limiter core
+     - code limiter core
+     - 274
+     - -1.01
+   * - transform engine
+     - code limiter
+     - 26
+     - -1.00
+   * - sequencer
+     - matched filter
+     - 63
+     - -0.97
+   * - interpolator
+     - interpolator
+     - 25
+     - -0.96
+   * - matched filter
+     - matched filter
+     - 92
+     - -0.96
 
-The worst path runs from the matched filter's registered control
-(``product_shift``) through a fanout tree and one select into the 34-bit
-accumulate adder of a partial sum, which the area script maps as a carry
-chain of about 40 gates (5.4 ns of the 7.75 ns). The interpolator's worst
-path is its operand and digit selects ahead of the Booth array. The fixes
-that remain are in the RTL: accumulate the partial sums in carry-save form
-and close them once per chip, take every multiplier operand and digit set
-from a register loaded in the previous cycle (the sequencer has to give the
-next slot's offset a cycle ahead), and split the transform engine's
-butterfly adders.
+The worst path starts at a lane's ``up_valid`` register, fans out through
+about 0.85 ns of buffering to the correction gate of all 32 output bits, and
+then runs through the two-carrier sum, the subtraction and the saturation in
+one cycle. The fixes that remain are in the RTL: register the gated rebuilt
+error before the sum, move the limit cores' shift selection and bound a cycle
+earlier, and split the transform engine's butterfly adders. The rest of the
+paths sit within 1 ns and need the same kind of work, one group at a time.

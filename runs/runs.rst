@@ -74,3 +74,12 @@ the placement column gives the global placer's congestion estimate instead.
      - not routed
      - 2,963,405
      - placement_gate.rst
+   * - place 5, operands registered a cycle ahead (f3bf9de)
+     - 3_6 with chain removal
+     - -1.116 (-1.406 at 6.9444)
+     - -823.1 (-1,569.6)
+     - +0.003 after 251 buffers
+     - not routed
+     - not routed
+     - see placement_gate.rst
+     - placement_gate.rst

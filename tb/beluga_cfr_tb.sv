@@ -230,6 +230,7 @@ module beluga_cfr_tb;
   // OUTPUT SCOREBOARD
   int          output_count = 0;
   logic [31:0] last_output = '0;
+  logic [33:0] stream_output [MAX_SAMPLES];     // {frame, symbol, i, q} by output index
   int          latency_min = 1 << 30;
   int          latency_max = -1;
 
@@ -264,6 +265,9 @@ module beluga_cfr_tb;
         fail("data", $sformatf("output %0d: expected %s, got %s", k, word_text(stream_expected[k]),
                                word_text(got)));
       end
+    end
+    if (k < MAX_SAMPLES) begin
+      stream_output[k] = got;
     end
     output_count++;
     last_output = {out_i, out_q};
@@ -1942,6 +1946,59 @@ module beluga_cfr_tb;
     end
     finish_stream();
     check_clean_status(CORRECTING0 | CORRECTING1, "after the extremes");
+
+    check_realignment_after_whole_symbol();
+  endtask
+
+  // REALIGNMENT AFTER A WHOLE SYMBOL
+  // The second frame repeats the first, and each frequency is a multiple of 2^25, so its symbol 1
+  // meets the same samples, phases and codes and must leave the same output. Its next symbol is cut
+  // by a frame strobe 68 samples in, which moves the chip grid by half a chip while symbol 1's
+  // return chips are still being read. Stage 1 never clips, so the output is stage 0's.
+  localparam int REPEAT_AT = 384;
+  localparam int REALIGN_AT = 708;
+  localparam int REALIGN_LENGTH = 1200;
+  localparam int COMPARED_FIRST = 128 + 24;     // outputs reached by symbol 1's chips alone
+  localparam int COMPARED_LAST = 256 - 24 - 1;
+
+  task automatic check_realignment_after_whole_symbol();
+    int corrected;
+
+    reset_both();
+    shadow_write(threshold_address(0), 32'h5000);
+    for (int c = 0; c < carriers; c++) begin
+      shadow_write(frequency_address(c), 32'hD800_0000 + 32'h5000_0000 * 32'(c));
+      shadow_write(code_address(c), 32'(16 * c + 5));
+    end
+    ahb_write(ADDRESS_COMMIT, 32'h1);
+    wait_commit_pending();
+
+    append_noise(REPEAT_AT, 1);
+    for (int m = REPEAT_AT; m < REALIGN_AT; m++) begin
+      append_sample(stream_input[m - REPEAT_AT], MIN_SPACING);
+    end
+    for (int m = REALIGN_AT; m < REALIGN_LENGTH; m++) begin
+      append_sample({m == REALIGN_AT, (m - REALIGN_AT) % 128 == 0, noise16(), noise16()}, MIN_SPACING);
+    end
+    compare_data = 1'b0;
+    start_stream(0, stream_length);
+    finish_stream();
+    status_check(CORRECTING0 | CORRECTING1 | SYMBOL_ERR0 | SYMBOL_ERR1 | FRAME_ERR0 | FRAME_ERR1,
+                 "after a repeated frame and a realignment");
+
+    corrected = 0;
+    for (int n = COMPARED_FIRST; n <= COMPARED_LAST; n++) begin
+      if (stream_output[n][31:0] != stream_input[n][31:0]) begin
+        corrected++;
+      end
+      if (stream_output[n + REPEAT_AT] !== stream_output[n]) begin
+        fail("realignment", $sformatf("output %0d: %s, but %s in the first frame", n + REPEAT_AT,
+                                      word_text(stream_output[n + REPEAT_AT]), word_text(stream_output[n])));
+      end
+    end
+    if (corrected == 0) begin
+      fail("bench", "symbol 1 of the repeated frame was never corrected");
+    end
   endtask
 
   // WATCHDOG

@@ -23,7 +23,7 @@ place; the design is **not signed off**. Routing, the clock trees on the full
 design, GDS and the full sign-off run have not been done yet, and the RTL is
 not frozen. Two targets are open: the cell count (the function needs far more
 than the estimate) and the placement timing gate at both periods. The
-figures below come from commit 974cb94 (RTL, flow) and the runs named, with the repair-chain removal of the commit after it.
+figures below come from commit f3bf9de and the runs named.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
@@ -32,12 +32,12 @@ figures below come from commit 974cb94 (RTL, flow) and the runs named, with the 
 | Bench runs on RTL | 8 of 8 pass (12 of 12 items) | `make function` |
 | Coverage 90% lines and branches | pass | `make function` |
 | Mutants 26 of 30, control 14 of 20 | 28 of 30, 19 of 20 | `make function` |
-| Cell count, about 31,000 (size check 93,000) | 143,016 logic cells at CARRIERS = 2 | `runs/first_synthesis.rst` (open) |
-| Utilization 54% ceiling, 53.5% planned | 53.40% planned; 47.46% on the global placement, before tree and repair | `flow/outline.tcl`, `make floorplan-check` |
-| Outline 2:1, long side west to east | core 3449.28 x 1727.46 um, die 3469.44 x 1750.14 um | `flow/outline.tcl` |
-| Placed slack at 7.2338 ns within 5% (-0.36 ns) | -1.078 ns, TNS -1,486 ns (open) | `make place-gate`, `runs/placement_gate.rst` |
-| Placed slack at 6.9444 ns within 5% (-0.35 ns) | -1.367 ns, TNS -2,661 ns (open) | `make place-gate`, `runs/placement_gate.rst` |
-| Scan: 8 chains, 7 on sample_clk within one flop | 7 x 2,536 or 2,537 sample_clk flops, 103 hclk flops; shift passes | `make scan-check` |
+| Cell count, about 31,000 (size check 93,000) | 159,679 logic cells at CARRIERS = 2, 18,808 of them sequential | `make synth`, `runs/first_synthesis.rst` (open) |
+| Utilization 54% ceiling, 53.5% planned | 53.46% planned; 47.53% on the global placement, before tree and repair | `flow/outline.tcl`, `make floorplan-check` |
+| Outline 2:1, long side west to east | core 3491.52 x 1746.36 um, die 3511.68 x 1769.04 um | `flow/outline.tcl` |
+| Placed slack at 7.2338 ns within 5% (-0.36 ns) | -1.116 ns, TNS -823 ns (open) | `make place-gate`, `runs/placement_gate.rst` |
+| Placed slack at 6.9444 ns within 5% (-0.35 ns) | -1.406 ns, TNS -1,570 ns (open) | `make place-gate`, `runs/placement_gate.rst` |
+| Scan: 8 chains, 7 on sample_clk within one flop | 7 x 2,650 or 2,651 sample_clk flops, 103 hclk flops | flow log; shift simulation passed on an earlier commit (`make scan-check`) |
 
 ## Building and testing
 
