@@ -37,7 +37,7 @@ figures below come from commit f3bf9de and the runs named.
 | Outline 2:1, long side west to east | core 3491.52 x 1746.36 um, die 3511.68 x 1769.04 um | `flow/outline.tcl` |
 | Placed slack at 7.2338 ns within 5% (-0.36 ns) | -1.116 ns, TNS -823 ns (open) | `make place-gate`, `runs/placement_gate.rst` |
 | Placed slack at 6.9444 ns within 5% (-0.35 ns) | -1.406 ns, TNS -1,570 ns (open) | `make place-gate`, `runs/placement_gate.rst` |
-| Scan: 8 chains, 7 on sample_clk within one flop | 7 x 2,650 or 2,651 sample_clk flops, 103 hclk flops | flow log; shift simulation passed on an earlier commit (`make scan-check`) |
+| Scan: 8 chains, 7 on sample_clk within one flop | 7 x 2,650 or 2,651 sample_clk flops, 103 hclk flops; shift through every chain passes | `make scan-check` |
 
 ## Building and testing
 
