@@ -30,8 +30,8 @@ figures below come from commit f3bf9de and the runs named.
 | Throughput, one sample every 4 cycles | 4.0 cycles a sample (4.5 at 30.72 MSPS) | `signoff --only bench`, FIGURE cycles_per_sample |
 | Latency 512 samples | 512 | `signoff --only bench`, FIGURE latency_samples |
 | Bench runs on RTL | 8 of 8 pass (12 of 12 items) | `make function` |
-| Coverage 90% lines and branches | pass | `make function` |
-| Mutants 26 of 30, control 14 of 20 | 28 of 30, 19 of 20 | `make function` |
+| Coverage 90% lines and branches | 99.8% of lines, 99.4% of branches | `make function` (CI run of f53aed5) |
+| Mutants 26 of 30, control 14 of 20 | 28 of 30, 19 of 20 | `make function` (CI run of f53aed5) |
 | Cell count, about 31,000 (size check 93,000) | 159,679 logic cells at CARRIERS = 2, 18,808 of them sequential | `make synth`, `runs/first_synthesis.rst` (open) |
 | Utilization 54% ceiling, 53.5% planned | 53.46% planned; 47.53% on the global placement, before tree and repair | `flow/outline.tcl`, `make floorplan-check` |
 | Outline 2:1, long side west to east | core 3491.52 x 1746.36 um, die 3511.68 x 1769.04 um | `flow/outline.tcl` |
