@@ -20,6 +20,8 @@ module cfr_clip (
   logic [15:0]        held_q [IN_FLIGHT];
   logic [1:0]         write_slot;
   logic [1:0]         read_slot;
+  logic [1:0]         write_slot_next;
+  logic [1:0]         read_slot_next;
   logic signed [17:0] difference_i;
   logic signed [17:0] difference_q;
 
@@ -50,30 +52,72 @@ module cfr_clip (
       write_slot <= 2'd0;
       read_slot <= 2'd0;
     end else begin
-      if (slot_start) begin
-        write_slot <= write_slot + 2'd1;
-      end
-      if (limit_valid) begin
-        read_slot <= read_slot + 2'd1;
+      write_slot <= write_slot_next;
+      read_slot <= read_slot_next;
+    end
+  end
+
+  assign write_slot_next = write_slot + 2'(slot_start);
+  assign read_slot_next = read_slot + 2'(limit_valid);
+
+  // ENTRY SELECTS
+  // The pointers select 16-bit words and would each drive a long fanout tree. I and Q get their
+  // own one-hot copies, decoded from the pointers' next values and kept apart in synthesis.
+  logic [1:0][IN_FLIGHT-1:0] write_select;   // I, Q
+  logic [1:0][IN_FLIGHT-1:0] read_select;
+  logic [1:0]                slot_match;     // read_slot == write_slot
+
+  for (genvar p = 0; p < 2; p++) begin : gen_select
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        write_select[p] <= IN_FLIGHT'(1);
+        read_select[p] <= IN_FLIGHT'(1);
+        slot_match[p] <= 1'b1;
+      end else begin
+        write_select[p] <= IN_FLIGHT'(1) << write_slot_next;
+        read_select[p] <= IN_FLIGHT'(1) << read_slot_next;
+        slot_match[p] <= write_slot_next == read_slot_next;
       end
     end
   end
 
   // SAMPLE, THEN ERROR
   // Inside the threshold the core returns the input, so the difference is zero without a select.
-  assign difference_i = 18'($signed(held_i[read_slot])) - 18'(limit_i);
-  assign difference_q = 18'($signed(held_q[read_slot])) - 18'(limit_q);
+  logic [15:0] pending_i;
+  logic [15:0] pending_q;
+
+  always_comb begin
+    pending_i = '0;
+    pending_q = '0;
+    for (int e = 0; e < IN_FLIGHT; e++) begin
+      pending_i = pending_i | (held_i[e] & {16{read_select[0][e]}});
+      pending_q = pending_q | (held_q[e] & {16{read_select[1][e]}});
+    end
+  end
+
+  assign difference_i = 18'($signed(pending_i)) - 18'(limit_i);
+  assign difference_q = 18'($signed(pending_q)) - 18'(limit_q);
 
   // At the fastest rate e(t - 4) and x(t) meet on one entry in phase 0 of slot t, and the sample
   // wins because the error leaves through the bypass below.
-  always_ff @(posedge clk) begin
-    if (limit_valid) begin
-      held_i[read_slot] <= difference_i[15:0];
-      held_q[read_slot] <= difference_q[15:0];
+  for (genvar e = 0; e < IN_FLIGHT; e++) begin : gen_entry
+    always_ff @(posedge clk) begin
+      if (limit_valid && read_select[0][e]) begin
+        held_i[e] <= difference_i[15:0];
+      end
+      if (slot_start && write_select[0][e]) begin
+        held_i[e] <= sample_i;
+      end
     end
-    if (slot_start) begin
-      held_i[write_slot] <= sample_i;
-      held_q[write_slot] <= sample_q;
+
+    always_ff @(posedge clk) begin
+      if (limit_valid && read_select[1][e]) begin
+        held_q[e] <= difference_q[15:0];
+      end
+      if (slot_start && write_select[1][e]) begin
+        held_q[e] <= sample_q;
+      end
     end
   end
 
@@ -81,14 +125,22 @@ module cfr_clip (
   // The core takes a fixed 16 cycles while slots may stretch, so e(t) waits in its entry for slot
   // t + 4. At the fastest rate it comes out in phase 0 of that slot and is taken straight from the
   // subtraction.
-  logic bypass;
+  logic [15:0] slot_word_i;
+  logic [15:0] slot_word_q;
 
-  assign bypass = limit_valid & (read_slot == write_slot);
+  always_comb begin
+    slot_word_i = '0;
+    slot_word_q = '0;
+    for (int e = 0; e < IN_FLIGHT; e++) begin
+      slot_word_i = slot_word_i | (held_i[e] & {16{write_select[0][e]}});
+      slot_word_q = slot_word_q | (held_q[e] & {16{write_select[1][e]}});
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (slot_start) begin
-      error_i <= bypass ? difference_i[15:0] : held_i[write_slot];
-      error_q <= bypass ? difference_q[15:0] : held_q[write_slot];
+      error_i <= (limit_valid && slot_match[0]) ? difference_i[15:0] : slot_word_i;
+      error_q <= (limit_valid && slot_match[1]) ? difference_q[15:0] : slot_word_q;
     end
   end
 

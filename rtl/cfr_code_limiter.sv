@@ -36,7 +36,25 @@ module cfr_code_limiter #(
   logic [15:0] limit_selected;
 
   // REGISTER FILE
-  // Each limit word has its own clock gate, opened only by a bus write to it.
+  // Each limit word has its own clock gate, opened by a bus write to it. The gates are also open
+  // while the reset is asserted and in the cycle after, so that every word is cleared by a clock
+  // edge as well: a simulator that starts with the reset already low sees no falling edge, and
+  // the word would otherwise keep its random initial value. Outside a write the word's input is
+  // the reset value, so those edges store it whichever way a simulator orders the gated clock
+  // against the reset.
+  logic        resetting;
+  logic [15:0] write_inverted;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      resetting <= 1'b1;
+    end else begin
+      resetting <= 1'b0;
+    end
+  end
+
+  assign write_inverted = limit_write ? ~limit_write_data : '0;
+
   for (genvar c = 0; c < CARRIERS; c++) begin : gen_carrier
     for (genvar k = 0; k < 16; k++) begin : gen_code
       logic word_write;
@@ -46,7 +64,7 @@ module cfr_code_limiter #(
 
       cfr_clock_gate u_gate (
         .clk         (clk),
-        .enable      (word_write),
+        .enable      (word_write || resetting),
         .scan_enable (scan_enable),
         .gated_clk   (word_clk)
       );
@@ -57,7 +75,7 @@ module cfr_code_limiter #(
         if (!rst_n) begin
           word_inverted <= '0;
         end else begin
-          word_inverted <= ~limit_write_data;
+          word_inverted <= write_inverted;
         end
       end
 

@@ -7,7 +7,6 @@ module cfr_combine #(
   input  logic                                   rst_n,
   input  logic                                   slot_start,
   input  logic                                   history_full,
-  input  logic                                   correcting,
   input  logic [31:0]                            delayed_sample,   // x(n) as {i, q}
   input  logic [CARRIERS-1:0][REBUILT_WIDTH-1:0] rebuilt_i,        // two's complement
   input  logic [CARRIERS-1:0][REBUILT_WIDTH-1:0] rebuilt_q,
@@ -23,26 +22,21 @@ module cfr_combine #(
   localparam int SUM_WIDTH = REBUILT_WIDTH + $clog2(CARRIERS + 1);
   localparam int RESULT_WIDTH = (SUM_WIDTH > 16 ? SUM_WIDTH : 16) + 1;
 
-  logic [CARRIERS-1:0][REBUILT_WIDTH-1:0] gated_i;
-  logic [CARRIERS-1:0][REBUILT_WIDTH-1:0] gated_q;
   logic signed [RESULT_WIDTH-1:0]         difference_i;
   logic signed [RESULT_WIDTH-1:0]         difference_q;
   logic [15:0]                            result_i;
   logic [15:0]                            result_q;
 
-  // CARRIER ERRORS
-  // The rebuilt error stays zero until the stage corrects, so the input passes unchanged.
-  assign gated_i = rebuilt_i & {CARRIERS * REBUILT_WIDTH{correcting}};
-  assign gated_q = rebuilt_q & {CARRIERS * REBUILT_WIDTH{correcting}};
-
   // SUBTRACTION
+  // The lanes load their rebuilt error as zero until the stage corrects, so the input then passes
+  // unchanged. Gating it here put a stage-wide select and its buffer tree in front of the adders.
   // One sum of all terms, so that synthesis builds a single carry-save tree and one final adder.
   always_comb begin
     difference_i = RESULT_WIDTH'($signed(delayed_sample[31:16]));
     difference_q = RESULT_WIDTH'($signed(delayed_sample[15:0]));
     for (int c = 0; c < CARRIERS; c++) begin
-      difference_i = difference_i - RESULT_WIDTH'($signed(gated_i[c]));
-      difference_q = difference_q - RESULT_WIDTH'($signed(gated_q[c]));
+      difference_i = difference_i - RESULT_WIDTH'($signed(rebuilt_i[c]));
+      difference_q = difference_q - RESULT_WIDTH'($signed(rebuilt_q[c]));
     end
   end
 

@@ -115,6 +115,9 @@ module cfr_decimator (
   logic [3*DIGITS-1:0] digits_c;
   logic        multiply_shift;   // offset 0 in the multiply cycle
   logic        multiply_second;
+  logic        base_shift_a;     // copies of multiply_shift, one for each base
+  logic        base_shift_b;
+  logic        base_shift_c;
 
   // Phases 1 to 3 of a slot that filters. They are counted here, so that the sequencer's phase
   // flops drive no multiplier, and qualified by step, so that synthesis keeps them apart from
@@ -174,16 +177,28 @@ module cfr_decimator (
 
   always_ff @(posedge clk) begin
     {digits_a, digits_b, digits_c} <= coming_second ? offset_row[18*DIGITS-1:9*DIGITS] : offset_row[9*DIGITS-1:0];
-    multiply_shift <= coming_offset == 3'd0;
     multiply_second <= coming_second;
+  end
+
+  // The shift flag selects the bases of all three sums, so each base gets its own kept copy.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    multiply_shift <= coming_offset == 3'd0;
+    base_shift_a <= coming_offset == 3'd0;
+    base_shift_b <= coming_offset == 3'd0;
+    base_shift_c <= coming_offset == 3'd0;
   end
 
   word_t product_a [2];
   word_t product_b [2];
   word_t product_c [2];
-  logic  accumulating;
+  logic  accumulating;     // bases of the next sums
+  logic  rotating_a;       // copies of accumulating, one for each ring
+  logic  rotating_b;
+  logic  rotating_c;
   logic  product_complete;
   logic  product_q;        // completing chip: zq
+  logic  finished_q;       // copy of product_q for the ring entry select
 
   always_ff @(posedge clk) begin
     {product_a[0], product_a[1]} <= booth_product(in_value, digits_a);
@@ -191,15 +206,26 @@ module cfr_decimator (
     {product_c[0], product_c[1]} <= booth_product(in_value, digits_c);
   end
 
+  // Copies of the accumulate flags, each with its own group of selects. They are kept, or
+  // synthesis would merge them, and product_q with phase[2], into one flop for the whole filter.
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       accumulating <= 1'b0;
+      rotating_a <= 1'b0;
+      rotating_b <= 1'b0;
+      rotating_c <= 1'b0;
       product_complete <= 1'b0;
       product_q <= 1'b0;
+      finished_q <= 1'b0;
     end else begin
       accumulating <= multiplying;
+      rotating_a <= multiplying;
+      rotating_b <= multiplying;
+      rotating_c <= multiplying;
       product_complete <= multiplying && multiply_shift && current_chip && (slot_start || phase[1]);
       product_q <= phase[1];
+      finished_q <= phase[1];
     end
   end
 
@@ -246,13 +272,19 @@ module cfr_decimator (
   assign coming_c0 = accumulating ? ring_c[1] : ring_c[0];
 
   always_ff @(posedge clk) begin
-    if (multiply_shift) begin
+    if (base_shift_a) begin
       base_a <= multiply_second ? coming_b0 : coming_a1;
-      base_b <= multiply_second ? coming_c0 : coming_a0;
-      base_c <= multiply_second ? HALF_ENTRY : coming_b0;
     end else begin
       base_a <= coming_a0;
+    end
+    if (base_shift_b) begin
+      base_b <= multiply_second ? coming_c0 : coming_a0;
+    end else begin
       base_b <= coming_b0;
+    end
+    if (base_shift_c) begin
+      base_c <= multiply_second ? HALF_ENTRY : coming_b0;
+    end else begin
       base_c <= coming_c0;
     end
   end
@@ -268,15 +300,25 @@ module cfr_decimator (
         ring_b[k] <= HALF_ENTRY;
         ring_c[k] <= HALF_ENTRY;
       end
-    end else if (accumulating) begin
-      for (int k = 0; k < ENTRIES - 1; k++) begin
-        ring_a[k] <= ring_a[k+1];
-        ring_b[k] <= ring_b[k+1];
-        ring_c[k] <= ring_c[k+1];
+    end else begin
+      if (rotating_a) begin
+        for (int k = 0; k < ENTRIES - 1; k++) begin
+          ring_a[k] <= ring_a[k+1];
+        end
+        ring_a[ENTRIES-1] <= total_a;
       end
-      ring_a[ENTRIES-1] <= total_a;
-      ring_b[ENTRIES-1] <= total_b;
-      ring_c[ENTRIES-1] <= total_c;
+      if (rotating_b) begin
+        for (int k = 0; k < ENTRIES - 1; k++) begin
+          ring_b[k] <= ring_b[k+1];
+        end
+        ring_b[ENTRIES-1] <= total_b;
+      end
+      if (rotating_c) begin
+        for (int k = 0; k < ENTRIES - 1; k++) begin
+          ring_c[k] <= ring_c[k+1];
+        end
+        ring_c[ENTRIES-1] <= total_c;
+      end
     end
   end
 
@@ -284,6 +326,7 @@ module cfr_decimator (
   // The chip leaving slot 1 takes its last term, -55 z = 8 z + z - 64 z, while the sample is at
   // the input: zi in phase 1 from ring entry 0, zq in phase 2 from entry 1, where its slot 1 sum
   // waits behind the second zi sum. The entry select runs beside the sum of the shifted terms.
+  // A completing product is always an accumulating one, so product_complete alone loads the chip.
   word_t  wide;
   entry_t finished;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -291,7 +334,7 @@ module cfr_decimator (
   /* verilator lint_on UNUSEDSIGNAL */
 
   assign wide = word_t'(in_value);
-  assign finished = product_q ? ring_c[1] : ring_c[0];
+  assign finished = finished_q ? ring_c[1] : ring_c[0];
   assign completed = finished[PRODUCT_WIDTH-1:0] + (word_t'(finished[PRODUCT_WIDTH]) << SPLIT) + (wide << 3) + wide - (wide << 6);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -300,8 +343,8 @@ module cfr_decimator (
       out_i <= '0;
       out_q <= '0;
     end else begin
-      out_valid <= accumulating && product_complete && product_q;
-      if (accumulating && product_complete) begin
+      out_valid <= product_complete && product_q;
+      if (product_complete) begin
         if (product_q) begin
           out_q <= completed[31:8];
         end else begin

@@ -56,6 +56,10 @@ module cfr_fht_engine #(
   logic [1:0]  limit_spacing;      // the limiter takes one coefficient every four cycles
   count_t      limit_issued;
   count_t      coeff_written;
+  logic        output_valid_next;
+  logic [5:0]  written_next;
+  logic [5:0]  limit_issued_next;
+  logic [5:0]  address_register;
 
   logic        forward_phase;
   logic        flush;
@@ -72,7 +76,7 @@ module cfr_fht_engine #(
   logic [32:0] transform_out_i;
   logic [32:0] transform_out_q;
 
-  logic [47:0]                  return_entry [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0][1:0][23:0] return_entry;   // I, Q
   logic [POINTER_WIDTH-1:0]     return_write_pointer;
   logic [POINTER_WIDTH-1:0]     return_read_pointer;
   logic [QUEUE_COUNT_WIDTH-1:0] return_count;
@@ -80,18 +84,34 @@ module cfr_fht_engine #(
   logic        return_pending;
   logic        return_pop;
   count_t      return_written;
+  logic [POINTER_WIDTH-1:0]     write_pointer_next;
+  logic [POINTER_WIDTH-1:0]     read_pointer_next;
+  logic [1:0][QUEUE_DEPTH-1:0]  write_select;   // I, Q
+  logic [1:0][QUEUE_DEPTH-1:0]  read_select;
+  logic [1:0][23:0]             queue_head;
+  logic [1:0][23:0]             rounded_chip;
 
   function automatic logic [3:0] reverse4(input logic [3:0] value);
     return {value[0], value[1], value[2], value[3]};
   endfunction
 
-  function automatic logic [23:0] round_chip(input logic [32:0] sum);
-    logic [32:0] rounded;
-    rounded = 33'($signed(sum + 33'd8) >>> 4);
-    if (rounded[32:23] == '0 || rounded[32:23] == '1) begin
-      return rounded[23:0];
+  // The range check works on the sum's top bits and the rounding carry into bit 27, beside the
+  // rounding adder rather than after it, so that its select reaches the 24 bits early.
+  function automatic logic [23:0] round_chip(input logic [32:3] sum);   // bits below 3 never reach the chip
+    logic [23:0] rounded;
+    logic        carry;
+    logic [5:0]  top;
+    logic        negative;
+    logic        in_range;
+    rounded = sum[27:4] + 24'(sum[3]);
+    carry = &sum[26:3];
+    top = sum[32:27];
+    negative = 1'((top + 6'(carry)) >> 5);
+    in_range = (top == 6'b000000 && !carry) || top == 6'b111111 || (top == 6'b111110 && carry);
+    if (in_range) begin
+      return rounded;
     end
-    return rounded[32] ? 24'h800000 : 24'h7FFFFF;
+    return negative ? 24'h800000 : 24'h7FFFFF;
   endfunction
 
   // WINDOW CONTROL
@@ -119,7 +139,7 @@ module cfr_fht_engine #(
   assign engine_request = return_pending | (forward_open & forward_reading);
   assign engine_write = return_pending;
   assign engine_address = return_pending ? {1'b1, bank, return_written[5:0]} : {1'b0, bank, issued[5:0]};
-  assign engine_write_data = return_entry[return_read_pointer];
+  assign engine_write_data = {queue_head[0], queue_head[1]};
 
   assign return_pop = engine_grant & return_pending;
   assign read_issue = engine_grant & ~return_pending;
@@ -146,8 +166,7 @@ module cfr_fht_engine #(
   assign limit_open = busy & (issued == count_t'(FORWARD));
   assign coeff_write = coeff_output_valid;
   assign coeff_read = limit_open & ~coeff_output_valid & (limit_spacing == '0) & (limit_issued < coeff_written);
-  assign coeff_address = coeff_output_valid ? {coeff_written[5:4], reverse4(coeff_written[3:0])}
-                                            : {limit_issued[5:4], reverse4(limit_issued[3:0])};
+  assign coeff_address = address_register;
   assign coeff_write_i = transform_out_i[27:0];
   assign coeff_write_q = transform_out_q[27:0];
 
@@ -172,6 +191,21 @@ module cfr_fht_engine #(
       if (coeff_read) begin
         limit_issued <= limit_issued + 1'b1;
       end
+    end
+  end
+
+  // The address also selects the limit word in the limiter, so it leaves from a register. It is
+  // formed from the next values of the output flag and both counters.
+  assign output_valid_next = !window_start && advance && advance_coeff;
+  assign written_next = window_start ? '0 : coeff_written[5:0] + 6'(coeff_write);
+  assign limit_issued_next = window_start ? '0 : limit_issued[5:0] + 6'(coeff_read);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      address_register <= '0;
+    end else begin
+      address_register <= output_valid_next ? {written_next[5:4], reverse4(written_next[3:0])}
+                                            : {limit_issued_next[5:4], reverse4(limit_issued_next[3:0])};
     end
   end
 
@@ -256,11 +290,42 @@ module cfr_fht_engine #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (return_output_valid) begin
-      return_entry[return_write_pointer] <= {round_chip(transform_out_i), round_chip(transform_out_q)};
+  // ENTRY SELECTS
+  // One-hot copies of both pointers for the I and the Q half of the entries, each decoded from the
+  // pointer's next value, so that no pointer drives all 48 bits of an entry.
+  assign write_pointer_next = window_start ? '0 : return_write_pointer + POINTER_WIDTH'(return_output_valid);
+  assign read_pointer_next = window_start ? '0 : return_read_pointer + POINTER_WIDTH'(return_pop);
+
+  for (genvar h = 0; h < 2; h++) begin : gen_half
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        write_select[h] <= QUEUE_DEPTH'(1);
+        read_select[h] <= QUEUE_DEPTH'(1);
+      end else begin
+        write_select[h] <= QUEUE_DEPTH'(1) << write_pointer_next;
+        read_select[h] <= QUEUE_DEPTH'(1) << read_pointer_next;
+      end
+    end
+
+    always_comb begin
+      queue_head[h] = '0;
+      for (int e = 0; e < QUEUE_DEPTH; e++) begin
+        queue_head[h] = queue_head[h] | (return_entry[e][h] & {24{read_select[h][e]}});
+      end
+    end
+
+    for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : gen_entry
+      always_ff @(posedge clk) begin
+        if (return_output_valid && write_select[h][e]) begin
+          return_entry[e][h] <= rounded_chip[h];
+        end
+      end
     end
   end
+
+  assign rounded_chip[0] = round_chip(transform_out_i[32:3]);
+  assign rounded_chip[1] = round_chip(transform_out_q[32:3]);
 
   // TRANSFORM PIPELINE
   // Four single-path delay-feedback stages (delays 8, 4, 2, 1) move on one advance and transform
@@ -275,13 +340,15 @@ module cfr_fht_engine #(
     localparam int WIDTH = 30 + s;
     localparam int OFFSET = (s == 0) ? 0 : (s == 1) ? 9 : (s == 2) ? 14 : 17;
 
-    logic signed [WIDTH-2:0] in_i;
-    logic signed [WIDTH-2:0] in_q;
-    logic signed [WIDTH-1:0] delay_i [DEPTH];
-    logic signed [WIDTH-1:0] delay_q [DEPTH];
-    logic signed [WIDTH-1:0] out_i;
-    logic signed [WIDTH-1:0] out_q;
-    logic                    second_half;
+    logic signed [WIDTH-2:0]        in_i;
+    logic signed [WIDTH-2:0]        in_q;
+    logic [DEPTH-1:0][WIDTH-1:0]    delay_i;
+    logic [DEPTH-1:0][WIDTH-1:0]    delay_q;
+    logic signed [WIDTH-1:0]        out_i;
+    logic signed [WIDTH-1:0]        out_q;
+    logic [3:0]                     half_count;   // requested[3:0] of the next cycle
+    logic [1:0][DEPTH:0]            word_advance; // I, Q; the delay words, then the output
+    logic [1:0][1:0]                second_half;  // I, Q; the output, then the last delay word
 
     if (s == 0) begin : gen_input
       assign in_i = $signed(source_i);
@@ -291,28 +358,69 @@ module cfr_fht_engine #(
       assign in_q = gen_stage[s-1].out_q;
     end
 
-    assign second_half = 1'((requested[3:0] - 4'(OFFSET + 1)) >> (3 - s));
+    // WORD CONTROLS
+    // The advance and the half of the block reach every word of the stage. Each word gets its own
+    // copy of the advance, and the two words that use the half get their own copies of it, all
+    // loaded from the next values of advance and requested.
+    assign half_count = window_start ? 4'd0 : requested[3:0] + 4'(request);
+
+    // Each copy is a flop of its own, because synthesis merges equal bits of one register.
+    for (genvar h = 0; h < 2; h++) begin : gen_copy
+      for (genvar w = 0; w <= DEPTH; w++) begin : gen_advance
+        (* keep *)
+        always_ff @(posedge clk or negedge rst_n) begin
+          if (!rst_n) begin
+            word_advance[h][w] <= 1'b0;
+          end else begin
+            word_advance[h][w] <= !window_start && request;
+          end
+        end
+      end
+
+      for (genvar w = 0; w < 2; w++) begin : gen_half
+        (* keep *)
+        always_ff @(posedge clk or negedge rst_n) begin
+          if (!rst_n) begin
+            second_half[h][w] <= 1'((4'd0 - 4'(OFFSET + 1)) >> (3 - s));
+          end else begin
+            second_half[h][w] <= 1'((half_count - 4'(OFFSET + 1)) >> (3 - s));
+          end
+        end
+      end
+    end
 
     // BUTTERFLY
     // First half: store the input and send out the previous block's differences.
     // Second half: send out the sum and store the difference.
-    always_ff @(posedge clk) begin
-      if (advance) begin
-        for (int j = 0; j < DEPTH - 1; j++) begin
+    for (genvar j = 0; j < DEPTH - 1; j++) begin : gen_word
+      always_ff @(posedge clk) begin
+        if (word_advance[0][j]) begin
           delay_i[j] <= delay_i[j+1];
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (word_advance[1][j]) begin
           delay_q[j] <= delay_q[j+1];
         end
-        if (second_half) begin
-          out_i <= delay_i[0] + WIDTH'(in_i);
-          out_q <= delay_q[0] + WIDTH'(in_q);
-          delay_i[DEPTH-1] <= delay_i[0] - WIDTH'(in_i);
-          delay_q[DEPTH-1] <= delay_q[0] - WIDTH'(in_q);
-        end else begin
-          out_i <= delay_i[0];
-          out_q <= delay_q[0];
-          delay_i[DEPTH-1] <= WIDTH'(in_i);
-          delay_q[DEPTH-1] <= WIDTH'(in_q);
-        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (word_advance[0][DEPTH-1]) begin
+        delay_i[DEPTH-1] <= second_half[0][1] ? delay_i[0] - WIDTH'(in_i) : WIDTH'(in_i);
+      end
+      if (word_advance[0][DEPTH]) begin
+        out_i <= second_half[0][0] ? delay_i[0] + WIDTH'(in_i) : delay_i[0];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (word_advance[1][DEPTH-1]) begin
+        delay_q[DEPTH-1] <= second_half[1][1] ? delay_q[0] - WIDTH'(in_q) : WIDTH'(in_q);
+      end
+      if (word_advance[1][DEPTH]) begin
+        out_q <= second_half[1][0] ? delay_q[0] + WIDTH'(in_q) : delay_q[0];
       end
     end
   end

@@ -180,7 +180,6 @@ module cfr_interpolator (
   logic        coming_second;
   logic        coming_quadrature;
   logic        multiplying;
-  logic        multiply_shift;   // offset 0 in the multiply cycle
   logic        multiply_first;
   logic        multiply_quadrature;
   logic signed [19:0] operand_a;
@@ -250,9 +249,23 @@ module cfr_interpolator (
 
   always_ff @(posedge clk) begin
     {digits_a, digits_b, digits_c} <= coming_second ? offset_row[18*DIGITS-1:9*DIGITS] : offset_row[9*DIGITS-1:0];
-    multiply_shift <= coming_offset == 3'd0;
     multiply_first <= !coming_second;
     multiply_quadrature <= coming_quadrature;
+  end
+
+  // BASE SELECT
+  // The source of the next base is decided a cycle ahead, from the values that the multiply and
+  // accumulate flags take next, so that four flops drive the base select directly.
+  logic base_from_total;
+  logic base_from_half;
+  logic base_from_edge_q;
+  logic base_from_edge_i;
+
+  always_ff @(posedge clk) begin
+    base_from_total <= multiplying && multiply_first;
+    base_from_half <= !(multiplying && multiply_first) && coming_offset != 3'd0;
+    base_from_edge_q <= !(multiplying && multiply_first) && coming_offset == 3'd0 && coming_quadrature;
+    base_from_edge_i <= !(multiplying && multiply_first) && coming_offset == 3'd0 && !coming_quadrature;
   end
 
   word_t product [2];   // all three products, in carry-save form
@@ -291,15 +304,8 @@ module cfr_interpolator (
   assign total = base + product[0] + product[1];
 
   always_ff @(posedge clk) begin
-    if (accumulating && !product_second) begin
-      base <= total;
-    end else if (!multiply_shift) begin
-      base <= HALF;
-    end else if (multiply_quadrature) begin
-      base <= edge_q;
-    end else begin
-      base <= edge_i;
-    end
+    base <= ({PRODUCT_WIDTH{base_from_total}} & total) | ({PRODUCT_WIDTH{base_from_half}} & HALF)
+            | ({PRODUCT_WIDTH{base_from_edge_q}} & edge_q) | ({PRODUCT_WIDTH{base_from_edge_i}} & edge_i);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

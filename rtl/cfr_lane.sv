@@ -4,12 +4,7 @@ module cfr_lane #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
-  // Every unit counts its own phases from slot_start, which keeps the sequencer's phase flops
-  // off the multipliers, so slot_cycle is left unused.
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [3:0]         slot_cycle,
-  /* verilator lint_on UNUSEDSIGNAL */
-  input  logic               slot_start,
+  input  logic               in_valid,      // the stage's composite input valid
 
   // DOWN PATH
   input  logic               down_step,
@@ -63,7 +58,36 @@ module cfr_lane #(
   endfunction
 
   // SLOT PHASES
+  // The lane finds each slot start itself, from the input valid and its own copy of the slot
+  // phases, exactly as the sequencer does, and gives every large unit its own flop of the start.
+  // One start flop for the whole stage drove hundreds of selects through a tree of buffers. The
+  // copies are kept, because synthesis would otherwise merge flops with the same input.
+  logic       slot_accept;
+  logic       slot_start;      // lane control
+  logic       down_mix_start;
+  logic       up_mix_start;
+  logic       filter_start;
+  logic       interp_start;
   logic [3:1] phase;
+
+  assign slot_accept = in_valid && !(slot_start || phase[1] || phase[2]);
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_start <= 1'b0;
+      down_mix_start <= 1'b0;
+      up_mix_start <= 1'b0;
+      filter_start <= 1'b0;
+      interp_start <= 1'b0;
+    end else begin
+      slot_start <= slot_accept;
+      down_mix_start <= slot_accept;
+      up_mix_start <= slot_accept;
+      filter_start <= slot_accept;
+      interp_start <= slot_accept;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -250,8 +274,9 @@ module cfr_lane #(
   ) u_down_mix (
     .clk        (clk),
     .rst_n      (rst_n),
-    .slot_start (slot_start),
+    .slot_start (down_mix_start),
     .step       (down_step),
+    .mute       (1'b0),
     .in_i       (error_i),
     .in_q       (error_q),
     .cosine     (down_cosine),
@@ -270,7 +295,7 @@ module cfr_lane #(
   cfr_decimator u_decimator (
     .clk         (clk),
     .rst_n       (rst_n),
-    .slot_start  (slot_start),
+    .slot_start  (filter_start),
     .step        (filter_step),
     .offset      (filter_offset),
     .next_offset (filter_next_offset),
@@ -438,7 +463,7 @@ module cfr_lane #(
   cfr_interpolator u_interpolator (
     .clk         (clk),
     .rst_n       (rst_n),
-    .slot_start  (slot_start),
+    .slot_start  (interp_start),
     .load        (load_due && phase[2]),
     .chip_i      (history_in_i),
     .chip_q      (history_in_q),
@@ -464,6 +489,8 @@ module cfr_lane #(
 
   // UP-MIX
   // The up-mix registers its factors in phase 0, before a take has reached up_cosine and up_sine.
+  // Its output loads zero until the up holder is valid. Every lane takes its set at the same
+  // strobes, so the lanes start correcting together, as the stage's status shows.
   logic [11:0]        up_mix_cosine;
   logic [11:0]        up_mix_sine;
   logic signed [18:0] up_mixed_i;
@@ -476,8 +503,9 @@ module cfr_lane #(
   ) u_up_mix (
     .clk        (clk),
     .rst_n      (rst_n),
-    .slot_start (slot_start),
+    .slot_start (up_mix_start),
     .step       (up_step),
+    .mute       (!up_valid),
     .in_i       (interpolated_i),
     .in_q       (interpolated_q),
     .cosine     (up_mix_cosine),

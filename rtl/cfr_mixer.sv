@@ -8,6 +8,9 @@ module cfr_mixer #(
   input  logic                           rst_n,
   input  logic                           slot_start,  // phase 0 of a slot
   input  logic                           step,        // phase 0: mix in this slot
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic                           mute,        // up: the output loads zero; down: unused
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic signed [INPUT_WIDTH-1:0]  in_i,
   input  logic signed [INPUT_WIDTH-1:0]  in_q,
   input  logic [11:0]                    cosine,      // {sign, magnitude}
@@ -222,8 +225,8 @@ module cfr_mixer #(
         out_i <= '0;
         out_q <= '0;
       end else if (phase[3]) begin
-        out_i <= OUTPUT_WIDTH'($signed(sum_i) >>> 11);
-        out_q <= OUTPUT_WIDTH'($signed(sum_q) >>> 11);
+        out_i <= mute ? '0 : OUTPUT_WIDTH'($signed(sum_i) >>> 11);
+        out_q <= mute ? '0 : OUTPUT_WIDTH'($signed(sum_q) >>> 11);
       end
     end
 

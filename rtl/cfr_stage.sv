@@ -50,7 +50,8 @@ module cfr_stage #(
   // SEQUENCER
   logic       accept;
   logic       slot_start;
-  logic [3:0] slot_cycle;
+  logic [2:0] slot_cycle;
+  logic       clip_start;
   logic       down_step;
   logic       down_frame;
   logic       filter_step;
@@ -89,6 +90,7 @@ module cfr_stage #(
     .accept             (accept),
     .slot_start         (slot_start),
     .slot_cycle         (slot_cycle),
+    .clip_start         (clip_start),
     .overrun            (overrun),
     .symbol_error       (symbol_error),
     .frame_error        (frame_error),
@@ -140,7 +142,7 @@ module cfr_stage #(
   cfr_clip u_clip (
     .clk        (clk),
     .rst_n      (rst_n),
-    .slot_start (slot_start),
+    .slot_start (clip_start),
     .sample_i   (sample_i),
     .sample_q   (sample_q),
     .threshold  (threshold),
@@ -166,8 +168,7 @@ module cfr_stage #(
     ) u_lane (
       .clk                 (clk),
       .rst_n               (rst_n),
-      .slot_start          (slot_start),
-      .slot_cycle          (slot_cycle),
+      .in_valid            (in_valid),
       .down_step           (down_step),
       .down_frame          (down_frame),
       .error_i             (error_i),
@@ -226,7 +227,7 @@ module cfr_stage #(
     .clk               (clk),
     .rst_n             (rst_n),
     .accept            (accept),
-    .slot_cycle        (slot_cycle[2:0]),
+    .slot_cycle        (slot_cycle),
     .lane_write        (chip_write_request),
     .lane_write_data   (chip_write_data),
     .write_bank        (chip_bank),
@@ -330,7 +331,7 @@ module cfr_stage #(
   cfr_delay_line u_delay_line (
     .clk            (clk),
     .rst_n          (rst_n),
-    .slot_cycle     (slot_cycle[2:0]),
+    .slot_cycle     (slot_cycle),
     .sample         ({sample_i, sample_q}),
     .delayed_sample (delayed_sample),
     .full           (history_full)
@@ -345,7 +346,6 @@ module cfr_stage #(
     .rst_n          (rst_n),
     .slot_start     (slot_start),
     .history_full   (history_full),
-    .correcting     (correcting),
     .delayed_sample (delayed_sample),
     .rebuilt_i      (rebuilt_i),
     .rebuilt_q      (rebuilt_q),

@@ -9,7 +9,8 @@ module cfr_stage_sequencer (
   input  logic       in_frame,
   output logic       accept,
   output logic       slot_start,
-  output logic [3:0] slot_cycle,
+  output logic [2:0] slot_cycle,
+  output logic       clip_start,          // copy of slot_start for the clip
 
   // STATUS PULSES
   output logic       overrun,
@@ -111,7 +112,27 @@ module cfr_stage_sequencer (
   endfunction
 
   // SLOT TIMING
-  logic slot_busy;
+  logic       slot_busy;
+  logic       preparing_down;    // copies of slot_cycle[1], one for each group of prepared values
+  logic       preparing_up;
+  logic       preparing_window;
+
+  // The clip and the prepared values take some hundred enables, so they share them out over
+  // kept copies of the slot start and of phase 1. Synthesis would otherwise merge the copies.
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      preparing_down <= 1'b0;
+      preparing_up <= 1'b0;
+      preparing_window <= 1'b0;
+      clip_start <= 1'b0;
+    end else begin
+      preparing_down <= slot_cycle[0];
+      preparing_up <= slot_cycle[0];
+      preparing_window <= slot_cycle[0];
+      clip_start <= accept;
+    end
+  end
 
   assign slot_busy = slot_cycle[0] | slot_cycle[1] | slot_cycle[2];
   assign accept = in_valid & ~slot_busy;
@@ -119,10 +140,10 @@ module cfr_stage_sequencer (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      slot_cycle <= 4'd0;
+      slot_cycle <= 3'd0;
       overrun <= 1'b0;
     end else begin
-      slot_cycle <= {slot_cycle[2:0], accept};
+      slot_cycle <= {slot_cycle[1:0], accept};
       overrun <= in_valid & slot_busy;
     end
   end
@@ -228,7 +249,7 @@ module cfr_stage_sequencer (
     if (!rst_n) begin
       output_frame <= 1'b0;
       output_symbol <= 1'b0;
-    end else if (slot_cycle[1]) begin
+    end else if (preparing_window) begin
       output_frame <= |(output_entry & entry_frame);
       output_symbol <= |(output_entry & entry_symbol);
     end
@@ -292,13 +313,7 @@ module cfr_stage_sequencer (
       filter_aligned_load <= 1'b0;
       chip_present_load <= 1'b0;
       chip_count_load <= '0;
-      return_present_load <= 1'b0;
-      return_count_load <= '0;
-      interp_step_load <= 1'b0;
-      interp_position_load <= 3'd0;
-      up_step_load <= 1'b0;
-      up_frame_load <= 1'b0;
-    end else if (slot_cycle[1]) begin
+    end else if (preparing_down) begin
       slot_count_load <= (slot_count != 8'hff) ? slot_count + 8'd1 : slot_count;
       down_step_load <= slot_count >= 8'(DOWN_LAG);
       down_frame_load <= |(down_entry & entry_frame);
@@ -315,6 +330,18 @@ module cfr_stage_sequencer (
         chip_count_load <= count_step(chip_count,
                                       {|(chip_entry & entry_frame), |(chip_entry & entry_symbol)});
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      return_present_load <= 1'b0;
+      return_count_load <= '0;
+      interp_step_load <= 1'b0;
+      interp_position_load <= 3'd0;
+      up_step_load <= 1'b0;
+      up_frame_load <= 1'b0;
+    end else if (preparing_up) begin
       return_present_load <= slot_count >= 8'(RETURN_LAG);
       return_count_load <= (slot_count >= 8'(RETURN_LAG)) ? return_next : return_count;
       interp_step_load <= slot_count >= 8'(INTERP_LAG);
@@ -397,7 +424,7 @@ module cfr_stage_sequencer (
       window_bank_load <= 1'b0;
       window_start_slot_load <= 1'b0;
       window_deadline_slot_load <= 1'b0;
-    end else if (slot_cycle[1]) begin
+    end else if (preparing_window) begin
       window_start_slot_load <= window_opening;
       window_deadline_slot_load <= window_closing;
       window_active_load <= window_active;
@@ -446,7 +473,7 @@ module cfr_stage_sequencer (
     if (!rst_n) begin
       bank_written_load <= 2'b00;
       symbol_windowed_load <= 1'b0;
-    end else if (slot_cycle[1]) begin
+    end else if (preparing_window) begin
       bank_written_load <= bank_written;
       if (window_closing) begin
         bank_written_load[window_bank] <= 1'b1;
@@ -500,7 +527,7 @@ module cfr_stage_sequencer (
   end
 
   // ASSERTIONS
-  assert property (@(posedge clk) (slot_cycle & (slot_cycle - 4'd1)) == 4'd0);
+  assert property (@(posedge clk) (slot_cycle & (slot_cycle - 3'd1)) == 3'd0);
 
   // Complete symbols are at least 121 slots apart and a window lasts 77.
   assert property (@(posedge clk) !(accept && window_opening && window_active));
