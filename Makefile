@@ -3,7 +3,7 @@ include flow/flow.mk
 SIGNOFF_CONFIG = signoff/beluga_cfr.toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: ci model-check function early-place
+.PHONY: ci model-check function early-place four-state signoff signoff-record
 
 # MODEL
 model-check:
@@ -18,6 +18,18 @@ function:
 
 early-place: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/signoff/early -j $(SIGNOFF_CORES)
+
+# FULL RUN
+# Every stage from synthesis to GDS, the project's own scripts on the results, then the whole sign-off.
+four-state:
+	tests/four_state.sh
+
+signoff: finish
+	$(MAKE) scan-check four-state utilization-check clock-tree-check
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full -j $(SIGNOFF_CORES)
+
+signoff-record: finish
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full -j $(SIGNOFF_CORES) --record
 
 # CONTINUOUS INTEGRATION
 ci: model-check function place floorplan-check early-place

@@ -56,9 +56,19 @@ export PDN_TCL = $(BELUGA_FLOW)/pdn.tcl
 export BELUGA_STRAP_PITCH = 75.6
 export BELUGA_STRAP_OFFSET = 13.6
 
+# TIMING REPAIR
+# Every repair step works to the 144 MHz period: setup is repaired with a margin of the two periods'
+# difference (7.2338 - 6.9444 ns), so that the ECO which takes the routed base to 144 MHz has little
+# left to do. The stock placement stage clears SETUP_SLACK_MARGIN, so its own repair pass
+# (flow/remove_chains.tcl) reads the copy in BELUGA_SETUP_MARGIN.
+export SETUP_SLACK_MARGIN = 0.29
+export BELUGA_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
+
 # PLACEMENT
 export PLACE_DENSITY = 0.60
-export GPL_TIMING_DRIVEN = 0
+# Without timing weights the placer left flops up to 1 ns of wire away from the logic that feeds
+# them on the worst placed paths.
+export GPL_TIMING_DRIVEN ?= 1
 export GPL_ROUTABILITY_DRIVEN = 1
 # The scan chains are stitched in placement order once global placement is done. The stock flow's
 # placement without pins, where stitching usually goes, is skipped here because the pins are placed
@@ -83,3 +93,8 @@ export HOLD_SLACK_MARGIN = 0.05
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(BELUGA_FLOW)/macro_antennas.tcl
+
+# FINISHING
+# The platform's fill list includes decap cells; the block is filled with plain fill cells only.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -6,14 +6,51 @@ estimate_parasitics -placement
 
 proc pin_latency {pin_name} {
   sta::worst_slack_cmd max
-  set pin [get_pins $pin_name]
-  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-  set worst 0.0
-  dict for {clock corners} $arrivals {
-    dict for {corner seconds} $corners { set worst [expr {max($worst, $seconds)}] }
-  }
-  return [expr {$worst * 1e9}]
+  set vertex [lindex [[get_pins $pin_name] vertices] 0]
+  set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
+  if {$path eq "NULL"} { utl::error FLW 33 "no clock arrival at $pin_name" }
+  return [expr {[$path arrival] * 1e9}]
 }
+
+# GATED CLOCK FANOUT
+# The tree builder leaves the 16 registers behind each clock gate on the gate's output, and the
+# kit's fanout limit is 8, so each such net is split between buffers of at most 8 registers.
+set block [ord::get_db_block]
+set split_master [[ord::get_db] findMaster sg13g2_buf_4]
+set split_count 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} continue
+  set gated_net [[$inst findITerm GCLK] getNet]
+  if {$gated_net eq "NULL"} continue
+  set sinks {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal]} { lappend sinks [list [lindex [[$iterm getInst] getLocation] 0] $iterm] }
+  }
+  if {[llength $sinks] <= 8} continue
+  set sinks [lsort -integer -index 0 $sinks]
+  set groups [expr {([llength $sinks] + 7) / 8}]
+  set size [expr {([llength $sinks] + $groups - 1) / $groups}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set name "[$inst getName]_split_$group"
+    set buffer [odb::dbInst_create $block $split_master $name]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    set first [lindex [lindex $sinks [expr {$group * $size}]] 1]
+    $buffer setLocation {*}[[$first getInst] getLocation]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $gated_net
+    [$buffer findITerm X] connect $net
+    foreach sink [lrange $sinks [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] {
+      set iterm [lindex $sink 1]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    incr split_count
+  }
+}
+puts "Clock: $split_count buffers split the gated clock nets"
+global_connect
+estimate_parasitics -placement
 
 # SRAM CLOCK TAPS
 # Each SRAM clock pin gets its own buffer, fed from the tree level whose arrival leads the SRAM's
@@ -22,12 +59,15 @@ proc pin_latency {pin_name} {
 set lead $::env(SRAM_CLOCK_LEAD_NS)
 set block [ord::get_db_block]
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+set taps {}
 foreach name $::sram_clocks {
   set sram [$block findInst $name]
   set clock_pin [$sram findITerm A_CLK]
 
-  # Read-data registers, through any buffers that repair put on the read data.
+  # Read-data registers, through the enable multiplexers and any buffers that repair put on the
+  # read data.
   set registers {}
+  set visited {}
   set nets {}
   foreach iterm [$sram getITerms] {
     if {[string match A_DOUT* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
@@ -40,8 +80,11 @@ foreach name $::sram_clocks {
       if {$sink_inst eq $sram || ![$sink isInputSignal]} continue
       if {[[$sink_inst getMaster] isSequential]} {
         dict set registers [$sink_inst getName] $sink_inst
-      } elseif {[string match sg13g2_buf_* [[$sink_inst getMaster] getName]]} {
-        lappend nets [[$sink_inst findITerm X] getNet]
+      } elseif {![dict exists $visited [$sink_inst getName]]} {
+        dict set visited [$sink_inst getName] 1
+        foreach output [$sink_inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+        }
       }
     }
   }
@@ -72,31 +115,37 @@ foreach name $::sram_clocks {
     set net $input
   }
 
+  # Each level's arrival is read at its driver, and the tap buffer is taken to add 0.15 ns; the
+  # lead is measured again once every tap is in.
+  set best ""
+  foreach level $levels {
+    if {[llength [$level getITerms]] > 8} continue
+    set driver [$level getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set arrival [pin_latency [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+    set found [expr {$register_arrival - $arrival - 0.15}]
+    if {$best eq "" || abs($found - $lead) < abs([lindex $best 1] - $lead)} { set best [list $level $found] }
+  }
+  if {$best eq ""} { utl::error FLW 32 "no tree level with a free slot above the registers of $name" }
+  lassign $best level estimate
+
   set buffer [odb::dbInst_create $block $buffer_master "${name}_clock_tap"]
   set tap_net [odb::dbNet_create $block "${name}_clock_tap"]
   $tap_net setSigType CLOCK
   set box [$clock_pin getBBox]
   $buffer setLocation [$box xMin] [$box yMin]
   $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $level
   [$buffer findITerm X] connect $tap_net
   $clock_pin connect $tap_net
-
-  set best ""
-  foreach level $levels {
-    if {[llength [$level getITerms]] > 8} continue
-    [$buffer findITerm A] connect $level
-    estimate_parasitics -placement
-    set found [expr {$register_arrival - [pin_latency $name/A_CLK]}]
-    if {$best eq "" || abs($found - $lead) < abs([lindex $best 1] - $lead)} { set best [list $level $found] }
-    [$buffer findITerm A] disconnect
-  }
-  if {$best eq ""} { utl::error FLW 32 "no tree level with a free slot above the registers of $name" }
-  lassign $best level found
-  [$buffer findITerm A] connect $level
-  puts [format "Clock: %s taps %s and leads its %d read-data registers by %.2f ns" $name [$level getName] \
-    [llength $clock_pins] $found]
+  dict set taps $name [list [$level getName] [llength $clock_pins] $register_arrival $estimate]
 }
 estimate_parasitics -placement
+dict for {name tap} $taps {
+  lassign $tap level registers register_arrival estimate
+  puts [format "Clock: %s taps %s and leads its %d read-data registers by %.2f ns (%.2f estimated)" $name $level \
+    $registers [expr {$register_arrival - [pin_latency $name/A_CLK]}] $estimate]
+}
 
 # REPAIR
 repair_timing_helper

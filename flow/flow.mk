@@ -5,7 +5,8 @@ FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/beluga_cfr/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place place-gate cts floorplan-check scan-check clean-flow
+.PHONY: synth floorplan place place-gate cts route finish floorplan-check scan-check utilization-check \
+  clock-tree-check clean-flow
 
 synth:
 	$(ORFS) synth
@@ -16,13 +17,32 @@ floorplan:
 place:
 	$(ORFS) $(FLOW_RESULTS)/3_3_place_gp.odb
 
-cts:
-	$(ORFS) cts
+# The clock tree starts from the placement after the timing repair and the removal of its chains,
+# where the stock flow would take the placement before repair.
+cts: $(FLOW_RESULTS)/4_cts.odb
+route: $(FLOW_RESULTS)/5_route.odb
+finish: $(FLOW_RESULTS)/6_final.odb
+
+# The stock flow decides whether synthesis and placement are current.
+$(FLOW_RESULTS)/3_6_place_repair_timing.odb: FORCE
+	$(ORFS) place_repair_timing
+
+FORCE:
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_6_place_repair_timing.odb
+	cp $< $(FLOW_RESULTS)/3_place.odb
+	cp $(FLOW_RESULTS)/2_floorplan.sdc $(FLOW_RESULTS)/3_place.sdc
+	$(ORFS) do-cts
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb
+	$(ORFS) do-route
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb
+	$(ORFS) do-finish
 
 # The placement timing gate: timing repair on the detailed placement, then the same placement timed
 # at the base period and at the ECO's period.
-place-gate:
-	$(ORFS) place_repair_timing
+place-gate: $(FLOW_RESULTS)/3_6_place_repair_timing.odb
 	for period in 7.2338 6.9444; do \
 	  TIMING_GATE_ODB=$(FLOW_RESULTS)/3_6_place_repair_timing.odb SAMPLE_PERIOD_NS=$$period \
 	    openroad -no_init -exit -threads $(NUM_CORES) flow/timing_gate.tcl > $(FLOW_WORK)/gate_$$period.rpt || exit 1; \
@@ -35,6 +55,18 @@ floorplan-check:
 scan-check:
 	NUM_CORES=$(NUM_CORES) tests/scan_shift.sh $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_RESULTS)/scan_chains.txt \
 	  $(FLOW_WORK)/scan_shift
+
+utilization-check:
+	UTILIZATION_ODB=$(FLOW_RESULTS)/6_final.odb openroad -no_init -exit -threads $(NUM_CORES) tests/utilization.tcl \
+	  > $(FLOW_WORK)/utilization.rpt || { cat $(FLOW_WORK)/utilization.rpt; exit 1; }
+	grep -A4 "^core area" $(FLOW_WORK)/utilization.rpt
+
+clock-tree-check:
+	for corner in slow fast; do \
+	  CLOCK_TREE_CORNER=$$corner openroad -no_init -exit -threads $(NUM_CORES) tests/clock_tree.tcl \
+	    > $(FLOW_WORK)/clock_tree_$$corner.rpt || { cat $(FLOW_WORK)/clock_tree_$$corner.rpt; exit 1; }; \
+	  grep -A3 "^clock" $(FLOW_WORK)/clock_tree_$$corner.rpt; \
+	done
 
 clean-flow:
 	rm -rf $(FLOW_WORK)

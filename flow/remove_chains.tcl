@@ -37,3 +37,9 @@ if {[llength $chain] > 0} {
   detailed_placement
   estimate_parasitics -placement
 }
+
+# REPAIR WITH THE ECO MARGIN
+# The stock step repairs to the base period only; this pass works to the margin beyond it.
+repair_timing_helper -setup -setup_margin $::env(BELUGA_SETUP_MARGIN)
+detailed_placement
+estimate_parasitics -placement

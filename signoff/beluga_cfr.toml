@@ -1,9 +1,13 @@
 include = "signoff/beluga_cfr.limits.toml"
 design = "design.json"
 
+# A run on an earlier stage's database: -D stage=4_cts.
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/beluga_cfr/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/beluga_cfr/base/6_final.odb"
+odb = "build/flow/results/ihp-sg13g2/beluga_cfr/base/$stage.odb"
 gds = "build/flow/results/ihp-sg13g2/beluga_cfr/base/6_final.gds"
 
 # MODES
@@ -54,6 +58,46 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and stitched by placement order after global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["sample_rst_n"]
+modes = ["func"]
+reason = "sample-domain reset, asserted at once and released through u_sample_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_sample_reset_sync.second_stage"]
+to = ["u_ahb_slave.u_bank_reset_sync.*"]
+modes = ["func"]
+reason = "the synchronized sample reset clears the acknowledge synchronizer at once and releases it through u_bank_reset_sync on hclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sample_reset_sync.second_stage"]
+to = ["u_ahb_slave.u_bank_state_sync.*"]
+reason = "the slave reads whether the sample domain is out of reset through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.request"]
+reason = "request level of the register handshake, into u_config.u_request_sync on sample_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.acknowledge"]
+reason = "acknowledge level of the register handshake, into u_ahb_slave.u_acknowledge_sync on hclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.request_address", "u_ahb_slave.request_write", "u_ahb_slave.request_write_data"]
+reason = "payload held by the slave while its request is up; u_config captures it in the cycle after the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.read_data"]
+reason = "read data held by u_config from its acknowledge until the request falls; the slave loads hrdata when the synchronized acknowledge rises"
 
 # POWER
 [power]
