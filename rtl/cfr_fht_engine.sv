@@ -89,6 +89,7 @@ module cfr_fht_engine #(
   logic [1:0][QUEUE_DEPTH-1:0]  write_select;   // I, Q
   logic [1:0][QUEUE_DEPTH-1:0]  read_select;
   logic [1:0][23:0]             queue_head;
+  logic [23:0]                  masked_entry [2][QUEUE_DEPTH];
   logic [1:0][23:0]             rounded_chip;
 
   function automatic logic [3:0] reverse4(input logic [3:0] value);
@@ -308,10 +309,16 @@ module cfr_fht_engine #(
       end
     end
 
+    // The masked entries stand in an unpacked array because Icarus, which runs the four-state
+    // simulation, takes no variable select of a packed array of arrays.
+    for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : gen_masked
+      assign masked_entry[h][e] = return_entry[e][h] & {24{read_select[h][e]}};
+    end
+
     always_comb begin
       queue_head[h] = '0;
       for (int e = 0; e < QUEUE_DEPTH; e++) begin
-        queue_head[h] = queue_head[h] | (return_entry[e][h] & {24{read_select[h][e]}});
+        queue_head[h] = queue_head[h] | masked_entry[h][e];
       end
     end
 

@@ -4,13 +4,70 @@ Placement timing gate
 The gate asks for placed slack at the slow corner, with scan flops, clock
 gates, 5% OCV and the 0.217 ns setup uncertainty, within 5% of the period at
 7.2338 ns (-0.36 ns or better) and, on the same placement, at 6.9444 ns
-(-0.35 ns or better). It is **not met**. The last placement (commit
-f3bf9de, ``make place-gate``) misses it by about 0.76 ns at the base period
-and 1.06 ns at the ECO period, with half the failing endpoints of the run
-before it.
+(-0.35 ns or better). It is **met** on the placement of commit 26ae3cd with
+the flow of commit 4e3f3de: worst slack +0.259 ns at 7.2338 ns and -0.031 ns
+at 6.9444 ns (TNS 0.0 and -0.0 ns). The runs that led there are below; the
+last two sections keep the analysis of the placements that missed.
 
-Runs
-----
+Gate met (commits 26ae3cd and 4e3f3de)
+--------------------------------------
+
+Three changes, each from a cause read in the paths of the f3bf9de placement:
+
+* **Control fanout, in the RTL (26ae3cd).** Most failing paths started at a
+  control register with hundreds of loads (``slot_cycle[0]``: 527 in stage 1;
+  the transform engine's ``advance``: 1,545; the limit core's stage count:
+  139), which the flow buffers with trees of 1x buffers under the kit's
+  fanout limit of 8, at 1.5 to 2 ns a path. Each consumer now has its own
+  kept copy, loaded from the same next-state logic. The stage-wide correction
+  gate moved from the output cycle into each lane's up-mix register.
+* **Timing-driven global placement.** The worst paths also ended on flops
+  placed up to 1 ns of wire from their logic (0.07 to 0.26 pF driven by a 1x
+  gate). ``GPL_TIMING_DRIVEN = 1`` weights those nets.
+* **A second repair pass with the ECO margin.** The stock placement repair
+  stops at the base period. ``flow/remove_chains.tcl`` now repairs setup once
+  more, with a margin of 0.29 ns (7.2338 - 6.9444 ns); the tree and
+  global-route repairs use the same margin (``SETUP_SLACK_MARGIN``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run (build/flow_r2, 8 threads)
+     - WNS 7.2338 ns
+     - TNS 7.2338 ns
+     - WNS 6.9444 ns
+     - TNS 6.9444 ns
+     - Hold (ideal clocks)
+   * - RTL 26ae3cd, timing-driven placement, stock repair only
+     - -0.077
+     - -0.1
+     - -0.367
+     - -17.2
+     - +0.002
+   * - same placement, second repair pass without margin
+     - +0.065
+     - 0.0
+     - -0.224
+     - -15.4
+     - +0.002
+   * - same placement, second repair pass with 0.29 ns margin (``make place-gate``)
+     - **+0.259**
+     - **0.0**
+     - **-0.031**
+     - **-0.0**
+     - +0.002
+
+The margin pass resized 17 cells and added 7 buffers (13 s). The worst
+endpoint at 6.9444 ns is still the down-mix's ``digits_sine[6]`` in stage 0,
+lane 0, whose path starts at the lane's ``phase[3]`` register, now upsized,
+with 0.12 pF of load (0.61 ns): a long wire rather than logic. The placement has 192,337 standard-cell instances
+(2,745,322 um2) and the six SRAMs (341,655 um2) in a core of 3531.84 x
+1769.04 um, 49.41% by ``tests/utilization.tcl``. Synthesis of 26ae3cd gives
+164,078 logic cells (``signoff --only size``), 4,399 more than f3bf9de, for
+the register copies.
+
+Earlier runs
+------------
 
 All runs below are of the RTL at the commit that introduced hierarchical
 synthesis, or of its flat predecessor, with CARRIERS = 2, at eight or six

@@ -83,3 +83,30 @@ the placement column gives the global placer's congestion estimate instead.
      - not routed
      - see placement_gate.rst
      - placement_gate.rst
+   * - tree and global-route trial on the f3bf9de placement (stock 3_5 copy, no route repair)
+     - 5_1 global route
+     - -1.090 after the tree's repair
+     - -4,351.2
+     - met after 195 buffers
+     - 0 (Metal2 51%, Metal3 51%, Metal4 13%, Metal5 13%)
+     - not routed
+     - 3,211,272 after the tree
+     - clock_route_trial.rst
+   * - place 6, RTL 26ae3cd, timing-driven placement, stock repair
+     - 3_6
+     - -0.077 (-0.367 at 6.9444)
+     - -0.1 (-17.2)
+     - +0.002
+     - not routed
+     - not routed
+     - 3,086,977
+     - placement_gate.rst
+   * - place 6 with the second repair pass at 0.29 ns margin
+     - 3_6 (``make place-gate``)
+     - +0.259 (-0.031 at 6.9444)
+     - 0.0 (-0.0)
+     - +0.002
+     - not routed
+     - not routed
+     - 3,086,977
+     - placement_gate.rst

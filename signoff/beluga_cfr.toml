@@ -59,6 +59,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and stitched by placement order after global placement"
 
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "AHB-Lite: htrans[1] tells a transfer (NONSEQ, SEQ) from none (IDLE, BUSY); a slave that serves every transfer alike does not read htrans[0]"
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
