@@ -25,7 +25,7 @@ four-state:
 	tests/four_state.sh
 
 signoff: finish
-	$(MAKE) scan-check four-state utilization-check clock-tree-check
+	$(MAKE) scan-check four-state utilization-check clock-tree-check eco-report
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full -j $(SIGNOFF_CORES)
 
 signoff-record: finish

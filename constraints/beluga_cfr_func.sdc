@@ -75,6 +75,10 @@ set_output_delay {*}$hclk_clock -min 0.0 [get_ports {scan_out[7]}]
 # Left free, the test pins still never toggle in a timed mode, so they get no outside delay.
 if {[info exists ::env(BELUGA_TEST_PINS_FREE)]} {
   set_input_delay {*}$sample_clock 0.0 [get_ports {test_mode scan_en}]
+  # scan_en reaches scan_out only through the AND at each chain's end, which passes data in shift
+  # mode alone, where the shift constraints time it. In this mode the signoff run holds scan_en at
+  # 0 and the path does not exist; the flow would otherwise repair it against the hclk budget.
+  set_false_path -from [get_ports scan_en] -to [get_ports {scan_out[*]}]
 }
 
 # SAMPLE RESET

@@ -6,7 +6,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
   WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES)
 
 .PHONY: synth floorplan place place-gate cts route finish floorplan-check scan-check utilization-check \
-  clock-tree-check clean-flow
+  clock-tree-check eco-report clean-flow
 
 synth:
 	$(ORFS) synth
@@ -66,6 +66,13 @@ clock-tree-check:
 	  CLOCK_TREE_CORNER=$$corner openroad -no_init -exit -threads $(NUM_CORES) tests/clock_tree.tcl \
 	    > $(FLOW_WORK)/clock_tree_$$corner.rpt || { cat $(FLOW_WORK)/clock_tree_$$corner.rpt; exit 1; }; \
 	  grep -A3 "^clock" $(FLOW_WORK)/clock_tree_$$corner.rpt; \
+	done
+
+eco-report:
+	for corner in slow fast; do \
+	  ECO_REPORT_CORNER=$$corner openroad -no_init -exit -threads $(NUM_CORES) flow/eco_report.tcl \
+	    > $(FLOW_WORK)/eco_report_$$corner.rpt || { cat $(FLOW_WORK)/eco_report_$$corner.rpt; exit 1; }; \
+	  grep -E "^(corner|worst|tns|endpoints|hold buffers)" $(FLOW_WORK)/eco_report_$$corner.rpt; \
 	done
 
 clean-flow:
