@@ -33,7 +33,7 @@ foreach inst [$block getInsts] {
   for {set group 0} {$group < $groups} {incr group} {
     set name "[$inst getName]_split_$group"
     set buffer [odb::dbInst_create $block $split_master $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block "${name}_net"]
     $net setSigType CLOCK
     set first [lindex [lindex $sinks [expr {$group * $size}]] 1]
     $buffer setLocation {*}[[$first getInst] getLocation]
@@ -130,7 +130,7 @@ foreach name $::sram_clocks {
   lassign $best level estimate
 
   set buffer [odb::dbInst_create $block $buffer_master "${name}_clock_tap"]
-  set tap_net [odb::dbNet_create $block "${name}_clock_tap"]
+  set tap_net [odb::dbNet_create $block "${name}_clock_tap_net"]
   $tap_net setSigType CLOCK
   set box [$clock_pin getBBox]
   $buffer setLocation [$box xMin] [$box yMin]
@@ -149,5 +149,7 @@ dict for {name tap} $taps {
 
 # REPAIR
 repair_timing_helper
+source [file join $::env(BELUGA_FLOW) repair_chains.tcl]
+remove_repair_chains [ord::get_db_block]
 detailed_placement
 check_placement -verbose
