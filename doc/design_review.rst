@@ -31,8 +31,9 @@ side with the request or the acknowledge up.
      - The placed design is also timed at 6.9444 ns and must come within 5%
        of that period before freeze. After the base route, the endpoints under
        0.29 ns of slack estimate the ECO's changes.
-     - runs/ placement record at both periods; ECO estimate in the first
-       routed run's record
+     - ``make place-gate`` (runs/placement_gate.rst) at both periods; the ECO
+       estimate from ``flow/eco_report.tcl`` on the routed base
+       (runs/routed_first.rst)
    * - 2
      - After a sample-domain reset in mid-frame the Gold generators are not
        frame-aligned until the next in_frame, while out_valid is already high,
@@ -56,7 +57,8 @@ side with the request or the acknowledge up.
      - serious
      - 54% is a ceiling for both databases and the base outline is sized for
        53.5%.
-     - the project's utilization script on both routed databases
+     - ``tests/utilization.tcl`` (``make utilization-check``) on the routed
+       base (runs/routed_first.rst); the ECO database is not built yet
    * - 5
      - 48 limit writes take longer than a symbol, and an NCO word and its code
        number are two writes.
@@ -103,8 +105,10 @@ side with the request or the acknowledge up.
      - minor
      - Every SRAM clock pin leads its neighbouring registers by about 0.6 ns
        by design.
-     - the first routed run's hold report at both corners, with the count of
-       buffers on SRAM inputs
+     - ``flow/eco_report.tcl`` (``make eco-report``) at both corners on the
+       routed base, with the count of hold buffers on SRAM inputs
+       (runs/routed_first.rst); the lead itself from ``flow/cts.tcl`` and
+       ``tests/clock_tree.tcl``
    * - 12
      - The plan indexed limits by "code" without a numbering. A 16-point
        transform gives Hadamard rows, which are the bit-reversed OVSF numbers,

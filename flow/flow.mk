@@ -39,6 +39,7 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb
 
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb
 	$(ORFS) do-finish
+	$(ORFS) do-gds
 
 # The placement timing gate: timing repair on the detailed placement, then the same placement timed
 # at the base period and at the ECO's period.

@@ -4,13 +4,15 @@ Placement timing gate
 The gate asks for placed slack at the slow corner, with scan flops, clock
 gates, 5% OCV and the 0.217 ns setup uncertainty, within 5% of the period at
 7.2338 ns (-0.36 ns or better) and, on the same placement, at 6.9444 ns
-(-0.35 ns or better). It is **met** on the placement of commit 26ae3cd with
-the flow of commit 4e3f3de: worst slack +0.259 ns at 7.2338 ns and -0.031 ns
-at 6.9444 ns (TNS 0.0 and -0.0 ns). The runs that led there are below; the
-last two sections keep the analysis of the placements that missed.
+(-0.35 ns or better). It is **met** on the placement of the RTL of commit
+0d7bb86 with the flow of commit 518b793 (build/flow, eight threads, the
+database the clock tree and routing start from): worst slack **+0.168 ns** at
+7.2338 ns (TNS 0.0 ns) and **-0.121 ns** at 6.9444 ns (TNS -0.2 ns, three
+endpoints, all in stage 0's transform engine). The runs that led there are
+below; the last two sections keep the analysis of the placements that missed.
 
-Gate met (commits 26ae3cd and 4e3f3de)
---------------------------------------
+Gate met (RTL 26ae3cd, then 0d7bb86)
+------------------------------------
 
 Three changes, each from a cause read in the paths of the f3bf9de placement:
 
@@ -32,7 +34,7 @@ Three changes, each from a cause read in the paths of the f3bf9de placement:
 .. list-table::
    :header-rows: 1
 
-   * - Run (build/flow_r2, 8 threads)
+   * - Run (RTL 26ae3cd, 8 threads)
      - WNS 7.2338 ns
      - TNS 7.2338 ns
      - WNS 6.9444 ns
@@ -57,7 +59,54 @@ Three changes, each from a cause read in the paths of the f3bf9de placement:
      - **-0.0**
      - +0.002
 
-The margin pass resized 17 cells and added 7 buffers (13 s). The worst
+The RTL of commit 0d7bb86 changed the stitch (chain ends gated by scan_en)
+and the form of one select, and was placed again. Two faults of the flow
+showed on that placement and were fixed before the run that stands:
+
+* The flow leaves the test pins free, so the new AND gates gave it a path from
+  scan_en (timed on sample_clk) to scan_out[7] (hclk budget) under the 6.9 ns
+  crossing bound: -4.1 ns that no repair can fix. The flow SDC now cuts
+  scan_en to scan_out while the test pins are free; the sign-off's func mode
+  holds scan_en at 0, where the path does not exist. The gate, which holds
+  scan_en at 0 too, did not move with the cut.
+* The margin pass strung 30 and more rebuffer cells in series on a transform
+  engine path (3 ns). Chains are now removed after every setup repair
+  (``flow/repair_chains.tcl``): 72 cells on that placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run (RTL 0d7bb86)
+     - WNS 7.2338 ns
+     - TNS 7.2338 ns
+     - WNS 6.9444 ns
+     - TNS 6.9444 ns
+   * - margin pass with the scan_en path in the flow's view
+     - -0.225
+     - -0.3
+     - -0.514
+     - -1.2
+   * - same with the scan_en path cut
+     - -0.225
+     - -0.2
+     - -0.514
+     - -1.1
+   * - chains also removed after the margin pass (commit 518b793, ``make place-gate``)
+     - **+0.168**
+     - **0.0**
+     - **-0.121**
+     - **-0.2**
+
+Hold with ideal clocks reads -0.696 ns on that placement: the stock repair's
+215 delay cells on SRAM data inputs are taken out again
+(``flow/remove_chains.tcl``), since they pad for the SRAMs' hold time with
+ideal clocks, and the tree's SRAM clock lead covers it; hold is repaired after
+the tree. The placement has 191,302 standard-cell instances (2,739,468 um2)
+and the six SRAMs in a core of 3529.92 x 1765.26 um, 49.45% by
+``tests/utilization.tcl``.
+
+On the RTL of 26ae3cd the margin pass resized 17 cells and added 7 buffers
+(13 s). The worst
 endpoint at 6.9444 ns is still the down-mix's ``digits_sine[6]`` in stage 0,
 lane 0, whose path starts at the lane's ``phase[3]`` register, now upsized,
 with 0.12 pF of load (0.61 ns): a long wire rather than logic. The placement has 192,337 standard-cell instances
