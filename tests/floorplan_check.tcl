@@ -309,6 +309,143 @@ foreach inst [$block getInsts] {
 }
 check [expr {[llength $unconnected] == 0}] "every supply pin is on a supply net ([llength $unconnected] not: [lrange $unconnected 0 4])"
 
+# SCAN CHAINS
+# Traced through the netlist from each scan_in port, not read from the stitcher's list: eight
+# chains, 0 to 6 on sample_clk within one flop of each other and 7 on hclk, every scan flop on one
+# chain with its enable on scan_en, no chain ending on a synchronizer's first stage, and each
+# chain's last Q reaching scan_out through an AND with scan_en. A chain goes on only through the
+# scan input of a scan flop, so an SRAM can stand on none. Buffers inside a chain net are followed.
+proc buffer_master {inst} {
+  return [regexp {^sg13g2_(buf|clkbuf|dlygate)} [[$inst getMaster] getName]]
+}
+
+# The port that drives a net through buffers, inverters and clock gates, or "" for none.
+proc source_port {net} {
+  set seen {}
+  while {$net ne "NULL" && [lsearch -exact $seen [$net getName]] < 0} {
+    lappend seen [$net getName]
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+    }
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set driver [$iterm getInst]
+      foreach pin {CLK A} {
+        set input [$driver findITerm $pin]
+        if {$input ne "NULL"} {
+          set next [$input getNet]
+          break
+        }
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
+# The instance pins that a net reaches through buffers.
+proc chain_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[buffer_master $inst]} {
+      set output [$inst findITerm X]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend loads {*}[chain_loads [$output getNet]]
+        continue
+      }
+    }
+    lappend loads $iterm
+  }
+  return $loads
+}
+
+set scan_flops {}
+set plain_flops 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq "sg13g2_sdfrbpq_1"} {
+    dict set scan_flops [$inst getName] 0
+  } elseif {[string match sg13g2_*df* $master]} {
+    incr plain_flops
+  }
+}
+check [expr {$plain_flops == 0}] "every flop is a scan flop ($plain_flops are not)"
+set chain_lengths {}
+for {set chain 0} {$chain < 8} {incr chain} {
+  set expected_clock [expr {$chain < 7 ? "sample_clk" : "hclk"}]
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  if {$scan_in eq "NULL" || $scan_out eq "NULL" || [$scan_in getNet] eq "NULL"} {
+    check 0 "chain $chain has its scan_in and scan_out ports"
+    continue
+  }
+  set net [$scan_in getNet]
+  set flops {}
+  set problems {}
+  set end ""
+  while {1} {
+    set next {}
+    foreach load [chain_loads $net] {
+      set inst [$load getInst]
+      set pin [[$load getMTerm] getName]
+      if {$pin eq "SCD"} { lappend next $load }
+      if {[[$inst getMaster] getName] eq "sg13g2_and2_1" && [$inst findITerm X] ne "NULL"} {
+        set gate_output [[$inst findITerm X] getNet]
+        if {$gate_output ne "NULL" && [lsearch -exact [$gate_output getBTerms] $scan_out] >= 0} {
+          lappend next $load
+        }
+      }
+    }
+    if {[llength $next] != 1} {
+      lappend problems "[llength $next] chain loads after [llength $flops] flops"
+      break
+    }
+    set inst [[lindex $next 0] getInst]
+    if {[[[lindex $next 0] getMTerm] getName] ne "SCD"} {
+      set other [expr {[[[lindex $next 0] getMTerm] getName] eq "A" ? "B" : "A"}]
+      if {[source_port [[$inst findITerm $other] getNet]] ne "scan_en"} { lappend problems "the scan_out gate is not enabled by scan_en" }
+      set end [$inst getName]
+      break
+    }
+    set name [$inst getName]
+    if {![dict exists $scan_flops $name]} {
+      lappend problems "$name is no scan flop"
+      break
+    }
+    if {[dict get $scan_flops $name]} {
+      lappend problems "$name is reached twice"
+      break
+    }
+    dict set scan_flops $name 1
+    lappend flops $name
+    set clock [source_port [[$inst findITerm CLK] getNet]]
+    if {$clock ne $expected_clock} { lappend problems "$name is clocked from '$clock'" }
+    if {[source_port [[$inst findITerm SCE] getNet]] ne "scan_en"} { lappend problems "$name has its enable off scan_en" }
+    set net [[$inst findITerm Q] getNet]
+    if {$net eq "NULL"} {
+      lappend problems "$name has no Q net"
+      break
+    }
+  }
+  if {[llength $flops] && [string match *first_stage* [lindex $flops end]]} {
+    lappend problems "the chain ends on the synchronizer stage [lindex $flops end]"
+  }
+  check [expr {$end ne "" && [llength $problems] == 0}] \
+    "chain $chain: [llength $flops] $expected_clock flops from scan_in to scan_out ([llength $problems] faults: [lrange $problems 0 2])"
+  if {$chain < 7} { lappend chain_lengths [llength $flops] }
+}
+set shortest [tcl::mathfunc::min {*}$chain_lengths]
+set longest [tcl::mathfunc::max {*}$chain_lengths]
+check [expr {$longest - $shortest <= 1}] "the sample_clk chains are balanced within one flop ($shortest to $longest)"
+set unchained {}
+dict for {name reached} $scan_flops {
+  if {!$reached} { lappend unchained $name }
+}
+check [expr {[llength $unchained] == 0}] "every scan flop is on a chain ([llength $unchained] not: [lrange $unchained 0 4])"
+
 if {$failures} {
   puts "floorplan check: $failures failed"
   exit 1
