@@ -34,7 +34,11 @@ that input and what the script reported.
    * - ``tests/scan_shift.sh`` (``make scan-check``)
      - shifts a pattern through every chain of the placed netlist at 25 MHz
        in Icarus with the kit's cell models and compares what comes out
-     - SCAN_FAIL_PLACEHOLDER
+     - the chain list of the placed database of commit 0d7bb86's RTL with
+       the sixth and seventh flops of chain 0 swapped: FAIL, chain 0 with 2
+       flop checks wrong (scan_out itself showed 0 of 25 bits wrong, so
+       the swap is caught by the flop checks, not at the port); the
+       unaltered list passes all 8 chains, 19,215 flops
    * - ``tests/four_state.sh`` (``make four-state``)
      - four-state simulation in Icarus from power-up through both resets
        and traffic; no control output (out_valid, out_symbol, out_frame,
