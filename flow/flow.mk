@@ -2,11 +2,12 @@ FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 4
 FLOW_WORK ?= $(CURDIR)/build/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/beluga_cfr/base
+ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/beluga_cfr/eco
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES)
 
 .PHONY: synth floorplan place place-gate cts route finish floorplan-check scan-check utilization-check \
-  clock-tree-check eco-report clean-flow
+  clock-tree-check eco-report eco clean-flow
 
 synth:
 	$(ORFS) synth
@@ -30,8 +31,8 @@ $(FLOW_RESULTS)/3_6_place_repair_timing.odb: FORCE
 FORCE:
 
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_6_place_repair_timing.odb
-	cp $< $(FLOW_RESULTS)/3_place.odb
-	cp $(FLOW_RESULTS)/2_floorplan.sdc $(FLOW_RESULTS)/3_place.sdc
+	cp -p $< $(FLOW_RESULTS)/3_place.odb
+	cp -p $(FLOW_RESULTS)/2_floorplan.sdc $(FLOW_RESULTS)/3_place.sdc
 	$(ORFS) do-cts
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb
@@ -40,6 +41,17 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb
 	$(ORFS) do-finish
 	$(ORFS) do-gds
+
+# The timing ECO on the routed database, in the flow variant eco: flow/eco.tcl repairs and routes
+# incrementally, then the stock final report extracts the parasitics and the GDS is written.
+eco: $(ECO_RESULTS)/6_final.odb
+
+$(ECO_RESULTS)/6_final.odb: $(FLOW_RESULTS)/6_final.odb
+	rm -f $(ECO_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	test -f $(ECO_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=eco do-6_report
+	$(ORFS) FLOW_VARIANT=eco do-gds
 
 # The placement timing gate: timing repair on the detailed placement, then the same placement timed
 # at the base period and at the ECO's period.
