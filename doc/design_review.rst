@@ -1,10 +1,9 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and
-worked only from the requirements and the plan. They worked concrete cases
-through it and reported only faults that they could show. A second review of
-the plan later added three cases (rows 12 to 14). Every fault below was fixed
+The plan's design review, made before design work from the requirements and
+the plan alone, reported the eleven faults of rows 1 to 11. Rows 12 to 14 are
+further faults of the plan found by the project. Every fault below was fixed
 in the specification before the RTL was written.
 
 Figures that the review recomputed and found to hold: macro area 341,655 um2,

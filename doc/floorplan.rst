@@ -11,8 +11,8 @@ Outline
 -------
 
 Utilization counts standard cells and SRAMs over the core area. The ceiling is 54% for the
-base and for the ECO database, so we size the base for 53.5% and leave the ECO about half a
-point.
+base and for the ECO database, so the base is sized for 53.5%, which leaves the ECO about half
+a point.
 
 * SRAMs: 2 x (416.64 x 118.78) + 2 x (596.48 x 118.78) + 2 x (784.48 x 64.36) = 341,655 um2.
 * Standard cells: the synthesized area without the synthesis buffers, plus the scan
@@ -54,8 +54,8 @@ outline follows the design until it is frozen with the RTL.
 SRAM placement
 --------------
 
-The pins of every SRAM lie on one edge of the master, the bottom one in R0. We turn each
-macro so that this edge faces its logic.
+The pins of every SRAM lie on one edge of the master, the bottom one in R0. Each macro is
+turned so that this edge faces its logic.
 
 .. list-table::
    :header-rows: 1
@@ -160,7 +160,7 @@ band, and the next VDD strap, 75.6 um further east, then lies inside the VDDARRA
 Static drop
 -----------
 
-The limit is 3% of 1.2 V, 36 mV per rail. We estimate the drop at an assumed 100 mW spread
+The limit is 3% of 1.2 V, 36 mV per rail. The drop is estimated at an assumed 100 mW spread
 over the 1.6 mm2 of the core that holds standard cells, which is 5.2e-8 A/um2. This figure is
 an estimate until the sign-off power run replaces it.
 
@@ -173,7 +173,7 @@ an estimate until the sign-off power run replaces it.
   assumed 100 um pitch, it drops under 0.1 mV.
 
 The drop is therefore set by the chip's feed points and the SRAMs' own grids, not by this
-pitch. We keep the platform's 75.6 um pitch, because each strap costs a stack of vias
+pitch. The platform's 75.6 um pitch stays, because each strap costs a stack of vias
 through Metal2 to Metal5 on every row.
 
 What was run

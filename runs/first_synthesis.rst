@@ -1,7 +1,7 @@
 First synthesis and the sizing parameter
 ========================================
 
-We synthesized the full RTL of commit 738f7f7 twice, once for each accepted
+The full RTL of commit 738f7f7 was synthesized twice, once for each accepted
 value of ``CARRIERS``, with the flow's own steps (``read_slang``, ``synth
 -flatten``, Kogge-Stone adder map, ``dfflibmap`` and ``abc`` with the area
 script against the slow Liberty at 6.944 ns). Cells are counted as the
@@ -55,9 +55,9 @@ phase accumulators and the four carrier-settings holders), and the transform
 engine about 1,380.
 
 The first lane design, with 16-bit NCO words and 15-bit taps, came to about
-35,000 cells a lane. We narrowed the arithmetic (12-bit NCO words and taps, a
-20-bit interpolator input, a limiter core normalised to 16 bits) and shared
-one sine table between the two NCOs of a lane. The unlimited output then stays
+35,000 cells a lane. The arithmetic was narrowed (12-bit NCO words and taps, a
+20-bit interpolator input, a limiter core normalised to 16 bits), and one
+sine table is shared between the two NCOs of a lane. The unlimited output then stays
 within 4 LSB of a floating-point projection, against 2.2 LSB before.
 
 The sign-off size check allows 1.5 times the planned 62,000 cells, 93,000.
