@@ -108,3 +108,16 @@ reason = "read data held by u_config from its acknowledge until the request fall
 # POWER
 [power]
 workload = "test=workload"
+
+# FAULTS OF THE PROJECT'S OWN CHECKS
+[[fault]]
+patch = "tests/faults/hreadyout_unknown.patch"
+command = "make four-state"
+says = "FOUR-STATE FAIL"
+
+[[fault]]
+name = "swapped_chain"
+build = "openroad -no_init -exit tests/faults/swap_chain.tcl"
+command = "make floorplan-check NUM_CORES=2"
+says = "FAIL: chain 0"
+needs = ["build/flow/results/ihp-sg13g2/beluga_cfr/base/3_3_place_gp.odb", "build/flow/results/ihp-sg13g2/beluga_cfr/base/scan_chains.txt"]
