@@ -1,7 +1,7 @@
 include flow/flow.mk
 
 SIGNOFF_CONFIG = signoff/beluga_cfr.toml
-SIGNOFF_CORES ?= 8
+SIGNOFF_CORES ?= 4
 
 .PHONY: ci model-check function early-place four-state signoff signoff-record
 
@@ -24,12 +24,14 @@ early-place: place
 four-state:
 	tests/four_state.sh
 
-signoff: finish
+# The sign-off reads the ECO's database and GDS (the flow variant eco); SIGNOFF_ARGS="-D variant=base"
+# judges the routed base instead.
+signoff: eco
 	$(MAKE) scan-check four-state utilization-check clock-tree-check eco-report
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full -j $(SIGNOFF_CORES)
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
-signoff-record: finish
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full -j $(SIGNOFF_CORES) --record
+signoff-record: eco
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full -j $(SIGNOFF_CORES) --record $(SIGNOFF_ARGS)
 
 # CONTINUOUS INTEGRATION
 ci: model-check function place floorplan-check early-place

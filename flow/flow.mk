@@ -3,11 +3,14 @@ NUM_CORES ?= 4
 FLOW_WORK ?= $(CURDIR)/build/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/beluga_cfr/base
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/beluga_cfr/eco
+# The database that the routed checks read: the ECO's by default, the routed base with CHECKED=base.
+CHECKED ?= eco
+CHECKED_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/beluga_cfr/$(CHECKED)
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES)
 
 .PHONY: synth floorplan place place-gate cts route finish floorplan-check scan-check utilization-check \
-  clock-tree-check eco-report eco clean-flow
+  clock-tree-check eco-report eco routed-picture clean-flow
 
 synth:
 	$(ORFS) synth
@@ -70,23 +73,29 @@ scan-check:
 	  $(FLOW_WORK)/scan_shift
 
 utilization-check:
-	UTILIZATION_ODB=$(FLOW_RESULTS)/6_final.odb openroad -no_init -exit -threads $(NUM_CORES) tests/utilization.tcl \
-	  > $(FLOW_WORK)/utilization.rpt || { cat $(FLOW_WORK)/utilization.rpt; exit 1; }
-	grep -A4 "^core area" $(FLOW_WORK)/utilization.rpt
+	UTILIZATION_ODB=$(CHECKED_RESULTS)/6_final.odb openroad -no_init -exit -threads $(NUM_CORES) tests/utilization.tcl \
+	  > $(FLOW_WORK)/utilization_$(CHECKED).rpt || { cat $(FLOW_WORK)/utilization_$(CHECKED).rpt; exit 1; }
+	grep -A4 "^core area" $(FLOW_WORK)/utilization_$(CHECKED).rpt
 
 clock-tree-check:
 	for corner in slow fast; do \
-	  CLOCK_TREE_CORNER=$$corner openroad -no_init -exit -threads $(NUM_CORES) tests/clock_tree.tcl \
-	    > $(FLOW_WORK)/clock_tree_$$corner.rpt || { cat $(FLOW_WORK)/clock_tree_$$corner.rpt; exit 1; }; \
-	  grep -A3 "^clock" $(FLOW_WORK)/clock_tree_$$corner.rpt; \
+	  CLOCK_TREE_ODB=$(CHECKED_RESULTS)/6_final.odb CLOCK_TREE_SPEF=$(CHECKED_RESULTS)/6_final.spef \
+	    CLOCK_TREE_CORNER=$$corner openroad -no_init -exit -threads $(NUM_CORES) tests/clock_tree.tcl \
+	    > $(FLOW_WORK)/clock_tree_$(CHECKED)_$$corner.rpt || { cat $(FLOW_WORK)/clock_tree_$(CHECKED)_$$corner.rpt; exit 1; }; \
+	  grep -A3 "^clock" $(FLOW_WORK)/clock_tree_$(CHECKED)_$$corner.rpt; \
 	done
 
 eco-report:
 	for corner in slow fast; do \
-	  ECO_REPORT_CORNER=$$corner openroad -no_init -exit -threads $(NUM_CORES) flow/eco_report.tcl \
-	    > $(FLOW_WORK)/eco_report_$$corner.rpt || { cat $(FLOW_WORK)/eco_report_$$corner.rpt; exit 1; }; \
-	  grep -E "^(corner|worst|tns|endpoints|hold buffers)" $(FLOW_WORK)/eco_report_$$corner.rpt; \
+	  ECO_REPORT_ODB=$(CHECKED_RESULTS)/6_final.odb ECO_REPORT_SPEF=$(CHECKED_RESULTS)/6_final.spef \
+	    ECO_REPORT_CORNER=$$corner openroad -no_init -exit -threads $(NUM_CORES) flow/eco_report.tcl \
+	    > $(FLOW_WORK)/eco_report_$(CHECKED)_$$corner.rpt || { cat $(FLOW_WORK)/eco_report_$(CHECKED)_$$corner.rpt; exit 1; }; \
+	  grep -E "^(corner|worst|tns|endpoints|hold buffers)" $(FLOW_WORK)/eco_report_$(CHECKED)_$$corner.rpt; \
 	done
+
+# The committed picture of the routed GDS.
+routed-picture:
+	PICTURE_GDS=$(CHECKED_RESULTS)/6_final.gds PICTURE_PNG=doc/images/beluga_cfr_routed.png $(PYTHON_EXE) flow/gds_picture.py
 
 clean-flow:
 	rm -rf $(FLOW_WORK)

@@ -1,14 +1,16 @@
 include = "signoff/beluga_cfr.limits.toml"
 design = "design.json"
 
-# A run on an earlier stage's database: -D stage=4_cts.
+# The timing ECO's database and GDS (flow variant eco). A run on the routed base: -D variant=base;
+# on an earlier stage's database: -D variant=base -D stage=4_cts.
 [vars]
+variant = "eco"
 stage = "6_final"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/beluga_cfr/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/beluga_cfr/base/$stage.odb"
-gds = "build/flow/results/ihp-sg13g2/beluga_cfr/base/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/beluga_cfr/$variant/$stage.odb"
+gds = "build/flow/results/ihp-sg13g2/beluga_cfr/$variant/6_final.gds"
 
 # MODES
 [[mode]]
