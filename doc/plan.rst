@@ -507,3 +507,19 @@ Timing plan
   5% OCV and 3% uncertainty, must come within 5% of the period at the slow
   corner at 7.2338 ns and, on the same placement, at 6.9444 ns, because the
   ECO can add no flop.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 0d7bb86, the RTL of the routed base and of its
+ECO database. From the freeze on, a change under ``rtl/`` needs a reason
+from a report, a review or a failing test, and its commit message names
+that reason.
+
+The freeze rests on these runs of that RTL: the placement gate met at both
+periods (+0.168 ns at 7.2338 ns, -0.121 ns at 6.9444 ns, runs/placement_gate.rst);
+every bench run, coverage, mutants, gate-level simulation of the synthesized
+and final netlists, and the equivalence of the two netlists in the full
+sign-off run (runs/signoff.csv); the four-state reset simulation and the
+scan shift through every chain (runs/project_checks.rst). What is open at
+the freeze stands in ``signoff/pending`` and in the README.

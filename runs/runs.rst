@@ -110,3 +110,12 @@ the placement column gives the global placer's congestion estimate instead.
      - not routed
      - 3,086,977
      - placement_gate.rst
+   * - place 7, RTL 0d7bb86, flow 518b793 (chains removed after every repair)
+     - 3_6 (``make place-gate``)
+     - +0.168 (-0.121 at 6.9444)
+     - 0.0 (-0.2)
+     - -0.696 ideal, placement hold buffers removed by design
+     - not routed
+     - not routed
+     - 2,739,468 cells, 49.45%
+     - placement_gate.rst

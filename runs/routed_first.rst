@@ -1,0 +1,202 @@
+First routed run
+================
+
+The placement that met the gate (RTL of commit 0d7bb86, flow of commit
+518b793, runs/placement_gate.rst) taken through the clock trees, global and
+detailed routing, fill, extraction and GDS with ``make cts NUM_CORES=8`` and
+``make finish NUM_CORES=12`` (flow of the commit that adds this record; the
+stages after placement are those of 518b793 with the GDS step added to
+``make finish``). Placement repeated exactly: the gate read +0.168 and -0.121
+ns again, at 8 and at 12 threads. Every figure below is from this build
+unless another run is named.
+
+Outline and area
+----------------
+
+* Core 3529.92 x 1765.26 um (6,231,227 um2), die 3550.08 x 1787.94 um
+  (6,347,330 um2), sized by ``flow/outline.tcl`` for 53.5% from the
+  synthesized area.
+* ``make utilization-check`` (``tests/utilization.tcl``) on ``6_final.odb``:
+  **52.87%** against the 54% ceiling: 2,952,713 um2 of standard cells in
+  197,771 instances and 341,655 um2 of SRAMs; 800,383 fill cells left out.
+* Synthesis: 163,220 logic cells without buffers and ties (``signoff`` size
+  check, full sign-off run below), 19,295 registers.
+
+Clock trees
+-----------
+
+``flow/cts.tcl`` takes the six SRAM clock pins off the register tree and
+hangs each on the tree level whose arrival best gives the planned lead. The
+lead that it measured after the tree (placement parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Tap
+     - Lead over its read-data registers (ns)
+     - Estimate (ns)
+   * - stage 0 chip buffer
+     - clknet_5_1_0
+     - 0.55
+     - 0.62
+   * - stage 0 coefficient buffer
+     - clknet_5_15_0
+     - 0.56
+     - 0.62
+   * - stage 0 delay line
+     - clknet_5_18_0
+     - 0.44
+     - 0.62
+   * - stage 1 chip buffer
+     - clknet_5_20_0
+     - 0.51
+     - 0.61
+   * - stage 1 coefficient buffer
+     - clknet_5_30_0
+     - 0.44
+     - 0.62
+   * - stage 1 delay line
+     - clknet_5_23_0
+     - 0.51
+     - 0.62
+
+The estimate assumes 0.15 ns for the tap buffer, which the tree's buffers
+beat by 0.06 to 0.18 ns, so every lead falls short of the planned 0.6 ns
+(finding 11). The tree's repair then added 167 hold buffers, 41 of them on
+SRAM inputs, and resized 910 cells; setup after the tree +0.077 ns, hold
++0.051 ns (placement parasitics, the flow's own report).
+
+``make clock-tree-check`` (``tests/clock_tree.tcl``, routed parasitics, one
+corner a session):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Clock
+     - Sinks
+     - Insertion min / mean / max (ns)
+     - Skew (ns)
+     - SRAM lead (ns)
+   * - slow
+     - sample_clk
+     - 19,112
+     - 2.889 / 3.081 / 3.276
+     - 0.387
+     - 0.567
+   * - slow
+     - hclk
+     - 103
+     - 0.560 / 0.567 / 0.586
+     - 0.026
+     - none
+   * - fast
+     - sample_clk
+     - 19,112
+     - 1.343 / 1.440 / 1.611
+     - 0.268
+     - 0.253
+   * - fast
+     - hclk
+     - 103
+     - 0.249 / 0.255 / 0.265
+     - 0.016
+     - none
+
+The sample_clk skew of 0.387 ns at the slow corner is the spread of the
+late arrivals over every register sink, the gated branches among them. The
+SRAM lead is the registers' mean arrival less the six SRAM clock pins' mean
+arrival, with routed parasitics: 0.567 ns at the slow corner against the
+planned 0.6 ns.
+
+Routing
+-------
+
+* Global route (``flow/fastroute.tcl`` adjustments 0.65, 0.5, 0.15, 0.15 on
+  Metal2 to Metal5): **no overflow**; Metal2 49.3%, Metal3 50.1%, Metal4
+  10.3%, Metal5 11.6% of resources. Its repair (setup margin 0.29 ns, hold
+  margin 0.05 ns, 720 s) inserted 802 buffers and 66 hold buffers and ended
+  at -0.383 ns with global-route parasitics.
+* Antennas: ``flow/macro_antennas.tcl`` put 622 diodes beside SRAM pins and
+  the gates that SRAMs drive before global routing; the global router's
+  repair took 143 violations to 0 with 44 jumpers and 162 diodes.
+* Detailed route: **0 violations**, 7.70 m of wire (Metal2 2.09 m, Metal3
+  3.33 m, Metal4 0.96 m, Metal5 1.31 m), 1,290,132 vias, 0 antenna
+  violations after its own rounds; 28 min 47 s at 12 threads, peak 10.6 GB.
+* Fill: ``sg13g2_fill_1`` and ``sg13g2_fill_2`` only, no decaps.
+
+Timing on the routed base
+-------------------------
+
+The flow's final report (OpenRCX extraction): WNS -0.02 ns, TNS -0.02 ns at
+the slow corner.
+
+``make eco-report`` (``flow/eco_report.tcl``, extracted parasitics, one
+corner a session):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup WNS / TNS (ns)
+     - Hold WNS / TNS (ns)
+   * - slow
+     - -0.020 / -0.020
+     - -0.023 / -0.029
+   * - fast
+     - +2.382 / 0.000
+     - +0.020 / 0.000
+
+At the slow corner 4 endpoints lie within 0.29 ns of setup slack (1 of them
+failing): the endpoints that 6.9444 ns would fail, against the 7,910 (4% of
+197,771 standard cells) that the ECO may change (finding 1). The base holds
+233 hold buffers, 41 of them on SRAM inputs (finding 11). The hold misses
+at the slow corner are on SRAM data inputs (``A_DIN``), where the lead is
+largest.
+
+Timing ECO on the routed base (``make eco``)
+--------------------------------------------
+
+``flow/eco.tcl`` in the flow variant ``eco``, 5 threads: the routed base with
+its extracted parasitics at both corners, repair of setup at 7.2338 ns
+(margin 0) and of hold (margin 0.05 ns), the new cells legalized with every
+other cell locked, incremental global and detailed routing, fill, then the
+stock final report (extraction) and GDS.
+
+* Edits: 12 hold delay cells (``sg13g2_dlygate4sd3_1``; the worst hold
+  endpoints were SRAM data inputs, and the count of hold cells that drive an
+  SRAM input stayed at 41) and one pin swap on the worst setup path; no cell resized, moved or
+  removed; 26 nets routed again.
+* Detailed routing: 268 violations after the first pass (199 of them Metal1
+  spacing), 0 after the fifth; 0 antenna violations.
+* ``make utilization-check``: 52.87% (2,952,909 um2 in 197,783 instances).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner (``make eco-report``, extracted)
+     - Setup WNS / TNS (ns)
+     - Hold WNS / TNS (ns)
+   * - slow
+     - +0.110 / 0.000
+     - +0.060 / 0.000
+   * - fast
+     - +2.382 / 0.000
+     - +0.039 / 0.000
+
+Three endpoints now lie within 0.29 ns of setup slack, none failing. The
+flow's final report on the ECO database reads WNS +0.11 ns, TNS 0.
+``make clock-tree-check`` on it: sample_clk 2.889 / 3.081 / 3.274 ns, skew
+0.385 ns, SRAM lead 0.567 ns at the slow corner; 1.343 / 1.440 / 1.610 ns,
+skew 0.266 ns, lead 0.253 ns at the fast corner; hclk skew 0.028 and
+0.018 ns.
+
+Power grid
+----------
+
+The flow's own drop analysis (final report, its default source model):
+worst VDD drop 59.7 mV, 4.98% of 1.2 V. The specification's 3% is judged by
+``signoff``'s ir check (runs/signoff.csv, signoff/pending).
+
+@@SIGNOFF@@
