@@ -199,4 +199,35 @@ The flow's own drop analysis (final report, its default source model):
 worst VDD drop 59.7 mV, 4.98% of 1.2 V. The specification's 3% is judged by
 ``signoff``'s ir check (runs/signoff.csv, signoff/pending).
 
-@@SIGNOFF@@
+Full sign-off
+-------------
+
+``signoff run signoff/beluga_cfr.toml --out build/signoff/full -j 4 --record``
+on the ECO database and its GDS (variant ``eco``), both modes (func, shift)
+at the slow, typical and fast corners; runs/signoff.csv is its record. A
+first attempt at ``-j 10`` ran the machine out of memory (the sign-off
+process itself held 14 GB next to the DRC decks and the ECO run) and was
+stopped by the kernel; it is not counted.
+
+@@SIGNOFF_TABLE@@
+
+Worst failing paths
+~~~~~~~~~~~~~~~~~~~
+
+* func, slow corner, setup -0.321 ns: ``u_up_mix.gen_up.factor[11]`` to
+  ``product_q[14]`` in stage 0, lane 0. The launch register drives a 1x
+  fanout buffer (74.5 fF, 0.53 ns); an ``o21ai_1`` drives 90 fF (1.16 ns)
+  and the last ``xor2_1`` 125 fF into the capture flop (1.30 ns, 1.6 ns of
+  slew, so 0.64 ns of setup time). The flow's extraction at nominal RC read
+  +0.110 ns for the same database; sign-off's slow corner scales the
+  capacitance by 1.12. The next ECO round reads sign-off's own parasitics.
+* shift, slow corner, recovery -8.55 ns and setup -7.77 ns: sample_rst_n
+  into the hclk reset synchronizer, the hclk flops it clears, and the first
+  stage of the bank-state synchronizer. test_mode bypasses the reset
+  synchronizers, so in shift mode the port reaches hclk flops directly, and
+  the shift SDC bounded the sample_clk-to-hclk crossing with the handshake's
+  6.9 ns from a port whose budget is 10 ns. The shift SDC now cuts
+  sample_rst_n to hclk (the port is held static while the clocks shift);
+  ``signoff --only slack`` with the cut: 41 of 44 items, shift clean at all
+  three corners, the func miss above left.
+

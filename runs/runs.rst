@@ -4,9 +4,11 @@ Runs
 One line per flow run that decided something. Slack in ns at the slow corner
 with ideal clocks, 5% OCV and 0.217 ns setup uncertainty, at 7.2338 ns unless
 marked; hold with ideal clocks at the fast corner where the flow reported it.
+The routed rows have propagated clocks and extracted parasitics.
 Area is standard cells and SRAMs as the flow reports it after the stage
-reached. No run has been routed yet, so overflow and DRC counts do not exist;
-the placement column gives the global placer's congestion estimate instead.
+reached. Before routing, the overflow column gives the global placer's
+congestion estimate; the routed rows give global-route overflow and the
+detailed router's violation count.
 
 .. list-table::
    :header-rows: 1
@@ -119,3 +121,21 @@ the placement column gives the global placer's congestion estimate instead.
      - not routed
      - 2,739,468 cells, 49.45%
      - placement_gate.rst
+   * - routed base, RTL 0d7bb86 (``make cts``, ``make finish``)
+     - 6_final with GDS
+     - -0.020 (extracted, nominal RC)
+     - -0.020
+     - -0.023 slow, +0.020 fast
+     - 0 (Metal2 49.3%, Metal3 50.1%)
+     - 0
+     - 2,952,713 cells, 52.87%
+     - routed_first.rst
+   * - timing ECO on the routed base (``make eco``)
+     - eco/6_final with GDS
+     - +0.110 (flow); -0.321 (sign-off, slow corner, max RC)
+     - 0.000; -0.321
+     - +0.060 slow, +0.039 fast (flow); +0.023 (sign-off)
+     - 26 nets routed again
+     - 0
+     - 2,952,909 cells, 52.87%
+     - routed_first.rst

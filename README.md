@@ -10,34 +10,86 @@ slave sets the threshold, NCO words, scrambling codes and per-code limits. The
 block is implemented flat in IHP SG13G2 at 138.24 MHz, to be taken to 144 MHz
 by a timing ECO on the routed database.
 
-![Placed layout](doc/images/beluga_cfr_placed.png)
+![Routed layout](doc/images/beluga_cfr_routed.png)
 
-Placed database after timing repair (`make place-gate`): stage 0 west in
-green, stage 1 east in blue, the AHB-Lite slave and register bank in orange,
-the six SRAMs dark grey, TopMetal1 supply straps red and blue.
+Routed GDS of the ECO database (``make routed-picture``, `flow/gds_picture.py`):
+Metal1 rails, Metal2 to Metal5 signal routing and the TopMetal1 supply straps
+in the kit's layer colours; the six SRAMs are the blocks on the north and south
+edges (coefficient and chip buffers) and the two upright delay lines. The placed
+picture of the same design, coloured by unit, is
+[doc/images/beluga_cfr_placed.png](doc/images/beluga_cfr_placed.png).
 
 ## Status
 
-The RTL, the testbench, the constraints and the flow through placement are in
-place; the design is **not signed off**. Routing, the clock trees on the full
-design, GDS and the full sign-off run have not been done yet, and the RTL is
-not frozen. Two targets are open: the cell count (the function needs far more
-than the estimate) and the placement timing gate at both periods. The
-figures below come from commit f3bf9de and the runs named.
+The full-size design is routed, taken through a timing ECO on the routed
+database, written to GDS and run through the whole sign-off; it is **not
+signed off**: the sign-off verdict is @@VERDICT@@, with the misses listed in
+`signoff/pending` and below. The RTL is **frozen** at commit 0d7bb86
+(doc/plan.rst, RTL freeze): from here on an RTL change needs a reason from a
+report, a review or a failing test, written in its commit. The figures below
+come from the RTL of 0d7bb86 built with the flow of commit 32640ae (8 threads
+to placement, 12 after, 5 for the ECO) and the runs named; runs/runs.rst has
+the run table.
+
+Closed: the placement timing gate at both periods; clock trees, routing with
+no overflow and no DRC violation, antennas, fill, GDS; the ECO to the base
+period; LVS, gate-level simulation, equivalence and the grid in the full
+sign-off; the project's own checks (runs/project_checks.rst).
+
+Open:
+- **Setup at the slow corner, -0.321 ns on one endpoint** (stage 0, lane 0,
+  up-mix `product_q[14]`): sign-off scales the extracted capacitance by 1.12
+  at its slow corner, and the path has two 1x-driven nets of 90 and 125 fF;
+  the flow's extraction read +0.110 ns. The next ECO round reads sign-off's
+  own parasitics (`parasitics/CORNER.spef`) before it repairs.
+- **rtl**: 6,553 of 18,937 registers and 18 SRAM inputs differ from the RTL,
+  with 998 RTL and 602 netlist registers left without a partner, mostly
+  elements of unpacked register arrays; the same on the synthesized netlist
+  alone, while the bench on the RTL, gate-level simulation of both netlists
+  and the netlist equivalence pass. The cause is not found.
+- **electrical**: SRAM pin limits, not repaired by the flow: stage 0's
+  delay-line address pins at 0.80 ns of slew (limit 0.595 ns), stage 1's
+  delay-line data outputs at 96.6 fF (limit 64 fF); seven scan ports meet
+  logic with no port buffer, since the chains are stitched after the flow's
+  port buffering.
+- **size**: 163,220 logic cells against the size check's 93,000 (the
+  estimate was about 31,000; runs/first_synthesis.rst).
+- The SRAM clock lead is 0.44 to 0.56 ns after the tree against the planned
+  0.6 ns; the sample_clk skew over all registers is 0.387 ns at the slow
+  corner.
+- Mutant survivors 13 (chip-buffer SRAM read capture after a write), 15
+  (clock of one code-limiter clock gate inverted) and 107 (sequencer
+  `symbol_windowed` stuck at 1) have no better bench test yet.
+- The 144 MHz ECO database is not built; on the base, 4 endpoints lie within
+  the 0.29 ns that it removes (runs/routed_first.rst).
+- The full sign-off was run before the shift-SDC fix (commit after
+  32640ae); the shift mode was timed again with `signoff --only slack`
+  only.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Throughput, one sample every 4 cycles | 4.0 cycles a sample (4.5 at 30.72 MSPS) | `signoff --only bench`, FIGURE cycles_per_sample |
-| Latency 512 samples | 512 | `signoff --only bench`, FIGURE latency_samples |
-| Bench runs on RTL | 8 of 8 pass (12 of 12 items) | `make function` |
-| Coverage 90% lines and branches | 99.8% of lines, 99.4% of branches | `make function` (CI run of f53aed5) |
-| Mutants 26 of 30, control 14 of 20 | 28 of 30, 19 of 20 | `make function` (CI run of f53aed5) |
-| Cell count, about 31,000 (size check 93,000) | 159,679 logic cells at CARRIERS = 2, 18,808 of them sequential | `make synth`, `runs/first_synthesis.rst` (open) |
-| Utilization 54% ceiling, 53.5% planned | 53.46% planned; 47.53% on the global placement, before tree and repair | `flow/outline.tcl`, `make floorplan-check` |
-| Outline 2:1, long side west to east | core 3491.52 x 1746.36 um, die 3511.68 x 1769.04 um | `flow/outline.tcl` |
-| Placed slack at 7.2338 ns within 5% (-0.36 ns) | -1.116 ns, TNS -823 ns (open) | `make place-gate`, `runs/placement_gate.rst` |
-| Placed slack at 6.9444 ns within 5% (-0.35 ns) | -1.406 ns, TNS -1,570 ns (open) | `make place-gate`, `runs/placement_gate.rst` |
-| Scan: 8 chains, 7 on sample_clk within one flop | 7 x 2,650 or 2,651 sample_clk flops, 103 hclk flops; shift through every chain passes | `make scan-check` |
+| Throughput, one sample every 4 cycles | 4.0 cycles a sample (4.5 at 30.72 MSPS) | full sign-off, bench FIGURE cycles_per_sample |
+| Latency 512 samples | 512 | full sign-off, bench FIGURE latency_samples |
+| Bench runs on RTL | 12 of 12 items pass | full sign-off, bench |
+| Coverage 90% lines and branches | 99.8% of lines (1,811 of 1,814), 99.5% of branches (925 of 930) | `make function` in a clean clone of 32640ae |
+| Mutants 85% of 30, 70% of 20 in control | 28 of 30 (93.3%), 19 of 20 (95%); survivors 13, 15, 107 have no better test yet | same run |
+| Gate-level simulation, synthesized and final netlists | 16 of 16 | full sign-off, gatesim |
+| Cell count, about 31,000 (size check at most 93,000) | 163,220 logic cells at CARRIERS = 2 (open) | full sign-off, size; runs/first_synthesis.rst |
+| Utilization 54% ceiling, 53.5% planned | base 52.87%, ECO 52.87% (197,783 instances, +196 um2) | `make utilization-check` (`CHECKED=base` and the ECO) |
+| Outline 2:1, long side west to east | core 3529.92 x 1765.26 um, die 3550.08 x 1787.94 um | `flow/outline.tcl`, `make floorplan-check` |
+| Placed slack at 7.2338 ns within 5% (-0.36 ns) | +0.168 ns, TNS 0.0 | `make place-gate`, runs/placement_gate.rst |
+| Placed slack at 6.9444 ns within 5% (-0.35 ns) | -0.121 ns, TNS -0.2 ns | `make place-gate`, runs/placement_gate.rst |
+| Routed slack at 7.2338 ns, flow's extraction (nominal RC) | base -0.020 ns setup, -0.023 ns hold (slow corner); ECO +0.110 ns setup, +0.060 / +0.039 ns hold (slow / fast) | `make eco-report CHECKED=base`, `make eco-report`, runs/routed_first.rst |
+| Sign-off timing, func and shift at slow, typical and fast | func setup -0.321 ns at the slow corner on 1 of 38,841 endpoints (open); hold +0.023 ns; shift clean after the SDC fix | full sign-off, slack; `signoff --only slack` after the fix |
+| ECO size: endpoints under 0.29 ns, at most 4% of cells | 4 endpoints against 7,910 | `make eco-report` on the base |
+| SRAM clock lead about 0.6 ns | 0.44 to 0.56 ns at the tree (placement parasitics), 0.567 ns mean routed, slow corner | `flow/cts.tcl` log, `make clock-tree-check` |
+| Clock fanout at most 8 | clusters of 8; sign-off clocks 16 of 16 items | full sign-off, clocks |
+| Routing: no overflow, no DRC | global route 0 overflow; detailed route 0 violations (base and ECO); sign-off routing 6 of 6 items, drc @@DRC@@ | flow logs, full sign-off |
+| LVS | 12 of 12 items | full sign-off, lvs |
+| IR drop at most 3% | 0.15% VDD, 0.14% VSS, with ideal supplies at the 141 TopMetal1 pin shapes of each rail (the chip's feed points are not known to the block) | full sign-off, ir |
+| Power on the workload at 7.2338 ns | @@POWER@@ | full sign-off, power |
+| Scan: 8 chains, 7 on sample_clk within one flop | 5 x 2,730 and 2 x 2,731 sample_clk flops, 103 hclk flops; shift through every chain passes | `make floorplan-check`, `make scan-check` |
+| No unknown control output after reset | passes | `make four-state` |
 
 ## Building and testing
 
@@ -46,8 +98,8 @@ The test command, which `.ci/run` calls:
     make ci
 
 It runs the model's self-checks, the `signoff` function group (bench,
-coverage, mutants), the flow through global placement, the floorplan check
-and `signoff --early` on the placed database. Other targets:
+coverage, mutants), the flow through global placement, the floorplan and scan
+check and `signoff --early` on the placed database. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -55,14 +107,27 @@ and `signoff --early` on the placed database. Other targets:
 | `make cases` | regenerates `tests/cases/` from `model/gen_cases.py` |
 | `make function` | `signoff run signoff/beluga_cfr.toml --only lock,design,bench,coverage,mutants` |
 | `make synth`, `make floorplan`, `make place` | the flow's stages into `build/flow/` |
-| `make floorplan-check` | utilization, keep-outs, pin sides, SRAM orientation, routing layers, supplies |
+| `make place-gate` | placement timing repair, then the gate's timing at 7.2338 and 6.9444 ns |
+| `make cts`, `make route`, `make finish` | clock trees, global and detailed routing, fill, extraction and GDS |
+| `make eco` | the timing ECO on the routed database, in the flow variant `eco` (`flow/eco.tcl`) |
+| `make floorplan-check` | utilization, keep-outs, pin sides, SRAM orientation, routing layers, supplies, scan chains |
 | `make scan-check` | shift simulation through every scan chain (Icarus) |
-| `tests/four_state.sh` | four-state reset simulation (Icarus), no unknown control output |
+| `make four-state` | four-state reset simulation (Icarus), no unknown control output |
+| `make utilization-check` | utilization of the routed database against the 54% ceiling |
+| `make clock-tree-check` | insertion delay and skew of both clocks at both corners, routed |
+| `make eco-report` | setup and hold at both corners, the ECO's size estimate, hold buffers |
+| `make signoff` | every stage from synthesis to GDS, the project's own scripts, then the whole `signoff run` |
+| `make signoff-record` | the whole `signoff run` with `--record` on the built results |
+
+`NUM_CORES` sets the flow's threads (placement runs repeat exactly at a fixed
+count; the figures below come from 8 threads to placement and 12 after), and
+`SIGNOFF_CORES` the sign-off's parallel checks.
 
 Tools needed: the machine's `signoff` command (the project's sign-off),
 OpenROAD with OpenROAD-flow-scripts (`FLOW_HOME`), Yosys with `read_slang`,
-Verilator, Icarus Verilog, Python 3 with NumPy, and the IHP SG13G2 kit under
-`PDK_ROOT`. `build/` holds every generated result and is not committed.
+Verilator, Icarus Verilog, KLayout with its Python module (`PYTHON_EXE`),
+Python 3 with NumPy, and the IHP SG13G2 kit under `PDK_ROOT`. `build/` holds
+every generated result and is not committed.
 
 ## Layout of the repository
 
@@ -72,8 +137,9 @@ Verilator, Icarus Verilog, Python 3 with NumPy, and the IHP SG13G2 kit under
 | `tb/` | self-checking top-level testbench |
 | `model/` | bit-exact reference model, case generator, self-checks, sine-table generator |
 | `tests/cases/` | generated test vectors (written by `model/gen_cases.py`) |
+| `tests/` | the project's own checks: floorplan and scan, scan shift, four-state, utilization, clock trees |
 | `constraints/` | SDC by mode (func, shift) |
-| `flow/` | flow settings and the block's Tcl: outline, floorplan, pins, grid, scan, clock tree |
-| `signoff/` | sign-off configuration, locked limits, pending list |
+| `flow/` | flow settings and the block's Tcl: outline, floorplan, pins, grid, scan, clock tree, repair, ECO, pictures |
+| `signoff/` | sign-off configuration, locked limits, pending list, recorded run |
 | `doc/` | specification (`plan.rst`), interface, floorplan, design review |
-| `runs/` | run table and run records |
+| `runs/` | run table, run records, the project's own checks and their failing inputs |
