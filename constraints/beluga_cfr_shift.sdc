@@ -55,10 +55,3 @@ set_false_path -hold -from [get_clocks sample_clk] -to [get_clocks hclk]
 set_max_delay 6.9 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks sample_clk]
 # Asynchronous clocks: the synchronizer absorbs any hold relation from hclk to sample_clk.
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks sample_clk]
-
-# RESETS ACROSS THE CLOCKS
-# sample_rst_n is asynchronous. In shift mode test_mode bypasses the reset synchronizers, so it
-# reaches the resets of the hclk flops that it clears, and the first stage of the bank-state
-# synchronizer, directly. Its 10 ns budget stays against sample_clk; hclk has no timing relation
-# to it, since the tester holds it static while the clocks shift.
-set_false_path -from [get_ports sample_rst_n] -to [get_clocks hclk]

@@ -226,8 +226,10 @@ Worst failing paths
   stage of the bank-state synchronizer. test_mode bypasses the reset
   synchronizers, so in shift mode the port reaches hclk flops directly, and
   the shift SDC bounded the sample_clk-to-hclk crossing with the handshake's
-  6.9 ns from a port whose budget is 10 ns. The shift SDC now cuts
-  sample_rst_n to hclk (the port is held static while the clocks shift);
-  ``signoff --only slack`` with the cut: 41 of 44 items, shift clean at all
-  three corners, the func miss above left.
+  6.9 ns from a port whose budget is 10 ns. A trial cut (false path from
+  sample_rst_n to hclk in the shift SDC) cleared the shift mode in
+  ``signoff --only slack`` (41 of 44 items, only the func miss above left),
+  but ``signoff --early`` then failed the constrained check: the crossing to
+  the hclk flops' resets had no bound. The cut was not kept; both shift rows
+  stay open.
 

@@ -62,9 +62,12 @@ Open:
   `symbol_windowed` stuck at 1) have no better bench test yet.
 - The 144 MHz ECO database is not built; on the base, 4 endpoints lie within
   the 0.29 ns that it removes (runs/routed_first.rst).
-- The full sign-off was run before the shift-SDC fix (commit after
-  32640ae); the shift mode was timed again with `signoff --only slack`
-  only.
+- **Shift-mode timing from sample_rst_n into the hclk domain**: recovery
+  -8.55 ns and setup -7.77 ns at the slow corner. test_mode bypasses the reset
+  synchronizers, so the port reaches hclk flops directly, and the crossing's
+  6.9 ns bound meets the port's 10 ns shift budget. A trial false path clears
+  the slack check but leaves the crossing unbounded, which the constrained
+  check fails; the fix is open.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
@@ -80,7 +83,7 @@ Open:
 | Placed slack at 7.2338 ns within 5% (-0.36 ns) | +0.168 ns, TNS 0.0 | `make place-gate`, runs/placement_gate.rst |
 | Placed slack at 6.9444 ns within 5% (-0.35 ns) | -0.121 ns, TNS -0.2 ns | `make place-gate`, runs/placement_gate.rst |
 | Routed slack at 7.2338 ns, flow's extraction (nominal RC) | base -0.020 ns setup, -0.023 ns hold (slow corner); ECO +0.110 ns setup, +0.060 / +0.039 ns hold (slow / fast) | `make eco-report CHECKED=base`, `make eco-report`, runs/routed_first.rst |
-| Sign-off timing, func and shift at slow, typical and fast | func setup -0.321 ns at the slow corner on 1 of 38,841 endpoints (open); hold +0.023 ns; shift clean after the SDC fix | full sign-off, slack; `signoff --only slack` after the fix |
+| Sign-off timing, func and shift at slow, typical and fast | func setup -0.321 ns at the slow corner on 1 of 38,841 endpoints (open); shift recovery -8.55 ns and setup -7.77 ns from sample_rst_n into the hclk domain (open); 35 of 42 items | full sign-off, slack |
 | ECO size: endpoints under 0.29 ns, at most 4% of cells | 4 endpoints against 7,910 | `make eco-report` on the base |
 | SRAM clock lead about 0.6 ns | 0.44 to 0.56 ns at the tree (placement parasitics), 0.567 ns mean routed, slow corner | `flow/cts.tcl` log, `make clock-tree-check` |
 | Clock fanout at most 8 | clusters of 8; sign-off clocks 16 of 16 items | full sign-off, clocks |
