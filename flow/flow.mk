@@ -78,7 +78,7 @@ utilization-check:
 	grep -A4 "^core area" $(FLOW_WORK)/utilization_$(CHECKED).rpt
 
 clock-tree-check:
-	for corner in slow fast; do \
+	for corner in slow typ fast; do \
 	  CLOCK_TREE_ODB=$(CHECKED_RESULTS)/6_final.odb CLOCK_TREE_SPEF=$(CHECKED_RESULTS)/6_final.spef \
 	    CLOCK_TREE_CORNER=$$corner openroad -no_init -exit -threads $(NUM_CORES) tests/clock_tree.tcl \
 	    > $(FLOW_WORK)/clock_tree_$(CHECKED)_$$corner.rpt || { cat $(FLOW_WORK)/clock_tree_$(CHECKED)_$$corner.rpt; exit 1; }; \

@@ -188,9 +188,10 @@ stock final report (extraction) and GDS.
 Three endpoints now lie within 0.29 ns of setup slack, none failing. The
 flow's final report on the ECO database reads WNS +0.11 ns, TNS 0.
 ``make clock-tree-check`` on it: sample_clk 2.889 / 3.081 / 3.274 ns, skew
-0.385 ns, SRAM lead 0.567 ns at the slow corner; 1.343 / 1.440 / 1.610 ns,
-skew 0.266 ns, lead 0.253 ns at the fast corner; hclk skew 0.028 and
-0.018 ns.
+0.385 ns, SRAM lead 0.567 ns at the slow corner; 1.888 / 2.021 / 2.201 ns,
+skew 0.313 ns, lead 0.364 ns at the typical corner; 1.343 / 1.440 / 1.610
+ns, skew 0.266 ns, lead 0.253 ns at the fast corner; hclk skew 0.028, 0.022
+and 0.018 ns.
 
 Power grid
 ----------

@@ -117,7 +117,7 @@ check and `signoff --early` on the placed database. Other targets:
 | `make scan-check` | shift simulation through every scan chain (Icarus) |
 | `make four-state` | four-state reset simulation (Icarus), no unknown control output |
 | `make utilization-check` | utilization of the routed database against the 54% ceiling |
-| `make clock-tree-check` | insertion delay and skew of both clocks at both corners, routed |
+| `make clock-tree-check` | insertion delay and skew of both clocks at the slow, typical and fast corners, routed |
 | `make eco-report` | setup and hold at both corners, the ECO's size estimate, hold buffers |
 | `make signoff` | every stage from synthesis to GDS, the project's own scripts, then the whole `signoff run` |
 | `make signoff-record` | the whole `signoff run` with `--record` on the built results |
