@@ -62,6 +62,12 @@ that input and what the script reported.
      - the placement of commit f3bf9de: FAIL, -1.116 and -1.406 ns
        (runs/placement_gate.rst)
 
+Two of these failing inputs stand in the sign-off configuration as
+``[[fault]]`` entries (``tests/faults/``): the AHB-Lite slave's hreadyout
+reset to X must fail ``make four-state``, and the swapped chain must fail
+``make floorplan-check``; ``signoff --only faults`` and the full sign-off
+pass both (2 of 2).
+
 ``flow/eco_report.tcl`` (``make eco-report``) is a report, not a check: it
 lists setup and hold at a corner, the endpoints within the 0.29 ns that the
 144 MHz ECO removes, and the hold buffers.

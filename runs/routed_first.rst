@@ -210,7 +210,123 @@ first attempt at ``-j 10`` ran the machine out of memory (the sign-off
 process itself held 14 GB next to the DRC decks and the ECO run) and was
 stopped by the kernel; it is not counted.
 
-@@SIGNOFF_TABLE@@
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Items
+   * - lock
+     - PASS
+     - 2 of 2
+   * - design
+     - PASS
+     - 14 of 14
+   * - bench
+     - PASS
+     - 12 of 12
+   * - coverage
+     - PASS
+     - 3 of 3
+   * - mutants
+     - PASS
+     - 2 of 2
+   * - gatesim
+     - PASS
+     - 16 of 16
+   * - size
+     - OPEN
+     - 1 of 2
+   * - equiv
+     - PASS
+     - 6 of 6
+   * - rtl
+     - FAIL
+     - 4 of 6
+   * - structure
+     - PASS
+     - 7 of 7
+   * - crossings
+     - PASS
+     - 9 of 9
+   * - frozen
+     - N/A
+     - none
+   * - placement
+     - PASS
+     - 3 of 3
+   * - macros
+     - PASS
+     - 15 of 15
+   * - grid
+     - PASS
+     - 7 of 7
+   * - routing
+     - PASS
+     - 6 of 6
+   * - antenna
+     - PASS
+     - 1 of 1
+   * - power
+     - PASS
+     - 4 of 4
+   * - ir
+     - PASS
+     - 2 of 2
+   * - drc
+     - ERROR
+     - 2 of 3
+   * - lvs
+     - PASS
+     - 12 of 12
+   * - corners
+     - PASS
+     - 12 of 12
+   * - parasitics
+     - PASS
+     - 3 of 3
+   * - slack
+     - FAIL
+     - 35 of 42
+   * - clocks
+     - PASS
+     - 16 of 16
+   * - electrical
+     - FAIL
+     - 8 of 19
+   * - sdc
+     - PASS
+     - 23 of 23
+   * - constrained
+     - PASS
+     - 19 of 19
+   * - exceptions
+     - PASS
+     - 3 of 3
+   * - rebuilt
+     - N/A
+     - none
+   * - levels
+     - N/A
+     - none
+   * - goals
+     - PASS
+     - 4 of 4
+   * - faults
+     - PASS
+     - 2 of 2
+   * - record
+     - N/A
+     - none
+
+Verdict: SIGNOFF FAIL, 25 checks passed; rtl, drc (ERROR: two deck parts past
+the 180 min time-out), slack and electrical failed; size open. Figures of the
+run: power 268.8 mW on the workload at 7.2338 ns (clock 111.9 mW), static IR
+drop 0.15% on VDD and 0.14% on VSS with ideal supplies at the TopMetal1 pins,
+func setup slack -0.321 / +1.712 / +2.472 ns and hold +0.085 / +0.049 /
++0.023 ns at the slow, typical and fast corners, 7.70 m of wire. The deck
+parts that finished (front end, back end, wells and four more) found 0
+markers.
 
 Worst failing paths
 ~~~~~~~~~~~~~~~~~~~

@@ -23,7 +23,8 @@ picture of the same design, coloured by unit, is
 
 The full-size design is routed, taken through a timing ECO on the routed
 database, written to GDS and run through the whole sign-off; it is **not
-signed off**: the sign-off verdict is @@VERDICT@@, with the misses listed in
+signed off**: the sign-off verdict is SIGNOFF FAIL (25 checks pass; rtl, drc, slack and
+electrical fail; size is open), with the misses listed in
 `signoff/pending` and below. The RTL is **frozen** at commit 0d7bb86
 (doc/plan.rst, RTL freeze): from here on an RTL change needs a reason from a
 report, a review or a failing test, written in its commit. The figures below
@@ -32,9 +33,16 @@ to placement, 12 after, 5 for the ECO) and the runs named; runs/runs.rst has
 the run table.
 
 Closed: the placement timing gate at both periods; clock trees, routing with
-no overflow and no DRC violation, antennas, fill, GDS; the ECO to the base
-period; LVS, gate-level simulation, equivalence and the grid in the full
-sign-off; the project's own checks (runs/project_checks.rst).
+no overflow and no detailed-route violation, antennas, fill, GDS; the
+scripted ECO stage on the routed database (timing met by the flow's own
+extraction, not by sign-off's, below); LVS, gate-level simulation,
+equivalence, crossings, grid, IR drop and power in the full sign-off; the
+project's own checks (runs/project_checks.rst).
+
+The full sign-off (`signoff run signoff/beluga_cfr.toml -j 4 --record` on the
+ECO database, 3 h 10 min) wrote runs/signoff.csv. Its misses were entered in
+`signoff/pending` after it had started, so it printed FAIL rather than OPEN;
+every miss of that run now has a row there.
 
 Open:
 - **Setup at the slow corner, -0.321 ns on one endpoint** (stage 0, lane 0,
@@ -52,6 +60,9 @@ Open:
   delay-line data outputs at 96.6 fF (limit 64 fF); seven scan ports meet
   logic with no port buffer, since the chains are stitched after the flow's
   port buffering.
+- **drc**: two parts of the kit's deck (NW rules; latch-up and Metal1 rules)
+  ran flat on one thread past the 180 min time-out on the 6.35 mm2 die; the
+  other parts found no marker, and the GDS equals the database.
 - **size**: 163,220 logic cells against the size check's 93,000 (the
   estimate was about 31,000; runs/first_synthesis.rst).
 - The SRAM clock lead is 0.44 to 0.56 ns after the tree against the planned
@@ -87,10 +98,10 @@ Open:
 | ECO size: endpoints under 0.29 ns, at most 4% of cells | 4 endpoints against 7,910 | `make eco-report` on the base |
 | SRAM clock lead about 0.6 ns | 0.44 to 0.56 ns at the tree (placement parasitics), 0.567 ns mean routed, slow corner | `flow/cts.tcl` log, `make clock-tree-check` |
 | Clock fanout at most 8 | clusters of 8; sign-off clocks 16 of 16 items | full sign-off, clocks |
-| Routing: no overflow, no DRC | global route 0 overflow; detailed route 0 violations (base and ECO); sign-off routing 6 of 6 items, drc @@DRC@@ | flow logs, full sign-off |
+| Routing: no overflow, no DRC | global route 0 overflow; detailed route 0 violations (base and ECO); sign-off routing 6 of 6 items; drc not finished: two deck parts hit the 180 min time-out, the other parts found 0 markers, the GDS equals the database (open) | flow logs, full sign-off |
 | LVS | 12 of 12 items | full sign-off, lvs |
 | IR drop at most 3% | 0.15% VDD, 0.14% VSS, with ideal supplies at the 141 TopMetal1 pin shapes of each rail (the chip's feed points are not known to the block) | full sign-off, ir |
-| Power on the workload at 7.2338 ns | @@POWER@@ | full sign-off, power |
+| Power on the workload at 7.2338 ns | 268.8 mW: clock 111.9, sequential 111.8, combinational 38.6, SRAMs 6.5; leakage 0.04 | full sign-off, power |
 | Scan: 8 chains, 7 on sample_clk within one flop | 5 x 2,730 and 2 x 2,731 sample_clk flops, 103 hclk flops; shift through every chain passes | `make floorplan-check`, `make scan-check` |
 | No unknown control output after reset | passes | `make four-state` |
 
