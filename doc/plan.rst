@@ -508,6 +508,18 @@ Timing plan
   corner at 7.2338 ns and, on the same placement, at 6.9444 ns, because the
   ECO can add no flop.
 
+Size
+----
+
+The cell estimate is 146,000 logic cells (buffers and ties aside), the first
+synthesis of the full RTL at ``CARRIERS`` = 2, which gave 145,557
+(runs/first_synthesis.rst). A carrier lane takes about 19,600 cells, mostly
+its nine multipliers of about 900 cells and its 2,070 flip-flops, and each
+stage adds a transform engine and two magnitude-limit cores of about 6,300
+cells each. The size setting of the specification (``cells``) is 292,000,
+twice the estimate, as the setting of 62,000 was twice the first estimate of
+31,000. The size check allows 1.5 times the setting.
+
 RTL freeze
 ----------
 

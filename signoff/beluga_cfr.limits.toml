@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 62000
+cells = 292000
 
 [limits]
 ir_drop_pct = 3
@@ -78,3 +78,8 @@ max = 512
 [[goal]]
 figure = "macro_area_um2"
 min = 341600
+
+# OUTLINE AT RTL FREEZE
+[[goal]]
+figure = "die_area_um2"
+max = 6350000
