@@ -24,13 +24,12 @@ early-place: place
 four-state:
 	tests/four_state.sh
 
-# The sign-off reads the ECO's database and GDS (the flow variant eco); SIGNOFF_ARGS="-D variant=base"
-# judges the routed base instead.
-signoff: eco
-	$(MAKE) scan-check four-state utilization-check clock-tree-check eco-report
+# The base's final database, after its post-route repair, and its GDS.
+signoff: finish
+	$(MAKE) floorplan-check scan-check four-state utilization-check clock-tree-check timing-report
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
-signoff-record: eco
+signoff-record: finish
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full -j $(SIGNOFF_CORES) --record $(SIGNOFF_ARGS)
 
 # CONTINUOUS INTEGRATION

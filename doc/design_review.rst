@@ -31,7 +31,7 @@ side with the request or the acknowledge up.
        of that period before freeze. After the base route, the endpoints under
        0.29 ns of slack estimate the ECO's changes.
      - ``make place-gate`` (runs/placement_gate.rst) at both periods; the ECO
-       estimate from ``flow/eco_report.tcl`` on the routed base
+       estimate from ``flow/timing_report.tcl`` on the routed base
        (runs/routed_first.rst)
    * - 2
      - After a sample-domain reset in mid-frame the Gold generators are not
@@ -104,7 +104,7 @@ side with the request or the acknowledge up.
      - minor
      - Every SRAM clock pin leads its neighbouring registers by about 0.6 ns
        by design.
-     - ``flow/eco_report.tcl`` (``make eco-report``) at both corners on the
+     - ``flow/timing_report.tcl`` (``make timing-report``) at both corners on the
        routed base, with the count of hold buffers on SRAM inputs
        (runs/routed_first.rst); the lead itself from ``flow/cts.tcl`` and
        ``tests/clock_tree.tcl``

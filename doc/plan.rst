@@ -508,6 +508,16 @@ Timing plan
   corner at 7.2338 ns and, on the same placement, at 6.9444 ns, because the
   ECO can add no flop.
 
+Post-route parasitics
+~~~~~~~~~~~~~~~~~~~~~
+
+After routing, the flow extracts the wires once with the kit's extraction
+rules and the technology LEF's via resistance (20 ohm a via, 22 ohm a
+contact), and reads the result at each corner with the wire capacitance
+scaled (1.12 at the slow corner, 0.88 at the fast one), as the sign-off
+extraction does. Post-route repair and the flow's timing reports use these
+parasitics.
+
 Size
 ----
 

@@ -95,6 +95,13 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(BELUGA_FLOW)/macro_antennas.tcl
 
+# POST-ROUTE REPAIR
+# Slow wires carry 1.12 times the nominal capacitance, fast ones 0.88 times, as sign-off extracts them.
+# The setup margin covers the difference between the estimates of the edited nets and their routes.
+export BELUGA_CAP_SCALE = slow 1.12 typ 1.0 fast 0.88
+export POST_ROUTE_SETUP_MARGIN = 0.05
+export POST_FINAL_REPORT_TCL = $(BELUGA_FLOW)/final_spefs.tcl
+
 # FINISHING
 # The platform's fill list includes decap cells; the block is filled with plain fill cells only.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

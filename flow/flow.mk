@@ -3,14 +3,14 @@ NUM_CORES ?= 4
 FLOW_WORK ?= $(CURDIR)/build/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/beluga_cfr/base
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/beluga_cfr/eco
-# The database that the routed checks read: the ECO's by default, the routed base with CHECKED=base.
-CHECKED ?= eco
+# The database that the routed checks read: the base's by default, the 144 MHz ECO's with CHECKED=eco.
+CHECKED ?= base
 CHECKED_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/beluga_cfr/$(CHECKED)
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES)
 
 .PHONY: synth floorplan place place-gate cts route finish floorplan-check scan-check utilization-check \
-  clock-tree-check eco-report eco routed-picture clean-flow
+  clock-tree-check timing-report eco routed-picture clean-flow
 
 synth:
 	$(ORFS) synth
@@ -41,19 +41,32 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_6_place_repair_timing.odb
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb
 	$(ORFS) do-route
 
-$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb
-	$(ORFS) do-finish
+# Post-route repair: the routed database is extracted at each corner in a session of its own, then
+# flow/post_route_repair.tcl repairs slew, setup and hold against those parasitics and routes the
+# edits. The stock final report extracts again, flow/final_spefs.tcl writes that SPEF
+# at each corner, and the GDS is written.
+$(FLOW_RESULTS)/5_route_slow.spef: $(FLOW_RESULTS)/5_route.odb
+	EXTRACT_ODB=$< EXTRACT_PREFIX=$(FLOW_RESULTS)/5_route \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract_corners.tcl RUN_LOG_NAME_STEM=6_0_extract
+
+$(FLOW_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_route_slow.spef
+	rm -f $@
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/post_route_repair.tcl RUN_LOG_NAME_STEM=6_1_post_route_repair
+	test -f $@
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/6_1_fill.odb
+	$(ORFS) do-6_final.sdc do-6_report
 	$(ORFS) do-gds
 
-# The timing ECO on the routed database, in the flow variant eco: flow/eco.tcl repairs and routes
-# incrementally, then the stock final report extracts the parasitics and the GDS is written.
+# The 144 MHz timing ECO on the base's routed database, in the flow variant eco: flow/eco.tcl repairs
+# and routes incrementally, then the stock final report extracts the parasitics and the GDS is written.
 eco: $(ECO_RESULTS)/6_final.odb
 
 $(ECO_RESULTS)/6_final.odb: $(FLOW_RESULTS)/6_final.odb
 	rm -f $(ECO_RESULTS)/6_1_fill.odb
-	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(ORFS) FLOW_VARIANT=eco SAMPLE_PERIOD_NS=6.9444 run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	test -f $(ECO_RESULTS)/6_1_fill.odb
-	$(ORFS) FLOW_VARIANT=eco do-6_report
+	$(ORFS) FLOW_VARIANT=eco SAMPLE_PERIOD_NS=6.9444 do-6_report
 	$(ORFS) FLOW_VARIANT=eco do-gds
 
 # The placement timing gate: timing repair on the detailed placement, then the same placement timed
@@ -68,9 +81,10 @@ place-gate: $(FLOW_RESULTS)/3_6_place_repair_timing.odb
 floorplan-check:
 	FLOORPLAN_CHECK_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb openroad -no_init -exit -threads $(NUM_CORES) tests/floorplan_check.tcl
 
+# Scan shift on the final netlist, with both resets held deasserted as the tester holds them.
 scan-check:
-	NUM_CORES=$(NUM_CORES) tests/scan_shift.sh $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_RESULTS)/scan_chains.txt \
-	  $(FLOW_WORK)/scan_shift
+	NUM_CORES=$(NUM_CORES) tests/scan_shift.sh $(CHECKED_RESULTS)/6_final.v $(FLOW_RESULTS)/scan_chains.txt \
+	  $(FLOW_WORK)/scan_shift_$(CHECKED)
 
 utilization-check:
 	UTILIZATION_ODB=$(CHECKED_RESULTS)/6_final.odb openroad -no_init -exit -threads $(NUM_CORES) tests/utilization.tcl \
@@ -79,18 +93,18 @@ utilization-check:
 
 clock-tree-check:
 	for corner in slow typ fast; do \
-	  CLOCK_TREE_ODB=$(CHECKED_RESULTS)/6_final.odb CLOCK_TREE_SPEF=$(CHECKED_RESULTS)/6_final.spef \
+	  CLOCK_TREE_ODB=$(CHECKED_RESULTS)/6_final.odb CLOCK_TREE_SPEF=$(CHECKED_RESULTS)/6_final_$$corner.spef \
 	    CLOCK_TREE_CORNER=$$corner openroad -no_init -exit -threads $(NUM_CORES) tests/clock_tree.tcl \
 	    > $(FLOW_WORK)/clock_tree_$(CHECKED)_$$corner.rpt || { cat $(FLOW_WORK)/clock_tree_$(CHECKED)_$$corner.rpt; exit 1; }; \
 	  grep -A3 "^clock" $(FLOW_WORK)/clock_tree_$(CHECKED)_$$corner.rpt; \
 	done
 
-eco-report:
+timing-report:
 	for corner in slow fast; do \
-	  ECO_REPORT_ODB=$(CHECKED_RESULTS)/6_final.odb ECO_REPORT_SPEF=$(CHECKED_RESULTS)/6_final.spef \
-	    ECO_REPORT_CORNER=$$corner openroad -no_init -exit -threads $(NUM_CORES) flow/eco_report.tcl \
-	    > $(FLOW_WORK)/eco_report_$(CHECKED)_$$corner.rpt || { cat $(FLOW_WORK)/eco_report_$(CHECKED)_$$corner.rpt; exit 1; }; \
-	  grep -E "^(corner|worst|tns|endpoints|hold buffers)" $(FLOW_WORK)/eco_report_$(CHECKED)_$$corner.rpt; \
+	  TIMING_REPORT_ODB=$(CHECKED_RESULTS)/6_final.odb TIMING_REPORT_SPEF=$(CHECKED_RESULTS)/6_final_$$corner.spef \
+	    TIMING_REPORT_CORNER=$$corner openroad -no_init -exit -threads $(NUM_CORES) flow/timing_report.tcl \
+	    > $(FLOW_WORK)/timing_report_$(CHECKED)_$$corner.rpt || { cat $(FLOW_WORK)/timing_report_$(CHECKED)_$$corner.rpt; exit 1; }; \
+	  grep -E "^(corner|worst|tns|endpoints|hold buffers)" $(FLOW_WORK)/timing_report_$(CHECKED)_$$corner.rpt; \
 	done
 
 # The committed picture of the routed GDS.

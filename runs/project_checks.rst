@@ -68,6 +68,6 @@ reset to X must fail ``make four-state``, and the swapped chain must fail
 ``make floorplan-check``; ``signoff --only faults`` and the full sign-off
 pass both (2 of 2).
 
-``flow/eco_report.tcl`` (``make eco-report``) is a report, not a check: it
+``flow/timing_report.tcl`` (``make timing-report``) is a report, not a check: it
 lists setup and hold at a corner, the endpoints within the 0.29 ns that the
 144 MHz ECO removes, and the hold buffers.

@@ -132,7 +132,7 @@ Timing on the routed base
 The flow's final report (OpenRCX extraction): WNS -0.02 ns, TNS -0.02 ns at
 the slow corner.
 
-``make eco-report`` (``flow/eco_report.tcl``, extracted parasitics, one
+``make timing-report`` (``flow/timing_report.tcl``, extracted parasitics, one
 corner a session):
 
 .. list-table::
@@ -175,7 +175,7 @@ stock final report (extraction) and GDS.
 .. list-table::
    :header-rows: 1
 
-   * - Corner (``make eco-report``, extracted)
+   * - Corner (``make timing-report``, extracted)
      - Setup WNS / TNS (ns)
      - Hold WNS / TNS (ns)
    * - slow

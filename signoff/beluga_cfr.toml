@@ -1,10 +1,10 @@
 include = "signoff/beluga_cfr.limits.toml"
 design = "design.json"
 
-# The timing ECO's database and GDS (flow variant eco). A run on the routed base: -D variant=base;
-# on an earlier stage's database: -D variant=base -D stage=4_cts.
+# The base's final database and GDS, after its post-route repair. On an earlier stage's database:
+# -D stage=4_cts.
 [vars]
-variant = "eco"
+variant = "base"
 stage = "6_final"
 
 [files]

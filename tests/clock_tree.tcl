@@ -5,8 +5,8 @@ proc env_or {name default} {
 
 set results build/flow/results/ihp-sg13g2/beluga_cfr/base
 set odb_file [env_or CLOCK_TREE_ODB $results/6_final.odb]
-set spef_file [env_or CLOCK_TREE_SPEF $results/6_final.spef]
 set corner [env_or CLOCK_TREE_CORNER slow]
+set spef_file [env_or CLOCK_TREE_SPEF $results/6_final_$corner.spef]
 set sdc_file [env_or CLOCK_TREE_SDC constraints/beluga_cfr_func.sdc]
 
 # INPUTS

@@ -4,16 +4,16 @@ proc env_or {name default} {
 }
 
 set results build/flow/results/ihp-sg13g2/beluga_cfr/base
-set odb_file [env_or ECO_REPORT_ODB $results/6_final.odb]
-set spef_file [env_or ECO_REPORT_SPEF $results/6_final.spef]
-set corner [env_or ECO_REPORT_CORNER slow]
-set period [env_or ECO_REPORT_PERIOD 7.2338]
+set odb_file [env_or TIMING_REPORT_ODB $results/6_final.odb]
+set corner [env_or TIMING_REPORT_CORNER slow]
+set spef_file [env_or TIMING_REPORT_SPEF $results/6_final_$corner.spef]
+set period [env_or TIMING_REPORT_PERIOD 7.2338]
 set window 0.29
 
 # VIEWS OF ONE CORNER
 set cell_corners {slow slow_1p08V_125C fast fast_1p32V_m40C}
 set sram_corners {slow slow_1p08V_125C fast fast_1p32V_m55C}
-# ECO_REPORT_SPEF=placement reads a database before routing with placement estimates.
+# TIMING_REPORT_SPEF=placement reads a database before routing with placement estimates.
 set files [list $odb_file]
 if {$spef_file ne "placement"} { lappend files $spef_file }
 foreach file $files {

@@ -93,9 +93,9 @@ Open:
 | Outline 2:1, long side west to east | core 3529.92 x 1765.26 um, die 3550.08 x 1787.94 um | `flow/outline.tcl`, `make floorplan-check` |
 | Placed slack at 7.2338 ns within 5% (-0.36 ns) | +0.168 ns, TNS 0.0 | `make place-gate`, runs/placement_gate.rst |
 | Placed slack at 6.9444 ns within 5% (-0.35 ns) | -0.121 ns, TNS -0.2 ns | `make place-gate`, runs/placement_gate.rst |
-| Routed slack at 7.2338 ns, flow's extraction (nominal RC) | base -0.020 ns setup, -0.023 ns hold (slow corner); ECO +0.110 ns setup, +0.060 / +0.039 ns hold (slow / fast) | `make eco-report CHECKED=base`, `make eco-report`, runs/routed_first.rst |
+| Routed slack at 7.2338 ns, flow's extraction (nominal RC) | base -0.020 ns setup, -0.023 ns hold (slow corner); ECO +0.110 ns setup, +0.060 / +0.039 ns hold (slow / fast) | `make timing-report CHECKED=base`, `make timing-report`, runs/routed_first.rst |
 | Sign-off timing, func and shift at slow, typical and fast | func setup -0.321 ns at the slow corner on 1 of 38,841 endpoints (open); shift recovery -8.55 ns and setup -7.77 ns from sample_rst_n into the hclk domain (open); 35 of 42 items | full sign-off, slack |
-| ECO size: endpoints under 0.29 ns, at most 4% of cells | 4 endpoints against 7,910 | `make eco-report` on the base |
+| ECO size: endpoints under 0.29 ns, at most 4% of cells | 4 endpoints against 7,910 | `make timing-report` on the base |
 | SRAM clock lead about 0.6 ns | 0.44 to 0.56 ns at the tree (placement parasitics), 0.567 ns mean routed, slow corner | `flow/cts.tcl` log, `make clock-tree-check` |
 | Clock fanout at most 8 | clusters of 8; sign-off clocks 16 of 16 items | full sign-off, clocks |
 | Routing: no overflow, no DRC | global route 0 overflow; detailed route 0 violations (base and ECO); sign-off routing 6 of 6 items; drc not finished: two deck parts hit the 180 min time-out, the other parts found 0 markers, the GDS equals the database (open) | flow logs, full sign-off |
@@ -129,7 +129,7 @@ check and `signoff --early` on the placed database. Other targets:
 | `make four-state` | four-state reset simulation (Icarus), no unknown control output |
 | `make utilization-check` | utilization of the routed database against the 54% ceiling |
 | `make clock-tree-check` | insertion delay and skew of both clocks at the slow, typical and fast corners, routed |
-| `make eco-report` | setup and hold at both corners, the ECO's size estimate, hold buffers |
+| `make timing-report` | setup and hold at both corners, the ECO's size estimate, hold buffers |
 | `make signoff` | every stage from synthesis to GDS, the project's own scripts, then the whole `signoff run` |
 | `make signoff-record` | the whole `signoff run` with `--record` on the built results |
 
