@@ -37,6 +37,11 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.030 [all_outputs]
 set_max_fanout 8 [current_design]
 
+# SLEW LIMITS
+# Data edges stay within the cells' characterized 0.64 ns point, clock edges within 0.33 ns.
+set_max_transition 0.64 [current_design]
+set_max_transition 0.33 -clock_path [all_clocks]
+
 source /opt/signoff/sdc.tcl
 set sample_clock [at_mean_arrival sample_clk]
 set hclk_clock [at_mean_arrival hclk]

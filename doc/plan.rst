@@ -494,6 +494,27 @@ with both clocks at 25 MHz. In test mode the internal resets follow the reset
 pins directly, and every clock gate (``cfr_clock_gate``, sg13g2_slgcp_1) is
 opened by ``scan_en``.
 
+Scan test
+~~~~~~~~~
+
+Eight scan chains run between ``scan_in[k]`` and ``scan_out[k]``. Chains 0 to 6
+hold the sample_clk flops and chain 7 the hclk flops. The tester holds
+``test_mode`` at 1 through the whole test, and ``scan_en`` at 1 while it
+shifts.
+
+Both reset pins, ``sample_rst_n`` and ``hresetn``, are held deasserted (high)
+through shift. Every scan flop has an asynchronous clear, so a reset during
+shift would clear the chains and lose the pattern. The shift constraints hold
+both pins at 1 by case analysis for that reason, so no reset path is timed in
+shift mode. In test mode ``sample_rst_n`` reaches hclk flops directly,
+because the synchronizers are bypassed, and that path is never exercised
+while the clocks shift.
+
+Resets are applied, if at all, between patterns with the clocks stopped, and
+released at least one shift period before the next shift starts. The scan
+shift simulation (``make scan-check``) drives both resets high through every
+shift.
+
 Timing plan
 -----------
 
@@ -507,6 +528,20 @@ Timing plan
   5% OCV and 3% uncertainty, must come within 5% of the period at the slow
   corner at 7.2338 ns and, on the same placement, at 6.9444 ns, because the
   ECO can add no flop.
+
+Slew limits
+~~~~~~~~~~~
+
+The slow-corner cell tables are characterized at input transitions of 0.019,
+0.097, 0.174, 0.329, 0.641, 1.263 and 2.507 ns, and the library's own limit is
+the last point. A data edge of 1.3 ns or more takes a fifth of the 6.9444 ns
+period in transition alone, and above 0.641 ns the delay and the capture
+flop's setup are interpolated across the widest interval of the tables. Both
+modes therefore set a design-wide limit of 0.64 ns on data (9% of the
+144 MHz period) and of 0.33 ns on clocks (the next point down, 5% of the
+period). The SRAM inputs keep their own Liberty limit of 0.595 ns, and the
+SRAM outputs their 64 fF load limit. Timing repair works to these limits
+at every stage, and after routing against the parasitics of each corner.
 
 Post-route parasitics
 ~~~~~~~~~~~~~~~~~~~~~

@@ -22,7 +22,7 @@ module scan_shift_tb;
 
   beluga_cfr dut (
     .sample_clk   (sample_clk),
-    .sample_rst_n (1'b1),
+    .sample_rst_n (1'b1),                     // both resets held deasserted through shift
     .hclk         (hclk),
     .hresetn      (1'b1),
     .test_mode    (1'b1),
