@@ -70,10 +70,12 @@ export PLACE_DENSITY = 0.60
 # them on the worst placed paths.
 export GPL_TIMING_DRIVEN ?= 1
 export GPL_ROUTABILITY_DRIVEN = 1
-# The scan chains are stitched in placement order once global placement is done. The stock flow's
-# placement without pins, where stitching usually goes, is skipped here because the pins are placed
-# with the floorplan.
-export POST_GLOBAL_PLACE_TCL = $(BELUGA_FLOW)/scan_stitch.tcl
+# Once global placement is done, the SRAM pin registers and drivers go to their pins and the scan
+# chains are stitched in placement order. The stock flow's placement without pins, where stitching
+# usually goes, is skipped here because the pins are placed with the floorplan.
+export POST_GLOBAL_PLACE_TCL = $(BELUGA_FLOW)/post_global_place.tcl
+# Pin registers and drivers go just outside the SRAM halo (MACRO_PLACE_HALO, 20 um).
+export BELUGA_PIN_CLEARANCE = 23
 export POST_DETAIL_PLACE_TCL = $(BELUGA_FLOW)/supplies.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(BELUGA_FLOW)/remove_chains.tcl
 # improve_placement loses track of cells beside the upright delay lines and fails its own check

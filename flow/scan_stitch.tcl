@@ -63,14 +63,16 @@ proc nearest_walk {flops x y} {
 
 # SCAN FLOPS BY CLOCK
 set block [ord::get_db_block]
-set scan_master sg13g2_sdfrbpq_1
+# Timing-driven placement may already have sized some scan flops up to sg13g2_sdfrbpq_2.
+set scan_masters {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2}
 set ::clock_ports {}
 set domain_flops {sample_clk {} hclk {}}
 set plain_flops {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match sg13g2_*df* $master] && $master ne $scan_master} { lappend plain_flops [$inst getName] }
-  if {$master ne $scan_master} continue
+  set scan [expr {$master in $scan_masters}]
+  if {[string match sg13g2_*df* $master] && !$scan} { lappend plain_flops [$inst getName] }
+  if {!$scan} continue
   set port [clock_port [[$inst findITerm CLK] getNet]]
   if {![dict exists $domain_flops $port]} { utl::error FLW 43 "[$inst getName] is clocked from $port." }
   dict lappend domain_flops $port $inst
@@ -149,6 +151,22 @@ dict for {chain flops} $members {
   utl::info FLW 46 "Scan chain $chain: [llength $order] $clock flops."
 }
 close $stream
+
+# PORT BUFFERS
+# The flow buffers its ports before global placement, while the scan ports are still unconnected, so
+# each scan port gets its buffer here, at its pin.
+set microns [$block getDbUnitsPerMicron]
+for {set chain 0} {$chain < 8} {incr chain} {
+  foreach port [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
+    set bterm [$block findBTerm $port]
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $microns}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $microns}]
+    set name [string map {[ "" ] ""} $port]
+    insert_buffer -buffer_cell sg13g2_buf_1 -net [[$bterm getNet] getName] -location [list $x $y] \
+      -buffer_name ${name}_buffer -net_name ${name}_buffered
+  }
+}
 
 # SUPPLIES
 # The scan_out gates and the port buffers join the power grid here.

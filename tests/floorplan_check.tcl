@@ -279,6 +279,63 @@ foreach net [$block getNets] {
 check [expr {$top_metal2 == 0}] "TopMetal2 is empty ($top_metal2 shapes)"
 check [expr {[dict keys $supply_pin_layers] eq {TopMetal1}}] "supply pins are on TopMetal1 ([dict keys $supply_pin_layers])"
 
+# SRAM PIN REGISTERS
+# Read data is captured by a flop at the SRAM's pins, at most three single-fanout gates after the
+# pin, and every address, write-data and strobe pin is driven from a cell at the pin. Within 60 um
+# of the pin counts as at it.
+proc pin_distance {iterm inst} {
+  set pin [$iterm getBBox]
+  set box [$inst getBBox]
+  return [um [expr {abs(([$pin xMin] + [$pin xMax]) / 2 - ([$box xMin] + [$box xMax]) / 2) +
+    abs(([$pin yMin] + [$pin yMax]) / 2 - ([$box yMin] + [$box yMax]) / 2)}]]
+}
+set far_capture {}
+set far_drivers {}
+set capture_pins 0
+set input_pins 0
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set pin [[$iterm getMTerm] getName]
+    if {[string match A_DOUT* $pin]} {
+      foreach load [$net getITerms] {
+        set inst [$load getInst]
+        if {$inst eq $macro || [[$inst getMaster] getName] eq "sg13g2_antennanp"} continue
+        incr capture_pins
+        set flop ""
+        for {set depth 0} {$depth < 4 && $inst ne ""} {incr depth} {
+          if {[pin_distance $iterm $inst] > 60} break
+          if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+            set flop $inst
+            break
+          }
+          set next ""
+          foreach out [$inst getITerms] {
+            if {![$out isOutputSignal] || [$out getNet] eq "NULL"} continue
+            set loads [lsearch -all -inline -not [lmap other [[$out getNet] getITerms] {$other getInst}] $inst]
+            if {[llength $loads] == 1} { set next [lindex $loads 0] }
+          }
+          set inst $next
+        }
+        if {$flop eq ""} { lappend far_capture "[$macro getName]/$pin" }
+      }
+    } elseif {[regexp {^A_(ADDR|DIN|WEN|REN|MEN)} $pin]} {
+      incr input_pins
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && [pin_distance $iterm [$other getInst]] > 60} {
+          lappend far_drivers "[$macro getName]/$pin"
+        }
+      }
+    }
+  }
+}
+check [expr {$capture_pins > 0 && [llength $far_capture] == 0}] \
+  "SRAM read data is registered at the pins ([llength $far_capture] of $capture_pins not: [lrange $far_capture 0 2])"
+check [expr {$input_pins > 0 && [llength $far_drivers] == 0}] \
+  "SRAM inputs are driven from the pins ([llength $far_drivers] of $input_pins not: [lrange $far_drivers 0 2])"
+
 # MACRO LEGALITY AND SUPPLIES
 # Every SRAM lies inside the core and clear of the others, and every supply pin of every instance
 # is on a supply net of its kind.
@@ -362,11 +419,24 @@ proc chain_loads {net} {
   return $loads
 }
 
+# Whether a net reaches an output port directly or through buffers.
+proc reaches_port {net port} {
+  if {[lsearch -exact [$net getBTerms] $port] >= 0} { return 1 }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {![buffer_master $inst]} continue
+    set output [$inst findITerm X]
+    if {$output ne "NULL" && [$output getNet] ne "NULL" && [reaches_port [$output getNet] $port]} { return 1 }
+  }
+  return 0
+}
+
 set scan_flops {}
 set plain_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {$master eq "sg13g2_sdfrbpq_1"} {
+  if {$master in {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2}} {
     dict set scan_flops [$inst getName] 0
   } elseif {[string match sg13g2_*df* $master]} {
     incr plain_flops
@@ -394,7 +464,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
       if {$pin eq "SCD"} { lappend next $load }
       if {[[$inst getMaster] getName] eq "sg13g2_and2_1" && [$inst findITerm X] ne "NULL"} {
         set gate_output [[$inst findITerm X] getNet]
-        if {$gate_output ne "NULL" && [lsearch -exact [$gate_output getBTerms] $scan_out] >= 0} {
+        if {$gate_output ne "NULL" && [reaches_port $gate_output $scan_out]} {
           lappend next $load
         }
       }

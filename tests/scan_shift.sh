@@ -64,8 +64,8 @@ esac
 # behind a clock gate or a clock buffer sees its edge a few events late and takes the new data.
 sed -E 's/^([[:space:]]*)buf \(Q, int_fwire_IQ\);/\1buf #1 (Q, int_fwire_IQ);/' "$cells" \
   > "$work_dir/sg13g2_stdcell.v" || fail "cannot copy $cells"
-patched=$(awk '/^module sg13g2_sdfrbpq_1 /,/^endmodule/' "$work_dir/sg13g2_stdcell.v" | grep -c 'buf #1 (Q,')
-[ "$patched" -eq 1 ] || fail "the Q delay did not apply to sg13g2_sdfrbpq_1 in the kit's model"
+patched=$(awk '/^module sg13g2_sdfrbpq_[12] /,/^endmodule/' "$work_dir/sg13g2_stdcell.v" | grep -c 'buf #1 (Q,')
+[ "$patched" -eq 2 ] || fail "the Q delay did not apply to both sg13g2_sdfrbpq sizes in the kit's model"
 
 # CHAIN LIST
 # Chains 0 to 6 are on sample_clk and chain 7 on hclk, each listed from scan_in to scan_out.
@@ -95,7 +95,7 @@ awk -v out="$work_dir/scan_chains.svh" '
   }
 ' "$chain_list" > "$work_dir/chain_count.txt" || fail "bad chain list $chain_list: $(cat "$work_dir/chain_count.txt")"
 listed=$(cat "$work_dir/chain_count.txt")
-netlist_flops=$(grep -cE '^ *sg13g2_sdfrbpq_1 ' "$netlist")
+netlist_flops=$(grep -cE '^ *sg13g2_sdfrbpq_[12] ' "$netlist")
 [ "$listed" -eq "$netlist_flops" ] || fail "the chains list $listed flops, the netlist holds $netlist_flops scan flops"
 
 # COMPILE
