@@ -65,3 +65,41 @@ The nominal SPEF of the flow equals the sign-off's apart from its header
 sign-off's to the picosecond, well inside the 25 ps that the closure asks for.
 A typical-corner SPEF read at the slow corner reproduces the old +0.110 ns, so
 the whole gap is the capacitance scale.
+
+Post-route repair on the corner parasitics
+------------------------------------------
+
+The repair stage was first run on the routed base of the last full sign-off
+(its placement and routes, with the slew limits of the constraints added):
+1,508 slew, 9 fanout and 9 capacitance misses repaired by 1,780 buffers and
+824 resized cells, setup on 2 endpoints, 30 hold buffers; 5,073 nets routed
+again with 0 violations; 56 minutes at 8 threads. Sign-off on the result
+(``signoff run signoff/beluga_cfr.toml --only slack,electrical,clocks``,
+build/signoff/trial1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Flow (``make timing-report``)
+     - Sign-off
+   * - Setup, slow
+     - +0.051 ns
+     - +0.051 ns
+   * - Hold, slow
+     - +0.075 ns
+     - (passes)
+   * - Hold, fast
+     - +0.028 ns
+     - +0.028 ns
+
+Slack passed at every mode and corner, and the clocks check passed. The
+electrical check still failed: 986 pins over 0.64 ns at the slow corner, the
+worst 2.56 ns on a scan-enable branch that the repair itself had given a
+1x buffer, and 8 SRAM outputs over 64 fF. The stage had timed the nets that
+it edited by wire load models (EST-0027 in its log), which leave out the wire,
+so it saw 1,508 slew misses where the extraction held 6,517 pins. The stage now
+takes estimates from the incremental global route and reads the extraction
+again over them for the nets that it does not edit; on this database the
+scan-enable branch net54870 then reads 0.55 pF by estimate against 0.48 pF
+extracted, where the wire load model gave no wire at all.
