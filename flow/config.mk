@@ -36,6 +36,9 @@ export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 20000
 # The limit tables and transform delay words are flop arrays by design, the largest 7,680 bits.
 export SYNTH_MEMORY_MAX_BITS = 16384
+# Those arrays become flops one word per element before the memory passes, and no two registers are
+# merged, so every RTL register keeps its name in the netlist (flow/synth_names.tcl).
+export SYNTH_CANONICALIZE_TCL = $(BELUGA_FLOW)/synth_names.tcl
 export ABC_CLOCK_PERIOD_IN_PS = $(shell awk 'BEGIN { printf "%d", $(SAMPLE_PERIOD_NS) * 1000 }')
 
 # FLOORPLAN
