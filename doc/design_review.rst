@@ -3,8 +3,11 @@ Design review
 
 The plan's design review, made before design work from the requirements and
 the plan alone, reported the eleven faults of rows 1 to 11. Rows 12 to 14 are
-further faults of the plan found by the project. Every fault below was fixed
-in the specification before the RTL was written.
+further faults of the plan found by the project. Every fault of rows 1 to 14
+was fixed in the specification before the RTL was written. Rows 15 to 18 come
+from a review of the closure's changes to the test-mode resets, the slew
+limits and the SRAM pin placement, made with the specification and the
+changes alone.
 
 Figures that the review recomputed and found to hold: macro area 341,655 um2,
 the latency table (256 a stage), about 160 chip-buffer accesses against the
@@ -136,3 +139,41 @@ side with the request or the acknowledge up.
      - Only the down-mix holder reads the pending set. The descrambler copies
        its code from the down-mix holder at its own strobe.
      - bench run ``test=frames`` (commit just after a frame strobe)
+   * - 15
+     - Holding the resets high only through shift left capture open: a tester
+       that pulses a reset in capture reaches the hclk flops directly, and a
+       reset between capture and unload clears the captured response.
+     - minor
+     - Both resets are held high for the whole test and asserted only before
+       the first load or after the last unload; the interface tells the chip
+       to drive them from the tester or force them high in test mode.
+     - specification, Scan test; interface, Resets in test mode; the shift
+       constraints' case analysis; ``make scan-check``
+   * - 16
+     - The SRAM timing section said the early SRAM clock costs the read path
+       0.6 ns; it gains it, and the address and write-data paths lose it.
+     - minor
+     - Corrected, with hold repair named for the input hold that the lead
+       does not cover.
+     - specification, SRAM timing; sign-off slack at every corner
+   * - 17
+     - Moving the read-data registers and input drivers to the SRAM pins
+       lengthens the registers' outputs and the drivers' inputs, and removes
+       wire that helped input hold, with no timing figure given.
+     - serious
+     - The moved placement is timed like any other: the placement gate at
+       both periods, and hold at the SRAM inputs after the tree and after
+       routing, with hold repair where the lead does not cover it.
+     - ``make place-gate`` and ``make timing-report`` on the rebuilt base
+       (runs/closure.rst)
+   * - 18
+     - The floorplan check bounded each cell's distance from the pin, so a
+       path zig-zagging between gates could pass; the allowed gates were not
+       in the specification; cells set at the spot's corner fell back into
+       the halo on the west and south edges.
+     - minor
+     - The check bounds the whole path from pin to register at 60 um; the
+       specification names the enable multiplexer and the valid gate; cells
+       are set beside the spot on their own width or height.
+     - ``make floorplan-check`` (fails 159 of 272 read-data pins on the
+       earlier placement)

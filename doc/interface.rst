@@ -307,3 +307,13 @@ While ``sample_rst_n`` is low, ``out_valid``, ``out_symbol`` and ``out_frame``
 are low and ``out_i`` and ``out_q`` are zero. While ``hresetn`` is low,
 ``hreadyout`` is high, ``hresp`` is OKAY and ``hrdata`` is zero. ``scan_out``
 is low in functional mode.
+
+Resets in test mode
+-------------------
+
+While ``test_mode`` is high, both reset pins must be driven by the tester, or
+forced high by a test-mode multiplexer in the chip, and held high for the
+whole test, shift and capture alike. The block bypasses its reset
+synchronizers in test mode, so a reset from the chip's own scan logic would
+toggle during shift and clear every chain. Resets may be asserted only before
+the first load of a pattern set or after the last unload.

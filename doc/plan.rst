@@ -459,11 +459,19 @@ SRAM timing
 
 At the slow corner the macros' clock-to-output is 5.2 to 5.3 ns, 5.6 ns with
 the 5% derate. At 7.2338 ns that leaves about 1.3 ns for wire, setup and skew,
-and 1.0 ns at 6.9444 ns. The slow Liberty asks 0.85 to 0.9 ns of hold on
-A_ADDR and A_DIN. Every SRAM clock pin is clocked about 0.6 ns ahead of its
-neighbouring registers by the clock tree. That meets input hold without
-buffers at both corners, and costs the read path the same 0.6 ns, while the
-address and write-data paths keep several nanoseconds of setup.
+and 1.0 ns at 6.9444 ns, before the clock lead below. The slow Liberty asks
+0.85 to 0.9 ns of hold on A_ADDR and A_DIN. Every SRAM clock pin is clocked
+about 0.6 ns ahead of its neighbouring registers by the clock tree. The read
+path gains that 0.6 ns, and the address and write-data paths lose it from
+their several nanoseconds of setup. The lead covers most of the input hold,
+and hold repair adds delay cells where it does not.
+
+The read data passes at most the capture register's enable multiplexer and
+the delay line's valid gate before the register, and the capture register
+sits at the macro's pins: the flow places every cell from the pin to the
+register within 60 um of path. Each cell that drives only SRAM inputs sits
+at its pin, and a driver shared with other logic gets a buffer there. The
+bit-mask pins (A_BM) are tied high and the BIST pins low.
 
 Clocks and modes
 ----------------
@@ -503,17 +511,22 @@ hold the sample_clk flops and chain 7 the hclk flops. The tester holds
 shifts.
 
 Both reset pins, ``sample_rst_n`` and ``hresetn``, are held deasserted (high)
-through shift. Every scan flop has an asynchronous clear, so a reset during
-shift would clear the chains and lose the pattern. The shift constraints hold
-both pins at 1 by case analysis for that reason, so no reset path is timed in
-shift mode. In test mode ``sample_rst_n`` reaches hclk flops directly,
-because the synchronizers are bypassed, and that path is never exercised
-while the clocks shift.
+through the whole test, shift and capture alike, as a pin constraint of the
+test program. Every scan flop has an asynchronous clear, so a reset during
+shift would clear the chains, and one between capture and unload would clear
+the captured response. Resets are applied only before the first load of a
+pattern set or after the last unload. The shift constraints hold both pins at
+1 by case analysis for that reason, so no reset path is timed in shift mode.
+In test mode ``sample_rst_n`` reaches hclk flops directly, because the
+synchronizers are bypassed, and that path is never exercised while the clocks
+run. Capture pulses come at the shift period, so with the resets held every
+capture path is a functional path at a far lower rate, and no capture mode of
+its own is constrained.
 
-Resets are applied, if at all, between patterns with the clocks stopped, and
-released at least one shift period before the next shift starts. The scan
-shift simulation (``make scan-check``) drives both resets high through every
-shift.
+The scan shift simulation (``make scan-check``) drives both resets high
+through every shift. Holding the clears inactive means the tests cover no
+stuck-at fault of the reset network itself; the functional bench exercises
+the resets instead.
 
 Timing plan
 -----------
@@ -535,13 +548,15 @@ Slew limits
 The slow-corner cell tables are characterized at input transitions of 0.019,
 0.097, 0.174, 0.329, 0.641, 1.263 and 2.507 ns, and the library's own limit is
 the last point. A data edge of 1.3 ns or more takes a fifth of the 6.9444 ns
-period in transition alone, and above 0.641 ns the delay and the capture
-flop's setup are interpolated across the widest interval of the tables. Both
-modes therefore set a design-wide limit of 0.64 ns on data (9% of the
-144 MHz period) and of 0.33 ns on clocks (the next point down, 5% of the
-period). The SRAM inputs keep their own Liberty limit of 0.595 ns, and the
-SRAM outputs their 64 fF load limit. Timing repair works to these limits
-at every stage, and after routing against the parasitics of each corner.
+period in transition alone, and above 0.641 ns the table points lie 0.6 ns
+and more apart, so the delay and the capture flop's setup are interpolated
+coarsely. Both modes therefore set a design-wide limit of 0.64 ns on data
+(9% of the 144 MHz period) and of 0.33 ns on clocks (about the 0.329 ns
+point, 5% of the period). The SRAM inputs keep their own, tighter Liberty
+limit of 0.595 ns, and the SRAM outputs their 64 fF load limit. The flow's
+repair works to the SDC and Liberty limits together at every stage, and
+after routing against the parasitics of each corner; clock slews come from
+the tree builder and are judged by the sign-off's clocks check.
 
 Post-route parasitics
 ~~~~~~~~~~~~~~~~~~~~~

@@ -10,7 +10,7 @@ proc flop_master {inst} {
   return [string match sg13g2_sdf* [[$inst getMaster] getName]]
 }
 
-# A spot outside the macro's halo, level with the pin, on the edge nearest it.
+# A spot outside the macro's halo, level with the pin, on the edge nearest it, with that edge.
 proc outside_pin {macro iterm} {
   set box [$macro getBBox]
   set pin [$iterm getBBox]
@@ -25,7 +25,7 @@ proc outside_pin {macro iterm} {
     south { set y [expr {[$box yMin] - $::clearance}] }
     north { set y [expr {[$box yMax] + $::clearance}] }
   }
-  return [list $x $y]
+  return [list $x $y $side]
 }
 
 # The cells from an SRAM output's load to the flop that captures it, each the only load of the one
@@ -50,11 +50,25 @@ proc capture_path {inst} {
   return ""
 }
 
+# A cell of MASTER goes beside the spot on its side, clear of the halo, centred on the pin.
+proc spot_origin {master place} {
+  lassign $place x y side
+  set width [$master getWidth]
+  set height [$master getHeight]
+  switch $side {
+    west { return [list [expr {$x - $width}] [expr {$y - $height / 2}]] }
+    east { return [list $x [expr {$y - $height / 2}]] }
+    south { return [list [expr {$x - $width / 2}] [expr {$y - $height}]] }
+    north { return [list [expr {$x - $width / 2}] $y] }
+  }
+}
+
 proc move_to {inst place} {
-  $inst setLocation {*}$place
+  $inst setLocation {*}[spot_origin [$inst getMaster] $place]
   $inst setPlacementStatus PLACED
 }
 
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
 set moved_capture 0
 set moved_drivers 0
 set buffered 0
@@ -101,10 +115,9 @@ foreach macro [$block getInsts] {
     }
 
     # A shared driver gets a buffer at the pin
-    set place [outside_pin $macro $iterm]
+    lassign [spot_origin $buffer_master [outside_pin $macro $iterm]] x y
     insert_buffer -buffer_cell sg13g2_buf_2 -net [$net getName] -load_pins [get_pins [$iterm getName]] \
-      -location [list [expr {[lindex $place 0] / double($microns)}] [expr {[lindex $place 1] / double($microns)}]] \
-      -buffer_name sram_pin_buffer
+      -location [list [expr {$x / double($microns)}] [expr {$y / double($microns)}]] -buffer_name sram_pin_buffer
     incr buffered
   }
 }
@@ -112,7 +125,7 @@ foreach macro [$block getInsts] {
 dict for {driver spots} $driver_spots {
   set x [expr {round([tcl::mathop::+ {*}[lmap spot $spots {lindex $spot 0}]] / double([llength $spots]))}]
   set y [expr {round([tcl::mathop::+ {*}[lmap spot $spots {lindex $spot 1}]] / double([llength $spots]))}]
-  move_to $driver [list $x $y]
+  move_to $driver [list $x $y [lindex $spots 0 2]]
   incr moved_drivers
 }
 utl::info FLW 80 "SRAM pins: $moved_capture read-data registers and $moved_drivers input drivers moved to their pins, $buffered shared inputs buffered there."

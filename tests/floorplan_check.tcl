@@ -281,13 +281,16 @@ check [expr {[dict keys $supply_pin_layers] eq {TopMetal1}}] "supply pins are on
 
 # SRAM PIN REGISTERS
 # Read data is captured by a flop at the SRAM's pins, at most three single-fanout gates after the
-# pin, and every address, write-data and strobe pin is driven from a cell at the pin. Within 60 um
-# of the pin counts as at it.
+# pin, with at most 60 um from the pin through every gate to the flop, and every address,
+# write-data and strobe pin is driven from a cell within 60 um of it.
+proc centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc manhattan {from to} {
+  return [um [expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}]]
+}
 proc pin_distance {iterm inst} {
-  set pin [$iterm getBBox]
-  set box [$inst getBBox]
-  return [um [expr {abs(([$pin xMin] + [$pin xMax]) / 2 - ([$box xMin] + [$box xMax]) / 2) +
-    abs(([$pin yMin] + [$pin yMax]) / 2 - ([$box yMin] + [$box yMax]) / 2)}]]
+  return [manhattan [centre [$iterm getBBox]] [centre [$inst getBBox]]]
 }
 set far_capture {}
 set far_drivers {}
@@ -305,8 +308,12 @@ foreach macro [$block getInsts] {
         if {$inst eq $macro || [[$inst getMaster] getName] eq "sg13g2_antennanp"} continue
         incr capture_pins
         set flop ""
+        set point [centre [$iterm getBBox]]
+        set length 0
         for {set depth 0} {$depth < 4 && $inst ne ""} {incr depth} {
-          if {[pin_distance $iterm $inst] > 60} break
+          set length [expr {$length + [manhattan $point [centre [$inst getBBox]]]}]
+          set point [centre [$inst getBBox]]
+          if {$length > 60} break
           if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
             set flop $inst
             break
