@@ -109,4 +109,6 @@ export POST_FINAL_REPORT_TCL = $(BELUGA_FLOW)/final_spefs.tcl
 
 # FINISHING
 # The platform's fill list includes decap cells; the block is filled with plain fill cells only.
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+# Each fill cell's active merges into its row's tie rail, and the kit's flat latch-up rules slow with
+# the square of the fill cells in a row, so the wide ones go first.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

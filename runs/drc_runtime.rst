@@ -1,0 +1,68 @@
+Run time of the kit's extra rules
+=================================
+
+In the full sign-off (runs/signoff.csv) two parts of the kit's KLayout deck,
+the one with the NW and active rules (extra0) and the one with the latch-up
+rules LU.c and LU.c1 (extra4), ran flat on one thread past the command's
+180-minute time-out; every other part found 0 markers. Each part was run again
+alone with the command's own switches (``-rd thr=1 -rd threads=1
+-rd run_mode=flat``) on the streamed GDS and on cut-down copies of it, with
+the deck's profiler on.
+
+Cause
+-----
+
+The fill cells. Each ``sg13g2_fill_1`` and ``sg13g2_fill_2`` holds an N+
+active that touches the row's substrate-tie rail. Flat, each rail and its fill
+actives merge into one polygon about 3,530 um long with 16,000 to 21,400
+vertices, and a rule that checks nearby shapes against it slows with the
+square of the fill cells in the row. The GDS held 800,329 fill cells, 80% of
+its 998,113 cells. In extra4 the slow statement is
+``NAct.ext_interacting(Abut_PWell_Tie)``; in extra0 it is Act.c, whose
+``Activ.ext_not(SRAM)`` merges all of Activ wherever the SRAM marker layer
+(the macros' 12 marker shapes) is present.
+
+Ruled out by measurement: hierarchy (the GDS keeps it, and the parts run
+flat anyway), deep mode (188.8 s against 181.7 s on the same strip), memory
+(8.9 GB peak, no swapping), and the SRAMs' inside, of which the checked GDS
+keeps only metal and the marker.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part, layout
+     - Wall time
+   * - extra4, 400 x 400 um window
+     - 61.5 s (slow statement 29.8 s)
+   * - extra4, same window without fill
+     - 22.6 s (statement 0.14 s)
+   * - extra4, full-width strip 3,550 x 100 um
+     - 1,096 s (statement 990 s)
+   * - extra4, full die, original fill
+     - about 4.9 h (18 strips at 990 s; not run)
+   * - extra4, full die, refilled with sg13g2_fill_8 and _4 first
+     - 3,137 s, 0 markers, 5.6 GB
+   * - extra0, full die, original fill
+     - killed after 26 min in Act.c
+   * - extra0, full die, refilled
+     - killed after 40 min in Act.c
+   * - Act.c alone, full die: original / refilled / marker removed
+     - over 40 min / over 40 min / 53.6 s
+
+Fix
+---
+
+The flow places the wide fill cells first (``FILL_CELLS``: sg13g2_fill_8,
+_4, _2, _1, plain fill without decaps). That cut the fill cells from 800,329
+to 294,632 and the largest rail polygon from 16,080 to 6,564 vertices, and
+extra4 finished on the whole die in 52 minutes.
+
+Open
+----
+
+extra0 does not finish on this die with either fill: Act.c alone runs past
+40 minutes, and takes 54 s with the kit's SRAM marker removed, which is no
+fix, since the marker belongs to the macros. The command runs the part flat,
+in one piece, on one thread, and no setting of it changes that except leaving
+all extra rules out. It stays open in ``signoff/pending`` as a fault of the
+command, with these times.
