@@ -48,6 +48,8 @@ export PRE_FLOORPLAN_TCL = $(BELUGA_FLOW)/outline.tcl
 export BELUGA_UTILIZATION = 0.535
 export BELUGA_CELL_GROWTH = 0.18
 export STDCELL_AREA_UM2 ?=
+# The outline is frozen with the RTL: core 3529.92 x 1765.26 um, die 3550.08 x 1787.94 um.
+export BELUGA_CORE_SIZE = 3529.92 1765.26
 export MAKE_TRACKS = $(BELUGA_FLOW)/tracks.tcl
 export FASTROUTE_TCL = $(BELUGA_FLOW)/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(BELUGA_FLOW)/scan.tcl

@@ -34,9 +34,13 @@ if {[env_var_exists_and_non_empty STDCELL_AREA_UM2]} {
 # The core is 2:1, long side west to east, on the site and row grid.
 set site_width 0.48
 set row_height 3.78
-set core_area [expr {($final_cell_area + $macro_area) / $::env(BELUGA_UTILIZATION)}]
-set core_width [expr {ceil(sqrt(2.0 * $core_area) / $site_width / 2.0) * 2.0 * $site_width}]
-set core_height [expr {ceil($core_width / 2.0 / $row_height) * $row_height}]
+if {[env_var_exists_and_non_empty BELUGA_CORE_SIZE]} {
+  lassign $::env(BELUGA_CORE_SIZE) core_width core_height
+} else {
+  set core_area [expr {($final_cell_area + $macro_area) / $::env(BELUGA_UTILIZATION)}]
+  set core_width [expr {ceil(sqrt(2.0 * $core_area) / $site_width / 2.0) * 2.0 * $site_width}]
+  set core_height [expr {ceil($core_width / 2.0 / $row_height) * $row_height}]
+}
 set margin_x [expr {21 * $site_width}]
 set margin_y [expr {3 * $row_height}]
 set die_width [expr {$core_width + 2.0 * $margin_x}]

@@ -63,6 +63,10 @@ foreach inst [$block getInsts] {
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
 check [expr {$utilization <= 54.0}] [format "utilization %.2f%% (cells and SRAMs over the core) is at most 54%%" $utilization]
 check [expr {[dict get $settings BELUGA_UTILIZATION] == 0.535}] "the outline is sized for 53.5% utilization"
+set frozen_die [$block getDieArea]
+set die_area [expr {[um [$frozen_die dx]] * [um [$frozen_die dy]]}]
+check [expr {$die_area <= 6350000.0}] [format "die %.2f x %.2f um (%.0f um2) is within the frozen outline's 6,350,000 um2" \
+  [um [$frozen_die dx]] [um [$frozen_die dy]] $die_area]
 
 # SRAM ROLES, ORIENTATION AND PIN EDGE
 set roles {*_64x64_* {coefficient R0 south} *_256x48_* {chip MX north} *_256x32_* {delay R270 west}}
