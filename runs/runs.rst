@@ -139,3 +139,13 @@ detailed router's violation count.
      - 0
      - 2,952,909 cells, 52.87%
      - routed_first.rst
+   * - post-route repair trial on the routed base, corner parasitics and
+       slew limits (flow/post_route_repair.tcl, 8 threads)
+     - base/6_final with GDS
+     - +0.051 (flow and sign-off, slow corner)
+     - 0.000
+     - +0.075 slow, +0.028 fast (flow); +0.028 (sign-off)
+     - 5,073 nets routed again
+     - 0
+     - 1,780 buffers and 824 resized cells added to the routed base
+     - post_route_parasitics.rst
