@@ -52,10 +52,11 @@ foreach net [$block getNets] {
 # REPAIR
 # Slew, capacitance and fanout first, to the SDC's limits and the SRAM pins' own Liberty limits at
 # both corners, then setup and hold. Without estimates the resizer times the nets that it edits by
-# wire load models, which leave out the wire, so the global routes give it estimates, and the
-# extraction is read again over them for every net that it does not edit.
+# wire load models, which leave out the wire, so it gets placement estimates at each corner's RC, and
+# the extraction is read again over them for every net that it does not edit. Estimates from the
+# incremental global route stopped repair_timing here with GRT-0228 (an edge usage of 65535).
 global_route -start_incremental
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 beluga_read_corner_spefs $::env(RESULTS_DIR)/5_route
 repair_design -verbose
 repair_timing -setup -setup_margin $::env(POST_ROUTE_SETUP_MARGIN) -verbose

@@ -2,15 +2,16 @@ include = "signoff/beluga_cfr.limits.toml"
 design = "design.json"
 
 # The base's final database and GDS, after its post-route repair. On an earlier stage's database:
-# -D stage=4_cts.
+# -D stage=4_cts; on a flow built elsewhere: -D flow=build/OTHER.
 [vars]
+flow = "build/flow"
 variant = "base"
 stage = "6_final"
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/beluga_cfr/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/beluga_cfr/$variant/$stage.odb"
-gds = "build/flow/results/ihp-sg13g2/beluga_cfr/$variant/6_final.gds"
+synth = "$flow/results/ihp-sg13g2/beluga_cfr/base/1_2_yosys.v"
+odb = "$flow/results/ihp-sg13g2/beluga_cfr/$variant/$stage.odb"
+gds = "$flow/results/ihp-sg13g2/beluga_cfr/$variant/6_final.gds"
 
 # MODES
 [[mode]]
