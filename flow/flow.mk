@@ -10,7 +10,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
   WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES)
 
 .PHONY: synth floorplan place place-gate cts route finish floorplan-check scan-check utilization-check \
-  clock-tree-check timing-report eco routed-picture clean-flow
+  clock-tree-check timing-report drc-extra eco routed-picture clean-flow
 
 synth:
 	$(ORFS) synth
@@ -106,6 +106,11 @@ timing-report:
 	    > $(FLOW_WORK)/timing_report_$(CHECKED)_$$corner.rpt || { cat $(FLOW_WORK)/timing_report_$(CHECKED)_$$corner.rpt; exit 1; }; \
 	  grep -E "^(corner|worst|tns|endpoints|hold buffers)" $(FLOW_WORK)/timing_report_$(CHECKED)_$$corner.rpt; \
 	done
+
+# The rules of the kit's extra active part, which the sign-off cannot finish on this die, run in tiles
+# (runs/drc_runtime.rst).
+drc-extra:
+	NUM_CORES=$(NUM_CORES) tests/drc_extra_active.sh $(CHECKED_RESULTS)/6_final.gds $(FLOW_WORK)/drc_extra_active_$(CHECKED)
 
 # The committed picture of the routed GDS.
 routed-picture:

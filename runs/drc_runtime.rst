@@ -66,3 +66,50 @@ fix, since the marker belongs to the macros. The command runs the part flat,
 in one piece, on one thread, and no setting of it changes that except leaving
 all extra rules out. It stays open in ``signoff/pending`` as a fault of the
 command, with these times.
+
+Own check in its place
+----------------------
+
+``tests/drc_extra_active.sh`` (``make drc-extra``) cuts the kit's deck at run
+time to the 179 rules of that part, the same text as the command's part, and
+runs it in the kit's deep mode with every rule that checks its layers
+directly run flat in 200 um tiles (10 um border), so that Activ never merges
+into die-long polygons. About 25 rules with the kit's own corner and edge
+handling stay deep, because tiled they report false markers on the tile
+lines (64 for pSD.d on a strip).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input (routed GDS of the last sign-off, cut)
+     - Run
+     - Time
+     - Markers away from the cut edges
+   * - window 400 x 400 um
+     - kit part, flat, 1 thread
+     - 203 s
+     - 0
+   * - same window
+     - own check
+     - 198 s
+     - 0, Act.c shapes identical
+   * - strip 3,550 x 100 um across both delay-line SRAMs
+     - kit part, flat, 1 thread
+     - 1,105 s
+     - 0
+   * - same strip
+     - own check, 1 thread
+     - 226 s
+     - 0, every tiled rule identical to flat
+   * - whole die
+     - own check, 4 threads
+     - stopped after 36 minutes, still in pSD.d (deep), 7.9 GB
+     - none
+
+On the fault of ``tests/faults/act_enclosure.py`` (an NMOS whose active
+reaches 0.02 um past its gate, beside an SRAM marker, and one inside the
+marker that must not be flagged) it prints ``DRC-EXTRA FAIL 179 rules, 1
+markers (Act.c=1)`` and exits 1. On the whole die it does not yet finish,
+so it does not yet stand in for the part: the deep rules that remain
+(pSD.d, pSD.d1, pSD.e, pSD.f took about 7 s each flat on the strip) are the
+next to move.
