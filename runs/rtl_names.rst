@@ -72,3 +72,13 @@ passed (6 of 6 items, 19,319 registers).
 The cost is 165,672 logic cells against 163,225 (+1.5%), 128 more flops and
 0.6% more cell area; the memory mapping alone changed the count by +0.6%,
 which is the spread of the mapper from run to run.
+
+On the placement of the rebuilt base (the whole flow from an empty build
+folder at commit f4a6b66 with 8 threads, ``signoff run signoff/beluga_cfr.toml
+--only rtl -D stage=3_6_place_repair_timing``, out folder
+``build/signoff/rtl_place``) the check passed every item but the two pending
+rows, which it reported as having nothing under them: 7 of 9 items, 358 s.
+It compared with scan_en and test_mode at 0, left the eight scan outputs out,
+and 70 of 59,891 compare points (up-mix output bits of the stage 0 lanes
+among them) rest on 20,000 random cycles rather than a proof. The pending
+rows ``rtl:registers`` and ``rtl:macros`` were removed.
