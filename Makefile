@@ -1,9 +1,11 @@
 include flow/flow.mk
 
 SIGNOFF_CONFIG = signoff/beluga_cfr.toml
-SIGNOFF_CORES ?= 4
+ECO_SIGNOFF_CONFIG = signoff/beluga_cfr_eco.toml
+# Each whole sign-off run held up to 14 GB; two run side by side on the 48 GB machine.
+SIGNOFF_CORES ?= 3
 
-.PHONY: ci model-check function early-place four-state signoff signoff-record
+.PHONY: ci model-check function early-place four-state signoff base-signoff eco-signoff signoff-record
 
 # MODEL
 model-check:
@@ -24,10 +26,23 @@ early-place: place
 four-state:
 	tests/four_state.sh
 
-# The base's final database, after its post-route repair, and its GDS.
+# The base's final database at 138.24 MHz, after its post-route repair, and the 144 MHz ECO database
+# built from it: the base's checks and sign-off run beside the ECO rounds.
 signoff: finish
+	$(MAKE) base-signoff & base=$$!; \
+	$(MAKE) eco-signoff; eco=$$?; \
+	wait $$base; base=$$?; \
+	echo "base sign-off exit $$base, ECO sign-off exit $$eco"; \
+	test $$base -eq 0 -a $$eco -eq 0
+
+base-signoff: finish
 	$(MAKE) floorplan-check scan-check four-state utilization-check clock-tree-check timing-report
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
+
+eco-signoff: eco
+	$(MAKE) eco-changes
+	$(MAKE) CHECKED=eco scan-check utilization-check clock-tree-check timing-report
+	signoff run $(ECO_SIGNOFF_CONFIG) --out build/signoff/eco -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
 signoff-record: finish
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full -j $(SIGNOFF_CORES) --record $(SIGNOFF_ARGS)

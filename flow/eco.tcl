@@ -1,51 +1,48 @@
-# TIMING ECO ON THE ROUTED DATABASE
-# Run by make eco through the stock flow's run target, in a flow variant of its own, so that its
-# results stand beside the routed base and the stock finishing steps (final report with extraction,
-# GDS) take them from there. It reads the base's 6_final.odb with its extracted parasitics at both
-# corners, repairs setup at SAMPLE_PERIOD_NS and hold, and routes only what changed:
+# TIMING ECO ROUND ON THE ROUTED DATABASE
+# Run by make eco through the stock flow's run target, in the flow variant eco, once a round: it reads
+# round(N-1).odb with the parasitics extracted from it at each corner, repairs slew, setup at
+# SAMPLE_PERIOD_NS with the post-route margin and hold at both corners with HOLD_SLACK_MARGIN, and
+# routes only what changed:
 #   fill cells out, incremental global route opened, repair, new and resized cells legalized with
 #   every other cell locked, the wires of each net whose pins changed or moved destroyed, global
 #   route closed, detailed route, antenna repair, fill cells back, supplies connected.
-# It writes 6_1_fill.odb and 6_1_fill.sdc, which do-6_report and do-gds take on.
+# It writes roundN.odb and roundN.sdc, and stops on a hold miss, an overflow, a route or antenna
+# violation or an unrouted net.
 source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(BELUGA_FLOW)/corner_parasitics.tcl
 
-proc env_or {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
-  return $default
-}
+set round $::env(ECO_ROUND)
+set input $::env(RESULTS_DIR)/round[expr {$round - 1}]
+set output $::env(RESULTS_DIR)/round$round
+# The utilization ceiling of the specification binds the ECO database too.
+set utilization_ceiling 54
 
-set source_dir [env_or ECO_SOURCE_DIR [file join [file dirname $::env(RESULTS_DIR)] base]]
-set odb_file $source_dir/6_final.odb
-set spef_file $source_dir/6_final.spef
-set hold_margin [env_or ECO_HOLD_MARGIN 0.05]
-set setup_margin [env_or ECO_SETUP_MARGIN 0.0]
-foreach file [list $odb_file $spef_file] {
-  if {![file exists $file]} { utl::error FLW 60 "ECO input $file is missing." }
-}
-
-# DESIGN, CONSTRAINTS AND PARASITICS
+# DESIGN AND CONSTRAINTS
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $odb_file
+read_db $input.odb
 set ::clock_tree_built 1
 read_sdc $::env(BELUGA_SDC)
-if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} { source $::env(PLATFORM_DIR)/derate.tcl }
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef_file
-}
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} { set_dont_use $::env(DONT_USE_CELLS) }
 source $::env(FASTROUTE_TCL)
 
-puts "ECO: sample_clk period $::SAMPLE_PERIOD_NS ns, setup margin $setup_margin ns, hold margin $hold_margin ns"
-puts "ECO: before repair"
-report_worst_slack -max -digits 3
-report_tns -digits 3
-report_worst_slack -min -digits 3
-report_tns -min -digits 3
+proc report_round {title} {
+  puts "ECO ROUND $::round: $title"
+  puts [format "setup slow: WNS %.3f ns, TNS %.3f ns (sample_clk period %s ns)" \
+    [sta::worst_slack -max -scene slow] [sta::total_negative_slack -max -scene slow] $::SAMPLE_PERIOD_NS]
+  puts [format "hold: slow %.3f ns, fast %.3f ns" [sta::worst_slack -min -scene slow] [sta::worst_slack -min -scene fast]]
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+# PARASITICS OF THE INPUT
+# Extracted at each corner in a session of their own, after the round before or with the base.
+beluga_corner_rc
+beluga_read_corner_spefs $input
+report_round "input round[expr {$round - 1}], extracted at each corner"
+report_checks -path_delay max -scenes slow -group_path_count 5 -format end -digits 3
 
 # STATE BEFORE THE EDITS
-# Each cell's master and location, and each net's pins, so that the edits can be found afterwards.
 set block [ord::get_db_block]
 proc net_pins {net} {
   set pins {}
@@ -64,12 +61,50 @@ foreach net [$block getNets] {
   dict set nets_before [$net getName] [net_pins $net]
 }
 
-# REPAIR
-global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin -verbose
-repair_timing -hold -hold_margin $hold_margin -verbose
+# CHANGED CELLS
+# Sorts every cell against its state before the edits, and collects the nets on the changed ones.
+proc compare_cells {} {
+  set changes [dict create added {} resized {} moved {} nets {}]
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {![dict exists $::cells_before $name]} {
+      dict lappend changes added $name
+    } elseif {[lindex [dict get $::cells_before $name] 0] ne [lindex $now 0]} {
+      dict lappend changes resized $name
+    } elseif {[dict get $::cells_before $name] ne $now} {
+      dict lappend changes moved $name
+    } else {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} { dict set changes nets [$net getName] $net }
+    }
+  }
+  set kept [expr {[llength [$::block getInsts]] - [llength [dict get $changes added]]}]
+  dict set changes removed [expr {[dict size $::cells_before] - $kept}]
+  return $changes
+}
 
-# LEGALIZATION OF THE NEW AND RESIZED CELLS
+# REPAIR
+# Slew, capacitance and fanout first, then setup at the ECO period, then hold at both corners. The
+# nets that the resizer edits are estimated from placement, and the extraction is read again over the
+# estimates for every other net. The global routes kept in a routed database miss the pins of nets
+# that an earlier repair edited, and estimates from them stop repair_design (RSZ-0074).
+global_route -start_incremental
+estimate_parasitics -placement
+beluga_read_corner_spefs $input
+repair_design -max_utilization $utilization_ceiling -verbose
+repair_timing -setup -setup_margin $::env(POST_ROUTE_SETUP_MARGIN) -max_utilization $utilization_ceiling -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_utilization $utilization_ceiling -verbose
+report_round "repaired, edited nets estimated"
+foreach corner {slow fast} {
+  set hold [sta::worst_slack -min -scene $corner]
+  if {$hold < 0} { utl::error FLW 80 [format "ECO round %d misses hold at the %s corner by %.3f ns." $round $corner $hold] }
+}
+
+# LEGALIZATION OF NEW AND RESIZED CELLS
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -84,29 +119,7 @@ foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
 # NETS TO ROUTE AGAIN
-set added 0
-set resized 0
-set moved 0
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  if {![dict exists $cells_before $name]} {
-    incr added
-    puts "ECO: added [$inst getName] ([[$inst getMaster] getName])"
-  } elseif {[lindex [dict get $cells_before $name] 0] ne [lindex $now 0]} {
-    incr resized
-  } elseif {[dict get $cells_before $name] ne $now} {
-    incr moved
-  } else {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
-  }
-}
-set removed [expr {[dict size $cells_before] - ([llength [$block getInsts]] - $added)}]
+set touched [dict get [compare_cells] nets]
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
@@ -122,32 +135,52 @@ dict for {name net} $touched {
     incr destroyed
   }
 }
-puts "ECO: $added cells added, $removed removed, $resized resized, $moved moved;\
-  [dict size $touched] nets touched, $destroyed wires destroyed"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+puts "ECO ROUND $round: [dict size $touched] nets touched, $destroyed wires destroyed"
+set congestion_report $::env(REPORTS_DIR)/eco_round${round}_congestion.rpt
+file delete $congestion_report
+global_route -end_incremental -congestion_report_file $congestion_report
+if {[file exists $congestion_report]} {
+  set stream [open $congestion_report]
+  set overflow [regexp -all -nocase {congestion|overflow} [read $stream]]
+  close $stream
+  if {$overflow} { utl::error FLW 81 "ECO round $round overflows in global routing ($congestion_report)." }
+}
 
 # DETAILED ROUTE AND ANTENNAS
-# The routing layers come from set_routing_layers in the flow's global-route settings, read above.
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_round${round}_drc.rpt -verbose 1]
 detailed_route {*}$route_args
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+for {set pass 0} {$pass < 3 && [check_antennas]} {incr pass} {
   repair_antennas
   detailed_route {*}$route_args
 }
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-if {![design_is_routed]} { utl::error FLW 61 "The ECO left unrouted nets." }
+check_antennas -report_file $::env(REPORTS_DIR)/eco_round${round}_antennas.log
+set route_violations [drt::detailed_route_num_drvs]
+set antenna_violations [ant::antenna_violation_count]
+if {$route_violations > 0 || $antenna_violations > 0 || ![design_is_routed]} {
+  orfs_write_db ${output}_failed.odb
+  utl::error FLW 82 "ECO round $round leaves $route_violations route violations, $antenna_violations antenna\
+    violations or unrouted nets."
+}
+
+# CHANGES OF THE ROUND
+# Counted before fill goes back, so fill cells are left out. Antenna diodes count.
+set changes [compare_cells]
+set standard_cells 0
+dict for {name state} $cells_before {
+  if {![[[ord::get_db] findMaster [lindex $state 0]] isBlock]} { incr standard_cells }
+}
+set changed [expr {[llength [dict get $changes added]] + [dict get $changes removed] \
+  + [llength [dict get $changes resized]] + [llength [dict get $changes moved]]}]
+puts [format "ECO ROUND %d: %d cells added, %d removed, %d resized, %d moved; %d changed, %.2f %% of the input's %d standard cells" \
+  $round [llength [dict get $changes added]] [dict get $changes removed] [llength [dict get $changes resized]] \
+  [llength [dict get $changes moved]] $changed [expr {100.0 * $changed / $standard_cells}] $standard_cells]
 
 # FILL AND SUPPLIES
 filler_placement $::env(FILL_CELLS)
 global_connect
 source $::env(BELUGA_FLOW)/supplies.tcl
 check_placement -verbose
+report_round "routed, edited nets estimated"
 
-puts "ECO: after repair, with the repair's own parasitics on the edited nets"
-report_worst_slack -max -digits 3
-report_tns -digits 3
-report_worst_slack -min -digits 3
-report_tns -min -digits 3
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $source_dir/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+orfs_write_db $output.odb
+write_sdc -no_timestamp $output.sdc

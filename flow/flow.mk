@@ -10,7 +10,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
   WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES)
 
 .PHONY: synth floorplan place place-gate cts route finish floorplan-check scan-check utilization-check \
-  clock-tree-check timing-report drc-extra eco routed-picture clean-flow
+  clock-tree-check timing-report drc-extra eco eco-changes routed-picture clean-flow
 
 synth:
 	$(ORFS) synth
@@ -58,16 +58,53 @@ $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/6_1_fill.odb
 	$(ORFS) do-6_final.sdc do-6_report
 	$(ORFS) do-gds
 
-# The 144 MHz timing ECO on the base's routed database, in the flow variant eco: flow/eco.tcl repairs
-# and routes incrementally, then the stock final report extracts the parasitics and the GDS is written.
+# THE 144 MHZ TIMING ECO
+# Rounds on a copy of the base's final database, in the flow variant eco, each saved as roundN.odb with
+# its corner SPEFs and its report roundN.rpt, so that a round restarts from the one before it. Round 0
+# is the base itself, timed at 6.9444 ns. Each round (flow/eco.tcl) repairs against the corner
+# parasitics of the round before, routes incrementally and is extracted at each corner in a session of
+# its own; flow/eco_report.tcl then times it and writes roundN.rpt only if hold is met at both corners.
+# The last round becomes 6_1_fill.odb of the variant, and the stock final report and GDS follow.
+ECO_ROUNDS ?= 2
+ECO_PERIOD_NS = 6.9444
+ECO_ORFS = $(ORFS) FLOW_VARIANT=eco SAMPLE_PERIOD_NS=$(ECO_PERIOD_NS)
+ECO_LAST = $(ECO_RESULTS)/round$(ECO_ROUNDS)
+
 eco: $(ECO_RESULTS)/6_final.odb
 
-$(ECO_RESULTS)/6_final.odb: $(FLOW_RESULTS)/6_final.odb
-	rm -f $(ECO_RESULTS)/6_1_fill.odb
-	$(ORFS) FLOW_VARIANT=eco SAMPLE_PERIOD_NS=6.9444 run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
-	test -f $(ECO_RESULTS)/6_1_fill.odb
-	$(ORFS) FLOW_VARIANT=eco SAMPLE_PERIOD_NS=6.9444 do-6_report
-	$(ORFS) FLOW_VARIANT=eco do-gds
+$(ECO_RESULTS)/round0.rpt: $(FLOW_RESULTS)/6_final.odb
+	rm -f $@
+	mkdir -p $(ECO_RESULTS)
+	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/round0.odb
+	for corner in slow typ fast; do \
+	  cp $(FLOW_RESULTS)/6_final_$$corner.spef $(ECO_RESULTS)/round0_$$corner.spef || exit 1; \
+	done
+	ECO_ROUND=0 $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_report.tcl RUN_LOG_NAME_STEM=6_0_eco_round0_report
+	test -f $@
+
+define eco_round
+$(ECO_RESULTS)/round$(1).rpt: $(ECO_RESULTS)/round$(2).rpt
+	rm -f $(ECO_RESULTS)/round$(1).odb $$@
+	ECO_ROUND=$(1) $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_round$(1)
+	test -f $(ECO_RESULTS)/round$(1).odb
+	EXTRACT_ODB=$(ECO_RESULTS)/round$(1).odb EXTRACT_PREFIX=$(ECO_RESULTS)/round$(1) \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract_corners.tcl RUN_LOG_NAME_STEM=6_0_eco_round$(1)_extract
+	ECO_ROUND=$(1) $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_report.tcl RUN_LOG_NAME_STEM=6_0_eco_round$(1)_report
+	test -f $$@
+endef
+$(foreach n,$(shell seq 1 $(ECO_ROUNDS)),$(eval $(call eco_round,$(n),$(shell expr $(n) - 1))))
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_LAST).rpt
+	cp $(ECO_LAST).odb $(ECO_RESULTS)/6_1_fill.odb
+	cp $(ECO_LAST).sdc $(ECO_RESULTS)/6_1_fill.sdc
+	$(ECO_ORFS) do-6_final.sdc do-6_report
+	$(ECO_ORFS) do-gds
+
+# The ECO's changes against the base (tests/eco_changes.tcl): at most 4% of the base's standard cells
+# without fill and taps, no SRAM moved, the Metal5 grid unchanged, no register or clock cell added.
+eco-changes:
+	ECO_CHANGES_BASE=$(FLOW_RESULTS)/6_final.odb ECO_CHANGES_ODB=$(ECO_RESULTS)/6_final.odb \
+	  openroad -no_init -exit -threads $(NUM_CORES) tests/eco_changes.tcl
 
 # The placement timing gate: timing repair on the detailed placement, then the same placement timed
 # at the base period and at the ECO's period.

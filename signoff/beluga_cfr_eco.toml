@@ -1,0 +1,141 @@
+include = "signoff/beluga_cfr.limits.toml"
+design = "designs/beluga_cfr_eco.json"
+
+# The 144 MHz database from the timing ECO rounds, against the signed-off base. On a single round:
+# -D stage=round1; on a flow built elsewhere: -D flow=build/OTHER.
+[vars]
+flow = "build/flow"
+base = "$flow/results/ihp-sg13g2/beluga_cfr/base"
+eco = "$flow/results/ihp-sg13g2/beluga_cfr/eco"
+stage = "6_final"
+
+[files]
+synth = "$base/1_2_yosys.v"
+odb = "$eco/$stage.odb"
+gds = "$eco/6_final.gds"
+
+# TARGET
+[[goal]]
+figure = "period_ns"
+max = 6.9444
+
+# FROZEN BASE
+# A round resizes, buffers, clones and moves standard cells and reroutes their nets. Registers, the
+# clock tree, the SRAMs, ports, pins, outline and the grid's TopMetal1 straps stay as the base has them.
+[frozen]
+start = "$base/6_final.odb"
+keep = ["logic", "clock_tree", "ports", "pins", "pin_order", "outline"]
+layers = ["TopMetal1", "TopVia1"]
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/beluga_cfr_func.sdc"]
+vars = { SAMPLE_PERIOD_NS = "6.9444" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/beluga_cfr_shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# SCAN PORTS IN FUNCTIONAL MODE
+# The chains carry no functional data, but each scan_out is a flop's output and each scan_in reaches a
+# flop, so they keep the budgets of the interface whose clock runs their chain.
+[[timing.port]]
+name = "scan_in[7]"
+modes = ["func"]
+input_ns = [0, 8]
+
+[[timing.port]]
+name = "scan_out[7]"
+modes = ["func"]
+output_ns = [0, 8]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_pct = [0, 45]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_pct = [0, 50]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after floorplan and stitched by placement order after global placement"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "AHB-Lite: htrans[1] tells a transfer (NONSEQ, SEQ) from none (IDLE, BUSY); a slave that serves every transfer alike does not read htrans[0]"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["sample_rst_n"]
+modes = ["func"]
+reason = "sample-domain reset, asserted at once and released through u_sample_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_sample_reset_sync.second_stage"]
+to = ["u_ahb_slave.u_bank_reset_sync.*"]
+modes = ["func"]
+reason = "the synchronized sample reset clears the acknowledge synchronizer at once and releases it through u_bank_reset_sync on hclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sample_reset_sync.second_stage"]
+to = ["u_ahb_slave.u_bank_state_sync.*"]
+reason = "the slave reads whether the sample domain is out of reset through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.request"]
+reason = "request level of the register handshake, into u_config.u_request_sync on sample_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.acknowledge"]
+reason = "acknowledge level of the register handshake, into u_ahb_slave.u_acknowledge_sync on hclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.request_address", "u_ahb_slave.request_write", "u_ahb_slave.request_write_data"]
+reason = "payload held by the slave while its request is up; u_config captures it in the cycle after the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.read_data"]
+reason = "read data held by u_config from its acknowledge until the request falls; the slave loads hrdata when the synchronized acknowledge rises"
+
+# POWER
+[power]
+workload = "test=workload"
+
+# FAULTS OF THE PROJECT'S OWN CHECKS
+[[fault]]
+patch = "tests/faults/hreadyout_unknown.patch"
+command = "make four-state"
+says = "FOUR-STATE FAIL"
+
+[[fault]]
+name = "eco_moved_sram"
+build = "openroad -no_init -exit tests/faults/eco_moved_sram.tcl"
+command = "make eco-changes"
+says = "ECO CHANGES FAIL"
+needs = ["build/flow/results/ihp-sg13g2/beluga_cfr/base/6_final.odb", "build/flow/results/ihp-sg13g2/beluga_cfr/eco/6_final.odb"]
