@@ -21,23 +21,21 @@ picture of the same design, coloured by unit, is
 
 ## Status
 
-The full-size design is routed, taken through a timing ECO on the routed
-database, written to GDS and run through the whole sign-off; it is **not
-signed off**: the sign-off verdict is SIGNOFF FAIL (25 checks pass; rtl, drc, slack and
-electrical fail; size is open), with the misses listed in
-`signoff/pending` and below. The RTL is **frozen** at commit 0d7bb86
-(doc/plan.rst, RTL freeze): from here on an RTL change needs a reason from a
-report, a review or a failing test, written in its commit. The figures below
-come from the RTL of 0d7bb86 built with the flow of commit 32640ae (8 threads
-to placement, 12 after, 5 for the ECO) and the runs named; runs/runs.rst has
-the run table.
+**Not signed off.** The base has been rebuilt from an empty build folder with
+every closure fix (corner parasitics in a post-route repair stage, slew limits
+in both SDCs, SRAM pin registers and drivers at the pins, scan port buffers,
+register names kept by synthesis, wide fill cells first, the frozen outline):
+`make finish NUM_CORES=8` took 165.8 minutes to GDS (runs/closure.rst, third
+rebuild), and the rtl check passes on its placement (runs/rtl_names.rst). The
+whole sign-off of that database has not been run yet, so the figures in the
+table below still come from the earlier routed and ECO databases of commit
+32640ae, and the pending rows for electrical and drc stay until a run judges
+them. The closure of each class and the runs that judged it are in
+runs/closure.rst. The 144 MHz ECO is scripted as rounds (`make eco`,
+`make eco-changes`, `signoff/beluga_cfr_eco.toml`) but not yet run, and the
+hand-off views are not built.
 
-Closed: the placement timing gate at both periods; clock trees, routing with
-no overflow and no detailed-route violation, antennas, fill, GDS; the
-scripted ECO stage on the routed database (timing met by the flow's own
-extraction, not by sign-off's, below); LVS, gate-level simulation,
-equivalence, crossings, grid, IR drop and power in the full sign-off; the
-project's own checks (runs/project_checks.rst).
+Earlier results, on the databases of commit 32640ae:
 
 The full sign-off (`signoff run signoff/beluga_cfr.toml -j 4 --record` on the
 ECO database, 3 h 10 min) wrote runs/signoff.csv. Its misses were entered in
