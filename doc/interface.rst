@@ -117,7 +117,9 @@ the data hold their last value.
   counters and sets ``SYMBOL_ERR`` or ``FRAME_ERR`` (see the specification's
   Sequencer section). The output strobes still repeat the input strobes. The
   data of symbols cut short by a realignment are undefined until the next
-  aligned symbol has passed through.
+  aligned symbol has passed through. So are the 24 output samples before a cut
+  symbol's first sample, which its chips reach through the interpolator, as
+  the Sequencer section of the specification states.
 * With the sample clock stopped, the composite port and the stages hold their
   state and resume where they stopped when the clock returns.
 
@@ -259,7 +261,9 @@ Where requests meet
 * A THRESHOLD write applies from the next sample slot of that stage.
 * A LIMIT write applies from the first transform window that starts after the
   write. Each window reads every limit once, so a set of limits written across
-  a window start applies in parts, and the order within a symbol is free.
+  a window start applies in parts, and the order within a symbol is free. A
+  window that is running when the write takes effect may use either the old or
+  the new value of that limit.
 * A write of a sticky STATUS bit clears it unless the event recurs in the same
   cycle.
 

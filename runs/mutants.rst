@@ -1,63 +1,110 @@
 Surviving mutants
 =================
 
-The sign-off's mutants check passes (28 of 30 caught, 19 of 20 control
-mutants; ``signoff run signoff/beluga_cfr.toml --only mutants``, 473 s), and
-three mutants survive it: 13, 15 and 107. Each was examined for a behaviour
-that the specification promises and the mutant breaks. None was found, so no
-bench test was added, and the three stay listed here as survivors.
+The sign-off's mutants check passes with 28 of 30 mutants caught and 19 of 20
+control mutants (``signoff run signoff/beluga_cfr.toml --only mutants --out
+build/signoff/mut_h1 -j 3``, 491 s, and the same figures in
+``build/signoff/mut_h2`` after the interface notes below were changed, 455 s).
+Three mutants survive it: 13, 15 and 107, the same three as in the run
+before. Each was examined again for a behaviour that the specification or a
+protocol it cites promises and the mutant breaks. None was found, so no bench
+test was added for them, and the three stay listed here as survivors.
 
-The examination simulated the eight bench runs and two probe runs on copies of
-the RTL with each mutant applied by hand to ``u_stage1``, as the check applies
-it, and compared every output port cycle by cycle with the unchanged RTL.
-Those copies and the probe bench are not part of the project.
+How they were examined
+----------------------
+
+The eight bench runs were rebuilt on the check's own mutated netlist
+(``build/signoff/mut_h1/mutants``) with a copy of the bench that prints every
+output port at each edge of sample_clk and hclk. Each survivor was selected
+with ``+signoff_mutant=N`` and its trace compared with the trace of the
+netlist with no mutant, at the check's seed. All 24 traces were identical.
+
+Probe runs were then added to that copy of the bench, and their outputs
+compared with the unmutated netlist and with the reference model. The copy and
+its probes are not part of the project.
 
 Mutant 13: chip-buffer read capture after a write
 -------------------------------------------------
 
 The register behind the chip-buffer SRAM also loads in the cycle after a
-write. The wrapper holds the read enable low while it writes, so the SRAM
-output keeps its last read value and the register takes back what it already
-holds. The only difference is before the first read after power-up, when the
-register takes the SRAM's power-up output instead of its own, and nothing
-reads it before a read has returned. The port traces were identical in all ten
-runs.
+write. The wrapper holds the read enable low while it writes, and the kit's
+model of the macro then keeps its output, so the register loads the value of
+the last read, which it already holds. The only difference is between
+power-up and the first read, when the register takes the macro's power-up
+output instead of its own. Every user of the read data takes it only in the
+cycle that a read returns.
+
+These were checked against the documents and found not to differ in anything
+that they promise: the macro's power-up output (unspecified), the register's
+reset value (it has none, and nothing reads it before a read returns), a read
+right after a write (the same data in both), and scan (the RTL has no chains,
+and in the netlist the value that a test leaves in the register is used only
+once a read has returned).
 
 Mutant 15: one code-limiter clock gate's clock inverted
 -------------------------------------------------------
 
 The limit word LIMIT(1, 0, 13) is written on the falling edge inside the write
-cycle instead of the rising edge at its end. A bus read cannot see it, since
-read data is captured only in a read. Stage 1's limiter sees it only when it
-looks up carrier 0, code 13 in the very cycle of the write; it then uses the
-new limit in that window, where the RTL uses it from the next. The interface
-notes let a LIMIT write apply from the first window that starts after the
-write, and the frozen RTL itself applies a write made during a window to that
-window whenever the write comes before that code's lookup (61 of 91 windows
-in a swept probe). The mutant differs only inside that case, which the
-specification leaves open.
+cycle instead of the rising edge at its end. Its input is the register bank's
+held write data, which stays stable for the whole handshake, so the stored
+value is the same and only the half cycle before the rising edge differs. A bus
+read cannot see it, since read data is captured only in a read.
+
+The timing of HWDATA on the bus cannot reach this gate. The slave registers
+HWDATA on hclk, and the register bank registers it again on sample_clk before
+the write. The bench's AHB master already drives the write data after the
+falling edge inside the first data-phase cycle, with another value before it,
+and the registers run reads every LIMIT word back.
+
+The mutant shows only when stage 1's limiter looks up carrier 0, code 13 in
+the very cycle in which the write is performed. A probe wrote LIMIT(1, 0, 13)
+into 78 of stage 1's windows at offsets of 0 to 77 samples, each offset also
+delayed by 0 to 3 cycles, with stage 1 clipping. The outputs differed in one
+window only (outputs 2920 to 3088, the symbol at 2944). The interface notes
+leave open whether a window that is running when the write takes effect uses
+the old or the new limit, and now say so.
 
 Mutant 107: sequencer ``symbol_windowed`` stuck at 1
 -------------------------------------------------------
 
 The flag is 0 only for a symbol whose transform window never ran: before the
 first strobe after reset, where no chip-buffer bank is valid and the read gives
-zero anyway, and for a symbol cut short by a realignment. For a cut symbol the
-specification's Sequencer section leaves its chips, and the output that they
-reach, undefined. A probe with both stages correcting and clipping, with
-symbols cut 4 and 60 samples in, showed output differences only inside the
-two windows that those chips reach. The design's own assertion in the chip
-buffer fires on this mutant in the strobes run, but the mutants check
-simulates without assertions.
+zero anyway, and for a symbol cut short by a realignment. Probes with stage 1
+clipping cut a symbol 1 to 120 samples in, by ``in_symbol`` and by
+``in_frame``. The outputs differed from 24 samples before the cut symbol's
+first sample to 24 samples after its last chip, for example outputs 616 to 716
+for a frame strobe 60 samples into the symbol at 640, and 1256 to 1300 for a
+symbol strobe 4 samples into the symbol at 1280.
+
+The Sequencer section of the specification leaves the chips of a cut symbol
+undefined, and the output that they reach, which is all of that range. The
+interface notes left out the 24 outputs before the cut symbol, and now agree
+with the specification. A comparison with the reference model cannot be the
+test either, because the unmutated RTL differs from the model over the same
+outputs: the model treats a cut symbol as a whole one. The design's own
+assertion in the chip buffer fires on this mutant in the strobes run, but the
+mutants check simulates without assertions.
 
 Open
 ----
 
-- The interface notes call the output of a cut symbol undefined until the
-  next aligned symbol has passed, and do not cover the 24 outputs before the
-  cut that the plan's wording does. If those outputs were to be defined, a
-  realignment test with stage 1 clipping would catch mutant 107.
-- The interface notes could state that a LIMIT write during a window may
-  apply to that window, which is what the RTL does.
-- The reference model treats a cut symbol as a whole one, a third answer in
-  the undefined region; the bench stops comparing 24 samples before a cut.
+The realignment probes also found outputs outside the undefined region that
+differ from the reference model on the unmutated RTL. No bench run covers a
+realignment against the model, and none of these was traced into the RTL
+further than stated.
+
+- After a symbol strobe cuts a symbol, the scrambling code generators run on
+  from the chips that were written, one step a chip, so the later symbols of
+  the frame meet a code offset from the Scrambling code section's chip index.
+  With every LIMIT of stage 1 at 512, a cut 32 samples into the symbol at 1280
+  left every later output of the probe different from the model, by up to
+  2356 LSB over outputs 1500 to 1687. With no cut the same stream matches the
+  model exactly. With the limits at their reset value the later symbols differ
+  by 1 or 2 LSB.
+- A symbol strobe fewer than 32 samples into a symbol also changes outputs
+  of the whole symbol before it, from 48 samples before the cut symbol (cut
+  at 1284, outputs from 1232). The new symbol takes the same bank parity as
+  that whole symbol and may overwrite it while its window and return reads
+  still use it.
+- A frame strobe 4 samples into the symbol at 1280, with the stage 1 limits
+  at 512, changes outputs from 1128 on by up to 184 LSB.
