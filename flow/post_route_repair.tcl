@@ -62,6 +62,10 @@ repair_design -verbose
 repair_timing -setup -setup_margin $::env(POST_ROUTE_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
+# The timing moves can leave a net over its slew limit, as on the rebuilt base, where this stage's
+# report still listed 4 pins at 0.70 ns against 0.64 ns after the first pass.
+repair_design -verbose
+
 # LEGALIZATION OF NEW AND RESIZED CELLS
 set locked {}
 foreach inst [$block getInsts] {
