@@ -69,12 +69,6 @@ export BELUGA_STRAP_OFFSET = 13.6
 export SETUP_SLACK_MARGIN = 0.29
 export BELUGA_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
 
-# The electrical repairs before routing work 10% inside the slew and capacitance limits. Routed
-# nets come out longer than their estimates: on the rebuilt base, 21 pins of one net group in
-# stage 0 read 0.704 ns at sign-off against the SDC's 0.64 ns.
-export SLEW_MARGIN = 10
-export CAP_MARGIN = 10
-
 # PLACEMENT
 export PLACE_DENSITY = 0.60
 # Without timing weights the placer left flops up to 1 ns of wire away from the logic that feeds
