@@ -87,23 +87,20 @@ proc compare_cells {} {
   return $changes
 }
 
-# GLOBAL ROUTES OF THE INPUT
-# The global routes kept in a routed database miss the pins of nets that an earlier repair edited,
-# and repair_timing stopped on one of them (RSZ-0074, a read register of stage 1's delay line, on the
-# base after its post-route repair). A full global route renews every net's routes. The detailed
-# wires stay, and only the nets whose wires are destroyed below are routed again.
-global_route -verbose
-
 # REPAIR
 # Slew, capacitance and fanout first, then setup at the ECO period, then hold at both corners, then
 # slew once more, since the timing moves can leave a net over its limit. The nets that the resizer
 # edits are estimated from placement, and the extraction is read again over the estimates for every
-# other net.
+# other net. Setup is repaired without new buffers: rebuffering builds its trees from the kept global
+# routes, which miss the pins of nets that the base's post-route repair edited, and it stopped round
+# 1 on the rebuilt base with RSZ-0074 (a read register of stage 1's delay line). A full global route
+# does not renew them, since it skips the routed nets.
 global_route -start_incremental
 estimate_parasitics -placement
 beluga_read_corner_spefs $input
 repair_design -max_utilization $utilization_ceiling -verbose
-repair_timing -setup -setup_margin $::env(POST_ROUTE_SETUP_MARGIN) -max_utilization $utilization_ceiling -verbose
+repair_timing -setup -skip_buffering -setup_margin $::env(POST_ROUTE_SETUP_MARGIN) \
+  -max_utilization $utilization_ceiling -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_utilization $utilization_ceiling -verbose
 repair_design -max_utilization $utilization_ceiling -verbose
 report_round "repaired, edited nets estimated"
