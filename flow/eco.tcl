@@ -3,9 +3,9 @@
 # round(N-1).odb with the parasitics extracted from it at each corner, repairs slew, setup at
 # SAMPLE_PERIOD_NS with the post-route margin and hold at both corners with HOLD_SLACK_MARGIN, and
 # routes only what changed:
-#   fill cells out, incremental global route opened, repair, new and resized cells legalized with
-#   every other cell locked, the wires of each net whose pins changed or moved destroyed, global
-#   route closed, detailed route, antenna repair, fill cells back, supplies connected.
+#   fill cells out, repair, new and resized cells legalized with every other cell locked, the wires
+#   of each net whose pins changed or moved destroyed, global route of those nets, detailed route,
+#   antenna repair, fill cells back, supplies connected.
 # It writes roundN.odb and roundN.sdc, and stops on a hold miss, an overflow, a route or antenna
 # violation or an unrouted net.
 source $::env(SCRIPTS_DIR)/util.tcl
@@ -91,16 +91,13 @@ proc compare_cells {} {
 # Slew, capacitance and fanout first, then setup at the ECO period, then hold at both corners, then
 # slew once more, since the timing moves can leave a net over its limit. The nets that the resizer
 # edits are estimated from placement, and the extraction is read again over the estimates for every
-# other net. Setup is repaired without new buffers: rebuffering builds its trees from the kept global
-# routes, which miss the pins of nets that the base's post-route repair edited, and it stopped round
-# 1 on the rebuilt base with RSZ-0074 (a read register of stage 1's delay line). A full global route
-# does not renew them, since it skips the routed nets.
-global_route -start_incremental
+# other net. No global routes are loaded: the resizer builds its buffer trees from them when they
+# are, and on the rebuilt base they missed pins of nets that the base's post-route repair or this
+# round's own moves had changed, which stopped round 1 with RSZ-0074 in setup and then in hold repair.
 estimate_parasitics -placement
 beluga_read_corner_spefs $input
 repair_design -max_utilization $utilization_ceiling -verbose
-repair_timing -setup -skip_buffering -setup_margin $::env(POST_ROUTE_SETUP_MARGIN) \
-  -max_utilization $utilization_ceiling -verbose
+repair_timing -setup -setup_margin $::env(POST_ROUTE_SETUP_MARGIN) -max_utilization $utilization_ceiling -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_utilization $utilization_ceiling -verbose
 repair_design -max_utilization $utilization_ceiling -verbose
 report_round "repaired, edited nets estimated"
@@ -143,7 +140,9 @@ dict for {name net} $touched {
 puts "ECO ROUND $round: [dict size $touched] nets touched, $destroyed wires destroyed"
 set congestion_report $::env(REPORTS_DIR)/eco_round${round}_congestion.rpt
 file delete $congestion_report
-global_route -end_incremental -congestion_report_file $congestion_report
+# A global route of the routed database routes only the nets without wires, which are the ones
+# destroyed above.
+global_route -congestion_report_file $congestion_report -verbose
 if {[file exists $congestion_report]} {
   set stream [open $congestion_report]
   set overflow [regexp -all -nocase {congestion|overflow} [read $stream]]
