@@ -1,4 +1,5 @@
 include flow/flow.mk
+include flow/handoff.mk
 
 SIGNOFF_CONFIG = signoff/beluga_cfr.toml
 ECO_SIGNOFF_CONFIG = signoff/beluga_cfr_eco.toml
