@@ -85,26 +85,47 @@ outputs: the model treats a cut symbol as a whole one. The design's own
 assertion in the chip buffer fires on this mutant in the strobes run, but the
 mutants check simulates without assertions.
 
-Open
-----
+Open: realignment
+-----------------
 
-The realignment probes also found outputs outside the undefined region that
-differ from the reference model on the unmutated RTL. No bench run covers a
-realignment against the model, and none of these was traced into the RTL
-further than stated.
+The realignment probes found outputs outside the undefined region that differ
+from the reference model on the frozen RTL. No bench run on main covers a
+realignment against the model. The causes were traced in the RTL:
 
-- After a symbol strobe cuts a symbol, the scrambling code generators run on
-  from the chips that were written, one step a chip, so the later symbols of
-  the frame meet a code offset from the Scrambling code section's chip index.
-  With every LIMIT of stage 1 at 512, a cut 32 samples into the symbol at 1280
-  left every later output of the probe different from the model, by up to
-  2356 LSB over outputs 1500 to 1687. With no cut the same stream matches the
-  model exactly. With the limits at their reset value the later symbols differ
-  by 1 or 2 LSB.
-- A symbol strobe fewer than 32 samples into a symbol also changes outputs
-  of the whole symbol before it, from 48 samples before the cut symbol (cut
-  at 1284, outputs from 1232). The new symbol takes the same bank parity as
-  that whole symbol and may overwrite it while its window and return reads
-  still use it.
-- A frame strobe 4 samples into the symbol at 1280, with the stage 1 limits
-  at 512, changes outputs from 1128 on by up to 184 LSB.
+- The scrambling code generators step once a chip written
+  (``cfr_lane``, descrambler and rescrambler ``advance``), so after a cut by
+  ``in_symbol`` the later symbols of the frame meet a code offset from the
+  Scrambling code section's chip index until the next ``in_frame``. A cut 32
+  samples into the symbol at 1280, with every LIMIT of stage 1 at 512, left
+  outputs 1500 to 1687 of the probe up to 2356 LSB off the model.
+- The chip-buffer bank is the parity of the symbol counter, which advances at
+  a cut, so the symbol after a cut symbol takes the bank of the whole symbol
+  before it and can overwrite it while that symbol's window and return reads
+  still use it (a cut 4 samples in changed outputs from 48 samples before the
+  cut symbol).
+- The matched filter keeps its partial sums on one chip grid. A strobe that is
+  not a multiple of 8 samples into the symbol moves the grid, and the three
+  chips on each grid whose 49-tap span crosses the strobe cannot be formed
+  exactly (a frame strobe 4 samples into the symbol at 1280 changed outputs
+  from 1128 on by up to 184 LSB).
+
+A fix of the first two in ``cfr_stage_sequencer`` and ``cfr_lane`` (the bank
+flips only after a symbol counted whole, and the generators catch up by the
+chips that a cut skipped, one shift a spare cycle), a specification of the
+chips that a grid move leaves undefined, the fifth-strobe drop in the model
+and a bench run ``test=realign`` with four cuts were written and pass together:
+bench 13 of 13, coverage 99.84% of lines and 99.47% of branches, mutants 28 of
+30 and 19 of 20 (``signoff run ... --only lock,design,bench,coverage,mutants``,
+build/signoff/realign_h3). They are kept off main, on the branch
+``realign-fix``, because the fix adds 78 registers and 16,529 um2 of
+synthesized area (``make synth``, against 2,729,134 um2 of the frozen RTL),
+and the rebuilt base stands at 53.89% utilization against the 54% ceiling, so
+the fix needs area found elsewhere before it can be built. A realignment is an
+error case that sets ``SYMBOL_ERR`` or ``FRAME_ERR``; until the fix lands, the
+output after one is not as the specification defines it up to the next
+``in_frame``.
+
+One further difference was seen in a probe and not traced: with the first
+strobe after a sample-domain reset at sample 4, 5, 8 or 300 instead of 0, the
+first aligned symbol's outputs differ from the model by up to 451 LSB. Every
+committed case starts its strobes at sample 0, so no bench run sees it.
