@@ -1,8 +1,8 @@
 # TIMING ECO ROUND ON THE ROUTED DATABASE
 # Run by make eco through the stock flow's run target, in the flow variant eco, once a round: it reads
-# round(N-1).odb with the parasitics extracted from it at each corner, repairs slew, setup at
-# SAMPLE_PERIOD_NS with the post-route margin and hold at both corners with HOLD_SLACK_MARGIN, and
-# routes only what changed:
+# round(N-1).odb with the parasitics extracted from it at each corner, repairs slew and setup at
+# SAMPLE_PERIOD_NS with the post-route margin by sizing, hold where a corner misses it, and routes
+# only what changed:
 #   fill cells out, repair, new and resized cells legalized with every other cell locked, the wires
 #   of each net whose pins changed or moved destroyed, global route of those nets, detailed route,
 #   antenna repair, fill cells back, supplies connected.
@@ -88,17 +88,22 @@ proc compare_cells {} {
 }
 
 # REPAIR
-# Slew, capacitance and fanout first, then setup at the ECO period, then hold at both corners, then
-# slew once more, since the timing moves can leave a net over its limit. The nets that the resizer
-# edits are estimated from placement, and the extraction is read again over the estimates for every
-# other net. No global routes are loaded: the resizer builds its buffer trees from them when they
-# are, and on the rebuilt base they missed pins of nets that the base's post-route repair or this
-# round's own moves had changed, which stopped round 1 with RSZ-0074 in setup and then in hold repair.
+# Slew, capacitance and fanout first, then setup at the ECO period by sizing and pin swaps, then slew
+# once more, since the timing moves can leave a net over its limit. The nets that the resizer edits
+# are estimated from placement, and the extraction is read again over the estimates for every other
+# net. The resizer cannot add buffers here: with the extraction read it builds buffer trees from the
+# global routes, and the routes kept in the base's final database miss pins of some nets (RSZ-0074 on
+# round 1 of the rebuilt base), while without them it crashes in GlobalRouter::getPinGridPositions.
+# Hold is repaired only where a corner misses it, since hold repair adds buffers, and the round then
+# stops if it still misses.
 estimate_parasitics -placement
 beluga_read_corner_spefs $input
 repair_design -max_utilization $utilization_ceiling -verbose
-repair_timing -setup -setup_margin $::env(POST_ROUTE_SETUP_MARGIN) -max_utilization $utilization_ceiling -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_utilization $utilization_ceiling -verbose
+repair_timing -setup -skip_buffering -skip_gate_cloning -setup_margin $::env(POST_ROUTE_SETUP_MARGIN) \
+  -max_utilization $utilization_ceiling -verbose
+if {[sta::worst_slack -min -scene slow] < 0 || [sta::worst_slack -min -scene fast] < 0} {
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_utilization $utilization_ceiling -verbose
+}
 repair_design -max_utilization $utilization_ceiling -verbose
 report_round "repaired, edited nets estimated"
 foreach corner {slow fast} {
