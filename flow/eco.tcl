@@ -99,7 +99,7 @@ proc compare_cells {} {
 estimate_parasitics -placement
 beluga_read_corner_spefs $input
 repair_design -max_utilization $utilization_ceiling -verbose
-repair_timing -setup -skip_buffering -skip_gate_cloning -setup_margin $::env(POST_ROUTE_SETUP_MARGIN) \
+repair_timing -setup -skip_buffering -skip_buffer_removal -skip_gate_cloning -setup_margin $::env(POST_ROUTE_SETUP_MARGIN) \
   -max_utilization $utilization_ceiling -verbose
 if {[sta::worst_slack -min -scene slow] < 0 || [sta::worst_slack -min -scene fast] < 0} {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_utilization $utilization_ceiling -verbose
