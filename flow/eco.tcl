@@ -91,15 +91,16 @@ proc compare_cells {} {
 # Slew, capacitance and fanout first, then setup at the ECO period by sizing and pin swaps, then slew
 # once more, since the timing moves can leave a net over its limit. The nets that the resizer edits
 # are estimated from placement, and the extraction is read again over the estimates for every other
-# net. The resizer cannot add buffers here: with the extraction read it builds buffer trees from the
-# global routes, and the routes kept in the base's final database miss pins of some nets (RSZ-0074 on
-# round 1 of the rebuilt base), while without them it crashes in GlobalRouter::getPinGridPositions.
-# Hold is repaired only where a corner misses it, since hold repair adds buffers, and the round then
-# stops if it still misses.
+# net. On a routed database repair_timing times the nets that it edits by their global routes, and
+# the routes kept in the base's final database miss pins of some nets (RSZ-0074), while without them
+# it crashes (GlobalRouter::getPinGridPositions and addDirtyNet, round 1 on the rebuilt base). So
+# the resizer adds and removes no buffer here, and setup is repaired only where it fails, with no
+# margin: the base's repairs already work to this period. Hold is repaired only where a corner
+# misses it, and the round then stops if it still misses.
 estimate_parasitics -placement
 beluga_read_corner_spefs $input
 repair_design -max_utilization $utilization_ceiling -verbose
-repair_timing -setup -skip_buffering -skip_buffer_removal -skip_gate_cloning -setup_margin $::env(POST_ROUTE_SETUP_MARGIN) \
+repair_timing -setup -skip_buffering -skip_buffer_removal -skip_gate_cloning -setup_margin 0 \
   -max_utilization $utilization_ceiling -verbose
 if {[sta::worst_slack -min -scene slow] < 0 || [sta::worst_slack -min -scene fast] < 0} {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_utilization $utilization_ceiling -verbose
