@@ -88,8 +88,9 @@ proc compare_cells {} {
 }
 
 # REPAIR
-# Slew, capacitance and fanout first, then setup at the ECO period by sizing and pin swaps, then slew
-# once more, since the timing moves can leave a net over its limit. The nets that the resizer edits
+# Slew, capacitance and fanout first, then setup at the ECO period by sizing and pin swaps. The
+# slew pass is not repeated after the timing moves, since repair_timing leaves the resizer timing
+# by global routes, and a second repair_design then crashed. The nets that the resizer edits
 # are estimated from placement, and the extraction is read again over the estimates for every other
 # net. On a routed database repair_timing times the nets that it edits by their global routes, and
 # the routes kept in the base's final database miss pins of some nets (RSZ-0074), while without them
@@ -105,7 +106,6 @@ repair_timing -setup -skip_buffering -skip_buffer_removal -skip_gate_cloning -se
 if {[sta::worst_slack -min -scene slow] < 0 || [sta::worst_slack -min -scene fast] < 0} {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_utilization $utilization_ceiling -verbose
 }
-repair_design -max_utilization $utilization_ceiling -verbose
 report_round "repaired, edited nets estimated"
 foreach corner {slow fast} {
   set hold [sta::worst_slack -min -scene $corner]
