@@ -120,3 +120,26 @@ cells added, 35 resized, 307 nets rerouted), final report with extraction
 (runs/rtl_names.rst). The whole sign-off of this database was not run in
 that session, so its slack, electrical and drc results are not known; the
 pending rows for electrical and drc stay until a run judges them.
+
+Fourth rebuild and its whole sign-off
+-------------------------------------
+
+``make finish NUM_CORES=8`` from an empty build folder on a new machine (RTL
+and flow of commit 0a6a316, the same design as the third rebuild) built the
+base to GDS in 158 minutes of wall time, with a four-thread CI run beside it
+for the first 28 minutes. Stage times from the flow's logs: synthesis 2.3
+min, floorplan 1.7 min, global placement 13.0 min, resizing 12.7 min,
+detailed placement 3.9 min, placement timing repair 5.9 min, clock tree 9.2
+min, global route with its repair 20.2 min, detailed route 57.5 min, fill 0.2
+min, corner extraction 1.0 min, post-route repair 19.7 min (102 cells added,
+35 resized, 307 nets rerouted, the same counts as in the third rebuild),
+final report 10.1 min, GDS 0.3 min.
+
+The project's own checks on it (``make floorplan-check scan-check four-state
+utilization-check clock-tree-check timing-report NUM_CORES=2``) all passed:
+floorplan check all items, scan shift through all 8 chains (19,319 flops),
+four-state, utilization 53.89% against the 54% ceiling (3,016,435 um2 of
+standard cells in 204,060 instances and 341,655 um2 of SRAMs), clock trees at
+all three corners, and the flow's timing report at 7.2338 ns (setup +0.311 ns,
+hold +0.080 ns at the slow corner; hold +0.028 ns at the fast corner; no
+endpoint within the 0.29 ns that the ECO removes).

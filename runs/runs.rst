@@ -130,7 +130,8 @@ detailed router's violation count.
      - 0
      - 2,952,713 cells, 52.87%
      - routed_first.rst
-   * - timing ECO on the routed base (``make eco``)
+   * - repair of the routed base at 7.2338 ns, in the variant then named eco
+       (the base's post-route repair stage has since taken its place)
      - eco/6_final with GDS
      - +0.110 (flow); -0.321 (sign-off, slow corner, max RC)
      - 0.000; -0.321

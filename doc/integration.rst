@@ -1,0 +1,765 @@
+Integration notes
+=================
+
+Beluga-CFR is the crest factor reduction block of one transmit path, and the
+chip holds two instances of it, one a path. Each instance is a flat hard block
+in IHP SG13G2 with two CFR stages in series, six single-port SRAMs and an
+AHB-Lite slave, built at ``CARRIERS`` = 2. The composite enters on the west
+edge and leaves on the east edge 512 samples later. The registers are reached
+through the AHB-Lite port on the north edge, and the sample clock, the resets
+and the test pins sit on the south edge.
+
+What is seen at the ports and in the registers is given in the Beluga-CFR
+interface. These notes cover what the chip needs to place, connect, time,
+power and test the block.
+
+Databases
+---------
+
+The block comes as two databases of the same netlist, floorplan, pins and
+power grid. They differ in the sample clock that they are timed for and in the
+cells that the timing ECO resizes, adds or moves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Sample clock
+     - Made by
+     - Results folder
+     - Sign-off configuration
+     - Status
+   * - base
+     - 138.24 MHz (7.2338 ns)
+     - ``make finish``
+     - ``build/flow/results/ihp-sg13g2/beluga_cfr/base/``
+     - ``signoff/beluga_cfr.toml``
+     - built to GDS, not signed off
+   * - ECO
+     - 144 MHz (6.9444 ns)
+     - ``make eco``, from the base's routed database
+     - ``build/flow/results/ihp-sg13g2/beluga_cfr/eco/``
+     - ``signoff/beluga_cfr_eco.toml``
+     - not built
+
+The block is not signed off, as the README states. The base in hand is the
+third rebuild from an empty build folder (commit f4a6b66), which ``make finish
+NUM_CORES=8`` took to GDS in 165.8 minutes (Closure of the base, section Third
+rebuild, runs/closure.rst). The rtl check passed on its placement (Register
+names through synthesis, runs/rtl_names.rst). The whole sign-off of this
+database has not been run, so its slack, electrical, IR drop and DRC results
+are not known. The timing, clock, power and drop figures below come from the
+earlier routed database of the same RTL (commit 0d7bb86) and name the run
+that gave them.
+
+``make eco`` copies the base's final database and its corner SPEF files as
+round 0 and times it at 6.9444 ns. Each of the ``ECO_ROUNDS`` rounds that
+follow (two by default) runs ``flow/eco.tcl``:
+
+* repair of slew, capacitance and fanout, then of setup at 6.9444 ns with a
+  0.05 ns margin, then of hold at the slow and fast corners with a 0.05 ns
+  margin, all under the 54% utilization ceiling
+* legalization of the new and resized cells with every other cell locked
+* incremental routing of the touched nets, extraction at each corner and a
+  timing report (``flow/eco_report.tcl``)
+
+A hold miss at either corner, a global-route overflow, a route or antenna
+violation or an unrouted net stops the rounds. The last round becomes the ECO
+database, with its own final report and GDS. ``make eco-changes`` then holds
+it to the ECO's limits against the base: at most 4% of the base's standard
+cells changed (fill and taps left out), no SRAM moved, the Metal5 grid
+unchanged, and no register or clock cell added. The ECO's sign-off
+configuration keeps a frozen table on the base database for logic, clock
+tree, ports, pins, pin order, outline and the TopMetal1 and TopVia1 layers.
+
+The ECO rounds have not been run. The ECO database's figures (each round's
+WNS, TNS, hold and changed-instance count, and its sign-off) are not yet
+available, and they will be recorded in runs/ when the database is made.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both databases, ``make handoff-base`` or
+``make handoff-eco`` those of one (``flow/handoff.mk``). They go to
+``build/handoff/base/`` and ``build/handoff/eco/``. The targets only read the
+databases and stop if one is missing. Each view is written again on every
+run. The base's views were built on the rebuilt base (``make handoff-base
+HANDOFF_JOBS=2``, about two minutes). The ECO database's views are not built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path in the database's folder
+     - Contents
+   * - ``gds/beluga_cfr.gds``
+     - the database's final GDS (``6_final.gds``)
+   * - ``lef/beluga_cfr.lef``
+     - abstract, with every layer that the block occupies blocked over it
+       (``write_abstract_lef -bloat_occupied_layers``)
+   * - ``lib/beluga_cfr_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - timing model of functional mode at each corner, from the routed
+       database with that corner's SPEF, written without driving cells and
+       loads, so the chip times its own drivers and loads
+   * - ``compare/compare_slow.rpt``, ``_typ.rpt``, ``_fast.rpt``
+     - every arc of the model against flat timing of the routed block at the
+       same corner (setup, hold, clock to output, combinational), with the
+       difference, the smallest and largest difference of each kind of arc,
+       the mean register clock arrival of each clock, and the ports without
+       an arc. The step fails on a figure that either side lacks.
+   * - ``netlist/beluga_cfr.v``
+     - netlist for timing, simulation and equivalence, without fill, taps and
+       other cells that have no signal pin (antenna diodes are kept)
+   * - ``netlist/beluga_cfr_physical.v``
+     - every cell, with supply connections, for LVS
+   * - ``spef/beluga_cfr_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - the routed extraction with its capacitance scaled 1.12, 1.0 and 0.88,
+       as sign-off reads it (specification, Post-route parasitics)
+   * - ``sdc/beluga_cfr_func.sdc``, ``sdc/beluga_cfr_shift.sdc``
+     - constraints of each mode as OpenROAD writes them from the database,
+       every budget figure and reference pin resolved
+   * - ``sdc/source/``
+     - the same two modes as committed in ``constraints/``
+   * - ``pins/beluga_cfr_pins.txt``
+     - every pin shape with direction, use, edge, layer, centre and size in
+       um from the die's lower left corner, edge by edge in pin order. The
+       TopMetal1 supply straps have the edge ``span``.
+   * - ``scan/beluga_cfr_scan_chains.txt``
+     - scan chain order, one flop a line (chain, index from scan_in,
+       instance, clock). Both databases hand over the base's order, since
+       the ECO adds no register.
+   * - ``eco/`` (ECO database only)
+     - ``flow/eco.tcl``, ``flow/eco_report.tcl``, ``flow/extract_corners.tcl``
+       and ``flow/corner_parasitics.tcl``, each round's report
+       ``roundN.rpt`` and all of them in ``rounds.txt``
+
+The round reports give setup WNS and TNS at the slow corner and hold at the
+slow and fast corners. Each round's count of added, removed, resized and moved
+cells is printed in that round's flow log and by ``make eco-changes``, and is
+not part of the round report.
+
+The committed SDC takes the sample period from ``SAMPLE_PERIOD_NS`` (7.2338
+ns unless set), and it sources the sign-off command's SDC procedures to place
+the port budgets at the registers' clock arrival. The chip's tools should read
+the written copies in ``sdc/``, which need neither, and whose ECO copies carry
+6.9444 ns. Their reference pins are register clock pins inside the block, so
+they serve for timing the block's netlist with its SPEF. At the chip, the
+Liberty model carries the block's timing. No model of shift mode is written.
+
+The comparison of each model with flat timing of the routed base, at the same
+corner and with the same constraints, gave these differences, model minus
+flat (``compare/compare_<corner>.rpt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc
+     - Rows
+     - slow (ns)
+     - typ (ns)
+     - fast (ns)
+   * - setup
+     - 96
+     - -0.261 to -0.030
+     - -0.166 to -0.019
+     - -0.112 to -0.013
+   * - hold
+     - 95
+     - -0.219 to -0.027
+     - -0.138 to -0.018
+     - -0.095 to -0.012
+   * - clock to output, late and early
+     - 69 each
+     - -0.002 to 0.000
+     - -0.002 to 0.000
+     - -0.002 to 0.000
+
+The model reads setup and hold smaller than the flat block because it does
+not carry the block's own 5% early and late derate on its internal clock and
+data paths. With the derate left out of both sides the fast corner's setup
+and hold agree within 0.000 ns (a trial run of the same scripts). So the
+chip must either time the block flat from its netlist and SPEF, or add the
+block's internal derate to the model's setup and hold arcs: up to 0.26 ns at
+the slow corner. The ports without an arc are htrans[0], which the slave does
+not read, scan_en and test_mode, which are held at 0 in functional mode, and
+scan_out[7:0], which that hold ties low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Standard cells
+     - SRAMs
+   * - slow
+     - 1.08 V, 125 C
+     - 1.08 V, 125 C
+   * - typ
+     - 1.20 V, 25 C
+     - 1.20 V, 25 C
+   * - fast
+     - 1.32 V, -40 C
+     - 1.32 V, -55 C
+
+The fast corner pairs the kit's fast SRAM Liberty (-55 C) with the fast
+standard-cell Liberty (-40 C), as the flow and sign-off read them.
+
+Pins and edges
+--------------
+
+The die is 3550.08 x 1787.94 um and the core 3529.92 x 1765.26 um
+(``BELUGA_CORE_SIZE`` in ``flow/config.mk``, frozen with the RTL). The die
+adds 10.08 um to the core on the west and east and 11.34 um on the south and
+north (Floorplan and power grid, section Outline). ``flow/pin_order.tcl``
+fixes the pins at the floorplan, on routing tracks and centred on their edge,
+at the preferred pitch unless the span that no SRAM covers is too short.
+Buses run most significant bit first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Interface
+     - Pins
+     - Layer
+     - Pitch (um)
+     - Order
+   * - west
+     - composite in
+     - 35
+     - Metal3
+     - 7.56
+     - north to south: in_valid, in_symbol, in_frame, in_i[15:0], in_q[15:0]
+   * - east
+     - composite out
+     - 35
+     - Metal3
+     - 7.56
+     - north to south: out_valid, out_symbol, out_frame, out_i[15:0],
+       out_q[15:0]
+   * - north
+     - AHB-Lite
+     - 87
+     - Metal2
+     - 4.80
+     - west to east: hwdata[31:0], haddr[11:0], htrans[1:0], hsize[2:0],
+       hwrite, hsel, hready, hclk, hreadyout, hresp, hrdata[31:0]
+   * - south
+     - test, resets, sample clock
+     - 21
+     - Metal2
+     - 4.80
+     - west to east: scan_in[7:0], test_mode, scan_en, sample_rst_n,
+       sample_clk, hresetn, scan_out[7:0]
+
+Pin counts and pitches are those of Floorplan and power grid, section Pins.
+Each pin shape is 0.2 um wide and reaches 1.0 um into the die. The pin list
+view gives every position. Signals use Metal1 to Metal5 only.
+
+hburst, hprot and hmastlock are not ports, because the slave ignores them,
+and the slave does not read htrans[0]. The chip's interconnect drives hready
+with the bus's ready and takes hreadyout from the block. The register map
+occupies 4 KB (haddr[11:0]).
+
+Port budgets
+------------
+
+The functional constraints give every port a budget against its clock. A
+budget counts from the clock as it arrives at the block's registers, not at
+the clock pin. The SDC places each budget at the register whose clock arrival
+lies nearest the mean of all registers, so the block's insertion delay is not
+part of any budget. The chip must therefore either balance the neighbour's
+clock with the block's mean register arrival, or time the block through its
+Liberty model, whose arcs count from the clock pin and include that delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget (max / min)
+     - Base, 7.2338 ns
+     - ECO, 6.9444 ns
+     - What it asks of the neighbour
+   * - in_valid, in_i, in_q, in_symbol, in_frame
+     - sample_clk
+     - input delay 45% / 0
+     - 3.255 ns
+     - 3.125 ns
+     - the carrier combiner's clock to output and wire fit in 45% of the
+       period, and its data hold until the edge
+   * - out_valid, out_i, out_q, out_symbol, out_frame
+     - sample_clk
+     - output delay 50% / 0
+     - 3.617 ns
+     - 3.472 ns
+     - the predistortion block's wire across the channel and its setup fit
+       in 50% of the period, and its hold is met with 0 ns
+   * - hsel, haddr, htrans, hwrite, hsize, hwdata, hready, hresetn
+     - hclk
+     - input delay 8 / 0 ns
+     - 8 ns
+     - 8 ns
+     - the AHB-Lite fabric delivers within 8 ns of the 20 ns period
+   * - hreadyout, hrdata, hresp
+     - hclk
+     - output delay 8 / 0 ns
+     - 8 ns
+     - 8 ns
+     - the fabric's paths from the outputs take up to 8 ns of the period
+   * - scan_in[6:0], scan_out[6:0]
+     - sample_clk
+     - the composite budgets
+     - 3.255 / 3.617 ns
+     - 3.125 / 3.472 ns
+     - no traffic in functional mode
+   * - scan_in[7], scan_out[7]
+     - hclk
+     - 8 / 0 ns
+     - 8 ns
+     - 8 ns
+     - no traffic in functional mode
+   * - sample_rst_n
+     - sample_clk
+     - 6.9 ns to the reset synchronizer, no hold check
+     - 6.9 ns
+     - 6.9 ns
+     - asynchronous assertion
+   * - test_mode, scan_en
+     - none
+     - held at 0
+     -
+     -
+     - static in functional mode
+
+The percentages are the specification's, and the figures in ns follow from
+them at each period (``constraints/beluga_cfr_func.sdc``, sections Composite in
+and out, AHB-Lite, Scan ports and Sample reset). The ECO database keeps the
+percentages, so its port budgets shrink with its period.
+
+In shift mode both clocks run at 40 ns, and every data port (composite, AHB-Lite
+and scan) has 10 ns of input and output delay against the clock of its chain
+or interface, with 0 ns minimum. test_mode, scan_en and both resets are held
+at 1 (``constraints/beluga_cfr_shift.sdc``).
+
+Both modes assume the same neighbours at every port:
+
+* every input, the clock pins included, is driven by sg13g2_buf_4
+* every output drives 30 fF
+* data transitions stay within 0.64 ns and clock transitions within 0.33 ns
+  (specification, Slew limits)
+
+The chip must drive the pins no more weakly than sg13g2_buf_4 and load the
+outputs with no more than 30 fF. The Liberty models leave drivers and loads
+out.
+
+Both modes derate cell and net delays by 5% early and late. sample_clk and
+hclk are asynchronous. The paths between them are bounded at 6.9 ns without
+clock latency and have no hold check, so the chip must not relate the two
+clocks.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Functional period
+     - Shift period
+     - Setup / hold uncertainty
+   * - sample_clk
+     - south
+     - 7.2338 ns (base), 6.9444 ns (ECO)
+     - 40 ns
+     - 0.217 / 0.05 ns in both databases, 1.2 / 0.05 ns in shift
+   * - hclk
+     - north
+     - 20 ns
+     - 40 ns
+     - 0.6 / 0.05 ns, 1.2 / 0.05 ns in shift
+
+The ECO database keeps the base's setup uncertainty of 0.217 ns (3% of 7.2338
+ns). The sample clock is shared with the predistortion block. At 30.72 MSPS a
+sample arrives every 4.5 cycles at 138.24 MHz and every 4.69 cycles at 144
+MHz, and the block accepts one every 4 cycles or more (specification, Rates
+and the sample slot).
+
+The clock tree hangs each SRAM clock pin on an earlier tree level, so that the
+SRAMs lead their neighbouring registers by about 0.6 ns (specification, SRAM
+timing). The tree's figures for the block were recorded only on the routed
+database of the first routed run (RTL 0d7bb86), by ``make clock-tree-check``
+with routed parasitics (First routed run, section Clock trees). Insertion
+there is the late rising arrival at each register's clock pin, SRAMs left out,
+and the SRAM lead is the registers' mean arrival less the SRAM clock pins'.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Clock
+     - Sinks
+     - Insertion min / mean / max (ns)
+     - Skew (ns)
+     - SRAM lead (ns)
+   * - slow
+     - sample_clk
+     - 19,112
+     - 2.889 / 3.081 / 3.276
+     - 0.387
+     - 0.567
+   * - slow
+     - hclk
+     - 103
+     - 0.560 / 0.567 / 0.586
+     - 0.026
+     - none
+   * - fast
+     - sample_clk
+     - 19,112
+     - 1.343 / 1.440 / 1.611
+     - 0.268
+     - 0.253
+   * - fast
+     - hclk
+     - 103
+     - 0.249 / 0.255 / 0.265
+     - 0.016
+     - none
+
+At the typical corner the same run recorded only the repaired database after
+its 7.2338 ns repair: sample_clk 1.888 / 2.021 / 2.201 ns with 0.313 ns of skew
+and a 0.364 ns SRAM lead, and 0.022 ns of hclk skew.
+
+For the rebuilt base, the comparison report ``compare/compare_<corner>.rpt``
+gives the mean register clock arrival of each clock, midway between early and
+late and with an ideal transition at the clock pin, which is the point the
+port budgets count from:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - sample_clk (ns)
+     - hclk (ns)
+   * - slow
+     - 2.786
+     - 0.351
+   * - typ
+     - 1.808
+     - 0.227
+   * - fast
+     - 1.280
+     - 0.160
+
+``make clock-tree-check`` on the same database, with the buf_4 driver at the
+clock pins, read sample_clk at 2.945 / 3.136 / 3.351 ns (least, mean, most)
+with 0.406 ns of skew and a 0.582 ns SRAM lead at the slow corner, 1.884 /
+2.012 / 2.183 ns (skew 0.299 ns) at the typical and 1.315 / 1.406 / 1.546 ns
+(skew 0.231 ns) at the fast corner, and hclk at 0.443, 0.283 and 0.194 ns mean
+with at most 0.011 ns of skew. The ECO database's insertion delays are not yet
+recorded.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Pin
+     - Assertion
+     - Release
+     - Test mode
+   * - sample_rst_n
+     - south
+     - asynchronous, active low
+     - through two flops on sample_clk. The first sample accepted is the one
+       at the third rising edge after the pin rises (the fourth if the rise
+       falls in the synchronizer's capture window).
+     - synchronizer bypassed, the pin clears the flops directly
+   * - hresetn
+     - south
+     - asynchronous, active low (AMBA)
+     - released synchronously to hclk by the system and used directly. A
+       transfer in the first cycle after the rise is accepted.
+     - the pin clears the flops directly
+
+Both resets are described in full in the Beluga-CFR interface, section
+Resets. For the chip:
+
+* At power-up both resets must be asserted together, because the register
+  handshake's own state clears only while both are asserted. Both clocks must
+  run before the resets are released, since each is released on its clock.
+* We recommend releasing sample_rst_n no later than hresetn. The slave answers
+  every transfer with ERROR while it sees the sample domain in reset, until two
+  to three hclk cycles after the internal sample reset ends, and that reset
+  ends two to three sample_clk edges after the pin rises. Software should
+  start register accesses after that, or repeat a read that ended with ERROR.
+  A write that ended with ERROR because of a sample reset may still have
+  taken effect.
+* Either reset may be asserted alone. sample_rst_n alone returns the registers,
+  the carrier bank, any commit and both stages to their reset values, and
+  hresetn alone returns the slave to idle without touching the data path.
+* A sample_rst_n pulse shorter than about one hclk cycle can pass unseen by
+  the slave's synchronizer, which then ends a held transfer with OKAY, so the
+  chip should hold the pin low for longer.
+* After a sample reset, out_valid stays low for the first 512 accepted
+  samples, and each stage starts correcting only at the first frame whose
+  carrier settings it took after the reset (status bits ``CORRECTING``).
+* In test mode both pins must be held high for the whole test (below).
+
+Test modes and scan
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - test_mode
+     - scan_en
+     - Resets
+     - Clocks
+   * - functional
+     - 0
+     - 0
+     - functional
+     - 138.24 or 144 MHz, and 50 MHz
+   * - scan shift
+     - 1
+     - 1
+     - both held high
+     - both 25 MHz
+   * - scan capture
+     - 1
+     - 0
+     - both held high
+     - pulses at the shift period
+
+In test mode the reset synchronizers are bypassed, and scan_en opens every
+clock gate (sg13g2_slgcp_1) on its SCE pin. Every scan flop
+(sg13g2_sdfrbpq_1, some possibly sized to sg13g2_sdfrbpq_2 by placement) has an
+asynchronous clear, so the tester or a test-mode multiplexer in the chip must
+hold sample_rst_n and hresetn high through shift and capture alike. Resets may
+be asserted only before the first load of a pattern set or after the last
+unload (Beluga-CFR interface, section Resets in test mode). Capture has no
+constraints of its own: with the resets held, every capture path is a
+functional path at a far lower rate (specification, Scan test).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - In
+     - Out
+     - Clock
+     - Flops (first routed base)
+   * - 0 to 6
+     - scan_in[0] to scan_in[6]
+     - scan_out[0] to scan_out[6]
+     - sample_clk
+     - 2,730 or 2,731 each, 19,112 in all
+   * - 7
+     - scan_in[7]
+     - scan_out[7]
+     - hclk
+     - 103
+
+The chain lengths are those of ``make floorplan-check`` and ``make
+scan-check`` on the first routed base, as the README gives them. The rebuilt
+base has its own lengths in its chain order file, and they have not been
+recorded.
+
+``flow/scan_stitch.tcl`` stitches the chains after global placement. It cuts
+the sample_clk flops into seven sectors by their angle about the middle of the
+south edge, chain 0 taking the eastern sector, and walks each chain from its
+scan_in pin to the nearest flop left. No chain mixes clocks, no chain ends on
+a synchronizer's first stage, and no SRAM is on a chain. Each scan_out is the
+last flop's output gated with scan_en, so it is low whenever scan_en is low,
+in capture as in functional mode. Every scan pin has a sg13g2_buf_1 at the pin.
+
+The shift simulation passed through every chain of the placed netlist of RTL
+0d7bb86, 19,215 flops in eight chains (The project's own checks,
+runs/project_checks.rst). Not measured:
+
+* scan_en is held constant in both modes, so its delay across the block when
+  it switches is not timed, and the chip's test timing must allow for it
+* no fault coverage has been computed, and with the clears held inactive the
+  patterns cover no stuck-at fault of the reset network
+* the SRAMs are tested neither by scan nor by BIST (next section).
+
+SRAM tie-offs
+-------------
+
+Each SRAM sits behind its wrapper (``cfr_sram_256x32``, ``cfr_sram_256x48``,
+``cfr_sram_64x64``), which fixes the pins that the function does not use.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro pin
+     - Connection
+   * - A_CLK
+     - sample_clk, from the tree level that gives the lead
+   * - A_MEN, A_WEN, A_ADDR, A_DIN
+     - the stage's logic, driven from cells at the pins
+   * - A_REN
+     - the inverse of the write enable
+   * - A_DOUT
+     - a capture register at the pins
+   * - A_BM
+     - tied high on every bit, so every write writes the whole word
+   * - A_DLY
+     - tied high
+   * - A_BIST_EN, A_BIST_CLK, A_BIST_MEN, A_BIST_WEN, A_BIST_REN
+     - tied low
+   * - A_BIST_ADDR, A_BIST_DIN, A_BIST_BM
+     - tied low on every bit
+
+No BIST pin reaches the block's ports, so the chip cannot run a memory test
+on the six SRAMs through this block.
+
+Power
+-----
+
+The block has one supply, VDD and VSS at 1.2 V. Inside, the SRAMs' VDD!,
+VDDARRAY! and VSS! pins join VDD and VSS (``flow/pdn.tcl``). The grid
+(Floorplan and power grid, section Power grid) has:
+
+* Metal1 rails along the rows
+* TopMetal1 straps running north to south, 2.2 um wide, one VDD and one VSS
+  every 75.6 um, the first VDD at 13.6 um from the core's west edge,
+  extended to the die's south and north edges, which are the block's supply
+  pins (there is no core ring)
+* Metal5 stripes over the coefficient and chip buffers, joined to the
+  TopMetal1 straps, and stacked vias from the straps to the upright delay
+  lines' Metal4 pins.
+
+TopMetal2 belongs to the chip and is empty over the whole block. The
+floorplan check confirmed this on the placed database (The project's own
+checks). The chip feeds the block with its own TopMetal2 straps running west
+to east, each joined by a via to every TopMetal1 strap of its net that it
+crosses. The drop figures assume such crossings at a pitch of 100 um or less
+(Floorplan and power grid, section Static drop), and these crossings are the
+block's feed points.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - Static drop of the block, ideal supplies at the 141 TopMetal1 pin
+       shapes of each rail
+     - 0.15% on VDD (1.8 mV), 0.14% on VSS (1.7 mV)
+     - full sign-off, ir check, on the repaired database of the first routed
+       run (runs/signoff.csv, and First routed run, section Full sign-off)
+   * - Power on the workload at 7.2338 ns
+     - 268.8 mW
+     - same run
+   * - Drop along a TopMetal1 strap between feed points 100 um apart
+     - under 0.1 mV, estimated at 100 mW
+     - Floorplan and power grid, section Static drop
+   * - Flow's own drop analysis with its default source model
+     - 59.7 mV (4.98%) worst on VDD
+     - First routed run, section Power grid
+
+The limit is 3% of 1.2 V, 36 mV a rail (Floorplan and power grid, section
+Static drop). The chip's drop up to the feed points and the block's drop below
+them add, so we share the limit between the two levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share of each rail
+     - Measured from
+   * - block
+     - 0.5% (6 mV)
+     - the TopMetal2 crossings to every cell and SRAM supply pin
+   * - chip
+     - 2.5% (30 mV)
+     - the chip's supply to every TopMetal2 crossing over the block, with the
+       block at its full power
+
+The block's share rests on the 0.15% that sign-off measured with the supply at
+every TopMetal1 pin shape, plus the strap drop between feed points. The
+floorplan estimate puts that drop under 0.1 mV at 100 mW. It grows with the
+current, so at the measured 268.8 mW it stays under 0.3 mV, and the block's
+drop under about 2.1 mV (0.17%). The rest of the 0.5% is kept for the rebuilt
+base and the ECO database, whose drop has not been analysed.
+
+Not measured: the block's drop with its supply only at the TopMetal2
+crossings has not been analysed. The flow's own analysis read 4.98% with a
+source model whose feed points were not examined, which shows that the figure
+depends strongly on where the supply enters. The split above holds only once
+the block's drop has been analysed with sources at the chip's real crossings.
+Power at 144 MHz has not been measured.
+
+Choosing a database
+-------------------
+
+Both databases have the same outline, pins, pin order, ports, TopMetal1
+straps, SRAM places, registers, clock tree topology and scan chain order. The
+ECO's frozen table and ``make eco-changes`` hold it to the base. Either one
+therefore fits the same place in the chip's floorplan, grid and test program.
+
+* Use the ECO database (144 MHz) when the predistortion block needs 144 MHz
+  for its deeper memory model, since the two share the sample clock. Use it
+  only once it is signed off.
+* Use the base (138.24 MHz) when 144 MHz is not needed, or as the fallback if
+  the ECO database is not signed off. The shared sample clock then runs at
+  138.24 MHz or slower, the predistortion block's included.
+* Take every view of one database as one set (GDS, netlists, SPEF, Liberty,
+  SDC) and never mix the two.
+
+Neither database is signed off today (see below).
+
+Open items
+----------
+
+From the README and ``signoff/pending``:
+
+* **Base not signed off.** The whole sign-off of the rebuilt base has not been
+  run, so its slack, electrical, IR drop and DRC results are not known.
+* **144 MHz ECO not run.** The rounds are scripted, and no figure of the ECO
+  database exists yet.
+* **Hand-off views not built.** No model comparison report exists, so the
+  model's agreement with flat timing and the handed databases' insertion
+  delays are not yet known.
+* **SRAM input slew** (pending). Stage 0's delay-line address pins A_ADDR[3]
+  and A_ADDR[5] reached 0.80 ns against the macro's 0.595 ns at the slow
+  corner (8 pins over) on the earlier database. The rebuilt base places the
+  drivers at the SRAM pins (Closure of the base), and no sign-off run has
+  judged it.
+* **SRAM output load** (pending). Stage 1's delay-line outputs A_DOUT[17] and
+  A_DOUT[23] drove 96.6 fF against the macro's 64 fF (9 pins over) on the
+  earlier database. The rebuilt base places the capture registers at the pins,
+  and no sign-off run has judged it.
+* **Scan port buffers** (pending). Seven scan ports met logic without a buffer
+  on the earlier database. The stitch now buffers every scan port, and no
+  sign-off run has judged it.
+* **DRC** (pending, a fault of the command). The kit's extra rules with the
+  active check Act.c do not finish on this die, since the command runs them
+  flat on one thread. The latch-up part finished in 52 minutes with 0 markers
+  once wide fill cells went first, and the project's own tiled check of the
+  active part does not yet finish on the whole die either (Run time of the
+  kit's extra rules, runs/drc_runtime.rst).
+* **Setup at the slow corner.** The earlier database read -0.321 ns on one
+  endpoint at sign-off. With corner parasitics, the post-route repair trial
+  met +0.051 ns at sign-off (Post-route parasitics at each corner,
+  runs/post_route_parasitics.rst), and the rebuilt base has not been judged.
+* **Shift-mode timing from sample_rst_n into the hclk domain.** The README
+  lists it open at -8.55 ns recovery and -7.77 ns setup. Closure of the base
+  records the fix, with both resets held by case analysis in the shift
+  constraints, and no whole sign-off has run since.
+* **SRAM clock lead.** 0.44 to 0.56 ns after the tree and 0.567 ns mean when
+  routed, against the planned 0.6 ns (First routed run).
+* **Surviving mutants** 13, 15 and 107 have no better bench test (Surviving
+  mutants, runs/mutants.rst).
+* **rtl and size.** The rtl check passes on the rebuilt placement, with 70 of
+  59,891 compare points resting on 20,000 random cycles rather than a proof.
+  The size setting is now 292,000 cells (specification, Size). The next whole
+  sign-off judges both.
+* **Not provided or not measured.** The drop with the supply at the chip's
+  feed points, power at 144 MHz, a Liberty model of shift mode, the delay of
+  scan_en, scan fault coverage, and any memory test of the SRAMs.
