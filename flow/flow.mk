@@ -64,7 +64,8 @@ $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/6_1_fill.odb
 # is the base itself, timed at 6.9444 ns. Each round (flow/eco.tcl) repairs against the corner
 # parasitics of the round before, routes incrementally and is extracted at each corner in a session of
 # its own; flow/eco_report.tcl then times it and writes roundN.rpt only if hold is met at both corners.
-# The last round becomes 6_1_fill.odb of the variant, and the stock final report and GDS follow.
+# The last round becomes 6_1_fill.odb of the variant, its SDC the final one (the variant has no
+# 5_route.sdc for the stock step to copy), and the stock final report and GDS follow.
 ECO_ROUNDS ?= 2
 ECO_PERIOD_NS = 6.9444
 ECO_ORFS = $(ORFS) FLOW_VARIANT=eco SAMPLE_PERIOD_NS=$(ECO_PERIOD_NS)
@@ -97,7 +98,8 @@ $(foreach n,$(shell seq 1 $(ECO_ROUNDS)),$(eval $(call eco_round,$(n),$(shell ex
 $(ECO_RESULTS)/6_final.odb: $(ECO_LAST).rpt
 	cp $(ECO_LAST).odb $(ECO_RESULTS)/6_1_fill.odb
 	cp $(ECO_LAST).sdc $(ECO_RESULTS)/6_1_fill.sdc
-	$(ECO_ORFS) do-6_final.sdc do-6_report
+	cp $(ECO_LAST).sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_ORFS) do-6_report
 	$(ECO_ORFS) do-gds
 
 # The ECO's changes against the base (tests/eco_changes.tcl): at most 4% of the base's standard cells
