@@ -34,23 +34,22 @@ cells that the timing ECO resizes, adds or moves.
      - ``make finish``
      - ``build/flow/results/ihp-sg13g2/beluga_cfr/base/``
      - ``signoff/beluga_cfr.toml``
-     - built to GDS, not signed off
+     - built to GDS; whole sign-off OPEN on one electrical item
    * - ECO
      - 144 MHz (6.9444 ns)
      - ``make eco``, from the base's routed database
      - ``build/flow/results/ihp-sg13g2/beluga_cfr/eco/``
      - ``signoff/beluga_cfr_eco.toml``
-     - not built
+     - built to GDS (2 cells resized); its sign-off not run in full
 
 The block is not signed off, as the README states. The base in hand is the
-third rebuild from an empty build folder (commit f4a6b66), which ``make finish
-NUM_CORES=8`` took to GDS in 165.8 minutes (Closure of the base, section Third
-rebuild, runs/closure.rst). The rtl check passed on its placement (Register
-names through synthesis, runs/rtl_names.rst). The whole sign-off of this
-database has not been run, so its slack, electrical, IR drop and DRC results
-are not known. The timing, clock, power and drop figures below come from the
-earlier routed database of the same RTL (commit 0d7bb86) and name the run
-that gave them.
+fourth rebuild from an empty build folder (Closure of the base, section Fourth
+rebuild and its whole sign-off, runs/closure.rst). Its whole sign-off
+(build/signoff/full, recorded in runs/signoff.csv) gave SIGNOFF OPEN: 29
+checks passed, and electrical stays open on 21 pins of one net group in stage
+0 at up to 0.704 ns of slew against 0.64 ns. Setup is met by 0.311 ns at the
+slow corner and hold by 0.028 ns at the fast corner, drc and lvs are clean,
+and the static drop is 0.135%.
 
 ``make eco`` copies the base's final database and its corner SPEF files as
 round 0 and times it at 6.9444 ns. Each of the ``ECO_ROUNDS`` rounds that
@@ -72,9 +71,15 @@ unchanged, and no register or clock cell added. The ECO's sign-off
 configuration keeps a frozen table on the base database for logic, clock
 tree, ports, pins, pin order, outline and the TopMetal1 and TopVia1 layers.
 
-The ECO rounds have not been run. The ECO database's figures (each round's
-WNS, TNS, hold and changed-instance count, and its sign-off) are not yet
-available, and they will be recorded in runs/ when the database is made.
+Two ECO rounds ran on the rebuilt base (144 MHz ECO rounds,
+runs/eco_rounds.rst). The base already met 6.9444 ns by the flow's corner
+extraction (setup +0.021 ns at the slow corner, hold +0.080 and +0.028 ns at
+the slow and fast corners), and the rounds resized 2 cells. ``make
+eco-changes`` counts 2 of 204,060 standard cells changed against the base,
+with the SRAMs and the Metal5 grid unchanged. The rounds were not proved
+equivalent to the frozen netlist, and the ECO database's whole sign-off has
+not been run. The installed OpenROAD cannot move cells for timing on the
+routed database, so a round that needs timing moves is not yet possible.
 
 Hand-off views
 --------------
@@ -577,9 +582,9 @@ a synchronizer's first stage, and no SRAM is on a chain. Each scan_out is the
 last flop's output gated with scan_en, so it is low whenever scan_en is low,
 in capture as in functional mode. Every scan pin has a sg13g2_buf_1 at the pin.
 
-The shift simulation passed through every chain of the placed netlist of RTL
-0d7bb86, 19,215 flops in eight chains (The project's own checks,
-runs/project_checks.rst). Not measured:
+The shift simulation passed through every chain of the rebuilt base's final
+netlist, 19,319 flops in eight chains (``make scan-check``; Closure of the
+base, section Fourth rebuild and its whole sign-off). Not measured:
 
 * scan_en is held constant in both modes, so its delay across the block when
   it switches is not timed, and the chip's test timing must allow for it
@@ -650,12 +655,12 @@ block's feed points.
      - Source
    * - Static drop of the block, ideal supplies at the 141 TopMetal1 pin
        shapes of each rail
-     - 0.15% on VDD (1.8 mV), 0.14% on VSS (1.7 mV)
-     - full sign-off, ir check, on the repaired database of the first routed
-       run (runs/signoff.csv, and First routed run, section Full sign-off)
-   * - Power on the workload at 7.2338 ns
-     - 268.8 mW
-     - same run
+     - 0.131% on VDD (1.57 mV), 0.135% on VSS (1.61 mV)
+     - whole sign-off of the rebuilt base, ir check (build/signoff/full,
+       runs/signoff.csv)
+   * - Power on the workload at 7.2338 ns, typical corner
+     - 271.8 mW
+     - same run, power check
    * - Drop along a TopMetal1 strap between feed points 100 um apart
      - under 0.1 mV, estimated at 100 mW
      - Floorplan and power grid, section Static drop
@@ -681,12 +686,13 @@ them add, so we share the limit between the two levels:
      - the chip's supply to every TopMetal2 crossing over the block, with the
        block at its full power
 
-The block's share rests on the 0.15% that sign-off measured with the supply at
-every TopMetal1 pin shape, plus the strap drop between feed points. The
-floorplan estimate puts that drop under 0.1 mV at 100 mW. It grows with the
-current, so at the measured 268.8 mW it stays under 0.3 mV, and the block's
-drop under about 2.1 mV (0.17%). The rest of the 0.5% is kept for the rebuilt
-base and the ECO database, whose drop has not been analysed.
+The block's share rests on the 0.135% that sign-off measured on the rebuilt
+base with the supply at every TopMetal1 pin shape, plus the strap drop between
+feed points. The floorplan estimate puts that drop under 0.1 mV at 100 mW. It
+grows with the current, so at the measured 271.8 mW it stays under 0.3 mV, and
+the block's drop under about 1.9 mV (0.16%). The rest of the 0.5% is kept for
+the ECO database, whose drop has not been analysed, and for the 144 MHz
+clock.
 
 Not measured: the block's drop with its supply only at the TopMetal2
 crossings has not been analysed. The flow's own analysis read 4.98% with a
@@ -712,54 +718,28 @@ therefore fits the same place in the chip's floorplan, grid and test program.
 * Take every view of one database as one set (GDS, netlists, SPEF, Liberty,
   SDC) and never mix the two.
 
-Neither database is signed off today (see below).
+Neither database is signed off (see below).
 
 Open items
 ----------
 
-From the README and ``signoff/pending``:
-
-* **Base not signed off.** The whole sign-off of the rebuilt base has not been
-  run, so its slack, electrical, IR drop and DRC results are not known.
-* **144 MHz ECO not run.** The rounds are scripted, and no figure of the ECO
-  database exists yet.
-* **Hand-off views not built.** No model comparison report exists, so the
-  model's agreement with flat timing and the handed databases' insertion
-  delays are not yet known.
-* **SRAM input slew** (pending). Stage 0's delay-line address pins A_ADDR[3]
-  and A_ADDR[5] reached 0.80 ns against the macro's 0.595 ns at the slow
-  corner (8 pins over) on the earlier database. The rebuilt base places the
-  drivers at the SRAM pins (Closure of the base), and no sign-off run has
-  judged it.
-* **SRAM output load** (pending). Stage 1's delay-line outputs A_DOUT[17] and
-  A_DOUT[23] drove 96.6 fF against the macro's 64 fF (9 pins over) on the
-  earlier database. The rebuilt base places the capture registers at the pins,
-  and no sign-off run has judged it.
-* **Scan port buffers** (pending). Seven scan ports met logic without a buffer
-  on the earlier database. The stitch now buffers every scan port, and no
-  sign-off run has judged it.
-* **DRC** (pending, a fault of the command). The kit's extra rules with the
-  active check Act.c do not finish on this die, since the command runs them
-  flat on one thread. The latch-up part finished in 52 minutes with 0 markers
-  once wide fill cells went first, and the project's own tiled check of the
-  active part does not yet finish on the whole die either (Run time of the
-  kit's extra rules, runs/drc_runtime.rst).
-* **Setup at the slow corner.** The earlier database read -0.321 ns on one
-  endpoint at sign-off. With corner parasitics, the post-route repair trial
-  met +0.051 ns at sign-off (Post-route parasitics at each corner,
-  runs/post_route_parasitics.rst), and the rebuilt base has not been judged.
-* **Shift-mode timing from sample_rst_n into the hclk domain.** The README
-  lists it open at -8.55 ns recovery and -7.77 ns setup. Closure of the base
-  records the fix, with both resets held by case analysis in the shift
-  constraints, and no whole sign-off has run since.
-* **SRAM clock lead.** 0.44 to 0.56 ns after the tree and 0.567 ns mean when
-  routed, against the planned 0.6 ns (First routed run).
-* **Surviving mutants** 13, 15 and 107 have no better bench test (Surviving
-  mutants, runs/mutants.rst).
-* **rtl and size.** The rtl check passes on the rebuilt placement, with 70 of
-  59,891 compare points resting on 20,000 random cycles rather than a proof.
-  The size setting is now 292,000 cells (specification, Size). The next whole
-  sign-off judges both.
+* **Slew** (pending). 21 pins in stage 0, lane 1 at up to 0.704 ns against
+  the SDC's 0.64 ns at the slow corner, in both modes. A sg13g2_nand2_2
+  drives 140 fF over about 180 um of routed wire, and the repairs after
+  routing judge a resized driver by a placement estimate of its net.
+* **144 MHz ECO.** The ECO database's whole sign-off and the equivalence of
+  its rounds have not been run, and its hand-off views are not built.
+* **Realignment.** After a misplaced ``in_symbol`` or ``in_frame`` the output
+  differs from the specification until the next ``in_frame`` (Surviving
+  mutants, section Open: realignment, runs/mutants.rst). The system should
+  treat the output as unusable from a ``SYMBOL_ERR`` or ``FRAME_ERR`` event
+  until the next frame has passed.
+* **Liberty models.** They leave out the block's own 5% derate, so they read
+  setup and hold up to 0.26 ns optimistic at the slow corner.
+* **Surviving mutants** 13, 15 and 107 change nothing that the specification
+  promises (Surviving mutants, runs/mutants.rst).
+* **rtl.** 9 of 20,452 register next states rest on 20,000 random cycles
+  rather than a proof.
 * **Not provided or not measured.** The drop with the supply at the chip's
   feed points, power at 144 MHz, a Liberty model of shift mode, the delay of
   scan_en, scan fault coverage, and any memory test of the SRAMs.

@@ -113,3 +113,48 @@ markers (Act.c=1)`` and exits 1. On the whole die it does not yet finish,
 so it does not yet stand in for the part: the deep rules that remain
 (pSD.d, pSD.d1, pSD.e, pSD.f took about 7 s each flat on the strip) are the
 next to move.
+
+Whole sign-off of the rebuilt base
+----------------------------------
+
+In the whole sign-off of the rebuilt base (build/signoff/full, ``-j 3``, the
+flow's wide fill cells first) every part of the kit's deck ran to the end,
+extra0 with Act.c included:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Wall time
+     - Markers
+   * - extra0 (NW, active, poly, implants, contacts, devices)
+     - 6,326 s (105 min, 7.9 GB)
+     - 0
+   * - extra1
+     - 884 s
+     - 0
+   * - extra2
+     - 1,764 s
+     - 0
+   * - extra3
+     - 1,731 s
+     - 0
+   * - extra4 (latch-up)
+     - 3,620 s
+     - 0
+   * - extra5
+     - 1,038 s
+     - 0
+   * - wells
+     - 671 s
+     - 0
+   * - back end
+     - 801 s
+     - 0
+
+The earlier runs of extra0 were stopped by hand at 26 and 40 minutes, so
+the conclusion that it cannot finish was not measured: it needs about 105
+minutes on this die, within the command's time-out. The drc row of
+``signoff/pending`` is removed. The own check ``make drc-extra`` no longer
+stands in for the part. It stays in the Makefile, and it has still not been
+run to the end on the whole die.

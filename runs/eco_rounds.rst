@@ -1,0 +1,114 @@
+144 MHz ECO rounds
+==================
+
+The rounds run on a copy of the rebuilt base's final database (commit
+81f36d3, built by ``make finish NUM_CORES=8`` from an empty build folder),
+with ``make eco NUM_CORES=8`` and the flow scripts of the commit named in each
+row. Round 0 is the base itself, extracted at each corner and timed at
+6.9444 ns.
+
+Round table
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Setup WNS / TNS, slow (ns)
+     - Hold slow / fast (ns)
+     - Cells changed in the round / in all
+     - Equivalence
+     - Commit and command
+   * - 0 (the base)
+     - +0.021 / 0.000
+     - +0.080 / +0.028
+     - 0 / 0
+     - the base's own (equiv passed in its whole sign-off)
+     - 81f36d3, ``make eco NUM_CORES=8``
+   * - 1
+     - +0.021 / 0.000
+     - +0.080 / +0.028
+     - 2 resized / 2
+     - not run
+     - a8d0bcd, the same command
+   * - 2
+     - +0.021 / 0.000
+     - +0.080 / +0.028
+     - 0 / 2
+     - not run
+     - a8d0bcd, the same command
+
+The final report and GDS of the ECO database followed with the fix of commit
+4bf5c52. ``make eco-changes`` then read 2 of 204,060 standard cells changed
+against the base (0.00%, limit 4%; fill and taps left out): 2 resized, none
+added, removed or moved, no clock cell, the 6 SRAMs in place and the 64,083
+Metal5 grid shapes unchanged. On the fault ``tests/faults/eco_moved_sram.tcl``
+(one SRAM moved 4.8 um east) the same script printed ``ECO CHANGES FAIL``
+and exited 1. No round was proved equivalent to the frozen netlist: the proof
+(``signoff run signoff/beluga_cfr_eco.toml --only equiv``) was not run in this
+session. The two resized drivers are those of the slew residue in stage 0,
+lane 1, and the extraction after the round still reads 0.69 to 0.70 ns on
+that net, since the repair judged the resized driver against a placement
+estimate of its net.
+
+Setup is given at the slow corner, hold at the slow and fast corners, all
+with the flow's corner extraction of that round (``flow/eco_report.tcl``).
+Changed instances are counted by the round against its input, over the
+standard cells without fill and taps (``flow/eco.tcl``).
+
+Round 1: the resizer on a routed database
+-----------------------------------------
+
+Round 0 already meets 144 MHz by the flow's extraction: the base's repairs
+work to the 144 MHz period with a 0.29 ns setup margin before routing and
+0.05 ns after it. The first attempts at round 1 stopped in the resizer, each on the same
+input:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt (commit of flow/eco.tcl)
+     - Script
+     - Stop
+   * - 81f36d3 and 84bd2fe
+     - repair on placement estimates with the extraction read over them and
+       the kept global routes loaded (``global_route -start_incremental``);
+       84bd2fe ran a full global route first
+     - ``RSZ-0074 Failed to build tree from global routes for pin
+       'u_stage1/u_delay_line.u_sram.read_data[19]$_DFFE_PP_/Q' ... found
+       route to 1 pins, expected 2``, in setup repair (2 endpoints under the
+       0.05 ns margin); the full global route routed no net
+   * - ad7f584
+     - as above, setup without new buffers
+     - RSZ-0074 on ``u_stage1/_02818_`` in hold repair, after a pin swap in
+       setup repair left one hold endpoint under the margin
+   * - e9bc19e
+     - no global routes loaded; a global route after the repair routes only
+       the nets whose wires were destroyed
+     - Signal 11 in ``GlobalRouter::getPinGridPositions`` from the rebuffer
+       move
+   * - 73382ed and 155c0e8
+     - no buffering, then no buffer removal either
+     - Signal 11 in ``GlobalRouter::getPinGridPositions`` from the buffer
+       removal move's slew estimate, then in ``GlobalRouter::addDirtyNet``
+       from a resize
+   * - c96d2ba
+     - setup only where it fails, with no margin: no setup violation
+     - Signal 11 in ``GlobalRouter::getPinGridPositions`` from the second
+       ``repair_design`` after the timing repair
+
+The cause is in the installed OpenROAD's ``repair_timing``: on a routed
+database it sets the resizer's parasitics source to detailed routing, which
+makes every move re-time its nets through the global router. That needs the
+global routes of every net it touches. The routes saved in the base's final
+database miss pins of some nets (a probe counted 26,803 of 203,129 nets with a
+pin outside their guides, by a bounding-box test that may count more than the
+router's own grid test), and without loaded routes the router is not there to
+ask. A full ``global_route`` of the routed database does not renew them,
+since it routes only the nets without wires (1 net in a probe, 5 s).
+
+Since the commit after c96d2ba the round repairs setup only where it fails,
+with no margin, hold only where a corner misses it, and slew once, before the
+timing repair. On this input setup and hold are met, so the round
+keeps the slew repair (two resized cells) and no timing move. A round that
+must move cells for timing needs the routes renewed first: an open item.

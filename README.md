@@ -12,96 +12,78 @@ by a timing ECO on the routed database.
 
 ![Routed layout](doc/images/beluga_cfr_routed.png)
 
-Routed GDS of the ECO database (``make routed-picture``, `flow/gds_picture.py`):
+Routed GDS of the rebuilt base (`make routed-picture`, `flow/gds_picture.py`):
 Metal1 rails, Metal2 to Metal5 signal routing and the TopMetal1 supply straps
-in the kit's layer colours; the six SRAMs are the blocks on the north and south
+in the kit's layer colours. The six SRAMs are the blocks on the north and south
 edges (coefficient and chip buffers) and the two upright delay lines. The placed
 picture of the same design, coloured by unit, is
 [doc/images/beluga_cfr_placed.png](doc/images/beluga_cfr_placed.png).
 
 ## Status
 
-**Not signed off.** The base has been rebuilt from an empty build folder with
-every closure fix (corner parasitics in a post-route repair stage, slew limits
-in both SDCs, SRAM pin registers and drivers at the pins, scan port buffers,
-register names kept by synthesis, wide fill cells first, the frozen outline):
-`make finish NUM_CORES=8` took 165.8 minutes to GDS (runs/closure.rst, third
-rebuild), and the rtl check passes on its placement (runs/rtl_names.rst). The
-whole sign-off of that database has not been run yet, so the figures in the
-table below still come from the earlier routed and ECO databases of commit
-32640ae, and the pending rows for electrical and drc stay until a run judges
-them. The closure of each class and the runs that judged it are in
-runs/closure.rst. The 144 MHz ECO is scripted as rounds (`make eco`,
-`make eco-changes`, `signoff/beluga_cfr_eco.toml`) but not yet run, and the
-hand-off views are not built.
+**Not signed off.** The figures below come from the base rebuilt from an
+empty build folder (`make finish NUM_CORES=8`, 158 minutes, RTL and flow of
+commit 0a6a316, the same design and base flow as commit 81f36d3) and from the
+whole sign-off of that database, `signoff run signoff/beluga_cfr.toml -j 3
+--record` on commit 81f36d3 with the pending list of this commit (output
+build/signoff/full, recorded in runs/signoff.csv). Its verdict was
+**SIGNOFF OPEN**: 29 checks passed, electrical is open on its pending row,
+and frozen, rebuilt, levels and record had nothing to judge. The project's own
+scripts passed on the same database (runs/closure.rst, section Fourth rebuild
+and its whole sign-off).
 
-Earlier results, on the databases of commit 32640ae:
-
-The full sign-off (`signoff run signoff/beluga_cfr.toml -j 4 --record` on the
-ECO database, 3 h 10 min) wrote runs/signoff.csv. Its misses were entered in
-`signoff/pending` after it had started, so it printed FAIL rather than OPEN;
-every miss of that run now has a row there.
-
-Open:
-- **Setup at the slow corner, -0.321 ns on one endpoint** (stage 0, lane 0,
-  up-mix `product_q[14]`): sign-off scales the extracted capacitance by 1.12
-  at its slow corner, and the path has two 1x-driven nets of 90 and 125 fF;
-  the flow's extraction read +0.110 ns. The next ECO round reads sign-off's
-  own parasitics (`parasitics/CORNER.spef`) before it repairs.
-- **rtl**: 6,553 of 18,937 registers and 18 SRAM inputs differ from the RTL,
-  with 998 RTL and 602 netlist registers left without a partner, mostly
-  elements of unpacked register arrays; the same on the synthesized netlist
-  alone, while the bench on the RTL, gate-level simulation of both netlists
-  and the netlist equivalence pass. The cause is not found.
-- **electrical**: SRAM pin limits, not repaired by the flow: stage 0's
-  delay-line address pins at 0.80 ns of slew (limit 0.595 ns), stage 1's
-  delay-line data outputs at 96.6 fF (limit 64 fF); seven scan ports meet
-  logic with no port buffer, since the chains are stitched after the flow's
-  port buffering.
-- **drc**: two parts of the kit's deck (NW rules; latch-up and Metal1 rules)
-  ran flat on one thread past the 180 min time-out on the 6.35 mm2 die; the
-  other parts found no marker, and the GDS equals the database.
-- **size**: 163,220 logic cells against the size check's 93,000 (the
-  estimate was about 31,000; runs/first_synthesis.rst).
-- The SRAM clock lead is 0.44 to 0.56 ns after the tree against the planned
-  0.6 ns; the sample_clk skew over all registers is 0.387 ns at the slow
-  corner.
-- Mutant survivors 13 (chip-buffer SRAM read capture after a write), 15
-  (clock of one code-limiter clock gate inverted) and 107 (sequencer
-  `symbol_windowed` stuck at 1) have no better bench test yet.
-- The 144 MHz ECO database is not built; on the base, 4 endpoints lie within
-  the 0.29 ns that it removes (runs/routed_first.rst).
-- **Shift-mode timing from sample_rst_n into the hclk domain**: recovery
-  -8.55 ns and setup -7.77 ns at the slow corner. test_mode bypasses the reset
-  synchronizers, so the port reaches hclk flops directly, and the crossing's
-  6.9 ns bound meets the port's 10 ns shift budget. A trial false path clears
-  the slack check but leaves the crossing unbounded, which the constrained
-  check fails; the fix is open.
+What stands open:
+- **electrical, slew**: 21 pins in stage 0, lane 1 at up to 0.704 ns against
+  the SDC's 0.64 ns at the slow corner. The repairs after routing resize the
+  driver against placement estimates of the net, which read its 180 um of
+  routed wire short (runs/eco_rounds.rst).
+- **144 MHz ECO**: the base already meets 6.9444 ns by the flow's corner
+  extraction (setup +0.021 ns, hold +0.080 / +0.028 ns at the slow / fast
+  corner), and two ECO rounds changed 2 cells. The installed OpenROAD's
+  `repair_timing` cannot move cells for timing on this routed database (it
+  times edited nets by global routes, which the saved database keeps stale
+  and which crash it when absent), so a round now repairs by sizing only where
+  timing fails. `make eco-changes` reads 2 of 204,060 standard cells changed
+  (limit 4%). The rounds were not proved equivalent, and the ECO database's
+  whole sign-off has not been run (runs/eco_rounds.rst).
+- **Realignment**: after a misplaced `in_symbol` or `in_frame`, the frozen RTL
+  differs from the reference model outside the region that the specification
+  leaves undefined, until the next `in_frame` (the code generators step per
+  chip written, the chip-buffer bank follows the symbol parity, and the
+  matched filter cannot form chips across a moved chip grid). A fix with its
+  specification and bench run passes on the branch `realign-fix` but adds
+  16,529 um2, against 0.11% of headroom under the 54% utilization ceiling
+  (runs/mutants.rst, section Open: realignment).
+- **Mutant survivors** 13, 15 and 107 change nothing that the specification
+  promises, so no bench test catches them (runs/mutants.rst).
+- The Liberty models read setup and hold up to 0.26 ns smaller than flat
+  timing at the slow corner, since they do not carry the block's 5% derate
+  (doc/integration.rst, Hand-off views).
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Throughput, one sample every 4 cycles | 4.0 cycles a sample (4.5 at 30.72 MSPS) | full sign-off, bench FIGURE cycles_per_sample |
-| Latency 512 samples | 512 | full sign-off, bench FIGURE latency_samples |
-| Bench runs on RTL | 12 of 12 items pass | full sign-off, bench |
-| Coverage 90% lines and branches | 99.8% of lines (1,811 of 1,814), 99.5% of branches (925 of 930) | `make function` in a clean clone of 32640ae |
-| Mutants 85% of 30, 70% of 20 in control | 28 of 30 (93.3%), 19 of 20 (95%); survivors 13, 15, 107 have no better test yet | same run |
-| Gate-level simulation, synthesized and final netlists | 16 of 16 | full sign-off, gatesim |
-| Cell count, about 31,000 (size check at most 93,000) | 163,220 logic cells at CARRIERS = 2 (open) | full sign-off, size; runs/first_synthesis.rst |
-| Utilization 54% ceiling, 53.5% planned | base 52.87%, ECO 52.87% (197,783 instances, +196 um2) | `make utilization-check` (`CHECKED=base` and the ECO) |
-| Outline 2:1, long side west to east | core 3529.92 x 1765.26 um, die 3550.08 x 1787.94 um | `flow/outline.tcl`, `make floorplan-check` |
-| Placed slack at 7.2338 ns within 5% (-0.36 ns) | +0.168 ns, TNS 0.0 | `make place-gate`, runs/placement_gate.rst |
-| Placed slack at 6.9444 ns within 5% (-0.35 ns) | -0.121 ns, TNS -0.2 ns | `make place-gate`, runs/placement_gate.rst |
-| Routed slack at 7.2338 ns, flow's extraction (nominal RC) | base -0.020 ns setup, -0.023 ns hold (slow corner); ECO +0.110 ns setup, +0.060 / +0.039 ns hold (slow / fast) | `make timing-report CHECKED=base`, `make timing-report`, runs/routed_first.rst |
-| Sign-off timing, func and shift at slow, typical and fast | func setup -0.321 ns at the slow corner on 1 of 38,841 endpoints (open); shift recovery -8.55 ns and setup -7.77 ns from sample_rst_n into the hclk domain (open); 35 of 42 items | full sign-off, slack |
-| ECO size: endpoints under 0.29 ns, at most 4% of cells | 4 endpoints against 7,910 | `make timing-report` on the base |
-| SRAM clock lead about 0.6 ns | 0.44 to 0.56 ns at the tree (placement parasitics), 0.567 ns mean routed, slow corner | `flow/cts.tcl` log, `make clock-tree-check` |
-| Clock fanout at most 8 | clusters of 8; sign-off clocks 16 of 16 items | full sign-off, clocks |
-| Routing: no overflow, no DRC | global route 0 overflow; detailed route 0 violations (base and ECO); sign-off routing 6 of 6 items; drc not finished: two deck parts hit the 180 min time-out, the other parts found 0 markers, the GDS equals the database (open) | flow logs, full sign-off |
-| LVS | 12 of 12 items | full sign-off, lvs |
-| IR drop at most 3% | 0.15% VDD, 0.14% VSS, with ideal supplies at the 141 TopMetal1 pin shapes of each rail (the chip's feed points are not known to the block) | full sign-off, ir |
-| Power on the workload at 7.2338 ns | 268.8 mW: clock 111.9, sequential 111.8, combinational 38.6, SRAMs 6.5; leakage 0.04 | full sign-off, power |
-| Scan: 8 chains, 7 on sample_clk within one flop | 5 x 2,730 and 2 x 2,731 sample_clk flops, 103 hclk flops; shift through every chain passes | `make floorplan-check`, `make scan-check` |
+| Throughput, one sample every 4 cycles | 4 cycles a sample | whole sign-off, build/signoff/full, bench |
+| Latency 512 samples | 512 samples | whole sign-off, build/signoff/full, bench |
+| Bench runs on RTL | 8 of 8 runs, 12 of 12 items | whole sign-off, build/signoff/full, bench |
+| Coverage at least 90% of lines and branches | 99.83% of lines (1,811 of 1,814), 99.46% of branches (925 of 930) | whole sign-off, build/signoff/full, coverage |
+| Mutants at least 85% of 30 and 70% of 20 in control | 28 of 30 (93.3%), 19 of 20 (95%); survivors 13, 15, 107 (runs/mutants.rst) | whole sign-off, build/signoff/full, mutants |
+| Gate-level simulation of the synthesized and final netlists | 16 of 16, from three random starts and all ones | whole sign-off, build/signoff/full, gatesim |
+| Netlist against RTL, and final against synthesized netlist | rtl 7 of 7 (20,443 of 20,452 register next states proved, 9 on 20,000 random cycles); equiv 6 of 6 | whole sign-off, build/signoff/full, rtl and equiv |
+| Cell count: about 146,000 logic cells (setting 292,000, check at most 438,000) | 165,653 logic cells, 178,023 cells, 19,423 registers | whole sign-off, build/signoff/full, size |
+| Utilization at most 54% | 53.89% (3,016,435 um2 of cells in 204,060 instances, 341,655 um2 of SRAMs) | `make utilization-check`, runs/closure.rst |
+| Die area at most 6,350,000 um2 | 3550.08 x 1787.94 um, 6,347,330 um2 | whole sign-off, build/signoff/full, goals |
+| Setup and hold at 7.2338 ns, func and shift, slow, typical and fast | func setup +0.311 ns (slow), hold +0.028 ns (fast); shift setup +5.30 ns, hold +0.028 ns; 36 of 36 items | whole sign-off, build/signoff/full, slack |
+| 144 MHz (6.9444 ns), flow's corner extraction | ECO database: setup +0.021 ns (slow), hold +0.080 / +0.028 ns (slow / fast), 2 cells resized | `make eco`, runs/eco_rounds.rst |
+| Slew at most 0.64 ns data, SRAM pins at their Liberty limits | 21 pins at up to 0.704 ns in stage 0, lane 1 (open); every SRAM pin within its limit; capacitance and fanout met | whole sign-off, build/signoff/full, electrical |
+| Clock tree: fanout at most 8, slew, port skew | 16 of 16 items; sample_clk skew 0.406 ns, SRAM lead 0.582 ns at the slow corner | whole sign-off, build/signoff/full, clocks; `make clock-tree-check` |
+| Routing: no overflow, no violation, no antenna | 0 overflow, 0 route violations, 0 opens and shorts, 0 antenna nets | flow logs; whole sign-off, build/signoff/full, routing and antenna |
+| DRC, the kit's deck with its extra rules | 862 rules, 0 markers (extra0 105 min) | whole sign-off, build/signoff/full, drc; runs/drc_runtime.rst |
+| LVS | 12 of 12 items | whole sign-off, build/signoff/full, lvs |
+| IR drop at most 3% | 0.131% VDD, 0.135% VSS (static, ideal supplies at the 141 TopMetal1 pin shapes of each rail) | whole sign-off, build/signoff/full, ir |
+| Power on the workload at 7.2338 ns | 271.8 mW at the typical corner (internal 204.0, switching 67.8, leakage 0.04) | whole sign-off, build/signoff/full, power |
+| Scan: 8 chains, 7 on sample_clk within one flop | 7 x 2,745 or 2,746 sample_clk flops and 103 hclk flops; shift through every chain passes | `make floorplan-check`, `make scan-check` |
 | No unknown control output after reset | passes | `make four-state` |
+| Hand-off views of both databases | base: every view, Liberty against flat timing within 0.002 ns on clock-to-output, up to 0.26 ns optimistic on setup and hold (the block's derate); ECO database not built | `make handoff-base`, doc/integration.rst |
 
 ## Building and testing
 
