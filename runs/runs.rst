@@ -150,3 +150,22 @@ detailed router's violation count.
      - 0
      - 1,780 buffers and 824 resized cells added to the routed base
      - post_route_parasitics.rst
+   * - fourth rebuild from an empty build folder, RTL and flow of 0a6a316
+       (``make finish NUM_CORES=8``, 158 min)
+     - base/6_final with GDS
+     - +0.311 (flow and sign-off, slow corner)
+     - 0.000
+     - +0.080 slow, +0.028 fast (flow and sign-off)
+     - 0 overflow
+     - 0; sign-off drc 0 markers
+     - 3,016,435 cells in 204,060 instances, 53.89%
+     - closure.rst, drc_runtime.rst
+   * - 144 MHz ECO rounds 1 and 2 on the fourth rebuild (``make eco``, a8d0bcd)
+     - eco/6_final with GDS
+     - +0.021 at 6.9444 (flow, slow corner)
+     - 0.000
+     - +0.080 slow, +0.028 fast (flow)
+     - 4 nets routed again
+     - 0
+     - 2 cells resized
+     - eco_rounds.rst
