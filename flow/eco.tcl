@@ -88,16 +88,15 @@ proc compare_cells {} {
 }
 
 # REPAIR
-# Slew, capacitance and fanout first, then setup at the ECO period by sizing and pin swaps. The
-# slew pass is not repeated after the timing moves, since repair_timing leaves the resizer timing
-# by global routes, and a second repair_design then crashed. The nets that the resizer edits
-# are estimated from placement, and the extraction is read again over the estimates for every other
-# net. On a routed database repair_timing times the nets that it edits by their global routes, and
-# the routes kept in the base's final database miss pins of some nets (RSZ-0074), while without them
-# it crashes (GlobalRouter::getPinGridPositions and addDirtyNet, round 1 on the rebuilt base). So
-# the resizer adds and removes no buffer here, and setup is repaired only where it fails, with no
-# margin: the base's repairs already work to this period. Hold is repaired only where a corner
-# misses it, and the round then stops if it still misses.
+# Slew, capacitance and fanout first, then setup at the ECO period by sizing and pin swaps. The nets
+# that the resizer edits are estimated from placement, and the extraction is read again over the
+# estimates for every other net. On a routed database repair_timing times the nets that it edits by
+# their global routes. The routes kept in the base's final database miss pins of some nets
+# (RSZ-0074), and without them it crashes (GlobalRouter::getPinGridPositions and addDirtyNet, round 1
+# on the rebuilt base), as a second repair_design after it did. So the resizer adds and removes no
+# buffer here, slew is repaired once, before the timing moves, and setup is repaired only where it
+# fails, with no margin: the base's repairs already work to this period. Hold is repaired only where
+# a corner misses it, and the round then stops if it still misses.
 estimate_parasitics -placement
 beluga_read_corner_spefs $input
 repair_design -max_utilization $utilization_ceiling -verbose
