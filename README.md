@@ -103,7 +103,10 @@ check and `signoff --early` on the placed database. Other targets:
 | `make synth`, `make floorplan`, `make place` | the flow's stages into `build/flow/` |
 | `make place-gate` | placement timing repair, then the gate's timing at 7.2338 and 6.9444 ns |
 | `make cts`, `make route`, `make finish` | clock trees, global and detailed routing, fill, extraction and GDS |
-| `make eco` | the timing ECO on the routed database, in the flow variant `eco` (`flow/eco.tcl`) |
+| `make eco` | the 144 MHz ECO rounds on a copy of the base's routed database, in the flow variant `eco` (`flow/eco.tcl`) |
+| `make eco-changes` | the ECO database's changes against the base: at most 4% of standard cells, no SRAM moved, the Metal5 grid unchanged |
+| `make handoff`, `make handoff-base`, `make handoff-eco` | hand-off views of both databases or one into `build/handoff/` (`flow/handoff.mk`) |
+| `make drc-extra` | the kit's extra active rules in tiles (`tests/drc_extra_active.sh`) |
 | `make floorplan-check` | utilization, keep-outs, pin sides, SRAM orientation, routing layers, supplies, scan chains |
 | `make scan-check` | shift simulation through every scan chain (Icarus) |
 | `make four-state` | four-state reset simulation (Icarus), no unknown control output |
