@@ -89,7 +89,10 @@ Hand-off views
 ``build/handoff/base/`` and ``build/handoff/eco/``. The targets only read the
 databases and stop if one is missing. Each view is written again on every
 run. The base's views were built on the rebuilt base (``make handoff-base
-HANDOFF_JOBS=2``, about two minutes). The ECO database's views are not built.
+HANDOFF_JOBS=2``, about two minutes), and the ECO database's with ``make
+handoff-eco HANDOFF_JOBS=2`` (8 minutes). The ECO database's models compare
+with its flat timing as the base's do, within 0.001 ns of the base's figures,
+and its written SDC carries the 6.9444 ns period.
 
 .. list-table::
    :header-rows: 1
@@ -461,8 +464,8 @@ clock pins, read sample_clk at 2.945 / 3.136 / 3.351 ns (least, mean, most)
 with 0.406 ns of skew and a 0.582 ns SRAM lead at the slow corner, 1.884 /
 2.012 / 2.183 ns (skew 0.299 ns) at the typical and 1.315 / 1.406 / 1.546 ns
 (skew 0.231 ns) at the fast corner, and hclk at 0.443, 0.283 and 0.194 ns mean
-with at most 0.011 ns of skew. The ECO database's insertion delays are not yet
-recorded.
+with at most 0.011 ns of skew. On the ECO database the comparison reads
+sample_clk at 2.787 ns and hclk at 0.351 ns at the slow corner.
 
 Resets
 ------
@@ -728,7 +731,7 @@ Open items
   drives 140 fF over about 180 um of routed wire, and the repairs after
   routing judge a resized driver by a placement estimate of its net.
 * **144 MHz ECO.** The ECO database's whole sign-off and the equivalence of
-  its rounds have not been run, and its hand-off views are not built.
+  its rounds have not been run.
 * **Realignment.** After a misplaced ``in_symbol`` or ``in_frame`` the output
   differs from the specification until the next ``in_frame`` (Surviving
   mutants, section Open: realignment, runs/mutants.rst). The system should

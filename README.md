@@ -83,7 +83,7 @@ What stands open:
 | Power on the workload at 7.2338 ns | 271.8 mW at the typical corner (internal 204.0, switching 67.8, leakage 0.04) | whole sign-off, build/signoff/full, power |
 | Scan: 8 chains, 7 on sample_clk within one flop | 7 x 2,745 or 2,746 sample_clk flops and 103 hclk flops; shift through every chain passes | `make floorplan-check`, `make scan-check` |
 | No unknown control output after reset | passes | `make four-state` |
-| Hand-off views of both databases | base: every view, Liberty against flat timing within 0.002 ns on clock-to-output, up to 0.26 ns optimistic on setup and hold (the block's derate); ECO database not built | `make handoff-base`, doc/integration.rst |
+| Hand-off views of both databases | every view of both; each Liberty model against flat timing within 0.002 ns on clock-to-output, up to 0.26 ns optimistic on setup and hold at the slow corner (the block's derate) | `make handoff-base`, `make handoff-eco`, doc/integration.rst |
 
 ## Building and testing
 
