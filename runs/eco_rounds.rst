@@ -46,7 +46,15 @@ Metal5 grid shapes unchanged. On the fault ``tests/faults/eco_moved_sram.tcl``
 (one SRAM moved 4.8 um east) the same script printed ``ECO CHANGES FAIL``
 and exited 1. No round was proved equivalent to the frozen netlist: the proof
 (``signoff run signoff/beluga_cfr_eco.toml --only equiv``) was not run in this
-session. The two resized drivers are those of the slew residue in stage 0,
+session.
+
+A partial sign-off of the ECO database (``signoff run
+signoff/beluga_cfr_eco.toml --only lock,slack,electrical,frozen -j 3``,
+build/signoff/eco_quick) passed slack at 6.9444 ns in both modes at all three
+corners, 36 of 36 items (setup +0.021 ns at the slow corner, hold +0.028 ns
+at the fast corner), and frozen, 8 of 8 items, against the base. Electrical
+stayed open on 8 slew pins of the same net group at up to 0.704 ns (21 on the
+base). The rest of the ECO database's sign-off was not run. The two resized drivers are those of the slew residue in stage 0,
 lane 1, and the extraction after the round still reads 0.69 to 0.70 ns on
 that net, since the repair judged the resized driver against a placement
 estimate of its net.

@@ -44,8 +44,11 @@ What stands open:
   times edited nets by global routes, which the saved database keeps stale
   and which crash it when absent), so a round now repairs by sizing only where
   timing fails. `make eco-changes` reads 2 of 204,060 standard cells changed
-  (limit 4%). The rounds were not proved equivalent, and the ECO database's
-  whole sign-off has not been run (runs/eco_rounds.rst).
+  (limit 4%). A partial sign-off of the ECO database passed slack at
+  6.9444 ns (36 of 36 items, setup +0.021 ns, hold +0.028 ns) and frozen
+  (8 of 8), with electrical open on 8 slew pins of the same net. The rounds
+  were not proved equivalent, and the rest of its sign-off has not been run
+  (runs/eco_rounds.rst).
 - **Realignment**: after a misplaced `in_symbol` or `in_frame`, the frozen RTL
   differs from the reference model outside the region that the specification
   leaves undefined, until the next `in_frame` (the code generators step per
@@ -73,7 +76,7 @@ What stands open:
 | Utilization at most 54% | 53.89% (3,016,435 um2 of cells in 204,060 instances, 341,655 um2 of SRAMs) | `make utilization-check`, runs/closure.rst |
 | Die area at most 6,350,000 um2 | 3550.08 x 1787.94 um, 6,347,330 um2 | whole sign-off, build/signoff/full, goals |
 | Setup and hold at 7.2338 ns, func and shift, slow, typical and fast | func setup +0.311 ns (slow), hold +0.028 ns (fast); shift setup +5.30 ns, hold +0.028 ns; 36 of 36 items | whole sign-off, build/signoff/full, slack |
-| 144 MHz (6.9444 ns), flow's corner extraction | ECO database: setup +0.021 ns (slow), hold +0.080 / +0.028 ns (slow / fast), 2 cells resized | `make eco`, runs/eco_rounds.rst |
+| 144 MHz (6.9444 ns) | ECO database: setup +0.021 ns (slow), hold +0.028 ns (fast), 36 of 36 slack items; 2 cells resized (0.00% of 204,060, limit 4%) | partial ECO sign-off, build/signoff/eco_quick; `make eco-changes` |
 | Slew at most 0.64 ns data, SRAM pins at their Liberty limits | 21 pins at up to 0.704 ns in stage 0, lane 1 (open); every SRAM pin within its limit; capacitance and fanout met | whole sign-off, build/signoff/full, electrical |
 | Clock tree: fanout at most 8, slew, port skew | 16 of 16 items; sample_clk skew 0.406 ns, SRAM lead 0.582 ns at the slow corner | whole sign-off, build/signoff/full, clocks; `make clock-tree-check` |
 | Routing: no overflow, no violation, no antenna | 0 overflow, 0 route violations, 0 opens and shorts, 0 antenna nets | flow logs; whole sign-off, build/signoff/full, routing and antenna |
