@@ -555,8 +555,13 @@ coarsely. Both modes therefore set a design-wide limit of 0.64 ns on data
 point, 5% of the period). The SRAM inputs keep their own, tighter Liberty
 limit of 0.595 ns, and the SRAM outputs their 64 fF load limit. The flow's
 repair works to the SDC and Liberty limits together at every stage, and
-after routing against the parasitics of each corner; clock slews come from
-the tree builder and are judged by the sign-off's clocks check.
+after routing against the parasitics of each corner. Because the resizer
+judges each net that it edits by a placement estimate, which can read a routed
+net short, a last stage judges every data net by the extraction of its route:
+each net within 5% of its limit gets a stronger driver of its cell family or a
+buffer at its driver, is routed again and extracted again, until none is
+left. Clock slews come from the tree builder and are judged by the sign-off's
+clocks check.
 
 Post-route parasitics
 ~~~~~~~~~~~~~~~~~~~~~

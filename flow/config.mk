@@ -107,6 +107,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(BELUGA_FLOW)/macro_antennas.tcl
 # The setup margin covers the difference between the estimates of the edited nets and their routes.
 export BELUGA_CAP_SCALE = slow 1.12 typ 1.0 fast 0.88
 export POST_ROUTE_SETUP_MARGIN = 0.05
+# Nets within this many percent of their slew limits, by the extraction of the routed database, get
+# a stronger driver or a buffer (flow/slew_repair.tcl).
+export SLEW_REPAIR_MARGIN = 5
 export POST_FINAL_REPORT_TCL = $(BELUGA_FLOW)/final_spefs.tcl
 
 # FINISHING

@@ -43,16 +43,43 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb
 
 # Post-route repair: the routed database is extracted at each corner in a session of its own, then
 # flow/post_route_repair.tcl repairs slew, setup and hold against those parasitics and routes the
-# edits. The stock final report extracts again, flow/final_spefs.tcl writes that SPEF
-# at each corner, and the GDS is written.
+# edits. flow/slew_repair.tcl then judges every net by the extraction of that routed result and
+# mends the nets within SLEW_REPAIR_MARGIN percent of their slew limits, in passes, each extracted
+# again, until a pass finds none or SLEW_REPAIR_PASSES passes have edited. The stock final report
+# extracts again, flow/final_spefs.tcl writes that SPEF at each corner, and the GDS is written.
+SLEW_REPAIR_PASSES ?= 3
+
 $(FLOW_RESULTS)/5_route_slow.spef: $(FLOW_RESULTS)/5_route.odb
 	EXTRACT_ODB=$< EXTRACT_PREFIX=$(FLOW_RESULTS)/5_route \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract_corners.tcl RUN_LOG_NAME_STEM=6_0_extract
 
-$(FLOW_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_route_slow.spef
+$(FLOW_RESULTS)/6_1_route_repair.odb: $(FLOW_RESULTS)/5_route_slow.spef
 	rm -f $@
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/post_route_repair.tcl RUN_LOG_NAME_STEM=6_1_post_route_repair
 	test -f $@
+
+$(FLOW_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_1_route_repair.odb
+	rm -f $@ $(FLOW_RESULTS)/6_1_slew_pass*
+	set -e; input=$(FLOW_RESULTS)/6_1_route_repair; pass=1; \
+	while :; do \
+	  EXTRACT_ODB=$$input.odb EXTRACT_PREFIX=$$input \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract_corners.tcl RUN_LOG_NAME_STEM=6_1_slew_pass$${pass}_extract; \
+	  output=$(FLOW_RESULTS)/6_1_slew_pass$$pass; \
+	  check_only=$$([ $$pass -gt $(SLEW_REPAIR_PASSES) ] && echo 1 || echo 0); \
+	  SLEW_REPAIR_INPUT=$$input SLEW_REPAIR_OUTPUT=$$output SLEW_REPAIR_CHECK_ONLY=$$check_only \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/slew_repair.tcl RUN_LOG_NAME_STEM=6_1_slew_pass$$pass; \
+	  found=$$(cat $$output.nets); \
+	  if [ "$$found" = 0 ]; then break; fi; \
+	  if [ $$check_only = 1 ]; then \
+	    echo "SLEW REPAIR: $$found nets still within the margin after $(SLEW_REPAIR_PASSES) passes; sign-off judges them"; \
+	    break; \
+	  fi; \
+	  test -f $$output.odb; \
+	  input=$$output; \
+	  pass=$$((pass + 1)); \
+	done; \
+	cp $$input.odb $@; \
+	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/6_1_fill.sdc
 
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/6_1_fill.odb
 	$(ORFS) do-6_final.sdc do-6_report

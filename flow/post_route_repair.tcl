@@ -62,10 +62,6 @@ repair_design -verbose
 repair_timing -setup -setup_margin $::env(POST_ROUTE_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
-# The timing moves can leave a net over its slew limit, as on the rebuilt base, where this stage's
-# report still listed 4 pins at 0.70 ns against 0.64 ns after the first pass.
-repair_design -verbose
-
 # LEGALIZATION OF NEW AND RESIZED CELLS
 set locked {}
 foreach inst [$block getInsts] {
@@ -138,5 +134,5 @@ global_connect
 source $::env(BELUGA_FLOW)/supplies.tcl
 check_placement -verbose
 report_corners "repaired database, edited nets estimated"
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+# The slew repair on extracted parasitics (flow/slew_repair.tcl) follows, and writes 6_1_fill.odb.
+orfs_write_db $::env(RESULTS_DIR)/6_1_route_repair.odb
