@@ -58,16 +58,19 @@ $(FLOW_RESULTS)/6_1_route_repair.odb: $(FLOW_RESULTS)/5_route_slow.spef
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/post_route_repair.tcl RUN_LOG_NAME_STEM=6_1_post_route_repair
 	test -f $@
 
-$(FLOW_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_1_route_repair.odb
-	rm -f $@ $(FLOW_RESULTS)/6_1_slew_pass*
-	set -e; input=$(FLOW_RESULTS)/6_1_route_repair; pass=1; \
+# The passes of the slew repair: $(1) is the stock flow's command for the variant, $(2) the prefix of the
+# database that the first pass reads, $(3) the variant's results folder. Each pass PREFIX is written
+# as $(3)/6_1_slew_passN, and the last database becomes $(3)/6_1_fill.odb.
+define slew_repair_passes
+	rm -f $(3)/6_1_fill.odb $(3)/6_1_slew_pass*
+	set -e; input=$(2); pass=1; \
 	while :; do \
 	  EXTRACT_ODB=$$input.odb EXTRACT_PREFIX=$$input \
-	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract_corners.tcl RUN_LOG_NAME_STEM=6_1_slew_pass$${pass}_extract; \
-	  output=$(FLOW_RESULTS)/6_1_slew_pass$$pass; \
+	    $(1) run RUN_SCRIPT=$(CURDIR)/flow/extract_corners.tcl RUN_LOG_NAME_STEM=6_1_slew_pass$${pass}_extract; \
+	  output=$(3)/6_1_slew_pass$$pass; \
 	  check_only=$$([ $$pass -gt $(SLEW_REPAIR_PASSES) ] && echo 1 || echo 0); \
 	  SLEW_REPAIR_INPUT=$$input SLEW_REPAIR_OUTPUT=$$output SLEW_REPAIR_CHECK_ONLY=$$check_only \
-	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/slew_repair.tcl RUN_LOG_NAME_STEM=6_1_slew_pass$$pass; \
+	    $(1) run RUN_SCRIPT=$(CURDIR)/flow/slew_repair.tcl RUN_LOG_NAME_STEM=6_1_slew_pass$$pass; \
 	  found=$$(cat $$output.nets); \
 	  if [ "$$found" = 0 ]; then break; fi; \
 	  if [ $$check_only = 1 ]; then \
@@ -78,7 +81,11 @@ $(FLOW_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_1_route_repair.odb
 	  input=$$output; \
 	  pass=$$((pass + 1)); \
 	done; \
-	cp $$input.odb $@; \
+	cp $$input.odb $(3)/6_1_fill.odb
+endef
+
+$(FLOW_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_1_route_repair.odb
+	$(call slew_repair_passes,$(ORFS),$(FLOW_RESULTS)/6_1_route_repair,$(FLOW_RESULTS))
 	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/6_1_fill.sdc
 
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/6_1_fill.odb
@@ -91,7 +98,8 @@ $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/6_1_fill.odb
 # is the base itself, timed at 6.9444 ns. Each round (flow/eco.tcl) repairs against the corner
 # parasitics of the round before, routes incrementally and is extracted at each corner in a session of
 # its own; flow/eco_report.tcl then times it and writes roundN.rpt only if hold is met at both corners.
-# The last round becomes 6_1_fill.odb of the variant, its SDC the final one (the variant has no
+# The last round then gets the base's slew repair on extracted parasitics, whose result becomes
+# 6_1_fill.odb of the variant, with the last round's SDC as the final one (the variant has no
 # 5_route.sdc for the stock step to copy), and the stock final report and GDS follow.
 ECO_ROUNDS ?= 2
 ECO_PERIOD_NS = 6.9444
@@ -123,7 +131,7 @@ endef
 $(foreach n,$(shell seq 1 $(ECO_ROUNDS)),$(eval $(call eco_round,$(n),$(shell expr $(n) - 1))))
 
 $(ECO_RESULTS)/6_final.odb: $(ECO_LAST).rpt
-	cp $(ECO_LAST).odb $(ECO_RESULTS)/6_1_fill.odb
+	$(call slew_repair_passes,$(ECO_ORFS),$(ECO_LAST),$(ECO_RESULTS))
 	cp $(ECO_LAST).sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(ECO_LAST).sdc $(ECO_RESULTS)/6_final.sdc
 	$(ECO_ORFS) do-6_report
