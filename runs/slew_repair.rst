@@ -100,3 +100,28 @@ On the database before it the stage lists the same 21 pins over 0.64 ns as the
 sign-off's slow-corner func report of the fourth rebuild (max_slew.rpt of
 build/signoff/full, compared name by name), and on the database after it, none
 within 5% of a limit.
+
+The repaired base
+-----------------
+
+The stock final report and GDS then ran on the slew repair's result (``make -o
+.../6_1_route_repair.odb .../6_final.odb NUM_CORES=8``, 13 min; log
+build/final.log). The project's own scripts on that database (``make
+floorplan-check scan-check four-state utilization-check clock-tree-check
+timing-report NUM_CORES=2``, log build/project_checks.log) all passed:
+
+* floorplan check: every item, outline 3550.08 x 1787.94 um of die;
+* scan shift through all 8 chains, 19,319 flops (7 of 2,745 or 2,746
+  sample_clk flops, 103 hclk flops);
+* four-state: no unknown control output after reset or in 700 samples of
+  traffic;
+* utilization 53.90% against the 54% ceiling: 3,016,746.6 um2 of standard
+  cells in 204,078 instances (fill left out) and 341,655.1 um2 of SRAMs over
+  6,231,226.6 um2 of core; the fourth rebuild had 53.89% with 204,060
+  instances;
+* clock trees, sample_clk skew and SRAM lead: 0.405 / 0.582 ns (slow), 0.298 /
+  0.374 ns (typical), 0.229 / 0.262 ns (fast); hclk skew 0.011 ns at most;
+* the flow's timing report at 7.2338 ns: setup +0.309 ns and hold +0.080 ns at
+  the slow corner, setup +2.452 ns and hold +0.028 ns at the fast corner; no
+  endpoint within 0.29 ns of setup slack; 221 hold buffers, 71 of them on SRAM
+  inputs.
