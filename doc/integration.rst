@@ -34,22 +34,25 @@ cells that the timing ECO resizes, adds or moves.
      - ``make finish``
      - ``build/flow/results/ihp-sg13g2/beluga_cfr/base/``
      - ``signoff/beluga_cfr.toml``
-     - built to GDS; whole sign-off OPEN on one electrical item
+     - built to GDS; signed off (SIGNOFF PASS, release run)
    * - ECO
      - 144 MHz (6.9444 ns)
      - ``make eco``, from the base's routed database
      - ``build/flow/results/ihp-sg13g2/beluga_cfr/eco/``
      - ``signoff/beluga_cfr_eco.toml``
-     - built to GDS (2 cells resized); its sign-off not run in full
+     - built to GDS (0 cells changed); signed off (SIGNOFF PASS, whole run)
 
-The block is not signed off, as the README states. The base in hand is the
-fourth rebuild from an empty build folder (Closure of the base, section Fourth
-rebuild and its whole sign-off, runs/closure.rst). Its whole sign-off
-(build/signoff/full, recorded in runs/signoff.csv) gave SIGNOFF OPEN: 29
-checks passed, and electrical stays open on 21 pins of one net group in stage
-0 at up to 0.704 ns of slew against 0.64 ns. Setup is met by 0.311 ns at the
-slow corner and hold by 0.028 ns at the fast corner, drc and lvs are clean,
-and the static drop is 0.135%.
+The base is signed off. Its database is the fourth rebuild from an empty
+build folder (Closure of the base, section Fourth rebuild and its whole
+sign-off, runs/closure.rst), taken through the base flow's last stage, the
+slew repair on extracted parasitics (Slew repair on extracted parasitics,
+runs/slew_repair.rst), and the stock final report and GDS. Its release
+sign-off (``signoff run signoff/beluga_cfr.toml -j 3 --release``,
+build/signoff/base_release) gave SIGNOFF PASS with 31 checks passed and an
+empty pending list. Setup is met by 0.309 ns at the slow corner and hold by
+0.028 ns at the fast corner, no pin is over its slew, capacitance or fanout
+limit, drc (without the kit's extra rules, which a release run of this size
+leaves out) and lvs are clean, and the static drop is 0.132%.
 
 ``make eco`` copies the base's final database and its corner SPEF files as
 round 0 and times it at 6.9444 ns. Each of the ``ECO_ROUNDS`` rounds that
@@ -71,15 +74,21 @@ unchanged, and no register or clock cell added. The ECO's sign-off
 configuration keeps a frozen table on the base database for logic, clock
 tree, ports, pins, pin order, outline and the TopMetal1 and TopVia1 layers.
 
-Two ECO rounds ran on the rebuilt base (144 MHz ECO rounds,
-runs/eco_rounds.rst). The base already met 6.9444 ns by the flow's corner
-extraction (setup +0.021 ns at the slow corner, hold +0.080 and +0.028 ns at
-the slow and fast corners), and the rounds resized 2 cells. ``make
-eco-changes`` counts 2 of 204,060 standard cells changed against the base,
-with the SRAMs and the Metal5 grid unchanged. The rounds were not proved
-equivalent to the frozen netlist, and the ECO database's whole sign-off has
-not been run. The installed OpenROAD cannot move cells for timing on the
-routed database, so a round that needs timing moves is not yet possible.
+Two ECO rounds ran on the slew-repaired base (144 MHz ECO rounds,
+runs/eco_rounds.rst). The base already meets 6.9444 ns by the flow's corner
+extraction (setup +0.020 ns at the slow corner, hold +0.080 and +0.028 ns at
+the slow and fast corners), so the rounds found nothing to repair, and the
+slew repair after them found no net within 5% of its limit. ``make
+eco-changes`` counts 0 of 204,078 standard cells changed against the base,
+with the SRAMs and the Metal5 grid unchanged: the ECO database carries the
+base's netlist and placement, timed for 144 MHz. Its whole sign-off
+(``signoff run signoff/beluga_cfr_eco.toml -j 3 --record``,
+build/signoff/eco_full) gave SIGNOFF PASS with 31 checks passed: setup
++0.020 ns at the slow corner at 6.9444 ns, hold +0.028 ns at the fast corner,
+equiv and frozen against the base, drc with the kit's extra rules and no
+marker, 282.9 mW on the workload at 144 MHz and 0.137% of static drop. The
+installed OpenROAD cannot move cells for timing on the routed database, so a
+round that needs timing moves is not yet possible; none was needed.
 
 Hand-off views
 --------------
@@ -88,11 +97,10 @@ Hand-off views
 ``make handoff-eco`` those of one (``flow/handoff.mk``). They go to
 ``build/handoff/base/`` and ``build/handoff/eco/``. The targets only read the
 databases and stop if one is missing. Each view is written again on every
-run. The base's views were built on the rebuilt base (``make handoff-base
-HANDOFF_JOBS=2``, about two minutes), and the ECO database's with ``make
-handoff-eco HANDOFF_JOBS=2`` (8 minutes). The ECO database's models compare
-with its flat timing as the base's do, within 0.001 ns of the base's figures,
-and its written SDC carries the 6.9444 ns period.
+run. The views of both databases were built on the slew-repaired base and
+its ECO database (``make handoff HANDOFF_JOBS=2``, about 13 minutes beside a
+sign-off run). The ECO database's models compare with its flat timing as the
+base's do, and its written SDC carries the 6.9444 ns period.
 
 .. list-table::
    :header-rows: 1
@@ -438,7 +446,7 @@ At the typical corner the same run recorded only the repaired database after
 its 7.2338 ns repair: sample_clk 1.888 / 2.021 / 2.201 ns with 0.313 ns of skew
 and a 0.364 ns SRAM lead, and 0.022 ns of hclk skew.
 
-For the rebuilt base, the comparison report ``compare/compare_<corner>.rpt``
+For the slew-repaired base, the comparison report ``compare/compare_<corner>.rpt``
 gives the mean register clock arrival of each clock, midway between early and
 late and with an ideal transition at the clock pin, which is the point the
 port budgets count from:
@@ -450,8 +458,8 @@ port budgets count from:
      - sample_clk (ns)
      - hclk (ns)
    * - slow
-     - 2.786
-     - 0.351
+     - 2.787
+     - 0.350
    * - typ
      - 1.808
      - 0.227
@@ -460,12 +468,12 @@ port budgets count from:
      - 0.160
 
 ``make clock-tree-check`` on the same database, with the buf_4 driver at the
-clock pins, read sample_clk at 2.945 / 3.136 / 3.351 ns (least, mean, most)
-with 0.406 ns of skew and a 0.582 ns SRAM lead at the slow corner, 1.884 /
-2.012 / 2.183 ns (skew 0.299 ns) at the typical and 1.315 / 1.406 / 1.546 ns
-(skew 0.231 ns) at the fast corner, and hclk at 0.443, 0.283 and 0.194 ns mean
+clock pins, read sample_clk at 2.946 / 3.137 / 3.351 ns (least, mean, most)
+with 0.405 ns of skew and a 0.582 ns SRAM lead at the slow corner, 1.885 /
+2.012 / 2.183 ns (skew 0.298 ns) at the typical and 1.316 / 1.406 / 1.546 ns
+(skew 0.229 ns) at the fast corner, and hclk at 0.443, 0.283 and 0.194 ns mean
 with at most 0.011 ns of skew. On the ECO database the comparison reads
-sample_clk at 2.787 ns and hclk at 0.351 ns at the slow corner.
+sample_clk at 2.787 ns at the slow corner and 1.281 ns at the fast one.
 
 Resets
 ------
@@ -658,9 +666,9 @@ block's feed points.
      - Source
    * - Static drop of the block, ideal supplies at the 141 TopMetal1 pin
        shapes of each rail
-     - 0.131% on VDD (1.57 mV), 0.135% on VSS (1.61 mV)
-     - whole sign-off of the rebuilt base, ir check (build/signoff/full,
-       runs/signoff.csv)
+     - 0.131% on VDD (1.57 mV), 0.132% on VSS (1.58 mV)
+     - release sign-off of the slew-repaired base, ir check
+       (build/signoff/base_release)
    * - Power on the workload at 7.2338 ns, typical corner
      - 271.8 mW
      - same run, power check
@@ -689,20 +697,21 @@ them add, so we share the limit between the two levels:
      - the chip's supply to every TopMetal2 crossing over the block, with the
        block at its full power
 
-The block's share rests on the 0.135% that sign-off measured on the rebuilt
-base with the supply at every TopMetal1 pin shape, plus the strap drop between
+The block's share rests on the 0.132% that sign-off measured on the
+slew-repaired base with the supply at every TopMetal1 pin shape, plus the strap drop between
 feed points. The floorplan estimate puts that drop under 0.1 mV at 100 mW. It
 grows with the current, so at the measured 271.8 mW it stays under 0.3 mV, and
 the block's drop under about 1.9 mV (0.16%). The rest of the 0.5% is kept for
-the ECO database, whose drop has not been analysed, and for the 144 MHz
-clock.
+the 144 MHz clock, at which the ECO database's drop read 0.137%.
 
 Not measured: the block's drop with its supply only at the TopMetal2
 crossings has not been analysed. The flow's own analysis read 4.98% with a
 source model whose feed points were not examined, which shows that the figure
 depends strongly on where the supply enters. The split above holds only once
 the block's drop has been analysed with sources at the chip's real crossings.
-Power at 144 MHz has not been measured.
+Power at 144 MHz is 282.9 mW on the workload at the typical corner (whole
+sign-off of the ECO database, build/signoff/eco_full), and its static drop
+0.136% on VDD and 0.137% on VSS.
 
 Choosing a database
 -------------------
@@ -721,17 +730,15 @@ therefore fits the same place in the chip's floorplan, grid and test program.
 * Take every view of one database as one set (GDS, netlists, SPEF, Liberty,
   SDC) and never mix the two.
 
-Neither database is signed off (see below).
+The base is signed off; the ECO database's state is given under Databases.
 
 Open items
 ----------
 
-* **Slew** (pending). 21 pins in stage 0, lane 1 at up to 0.704 ns against
-  the SDC's 0.64 ns at the slow corner, in both modes. A sg13g2_nand2_2
-  drives 140 fF over about 180 um of routed wire, and the repairs after
-  routing judge a resized driver by a placement estimate of its net.
-* **144 MHz ECO.** The ECO database's whole sign-off and the equivalence of
-  its rounds have not been run.
+* **144 MHz ECO.** Signed off with 0.020 ns of setup slack at the slow
+  corner, the least margin of any item in either database. Its wires differ
+  from the base's on about 58 nets, which the rounds' detailed routing
+  rewrote (runs/eco_rounds.rst).
 * **Realignment.** After a misplaced ``in_symbol`` or ``in_frame`` the output
   differs from the specification until the next ``in_frame`` (Surviving
   mutants, section Open: realignment, runs/mutants.rst). The system should
@@ -741,8 +748,10 @@ Open items
   setup and hold up to 0.26 ns optimistic at the slow corner.
 * **Surviving mutants** 13, 15 and 107 change nothing that the specification
   promises (Surviving mutants, runs/mutants.rst).
-* **rtl.** 9 of 20,452 register next states rest on 20,000 random cycles
-  rather than a proof.
+* **rtl.** 78 of 19,740 register next states of the base rest on 20,000
+  random cycles in 64 runs rather than on a proof.
+* **DRC extra rules.** The base's release sign-off leaves out the kit's extra
+  rules at this size; they have not been run on the repaired base.
 * **Not provided or not measured.** The drop with the supply at the chip's
-  feed points, power at 144 MHz, a Liberty model of shift mode, the delay of
+  feed points, a Liberty model of shift mode, the delay of
   scan_en, scan fault coverage, and any memory test of the SRAMs.

@@ -143,3 +143,31 @@ standard cells in 204,060 instances and 341,655 um2 of SRAMs), clock trees at
 all three corners, and the flow's timing report at 7.2338 ns (setup +0.311 ns,
 hold +0.080 ns at the slow corner; hold +0.028 ns at the fast corner; no
 endpoint within the 0.29 ns that the ECO removes).
+
+Slew repair and the release sign-off
+------------------------------------
+
+The whole sign-off of the fourth rebuild (build/signoff/full, recorded in
+runs/signoff.csv) was SIGNOFF OPEN on one class, electrical slew: 21 pins at
+up to 0.704 ns against 0.64 ns. Its cause and fix are in Slew repair on
+extracted parasitics (runs/slew_repair.rst): a new last stage of the base
+flow judges every net by the extraction of its route. On the fourth
+rebuild's post-route repair output it took an extraction (1 min), one pass
+(17 min: 17 drivers resized, 18 buffers added, 95 nets routed again) and a
+counting pass with its extraction (3 min), about 21 minutes that the fourth
+rebuild's 158 did not have, so the base flow from an empty build folder is now
+about 179 minutes at 8 threads by these stage times (the final report and GDS
+took 13 min, as before). That sum is an estimate: ``make signoff`` has not been run from an
+empty build folder as one command with this stage.
+
+``signoff run signoff/beluga_cfr.toml -j 3 --release`` on that database
+(commit 527daf5, build/signoff/base_release, 58 min) gave **SIGNOFF PASS**:
+31 checks passed with an empty pending list, frozen, rebuilt and levels had
+nothing to judge, and record found all 17 figures within 2% of the fourth
+rebuild's runs/signoff.csv, so the file was not written again. Setup +0.309
+ns (slow), hold +0.028 ns (fast), shift setup +5.30 ns, worst slew 0.607 ns,
+power 271.8 mW, drop 0.131% / 0.132%, lvs 12 of 12, drc with 590 rules and no
+marker. A release run of over 10,000 cells leaves out the kit's extra DRC
+rules (its note); those ran to the end with 0 markers on the fourth rebuild
+(runs/drc_runtime.rst). The project's own scripts passed on the same database
+(runs/slew_repair.rst, section The repaired base).

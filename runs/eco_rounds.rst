@@ -1,6 +1,79 @@
 144 MHz ECO rounds
 ==================
 
+Rounds on the slew-repaired base
+--------------------------------
+
+The rounds ran again on the base after its slew repair on extracted
+parasitics (runs/slew_repair.rst; base flow of commit 7eb4990), with ``make eco
+-o .../base/6_final.odb NUM_CORES=8`` on commit 395c7fc (the ECO's last step
+now runs the same slew repair; log build/eco.log, 54 min with a whole sign-off beside it). Round 0 is the base
+itself, extracted at each corner and timed at 6.9444 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Setup WNS / TNS, slow (ns)
+     - Hold slow / fast (ns)
+     - Cells changed in the round / in all
+     - Equivalence
+     - Commit and command
+   * - 0 (the base)
+     - +0.020 / 0.000
+     - +0.080 / +0.028
+     - 0 / 0
+     - the base's own (equiv in its release sign-off, build/signoff/base_release)
+     - 395c7fc, ``make eco NUM_CORES=8``
+   * - 1
+     - +0.020 / 0.000
+     - +0.080 / +0.028
+     - 0 / 0 (no setup or hold miss to repair, no slew violation)
+     - the round changed no cell; the ECO database's equiv passed, 6 of 6 (build/signoff/eco_full)
+     - 395c7fc, the same command
+   * - 2
+     - +0.020 / 0.000
+     - +0.080 / +0.028
+     - 0 / 0
+     - as round 1
+     - 395c7fc, the same command
+   * - slew repair, pass 1 (count only)
+     - n/a
+     - n/a
+     - 0 nets within 5% of a slew limit
+     - n/a
+     - 395c7fc, the same command
+
+``make eco-changes`` read 0 of 204,078 standard cells changed against the
+base (0.00%, limit 4%), the 6 SRAMs in place and the 64,083 Metal5 grid
+shapes unchanged. The 144 MHz database is therefore the base's own netlist
+and placement, timed at 6.9444 ns; each round routed again only the nets it
+touched, which were none. The wires are not quite the base's: the DEF files
+of the two databases differ in 97 places, on the wires of about 58 nets
+(clock nets behind the code limiter's clock gates among them), mostly in
+TAPER marks and short segments that the rounds' detailed routing rewrote with
+no net destroyed (``diff`` of base/6_final.def and eco/6_final.def with
+dates left out). The base reaches 144 MHz because its repairs work
+with a 0.29 ns setup margin before routing and 0.05 ns after it
+(SETUP_SLACK_MARGIN and POST_ROUTE_SETUP_MARGIN in flow/config.mk), and the slew repair moved the slow corner's
+setup at 6.9444 ns from +0.021 to +0.020 ns.
+
+The ECO database's whole sign-off, ``signoff run signoff/beluga_cfr_eco.toml
+-j 3 --record`` on commit a2fcd6e (build/signoff/eco_full, 2 h 37 min beside
+other runs), gave **SIGNOFF PASS**: 31 checks passed, and rebuilt, levels and
+record had nothing to judge (its 15 figures were written to
+runs/signoff.csv). Slack 36 of 36 at 6.9444 ns in func (setup +0.020 ns at the
+slow corner, on u_stage1/u_delay_line.u_sram.read_data[19] to
+u_stage1/u_combine.out_i[14]; hold +0.028 ns at the fast corner), equiv 6 of 6
+against the base's synthesized netlist (19,319 registers), rtl 7 of 7 (9 of
+19,460 next states on random cycles), frozen 8 of 8 against the base, drc 862
+rules with the kit's extra rules and no marker, electrical with no pin over a
+limit (worst slew 0.607 ns), power 282.9 mW on the workload, drop 0.136% /
+0.137%.
+
+Rounds on the fourth rebuild, before the slew repair
+----------------------------------------------------
+
 The rounds run on a copy of the rebuilt base's final database (commit
 81f36d3, built by ``make finish NUM_CORES=8`` from an empty build folder),
 with ``make eco NUM_CORES=8`` and the flow scripts of the commit named in each
@@ -8,7 +81,7 @@ row. Round 0 is the base itself, extracted at each corner and timed at
 6.9444 ns.
 
 Round table
------------
+~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1

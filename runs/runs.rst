@@ -169,3 +169,25 @@ detailed router's violation count.
      - 0
      - 2 cells resized
      - eco_rounds.rst
+   * - slew repair on extracted parasitics on the fourth rebuild's repaired
+       database (``flow/slew_repair.tcl``, 7eb4990, 8 threads), then final
+       report and GDS
+     - base/6_final with GDS
+     - +0.309 (flow); +0.309 (release sign-off, build/signoff/base_release)
+     - 0.000
+     - +0.080 slow, +0.028 fast (flow and sign-off)
+     - 95 nets routed again
+     - 0; sign-off drc no marker (extra rules: see README)
+     - 3,016,747 cells in 204,078 instances, 53.90%; 17 resized, 18 buffers
+       added
+     - slew_repair.rst
+   * - 144 MHz ECO rounds 1 and 2 on the slew-repaired base (``make eco``,
+       395c7fc)
+     - eco/6_final with GDS
+     - +0.020 at 6.9444 (flow, slow corner)
+     - 0.000
+     - +0.080 slow, +0.028 fast (flow)
+     - 0 nets routed again
+     - 0
+     - 0 cells changed
+     - eco_rounds.rst
