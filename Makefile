@@ -3,8 +3,13 @@ include flow/handoff.mk
 
 SIGNOFF_CONFIG = signoff/beluga_cfr.toml
 ECO_SIGNOFF_CONFIG = signoff/beluga_cfr_eco.toml
-# Each whole sign-off run held up to 14 GB; two run side by side on the 48 GB machine.
+# A whole sign-off run's own process held about 15 GB, and its DRC jobs up to 15 GB more. Two ran
+# side by side at -j 3 on the 48 GB machine, with 13 to 20 GB left (the release run of the base and
+# the whole run of the ECO database, with the flow's ECO rounds and project scripts beside them).
 SIGNOFF_CORES ?= 3
+# make signoff runs the release bars. A release run of this size leaves out the kit's extra DRC
+# rules; SIGNOFF_ARGS= runs the plain whole runs, which include them.
+SIGNOFF_ARGS ?= --release
 
 .PHONY: ci model-check function early-place four-state signoff base-signoff eco-signoff signoff-record
 
@@ -46,7 +51,7 @@ eco-signoff: eco
 	signoff run $(ECO_SIGNOFF_CONFIG) --out build/signoff/eco -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
 signoff-record: finish
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full -j $(SIGNOFF_CORES) --record $(SIGNOFF_ARGS)
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full -j $(SIGNOFF_CORES) --record
 
 # CONTINUOUS INTEGRATION
 ci: model-check function place floorplan-check early-place

@@ -71,6 +71,15 @@ rules with the kit's extra rules and no marker, electrical with no pin over a
 limit (worst slew 0.607 ns), power 282.9 mW on the workload, drop 0.136% /
 0.137%.
 
+The project's scripts on the ECO database (``make CHECKED=eco scan-check
+utilization-check clock-tree-check timing-report NUM_CORES=2``, log
+build/project_checks_eco.log) passed: scan shift through all 8 chains (19,319
+flops), utilization 53.90%, clock trees at all three corners (sample_clk skew
+0.408 ns and SRAM lead 0.582 ns at the slow corner). Its timing report runs at
+the base period, 7.2338 ns, since that target does not take the ECO's period
+(setup +0.310 ns, hold +0.080 / +0.028 ns); the 6.9444 ns figures are the
+rounds' reports and the sign-off's above.
+
 Rounds on the fourth rebuild, before the slew repair
 ----------------------------------------------------
 

@@ -12,11 +12,12 @@ by a timing ECO on the routed database.
 
 ![Routed layout](doc/images/beluga_cfr_routed.png)
 
-Routed GDS of the signed-off base (`make routed-picture`, `flow/gds_picture.py`):
-Metal1 rails, Metal2 to Metal5 signal routing and the TopMetal1 supply straps
-in the kit's layer colours. The six SRAMs are the blocks on the north and south
-edges (coefficient and chip buffers) and the two upright delay lines. The placed
-picture of the same design, coloured by unit, is
+Routed GDS of the 144 MHz ECO database (`make routed-picture CHECKED=eco`,
+`flow/gds_picture.py`), which carries the signed-off base's cells and
+placement: Metal1 rails, Metal2 to Metal5 signal routing and the TopMetal1
+supply straps in the kit's layer colours. The six SRAMs are the blocks on the
+north and south edges (coefficient and chip buffers) and the two upright delay
+lines. The placed picture of the same design, coloured by unit, is
 [doc/images/beluga_cfr_placed.png](doc/images/beluga_cfr_placed.png).
 
 ## Status
@@ -52,12 +53,16 @@ Not measured in that run, or open:
   levels and record had nothing to judge. The base already meets 6.9444 ns
   (setup +0.020 ns at the slow corner), so the ECO rounds changed no cell
   (`make eco-changes`: 0 of 204,078, limit 4%); its equiv and frozen checks
-  passed against the base (runs/eco_rounds.rst). Its release run
-  (`--release`, build/signoff/eco_release) ECO_RELEASE.
+  passed against the base (runs/eco_rounds.rst).
 - `make signoff` has not been run from an empty build folder as one command
   with the slew repair in it; the flow build took 158 minutes (fourth rebuild)
   and the slew repair adds about 21 minutes (runs/closure.rst, section Slew repair and the release sign-off), and a release sign-off of
   the base 58 minutes.
+- **No release 1.0 yet.** A release is `make signoff` from an empty build
+  folder on its final commit, with both whole runs as `--release` runs (now
+  the default of `make signoff`); that run, about 3 hours of flow and ECO and
+  then the two sign-offs side by side, has not been made, so no release tag
+  exists.
 - **Realignment**: after a misplaced `in_symbol` or `in_frame`, the RTL
   differs from the reference model outside the region that the specification
   leaves undefined, until the next `in_frame` (the code generators step per
@@ -128,7 +133,7 @@ check and `signoff --early` on the placed database. Other targets:
 | `make utilization-check` | utilization of the routed database against the 54% ceiling |
 | `make clock-tree-check` | insertion delay and skew of both clocks at the slow, typical and fast corners, routed |
 | `make timing-report` | setup and hold at both corners, the ECO's size estimate, hold buffers |
-| `make signoff` | every stage from synthesis to GDS, the project's own scripts, then the whole `signoff run` |
+| `make signoff` | every stage from synthesis to GDS of both databases, the project's own scripts, then both whole `signoff run`s with `--release` (`SIGNOFF_ARGS=` for plain runs, which include the kit's extra DRC rules) |
 | `make signoff-record` | the whole `signoff run` with `--record` on the built results |
 
 `NUM_CORES` sets the flow's threads (placement runs repeat exactly at a fixed
