@@ -40,7 +40,7 @@ cells that the timing ECO resizes, adds or moves.
      - ``make eco``, from the base's routed database
      - ``build/flow/results/ihp-sg13g2/beluga_cfr/eco/``
      - ``signoff/beluga_cfr_eco.toml``
-     - built to GDS (0 cells changed); signed off (SIGNOFF PASS, whole run)
+     - built to GDS (0 cells changed); signed off (SIGNOFF PASS, whole run and release run)
 
 The base is signed off. Its database is the fourth rebuild from an empty
 build folder (Closure of the base, section Fourth rebuild and its whole

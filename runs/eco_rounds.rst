@@ -71,6 +71,12 @@ rules with the kit's extra rules and no marker, electrical with no pin over a
 limit (worst slew 0.607 ns), power 282.9 mW on the workload, drop 0.136% /
 0.137%.
 
+Its release run, ``signoff run signoff/beluga_cfr_eco.toml -j 3 --release`` on
+commit 37497ae (build/signoff/eco_release, 72 min), also gave **SIGNOFF PASS**:
+32 checks passed, among them record (17 of 17 figures within 2% of the whole
+run's), and rebuilt and levels had nothing to judge. A release run of this
+size leaves out the kit's extra DRC rules, which the whole run above ran.
+
 The project's scripts on the ECO database (``make CHECKED=eco scan-check
 utilization-check clock-tree-check timing-report NUM_CORES=2``, log
 build/project_checks_eco.log) passed: scan shift through all 8 chains (19,319

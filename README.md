@@ -53,7 +53,11 @@ Not measured in that run, or open:
   levels and record had nothing to judge. The base already meets 6.9444 ns
   (setup +0.020 ns at the slow corner), so the ECO rounds changed no cell
   (`make eco-changes`: 0 of 204,078, limit 4%); its equiv and frozen checks
-  passed against the base (runs/eco_rounds.rst).
+  passed against the base (runs/eco_rounds.rst). Its release run,
+  `signoff run signoff/beluga_cfr_eco.toml -j 3 --release` on commit 37497ae
+  (build/signoff/eco_release, 72 minutes), also gave SIGNOFF PASS: 32 checks,
+  record 17 of 17 within 2% of the whole run's figures, rebuilt and levels
+  with nothing to judge.
 - `make signoff` has not been run from an empty build folder as one command
   with the slew repair in it; the flow build took 158 minutes (fourth rebuild)
   and the slew repair adds about 21 minutes (runs/closure.rst, section Slew repair and the release sign-off), and a release sign-off of
