@@ -98,8 +98,8 @@ Hand-off views
 ``build/handoff/base/`` and ``build/handoff/eco/``. The targets only read the
 databases and stop if one is missing. Each view is written again on every
 run. The views of both databases were built on the slew-repaired base and
-its ECO database (``make handoff HANDOFF_JOBS=2``, about 13 minutes beside a
-sign-off run). The ECO database's models compare with its flat timing as the
+its ECO database (``make handoff HANDOFF_JOBS=2``, 25 minutes beside the
+flow). The ECO database's models compare with its flat timing as the
 base's do, and its written SDC carries the 6.9444 ns period.
 
 .. list-table::
@@ -115,7 +115,13 @@ base's do, and its written SDC carries the 6.9444 ns period.
    * - ``lib/beluga_cfr_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - timing model of functional mode at each corner, from the routed
        database with that corner's SPEF, written without driving cells and
-       loads, so the chip times its own drivers and loads
+       loads, so the chip times its own drivers and loads. The block's 5%
+       derate is folded into every setup and hold arc (below); the model as
+       ``write_timing_model`` wrote it stays in
+       ``work/beluga_cfr_<corner>_raw.lib``
+   * - ``compare/flat_<corner>.txt``, ``compare/flat_noderate_<corner>.txt``
+     - the arcs of flat timing of the routed block at each corner, with the
+       functional SDC's derate and without it
    * - ``compare/compare_slow.rpt``, ``_typ.rpt``, ``_fast.rpt``
      - every arc of the model against flat timing of the routed block at the
        same corner (setup, hold, clock to output, combinational), with the
@@ -143,6 +149,10 @@ base's do, and its written SDC carries the 6.9444 ns period.
      - scan chain order, one flop a line (chain, index from scan_in,
        instance, clock). Both databases hand over the base's order, since
        the ECO adds no register.
+   * - ``scan/scan_en_timing_slow.rpt``, ``_fast.rpt``
+     - the window in which the tester may switch scan_en, which neither
+       mode's SDC times (section Test modes and scan chains), with the shift
+       SDC that it was timed with
    * - ``eco/`` (ECO database only)
      - ``flow/eco.tcl``, ``flow/eco_report.tcl``, ``flow/extract_corners.tcl``
        and ``flow/corner_parasitics.tcl``, each round's report
@@ -161,9 +171,24 @@ the written copies in ``sdc/``, which need neither, and whose ECO copies carry
 they serve for timing the block's netlist with its SPEF. At the chip, the
 Liberty model carries the block's timing. No model of shift mode is written.
 
-The comparison of each model with flat timing of the routed base, at the same
-corner and with the same constraints, gave these differences, model minus
-flat (``compare/compare_<corner>.rpt``):
+``write_timing_model`` leaves the SDC's 5% early and late derate out of the
+setup and hold arcs that it writes, though its clock-to-output arcs carry it.
+So each view step measures flat timing of the routed block at the model's
+corner twice, with the functional SDC as it stands and with its four
+``set_timing_derate`` lines removed, and ``flow/handoff_derate.py`` adds the
+difference of the two, the derate's own share, to the rise and fall
+constraint of that port's setup or hold arc. The share ranges over +0.027 to
++0.261 ns at the slow corner, +0.018 to +0.166 ns at the typical and +0.012 to
++0.112 ns at the fast (``logs/derate_<corner>.log``), and it makes every
+setup and hold arc larger, that is, more pessimistic. The arcs are scalar,
+since the SDC for the views has no driving cell, so one figure an arc is the
+whole correction.
+
+The comparison of each written model with flat timing of the routed
+database, at the same corner and with the derate, gave these differences,
+model minus flat (``compare/compare_<corner>.rpt``; ``make handoff
+HANDOFF_JOBS=2`` on the repaired base and its ECO database, 25 minutes, the
+same figures for both):
 
 .. list-table::
    :header-rows: 1
@@ -175,27 +200,27 @@ flat (``compare/compare_<corner>.rpt``):
      - fast (ns)
    * - setup
      - 96
-     - -0.261 to -0.030
-     - -0.166 to -0.019
-     - -0.112 to -0.013
+     - 0.000
+     - 0.000
+     - 0.000
    * - hold
      - 95
-     - -0.219 to -0.027
-     - -0.138 to -0.018
-     - -0.095 to -0.012
+     - 0.000
+     - 0.000
+     - 0.000
    * - clock to output, late and early
      - 69 each
      - -0.002 to 0.000
      - -0.002 to 0.000
      - -0.002 to 0.000
 
-The model reads setup and hold smaller than the flat block because it does
-not carry the block's own 5% early and late derate on its internal clock and
-data paths. With the derate left out of both sides the fast corner's setup
-and hold agree within 0.000 ns (a trial run of the same scripts). So the
-chip must either time the block flat from its netlist and SPEF, or add the
-block's internal derate to the model's setup and hold arcs: up to 0.26 ns at
-the slow corner. The ports without an arc are htrans[0], which the slave does
+Since the share is flat timing with the derate minus flat timing without it,
+a setup or hold difference of 0.000 says that the raw model equals flat timing
+without the derate, which is what the comparison tests independently of the
+fold. Before the fold the raw models read setup up to 0.261 ns and hold up to
+0.219 ns smaller than flat timing at the slow corner. The chip can time the
+block from the model, or flat from its netlist and SPEF with the same result.
+The ports without an arc are htrans[0], which the slave does
 not read, scan_en and test_mode, which are held at 0 in functional mode, and
 scan_out[7:0], which that hold ties low.
 
@@ -568,22 +593,21 @@ functional path at a far lower rate (specification, Scan test).
      - In
      - Out
      - Clock
-     - Flops (first routed base)
+     - Flops (repaired base)
    * - 0 to 6
      - scan_in[0] to scan_in[6]
      - scan_out[0] to scan_out[6]
      - sample_clk
-     - 2,730 or 2,731 each, 19,112 in all
+     - 2,746 in chain 0 and 2,745 in each other, 19,216 in all
    * - 7
      - scan_in[7]
      - scan_out[7]
      - hclk
      - 103
 
-The chain lengths are those of ``make floorplan-check`` and ``make
-scan-check`` on the first routed base, as the README gives them. The rebuilt
-base has its own lengths in its chain order file, and they have not been
-recorded.
+The chain lengths are counted in the chain order file that the hand-off
+copies, ``scan/beluga_cfr_scan_chains.txt``, which is the same for both
+databases.
 
 ``flow/scan_stitch.tcl`` stitches the chains after global placement. It cuts
 the sample_clk flops into seven sectors by their angle about the middle of the
@@ -595,10 +619,49 @@ in capture as in functional mode. Every scan pin has a sg13g2_buf_1 at the pin.
 
 The shift simulation passed through every chain of the rebuilt base's final
 netlist, 19,319 flops in eight chains (``make scan-check``; Closure of the
-base, section Fourth rebuild and its whole sign-off). Not measured:
+base, section Fourth rebuild and its whole sign-off).
 
-* scan_en is held constant in both modes, so its delay across the block when
-  it switches is not timed, and the chip's test timing must allow for it
+scan_en is held by case analysis in both modes' SDCs, so sign-off does not
+time it when the tester switches it between shift and capture. The hand-off
+report ``scan/scan_en_timing_<corner>.rpt`` (``flow/handoff_scan_en.tcl``)
+times it on the routed database with the shift SDC, scan_en freed and timed
+from the edge of each shift clock at its port with 0 ns of input delay. Its
+tree of 3,423 buffers reaches 18,851 + 365 sample_clk scan flops, 103 hclk
+scan flops, 64 clock gates and the eight scan_out gates, with a worst slew of
+0.590 ns at a load (slow). On both databases (``make handoff
+HANDOFF_JOBS=2``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - scan_en may change, after the clock's edge at its port
+     - Bound by
+   * - sample_clk
+     - slow
+     - from +1.760 ns to +27.121 ns
+     - hold at the scan flops' SCE; setup at scan_out (40 ns budget, 10 ns
+       output delay)
+   * - sample_clk
+     - fast
+     - from +0.952 ns to +28.364 ns
+     - the same
+   * - hclk
+     - slow
+     - from -1.473 ns to +25.656 ns
+     - hold at the scan flops' SCE; setup at scan_out[7]
+   * - hclk
+     - fast
+     - from -0.505 ns to +27.623 ns
+     - the same
+
+So the tester switches scan_en between 1.8 ns and 25.6 ns after the shift
+clocks' edges at the ports, for instance in the middle of the 40 ns cycle.
+An edge of scan_en at the clock edge itself breaks hold at the sample_clk
+scan flops by up to 1.76 ns, since scan_en's tree is shorter than the clock
+tree. Not measured:
+
 * no fault coverage has been computed, and with the clears held inactive the
   patterns cover no stuck-at fault of the reset network
 * the SRAMs are tested neither by scan nor by BIST (next section).
@@ -744,8 +807,10 @@ Open items
   mutants, section Open: realignment, runs/mutants.rst). The system should
   treat the output as unusable from a ``SYMBOL_ERR`` or ``FRAME_ERR`` event
   until the next frame has passed.
-* **Liberty models.** They leave out the block's own 5% derate, so they read
-  setup and hold up to 0.26 ns optimistic at the slow corner.
+* **Liberty models.** The block's 5% derate is added to each setup and hold
+  arc as one figure measured on flat timing (section Hand-off views). The
+  setup and hold arcs are scalar, written with no driving cell, so they do
+  not vary with the slew of the chip's driver at the port.
 * **Surviving mutants** 13, 15 and 107 change nothing that the specification
   promises (Surviving mutants, runs/mutants.rst).
 * **rtl.** 78 of 19,740 register next states of the base rest on 20,000
@@ -753,5 +818,6 @@ Open items
 * **DRC extra rules.** The base's release sign-off leaves out the kit's extra
   rules at this size; they have not been run on the repaired base.
 * **Not provided or not measured.** The drop with the supply at the chip's
-  feed points, a Liberty model of shift mode, the delay of
-  scan_en, scan fault coverage, and any memory test of the SRAMs.
+  feed points, a Liberty model of shift mode, scan fault coverage, and any
+  memory test of the SRAMs. scan_en is timed by a hand-off report, not by
+  sign-off (section Test modes and scan).

@@ -8,7 +8,10 @@ set out $::env(HANDOFF_OUT)
 set corner $::env(HANDOFF_CORNER)
 set sdc_file $::env(HANDOFF_SDC)
 set ::SAMPLE_PERIOD_NS [env_or HANDOFF_PERIOD_NS 7.2338]
-set flat_file $out/compare/flat_$corner.txt
+# HANDOFF_FLAT_TAG names a second flat measurement (noderate: the same SDC without its derate),
+# which writes only its figures.
+set flat_tag [env_or HANDOFF_FLAT_TAG ""]
+set flat_file $out/compare/flat[expr {$flat_tag eq "" ? "" : "_$flat_tag"}]_$corner.txt
 set model_file $out/lib/beluga_cfr_$corner.lib
 set top_file $out/compare/beluga_cfr_model_top.v
 
@@ -124,6 +127,13 @@ switch $step {
     }
     set figures [measure_arcs]
     if {![dict size $figures]} { error "no arc found on the flat block" }
+    if {$flat_tag ne ""} {
+      set file [open $flat_file w]
+      dict for {key time} $figures { puts $file [list {*}$key $time] }
+      close $file
+      puts "flat figures ($flat_tag): [dict size $figures], $flat_file"
+      exit 0
+    }
 
     # INSERTION DELAY
     # The mean clock arrival at the registers, from which the port budgets count.

@@ -47,7 +47,8 @@ switch $step {
     # TIMING MODEL
     # The SDC has no set_driving_cell: a driving cell on the clock ports would be counted into
     # every arc of the model, and the chip's own drivers are timed at the chip.
-    write_timing_model -library_name beluga_cfr_$corner -cell_name beluga_cfr $out/lib/beluga_cfr_$corner.lib
+    # The model as OpenSTA writes it, before the derate is folded into its setup and hold arcs.
+    write_timing_model -library_name beluga_cfr_$corner -cell_name beluga_cfr $out/work/beluga_cfr_${corner}_raw.lib
   }
 
   sdc {

@@ -62,6 +62,36 @@ that input and what the script reported.
      - the placement of commit f3bf9de: FAIL, -1.116 and -1.406 ns
        (runs/placement_gate.rst)
 
+Two scripts of the hand-off views (``make handoff``) stop on what they cannot
+read, and were run once on a bad input:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Does
+     - Bad input and result
+   * - ``flow/handoff_derate.py``
+     - adds the derate's share, flat timing with the derate minus flat timing
+       without it, to each setup and hold arc of a raw timing model; stops on
+       an unparsed line, an arc without both flat figures and a flat figure
+       without an arc
+     - the typical corner's files of the base with the line ``in_valid
+       sample_clk setup`` removed from the figures without derate: exit 1,
+       "no figure for in_valid sample_clk setup"; the raw model with every
+       ``related_pin`` of sample_clk renamed: exit 1, "no flat figures for
+       in_frame sample_clkx hold"
+   * - ``flow/handoff_scan_en.tcl``
+     - times scan_en with the shift SDC and scan_en's case analysis removed;
+       stops when that case analysis is not found and when no constrained
+       path leaves scan_en
+     - a copy of the shift SDC whose case analysis names ``scan_en_x``:
+       exit 1, "the case analysis of scan_en was not found"
+
+The comparison step (``flow/handoff_compare.tcl``) fails on a figure that
+either side lacks; with the derate fold its setup and hold differences read
+0.000 ns, which tests the raw model against flat timing without the derate.
+
 Two of these failing inputs stand in the sign-off configuration as
 ``[[fault]]`` entries (``tests/faults/``): the AHB-Lite slave's hreadyout
 reset to X must fail ``make four-state``, and the swapped chain must fail

@@ -80,9 +80,11 @@ Not measured in that run, or open:
   promises, so no bench test catches them (runs/mutants.rst).
 - **rtl**: 78 of 19,740 register next states rest on 20,000 random cycles in
   64 runs rather than on a proof (the check passes with that note).
-- The Liberty models read setup and hold up to 0.26 ns smaller than flat
-  timing at the slow corner, since they do not carry the block's 5% derate
-  (doc/integration.rst, Hand-off views).
+- The Liberty models carry the block's 5% derate on their setup and hold
+  arcs as one figure an arc, measured on flat timing with and without the
+  derate (doc/integration.rst, Hand-off views); scan_en is timed by a
+  hand-off report, not by sign-off (doc/integration.rst, Test modes and
+  scan).
 
 | Target (specification) | Measured | Run |
 |---|---|---|
@@ -107,7 +109,7 @@ Not measured in that run, or open:
 | Power on the workload at 7.2338 ns | 271.8 mW at the typical corner | release sign-off, build/signoff/base_release, power |
 | Scan: 8 chains, 7 on sample_clk within one flop | 7 x 2,745 or 2,746 sample_clk flops and 103 hclk flops; shift through every chain passes | `make floorplan-check`, `make scan-check`, runs/slew_repair.rst |
 | No unknown control output after reset | passes | `make four-state`, runs/slew_repair.rst |
-| Hand-off views of both databases | every view of both; each Liberty model against flat timing within 0.002 ns on clock-to-output, up to 0.26 ns optimistic on setup and hold at the slow corner (the block's derate) | `make handoff HANDOFF_JOBS=2` on the repaired base and its ECO database, doc/integration.rst |
+| Hand-off views of both databases | every view of both; each Liberty model against flat timing with the derate: setup and hold 0.000 ns, clock-to-output within 0.002 ns, at every corner; scan_en may change from +1.76 to +25.66 ns after the shift clocks' edges (slow) | `make handoff HANDOFF_JOBS=2` on the repaired base and its ECO database, doc/integration.rst |
 
 ## Building and testing
 
@@ -141,7 +143,7 @@ check and `signoff --early` on the placed database. Other targets:
 | `make signoff-record` | the whole `signoff run` with `--record` on the built results |
 
 `NUM_CORES` sets the flow's threads (placement runs repeat exactly at a fixed
-count; the figures below come from 8 threads to placement and 12 after), and
+count; the databases of the figures above were built at 8), and
 `SIGNOFF_CORES` the sign-off's parallel checks.
 
 Tools needed: the machine's `signoff` command (the project's sign-off),
