@@ -807,6 +807,12 @@ Open items
   mutants, section Open: realignment, runs/mutants.rst). The system should
   treat the output as unusable from a ``SYMBOL_ERR`` or ``FRAME_ERR`` event
   until the next frame has passed.
+* **Late first strobe.** After a sample-domain reset, unless the first
+  ``in_frame`` comes 7 modulo 8 samples after the reset's release, up to
+  about 150 outputs from that strobe on differ from the specification where
+  the input clips before it (Surviving mutants, section Open: a late first
+  strobe, runs/mutants.rst). The system can discard the first frame after a
+  reset.
 * **Liberty models.** The block's 5% derate is added to each setup and hold
   arc as one figure measured on flat timing (section Hand-off views). The
   setup and hold arcs are scalar, written with no driving cell, so they do

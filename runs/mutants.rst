@@ -125,7 +125,54 @@ error case that sets ``SYMBOL_ERR`` or ``FRAME_ERR``; until the fix lands, the
 output after one is not as the specification defines it up to the next
 ``in_frame``.
 
-One further difference was seen in a probe and not traced: with the first
-strobe after a sample-domain reset at sample 4, 5, 8 or 300 instead of 0, the
-first aligned symbol's outputs differ from the model by up to 451 LSB. Every
-committed case starts its strobes at sample 0, so no bench run sees it.
+Open: a late first strobe
+-------------------------
+
+A probe had found that with the first strobe after a sample-domain reset at
+sample 4, 5, 8 or 300 instead of 0, the first aligned symbol's outputs differ
+from the model (up to 451 LSB; that probe's stimulus was not kept). Its cause
+is the matched filter's chip grid again, with its origin set by reset. The
+sequencer steps ``filter_step_load`` and ``filter_position_load`` from reset,
+before any strobe (``cfr_stage_sequencer``, where both count from slot
+``FILTER_LAG``), and ``filter_aligned`` gates only the completion flag
+``filter_chip``, so the decimator sums chips centred at samples 7, 15, 23 and
+on before the first strobe. A first ``in_frame`` at sample t sets
+``filter_position`` to 0 and moves that grid unless t is 7 modulo 8, and the
+chips at t, t + 8 and t + 16 keep the samples before t with the old grid's
+taps. The Chips and Sequencer sections of the specification define those
+chips (chip k of a symbol starting at S is centred at S + 8k over the samples
+24 either side, and a first strobe after reset is no realignment), so the RTL
+is at fault and not the model.
+
+Probe cases, each the workload case with two carriers and the first
+``in_frame`` at sample t, ``in_symbol`` every 128 samples after it, on
+Verilator RTL with the sign-off bench's build flags, compared with the
+reference model output by output (a scratch copy of the bench and case
+generator, not part of the project):
+
+.. list-table::
+   :header-rows: 1
+
+   * - First strobe
+     - Outputs that differ from the model
+   * - t = 0, 7, 15; 4, 5, 8 with no clipping before t
+     - none
+   * - t = 300
+     - 300 to 340, up to 88 LSB
+   * - t = 4, 5, 8, 300 with the 24 samples before t scaled by 3 (clipping
+       forced before the strobe)
+     - from t to at most t + 156, up to 9,276 LSB (t = 8)
+   * - first ``in_symbol`` at 4 or 300 and ``in_frame`` one symbol later
+     - none (the first symbol is not corrected)
+
+A model of the RTL's two grids reproduced its chips bit for bit for t = 4 and
+300. The branch ``realign-fix`` gives the same outputs, since it changes
+neither grid. A remedy that gates ``filter_step_load`` until alignment also
+changes what the specification says of the samples before the first strobe,
+so it needs the specification, the model and a bench case with it; it was
+tried only on a scratch copy (the 8 committed bench runs and every probe case
+passed) and is not on main. Until it lands, the outputs of the first symbols
+after the first ``in_frame`` that follows a sample-domain reset, up to about
+150 samples, are not as the specification defines them unless that strobe
+falls at 7 modulo 8 samples after the reset's release. No bench run covers
+it: every committed case starts its strobes at sample 0.

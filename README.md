@@ -76,6 +76,13 @@ Not measured in that run, or open:
   16,529 um2 of synthesis area, against 0.10% of headroom under the 54%
   utilization ceiling (53.90%) and a frozen outline (runs/mutants.rst,
   section Open: realignment).
+- **Late first strobe**: after a sample-domain reset, the matched filter's
+  chip grid runs from the reset, and a first `in_frame` that is not 7 modulo
+  8 samples after it moves the grid, so up to about 150 outputs from that
+  strobe differ from the specification where the input clipped just before
+  it (probe: up to 9,276 LSB). The RTL is at fault; the fix needs the
+  specification, the model and a bench case, and is not made
+  (runs/mutants.rst, section Open: a late first strobe).
 - **Mutant survivors** 13, 15 and 107 change nothing that the specification
   promises, so no bench test catches them (runs/mutants.rst).
 - **rtl**: 78 of 19,740 register next states rest on 20,000 random cycles in
