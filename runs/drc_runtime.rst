@@ -158,3 +158,25 @@ minutes on this die, within the command's time-out. The drc row of
 ``signoff/pending`` is removed. The own check ``make drc-extra`` no longer
 stands in for the part. It stays in the Makefile, and it has still not been
 run to the end on the whole die.
+
+Drc alone on the slew-repaired base, at two cores
+-------------------------------------------------
+
+``signoff run signoff/beluga_cfr.toml --only drc --out build/signoff/base_drc
+-j 2`` on the slew-repaired base (started 07:05, ended 10:12 UTC) gave
+SIGNOFF FAIL on drc with one item in error: "klayout had not finished after
+180 minutes (patience = 3 triples every time-out)". The deck's front end
+(41 rule categories), wells (9) and back end (540) ran to the end with no
+marker, and the GDS matched the database (0 missing shapes, 0 cells
+differing). At two cores the command runs the kit's extra rules as one part,
+the whole ``sg13g2_maximal.drc`` flat in one thread (``extra.log.cmd``,
+13 GB), while at three cores, as in the whole runs above, it cuts them into
+the six parts extra0 to extra5, whose times add up to 15,363 s and of which
+the longest took 105 minutes. So the time-out is a matter of the run's core
+count on this die, not of the layout; the run was not repeated at three
+cores, because the release run of ``make signoff`` needed the memory
+beside it. The kit's extra rules have therefore still not been run on the
+slew-repaired base. They ran with no marker on the fourth rebuild (above) and
+on the 144 MHz ECO database, whose cells and placement are the repaired
+base's and whose wires differ on about 58 nets (runs/eco_rounds.rst); that
+is not a run of the base, and the item stays open.
