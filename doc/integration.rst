@@ -54,6 +54,12 @@ empty pending list. Setup is met by 0.309 ns at the slow corner and hold by
 limit, drc (without the kit's extra rules, which a release run of this size
 leaves out) and lvs are clean, and the static drop is 0.132%.
 
+Release 1.0 rebuilt both databases in one ``make signoff NUM_CORES=8`` from
+an empty build folder (Release 1.0, runs/release.rst): the base's netlists
+and DEF came out byte-identical to the database above, and both release
+sign-offs of that run gave SIGNOFF PASS (base 31 checks, 144 MHz database 32
+checks). The hand-off views were built from that build.
+
 ``make eco`` copies the base's final database and its corner SPEF files as
 round 0 and times it at 6.9444 ns. Each of the ``ECO_ROUNDS`` rounds that
 follow (two by default) runs ``flow/eco.tcl``:

@@ -191,3 +191,14 @@ detailed router's violation count.
      - 0
      - 0 cells changed
      - eco_rounds.rst
+   * - release 1.0: ``make signoff NUM_CORES=8`` from an empty build folder
+       (37f890d), base flow, ECO rounds, project scripts and both
+       ``--release`` sign-offs, 4 h 52 min
+     - base/6_final and eco/6_final with GDS; SIGNOFF PASS for both
+     - +0.309 (base), +0.020 at 6.9444 (ECO); sign-off, slow corner
+     - 0.000
+     - +0.080 slow, +0.028 fast (sign-off, both)
+     - 0 overflow
+     - 0; sign-off drc no marker (extra rules left out by the release runs)
+     - 3,016,747 cells in 204,078 instances, 53.90%; ECO 0 cells changed
+     - release.rst

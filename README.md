@@ -22,51 +22,51 @@ lines. The placed picture of the same design, coloured by unit, is
 
 ## Status
 
-**The 138.24 MHz base is signed off: SIGNOFF PASS.** `signoff run
-signoff/beluga_cfr.toml -j 3 --release` on commit 527daf5 (output
-build/signoff/base_release, 58 minutes) passed 31 checks with an empty
-pending list; frozen, rebuilt and levels had nothing to judge, and its record
-check found all 17 figures within 2% of runs/signoff.csv. The database is the
-fourth rebuild from an empty build folder (`make finish NUM_CORES=8`, RTL and
-flow of commit 0a6a316) taken through the base flow's new last stage, the
-slew repair on extracted parasitics (`flow/slew_repair.tcl`, commit 7eb4990,
-runs/slew_repair.rst), and the stock final report and GDS. That stage cleared
-the one class the whole sign-off of the fourth rebuild had left open (21 pins
-at up to 0.704 ns of slew against 0.64 ns): one pass resized 17 drivers and
-added 18 buffers, and the next found no net within 5% of its limit. The
-project's own scripts passed on the same database (runs/slew_repair.rst,
-section The repaired base).
+**Release 1.0 (tag v1.0): both databases signed off, SIGNOFF PASS.** One
+`make signoff NUM_CORES=8` from a clean clone of commit 37f890d with an empty
+build folder rebuilt the base from synthesis to GDS, took it to 144 MHz by the
+ECO rounds, ran the project's scripts on both databases and both whole
+sign-off runs as `--release` runs, in 4 h 52 min with exit 0
+(runs/release.rst, which gives every stage's time):
 
-Not measured in that run, or open:
-- The release run leaves out the kit's extra DRC rules at this size (its
-  note: "the kit's extra rules were not run: this is a release of over 10,000
-  cells"). They ran to the end with 0 markers on the fourth rebuild
-  (runs/drc_runtime.rst) and run in the ECO database's whole sign-off (below),
-  whose wires differ from the base's on about 58 nets. A drc-only run with
-  them on the repaired base was started and stopped after 10 minutes, because
-  beside the ECO's sign-off it risked running the machine out of memory; it
-  has not been run.
-- **144 MHz ECO database: SIGNOFF PASS** in its whole sign-off, `signoff run
-  signoff/beluga_cfr_eco.toml -j 3 --record` on commit a2fcd6e (output
-  build/signoff/eco_full, 2 h 37 min, figures recorded in runs/signoff.csv):
-  31 checks passed, drc with the kit's extra rules among them, and rebuilt,
-  levels and record had nothing to judge. The base already meets 6.9444 ns
-  (setup +0.020 ns at the slow corner), so the ECO rounds changed no cell
-  (`make eco-changes`: 0 of 204,078, limit 4%); its equiv and frozen checks
-  passed against the base (runs/eco_rounds.rst). Its release run,
-  `signoff run signoff/beluga_cfr_eco.toml -j 3 --release` on commit 37497ae
-  (build/signoff/eco_release, 72 minutes), also gave SIGNOFF PASS: 32 checks,
-  record 17 of 17 within 2% of the whole run's figures, rebuilt and levels
-  with nothing to judge.
-- `make signoff` has not been run from an empty build folder as one command
-  with the slew repair in it; the flow build took 158 minutes (fourth rebuild)
-  and the slew repair adds about 21 minutes (runs/closure.rst, section Slew repair and the release sign-off), and a release sign-off of
-  the base 58 minutes.
-- **No release 1.0 yet.** A release is `make signoff` from an empty build
-  folder on its final commit, with both whole runs as `--release` runs (now
-  the default of `make signoff`); that run, about 3 hours of flow and ECO and
-  then the two sign-offs side by side, has not been made, so no release tag
-  exists.
+- base, 138.24 MHz: `signoff run signoff/beluga_cfr.toml -j 3 --release`
+  (build/signoff/full of that run, 56 min): **SIGNOFF PASS beluga_cfr: 31
+  passed**; not applicable: frozen, rebuilt, levels; record 17 of 17;
+- 144 MHz ECO database: `signoff run signoff/beluga_cfr_eco.toml -j 3
+  --release` (build/signoff/eco of that run, 51 min): **SIGNOFF PASS
+  beluga_cfr_eco: 32 passed**; not applicable: rebuilt, levels; 0 of 204,078
+  cells changed (limit 4%).
+
+The figures in the table below come from that run unless the row names
+another. The run rebuilt the earlier signed-off base byte for byte (netlists
+and DEF). The release tag stands on a later commit that adds this record,
+the hand-off scripts' derate fold and scan_en report (commit 9f48d73), and
+documents; none of them is read by `make signoff`'s flow or sign-off runs
+(`git diff 37f890d v1.0` touches only `flow/handoff*`, `README.md`, `doc/`
+and `runs/`). `make handoff HANDOFF_JOBS=4` built every hand-off view of
+both databases on the release build with the scripts of the tag (15 min).
+
+### Release note, 1.0
+
+Contains: the RTL and its testbench, the reference model, the constraints by
+mode, the flow from synthesis to GDS with its post-route and slew repairs,
+the 144 MHz ECO rounds, the sign-off configurations of both databases, the
+project's own scripts, the hand-off views (`make handoff`) and the
+integration notes (doc/integration.rst). Signed off as above. Still open:
+
+- The kit's extra DRC rules, which a release run of this size leaves out,
+  ran with no marker on the fourth rebuild and on the 144 MHz ECO database
+  (whole run, build/signoff/eco_full), whose cells and placement are the
+  repaired base's; on the repaired base itself a drc-only run at two cores
+  timed out on the unsplit extra part (runs/drc_runtime.rst), so they have
+  not been run on it.
+- runs/signoff.csv holds the last plain runs' figures, since the command
+  does not record in a release run; both release runs matched it.
+- The ECO database meets 144 MHz with +0.020 ns of setup slack, the least
+  margin in either database; the ECO changed no cell. The installed
+  OpenROAD cannot move cells for timing on the routed database.
+- `make timing-report CHECKED=eco` times the ECO database at the base
+  period of 7.2338 ns, not 6.9444 ns; the sign-off run times it at 6.9444 ns.
 - **Realignment**: after a misplaced `in_symbol` or `in_frame`, the RTL
   differs from the reference model outside the region that the specification
   leaves undefined, until the next `in_frame` (the code generators step per
@@ -95,28 +95,28 @@ Not measured in that run, or open:
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Throughput, one sample every 4 cycles | 4 cycles a sample | release sign-off, build/signoff/base_release, bench |
-| Latency 512 samples | 512 samples | release sign-off, build/signoff/base_release, bench |
-| Bench runs on RTL | 8 of 8 runs, 12 of 12 items | release sign-off, build/signoff/base_release, bench |
-| Coverage at least 90% of lines and branches | 99.83% of lines (1,811 of 1,814), 99.46% of branches (925 of 930) | release sign-off, build/signoff/base_release, coverage |
-| Mutants at least 85% of 30 and 70% of 20 in control | 28 of 30 (93.3%), 19 of 20 (95%); survivors 13, 15, 107 (runs/mutants.rst) | release sign-off, build/signoff/base_release, mutants |
-| Gate-level simulation of the synthesized and final netlists | 16 of 16, from three random starts and all ones | release sign-off, build/signoff/base_release, gatesim |
-| Netlist against RTL, and final against synthesized netlist | rtl 7 of 7 (19,662 of 19,740 register next states proved, 78 on 20,000 random cycles in 64 runs); equiv 6 of 6 (19,319 registers) | release sign-off, build/signoff/base_release, rtl and equiv |
-| Cell count: about 146,000 logic cells (setting 292,000, check at most 438,000) | 165,650 logic cells, buffers and ties aside | release sign-off, build/signoff/base_release, size |
-| Utilization at most 54% | 53.90% (3,016,747 um2 of cells in 204,078 instances, 341,655 um2 of SRAMs) | `make utilization-check`, runs/slew_repair.rst |
-| Die area at most 6,350,000 um2 | 3550.08 x 1787.94 um, 6,347,330 um2 | release sign-off, build/signoff/base_release, goals |
-| Setup and hold at 7.2338 ns, func and shift, slow, typical and fast | func setup +0.309 ns (slow), hold +0.028 ns (fast); shift setup +5.30 ns, hold +0.028 ns; 36 of 36 items | release sign-off, build/signoff/base_release, slack |
-| 144 MHz (6.9444 ns) | ECO database: setup +0.020 ns (slow), hold +0.028 ns (fast), 36 of 36 slack items; 0 of 204,078 cells changed (limit 4%); power 282.9 mW on the workload at 6.944 ns; drop 0.136% / 0.137% | whole ECO sign-off, build/signoff/eco_full; `make eco-changes` |
-| Slew at most 0.64 ns data, SRAM pins at their Liberty limits; capacitance; fanout 8 | 0 pins over at every mode and corner; worst slew 0.607 ns (slow); worst SRAM output load 18.3 fF of 64; fanout at most 8 | release sign-off, build/signoff/base_release, electrical |
-| Clock tree: fanout at most 8, slew, port skew | 16 of 16 items; sample_clk skew 0.405 ns, SRAM lead 0.582 ns at the slow corner | release sign-off, build/signoff/base_release, clocks; `make clock-tree-check` |
-| Routing: no overflow, no violation, no antenna | 0 opens of 203,164 nets, 0 shorts, 0 rule violations, 0 antenna nets | release sign-off, build/signoff/base_release, routing and antenna |
-| DRC, the kit's deck with its extra rules | 590 rules, no marker (extra rules left out by the release run); extra rules not run on this database (see Status) | release sign-off, build/signoff/base_release, drc; build/signoff/base_drc |
-| LVS | 12 of 12 items (496,523 instances, 203,732 nets, 180 ports compared) | release sign-off, build/signoff/base_release, lvs |
-| IR drop at most 3% | 0.131% VDD, 0.132% VSS (static, ideal supplies at the 141 TopMetal1 pin shapes of each rail) | release sign-off, build/signoff/base_release, ir |
-| Power on the workload at 7.2338 ns | 271.8 mW at the typical corner | release sign-off, build/signoff/base_release, power |
-| Scan: 8 chains, 7 on sample_clk within one flop | 7 x 2,745 or 2,746 sample_clk flops and 103 hclk flops; shift through every chain passes | `make floorplan-check`, `make scan-check`, runs/slew_repair.rst |
-| No unknown control output after reset | passes | `make four-state`, runs/slew_repair.rst |
-| Hand-off views of both databases | every view of both; each Liberty model against flat timing with the derate: setup and hold 0.000 ns, clock-to-output within 0.002 ns, at every corner; scan_en may change from +1.76 to +25.66 ns after the shift clocks' edges (slow) | `make handoff HANDOFF_JOBS=2` on the repaired base and its ECO database, doc/integration.rst |
+| Throughput, one sample every 4 cycles | 4 cycles a sample | `make signoff` release run, base, build/signoff/full, bench |
+| Latency 512 samples | 512 samples | `make signoff` release run, base, build/signoff/full, bench |
+| Bench runs on RTL | 8 of 8 runs, 12 of 12 items | `make signoff` release run, base, build/signoff/full, bench |
+| Coverage at least 90% of lines and branches | 99.83% of lines (1,811 of 1,814), 99.46% of branches (925 of 930) | `make signoff` release run, base, build/signoff/full, coverage |
+| Mutants at least 85% of 30 and 70% of 20 in control | 28 of 30 (93.3%), 19 of 20 (95%); survivors 13, 15, 107 (runs/mutants.rst) | `make signoff` release run, base, build/signoff/full, mutants |
+| Gate-level simulation of the synthesized and final netlists | 16 of 16, from three random starts and all ones | `make signoff` release run, base, build/signoff/full, gatesim |
+| Netlist against RTL, and final against synthesized netlist | rtl 7 of 7 (19,662 of 19,740 register next states proved, 78 on 20,000 random cycles in 64 runs); equiv 6 of 6 (19,319 registers) | `make signoff` release run, base, build/signoff/full, rtl and equiv |
+| Cell count: about 146,000 logic cells (setting 292,000, check at most 438,000) | 165,653 logic cells, buffers and ties aside | `make signoff` release run, base, build/signoff/full, size |
+| Utilization at most 54% | 53.90% (3,016,747 um2 of cells in 204,078 instances, 341,655 um2 of SRAMs) | `make utilization-check` in the `make signoff` release run |
+| Die area at most 6,350,000 um2 | 3550.08 x 1787.94 um, 6,347,330 um2 | `make signoff` release run, base, build/signoff/full, goals |
+| Setup and hold at 7.2338 ns, func and shift, slow, typical and fast | func setup +0.309 ns (slow), hold +0.028 ns (fast); shift setup +5.30 ns, hold +0.028 ns; 36 of 36 items | `make signoff` release run, base, build/signoff/full, slack |
+| 144 MHz (6.9444 ns) | ECO database: setup +0.020 ns (slow), hold +0.028 ns (fast), 36 of 36 slack items; 0 of 204,078 cells changed (limit 4%); power 282.9 mW on the workload at 6.944 ns; drop 0.137% | `make signoff` release run, ECO, build/signoff/eco; `make eco-changes` in the same run |
+| Slew at most 0.64 ns data, SRAM pins at their Liberty limits; capacitance; fanout 8 | 0 pins over at every mode and corner; worst slew 0.607 ns (slow); worst SRAM output load 18.3 fF of 64; fanout at most 8 | `make signoff` release run, base, build/signoff/full, electrical |
+| Clock tree: fanout at most 8, slew, port skew | 16 of 16 items; sample_clk skew 0.405 ns, SRAM lead 0.582 ns at the slow corner | `make signoff` release run, base, build/signoff/full, clocks; `make clock-tree-check` |
+| Routing: no overflow, no violation, no antenna | 0 opens of 203,164 nets, 0 shorts, 0 rule violations, 0 antenna nets | `make signoff` release run, base, build/signoff/full, routing and antenna |
+| DRC, the kit's deck with its extra rules | 590 rules, no marker (extra rules left out by the release run); extra rules: no marker on the ECO database (862 rules, build/signoff/eco_full), not run on the repaired base (see Status) | `make signoff` release run, base, build/signoff/full, drc; build/signoff/base_drc |
+| LVS | 12 of 12 items (496,523 instances, 203,732 nets, 180 ports compared) | `make signoff` release run, base, build/signoff/full, lvs |
+| IR drop at most 3% | 0.131% VDD, 0.132% VSS (static, ideal supplies at the 141 TopMetal1 pin shapes of each rail) | `make signoff` release run, base, build/signoff/full, ir |
+| Power on the workload at 7.2338 ns | 271.8 mW at the typical corner | `make signoff` release run, base, build/signoff/full, power |
+| Scan: 8 chains, 7 on sample_clk within one flop | 7 x 2,745 or 2,746 sample_clk flops and 103 hclk flops; shift through every chain passes | `make floorplan-check`, `make scan-check` in the `make signoff` release run |
+| No unknown control output after reset | passes | `make four-state` in the `make signoff` release run |
+| Hand-off views of both databases | every view of both; each Liberty model against flat timing with the derate: setup and hold 0.000 ns, clock-to-output within 0.002 ns, at every corner; scan_en may change from +1.76 to +25.66 ns after the shift clocks' edges (slow) | `make handoff HANDOFF_JOBS=4` on the release build, doc/integration.rst |
 
 ## Building and testing
 
