@@ -75,7 +75,8 @@
       "+test=reset_hclk",
       "+test=frames",
       "+test=clock_stop",
-      "+test=strobes"
+      "+test=strobes",
+      "+test=realign"
     ]
   },
   "spec": "doc/plan.rst",

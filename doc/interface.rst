@@ -114,12 +114,15 @@ the data hold their last value.
 * ``out_valid`` stays low for the first 512 accepted samples after a
   sample-domain reset (256 to fill each stage's delay line).
 * A missing or misplaced ``in_symbol`` or ``in_frame`` realigns the stage's
-  counters and sets ``SYMBOL_ERR`` or ``FRAME_ERR`` (see the specification's
-  Sequencer section). The output strobes still repeat the input strobes. The
-  data of symbols cut short by a realignment are undefined until the next
-  aligned symbol has passed through. So are the 24 output samples before a cut
-  symbol's first sample, which its chips reach through the interpolator, as
-  the Sequencer section of the specification states.
+  counters and sets ``SYMBOL_ERR`` or ``FRAME_ERR``. A fifth strobe within
+  256 samples is dropped and sets ``SYMBOL_ERR``, and the output strobes
+  repeat the input strobes that were kept. A realignment leaves output samples
+  undefined: those that the chips of a cut symbol reach and, where the strobe
+  is not a multiple of 8 samples into the symbol and so moves the chip grid,
+  those that the symbols on either side of the strobe reach. They run from at
+  most 152 samples before the first sample of the symbol that the strobe falls
+  in to 144 samples after the strobe. The Realignment part of the Sequencer
+  section of the specification gives the exact bounds.
 * With the sample clock stopped, the composite port and the stages hold their
   state and resume where they stopped when the clock returns.
 

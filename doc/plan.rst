@@ -299,12 +299,17 @@ Chip buffer schedule
 
 The chip buffer has one port. Its address is {direction, bank, carrier, chip}
 (1, 1, 2 and 4 bits): direction 0 holds forward chips d, direction 1 return
-chips d'. The bank is the parity of the symbol counter, so symbol s + 1 never
-touches the banks in use for symbol s. The lanes' accesses are fixed in the
-slot: in a slot where some chip is written, lane c writes in phase c, and in a
-slot where some return chip is read, lane c reads in phase c. Write slots are
-S + 8k + 30 and read slots S + 8k + 228, which differ modulo 8, so a lane
-access never meets another. The engine takes every other cycle.
+chips d'. The bank changes at a symbol start only when the symbol that ended
+was counted whole, up to position 120. With regular strobes it alternates, so
+a symbol never touches the banks in use for the symbol before it. After a cut
+the next symbol takes the cut symbol's bank, never that of the whole symbol
+whose window and return reads may still be running.
+
+The lanes' accesses are fixed in the slot: in a slot where some chip is
+written, lane c writes in phase c, and in a slot where some return chip is
+read, lane c reads in phase c. Write slots are S + 8k + 30 and read slots
+S + 8k + 228, which differ modulo 8, so a lane access never meets another.
+The engine takes every other cycle.
 
 Transform window
 ~~~~~~~~~~~~~~~~
@@ -346,9 +351,8 @@ the stage's input:
   ``SYMBOL_ERR`` bit of the stage. Once a first ``in_frame`` has come,
   ``in_frame`` at a sym other than 0 of the running count, or sym wrapping to
   0 without ``in_frame``, sets ``FRAME_ERR``. So the first strobes after a
-  reset, wherever they fall, set neither bit. The counters follow the strobe,
-  and the chips of a symbol cut short by a realignment are undefined, as is
-  the output that they reach.
+  reset, wherever they fall, set neither bit. The counters follow the strobe
+  (see Realignment below).
 * A window opens only for a symbol counted whole (positions 0 to 120 while
   aligned, without a break), so the engine never reads a forward word that was
   not written. Where a misplaced strobe brings a chip write and a return-chip
@@ -362,8 +366,68 @@ testbench uses this for short frames.
 The output strobes repeat the input strobes of the same sample. The stage
 keeps the position (modulo 256) and kind of up to four input strobes in a
 queue, and marks the output sample that leaves 256 slots later. A fifth
-strobe within 256 samples is dropped, for the data path too, and sets
-``SYMBOL_ERR``.
+strobe within 256 samples, one that comes while four kept strobes lie in the
+255 samples before it, is dropped and sets ``SYMBOL_ERR``. The data path and
+the output strobes go on as if it had never come.
+
+Realignment
+~~~~~~~~~~~
+
+A kept strobe at sample t that falls q samples into the running symbol, which
+started at S = t - q, realigns the stage (q is 1 to 127). With q of 120 or
+less it cuts that symbol, which gets no window. With q not a multiple of 8 it
+also moves the chip grid, by r = q mod 8 samples. The matched filter keeps its
+partial sums on one chip grid and cannot carry them over to another, so the
+chips around a grid move cannot be formed exactly, and we leave them
+undefined rather than redesign the filter.
+
+These chips are undefined:
+
+* every chip of a cut symbol, centred at S + 8k before t;
+* when the grid moves, every chip whose matched-filter span (c - 24 to
+  c + 24, from the 49 taps) holds samples on both sides of the strobe, on the
+  old grid or the new one. These are the chips centred from t - 24 to
+  t + 23, three on each grid: t - r, t - r - 8 and t - r - 16 on the old grid,
+  t, t + 8 and t + 16 on the new one.
+
+The limiter scales each code from all 16 chips of the symbol, so an undefined
+chip of a symbol that has a window makes all 16 of its return chips
+undefined. The interpolator then carries every undefined return chip to the
+outputs within 24 samples of its centre. A chip stays defined while the
+stage's clip error has been zero from reset up to sample max(c, t) + 24,
+because it is then zero on either grid. An undefined
+output of stage 0 is an undefined input of stage 1, and makes undefined every
+chip of stage 1 whose span holds it, with the outputs that those chips reach.
+
+The bounds follow from the 8-sample chip spacing, the 24 samples either side
+of a chip centre, and the last chip of a symbol at position 120. Where the
+symbols next to the strobe are counted whole, the undefined outputs are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Strobe
+     - Undefined chips
+     - Undefined outputs
+   * - q of 120 or less
+     - the cut symbol's chips, S to S + 8 floor((q - 1) / 8)
+     - S - 24 to S + 8 floor((q - 1) / 8) + 24
+   * - q not a multiple of 8, below 16
+     - the symbol before (S - 128), which holds the old grid's t - r - 16,
+       and for q below 8 also t - r - 8
+     - S - 152 to S + 16
+   * - q not a multiple of 8, 121 or more
+     - the symbol at S, which holds the old grid's last three chips
+     - S - 24 to S + 144
+   * - q not a multiple of 8
+     - the symbol at t, which holds the new grid's first three chips
+     - t - 24 to t + 144
+
+For q from 16 to 120 the old grid's three chips lie in the cut symbol. A
+strobe at a multiple of 8 keeps the grid, and only a cut leaves anything
+undefined. For example, ``in_symbol`` 4 samples into the symbol at 1440
+leaves outputs 1288 to 1588 undefined, and 32 samples into the symbol at 640,
+outputs 616 to 688.
 
 Carrier settings
 ----------------

@@ -17,6 +17,8 @@ SAMPLE_RATE_HZ = 30.72e6
 DOWN_MIX_SLOT = 4               # after the input slot of the sample
 CHIP_WRITE_SLOT = 30            # after the chip centre
 WINDOW_START_SLOT = 151         # after the symbol start
+LAST_CHIP_POSITION = 120        # a symbol counted up to here is whole
+STROBE_QUEUE_DEPTH = 4          # strobes held within one stage latency
 RETURN_READ_SLOT = 228          # after the chip centre
 UP_MIX_SLOT = 255               # after the input slot of the sample
 
@@ -404,6 +406,28 @@ class StageResult:
     up_holder: Holder = None
     thresholds: np.ndarray = None
     down_phase: np.ndarray = None
+    undefined: np.ndarray = None    # outputs reached by undefined chips
+    cut_chips: list = None          # centres of the chips of cut symbols
+    dropped_reads: list = None      # centres of return chips read as zero
+    undefined_chips: list = None    # centres of every undefined chip
+    dropped_strobes: list = None    # samples whose strobes the full queue dropped
+
+
+def keep_strobes(symbol, frame):
+    # A strobe that meets four kept ones within the last 255 samples finds the queue full and is dropped.
+    symbol = np.array(symbol, dtype=np.int64)
+    frame = np.array(frame, dtype=np.int64)
+    kept = []
+    dropped = []
+    for n in np.flatnonzero(symbol | frame):
+        n = int(n)
+        if sum(1 for m in kept[-STROBE_QUEUE_DEPTH:] if n - m < STAGE_LATENCY) >= STROBE_QUEUE_DEPTH:
+            dropped.append(n)
+            symbol[n] = 0
+            frame[n] = 0
+        else:
+            kept.append(n)
+    return symbol, frame, dropped
 
 
 def sequence(symbol, frame):
@@ -425,12 +449,19 @@ def sequence(symbol, frame):
     return pos, sym, aligned
 
 
+def symbol_spans(pos, aligned):
+    # (first sample, next symbol's first sample or the count) of each symbol that starts while aligned
+    starts = [n for n in range(len(pos)) if aligned[n] and pos[n] == 0]
+    return list(zip(starts, starts[1:] + [len(pos)]))
+
+
 def run_stage(stage, in_i, in_q, in_symbol, in_frame, registers, source):
     # source(sample, slot) gives the set offered to the down-mix holder at a frame strobe, or None.
     count = len(in_i)
     carriers = registers.carriers
     base = STAGE_LATENCY * stage
     out_count = max(count - STAGE_LATENCY, 0)
+    in_symbol, in_frame, dropped_strobes = keep_strobes(in_symbol, in_frame)
     pos, sym, aligned = sequence(in_symbol, in_frame)
     frames = [n for n in range(count) if in_frame[n]]
 
@@ -491,13 +522,28 @@ def run_stage(stage, in_i, in_q, in_symbol, in_frame, registers, source):
         filtered.append((ri, rq))
 
     # symbols
-    starts = [n for n in range(count) if aligned[n] and pos[n] == 0]
+    # A strobe before position 121 cuts a symbol. Its window never opens, and its chips, which the
+    # model leaves at zero, are undefined with every output that they reach. A chip write of any
+    # symbol takes the port from a return-chip read in the same slot, which then reads a zero chip.
+    spans = symbol_spans(pos, aligned)
+    write_slots = set()
+    cut_chips = []
+    for start, end in spans:
+        centres = start + SAMPLES_PER_CHIP * np.arange(CHIPS_PER_SYMBOL)
+        formed = [int(c) for c in centres if c < end]
+        write_slots.update(c + CHIP_WRITE_SLOT for c in formed)
+        if end - start <= LAST_CHIP_POSITION and end < count:
+            cut_chips += formed
+    dropped_reads = []
     returned_i = np.zeros((carriers, count), dtype=np.int64)
     returned_q = np.zeros((carriers, count), dtype=np.int64)
     windows = []
-    for start in starts:
+    for start, end in spans:
+        if end - start <= LAST_CHIP_POSITION and end < count:
+            continue
         centres = start + SAMPLES_PER_CHIP * np.arange(CHIPS_PER_SYMBOL)
-        centres_in = centres[centres < count]
+        centres_in = [int(c) for c in centres if c < count and c + RETURN_READ_SLOT not in write_slots]
+        dropped_reads += [int(c) for c in centres if c < count and c + RETURN_READ_SLOT in write_slots]
         first_index = int(sym[start]) * CHIPS_PER_SYMBOL
         window_slot = base + start + WINDOW_START_SLOT
         for c in range(carriers):
@@ -522,11 +568,12 @@ def run_stage(stage, in_i, in_q, in_symbol, in_frame, registers, source):
                                   (back_i, back_q), list(limits)))
 
             # rescramble return chips
-            for k, centre in enumerate(centres_in):
-                settings = rescrambler.at(base + int(centre) + RETURN_READ_SLOT)
+            for centre in centres_in:
+                settings = rescrambler.at(base + centre + RETURN_READ_SLOT)
                 if not settings.valid:
                     continue                        # zero until the rescrambler holds a valid set
                 s_i, s_q = scrambling_chips(settings.code[c], first_index + CHIPS_PER_SYMBOL)
+                k = (centre - start) // SAMPLES_PER_CHIP
                 index = first_index + k
                 returned_i[c, centre] = rnd(back_i[k] * s_i[index] - back_q[k] * s_q[index], RETURN_SHIFT)
                 returned_q[c, centre] = rnd(back_i[k] * s_q[index] + back_q[k] * s_i[index], RETURN_SHIFT)
@@ -564,11 +611,83 @@ def run_stage(stage, in_i, in_q, in_symbol, in_frame, registers, source):
     out_i = sat(np.asarray(in_i[:out_count], dtype=np.int64) - rebuilt_i, SAMPLE_BITS)
     out_q = sat(np.asarray(in_q[:out_count], dtype=np.int64) - rebuilt_q, SAMPLE_BITS)
 
+    # undefined outputs
+    # While the clip error has been zero up to a chip's last sample on either grid, the chip is zero.
+    undefined_chips = []
+    for centre, strobe in undefined_seeds(spans, count):
+        last = max(centre, strobe) + FILTER_DELAY
+        if error_i[:last + 1].any() or error_q[:last + 1].any():
+            undefined_chips.append(centre)
+    undefined_chips = spread_chips(spans, count, undefined_chips)
+    undefined = np.zeros(out_count, dtype=bool)
+    for centre in undefined_chips:
+        undefined[max(centre - FILTER_DELAY, 0):min(centre + FILTER_DELAY + 1, out_count)] = True
+
     return StageResult(
         out_i, out_q,
         np.asarray(in_symbol[:out_count], dtype=np.int64), np.asarray(in_frame[:out_count], dtype=np.int64),
         clipped, error_i, error_q, correcting, rebuilt_i, rebuilt_q, windows, up, thresholds, down_phase,
+        undefined, cut_chips, dropped_reads, undefined_chips, dropped_strobes,
     )
+
+
+def formed_chips(start, end):
+    return [start + SAMPLES_PER_CHIP * k for k in range(CHIPS_PER_SYMBOL) if start + SAMPLES_PER_CHIP * k < end]
+
+
+def is_cut(start, end, count):
+    return end - start <= LAST_CHIP_POSITION and end < count
+
+
+def undefined_seeds(spans, count):
+    # (chip centre, strobe) of every chip that a realignment leaves undefined: each chip of a cut
+    # symbol, and where the strobe moves the chip grid, each chip whose matched-filter span crosses it.
+    holder = {}
+    for start, end in spans:
+        for centre in formed_chips(start, end):
+            holder[centre] = (start, end)
+    seeds = []
+    for start, end in spans:
+        if end >= count:
+            continue
+        if is_cut(start, end, count):
+            seeds += [(centre, end) for centre in formed_chips(start, end)]
+        if (end - start) % SAMPLES_PER_CHIP:
+            seeds += [(centre, end) for centre in range(end - FILTER_DELAY, end + FILTER_DELAY) if centre in holder]
+    return seeds
+
+
+def spread_chips(spans, count, chips):
+    # The limiter spreads an undefined chip over every return chip of a symbol that has a window.
+    chips = set(chips)
+    spread = set(chips)
+    for start, end in spans:
+        formed = formed_chips(start, end)
+        if not is_cut(start, end, count) and chips.intersection(formed):
+            spread.update(formed)
+    return sorted(spread)
+
+
+def undefined_reach(stage_result, in_symbol, in_frame, inputs):
+    # Outputs of a stage that can depend on its undefined input samples: the sample itself, and every
+    # symbol whose chips filter it, through the transform to all 16 of its return chips.
+    out_count = len(stage_result.out_i)
+    reached = np.zeros(out_count, dtype=bool)
+    reached[:min(len(inputs), out_count)] = inputs[:out_count]
+    tainted = np.flatnonzero(inputs)
+    if tainted.size == 0:
+        return reached
+    in_symbol, in_frame, _ = keep_strobes(in_symbol, in_frame)
+    pos, _, aligned = sequence(in_symbol, in_frame)
+    for start, end in symbol_spans(pos, aligned):
+        centres = start + SAMPLES_PER_CHIP * np.arange(CHIPS_PER_SYMBOL)
+        if end - start <= LAST_CHIP_POSITION and end < len(pos):
+            centres = centres[centres < end]
+        if np.any(np.abs(tainted[:, None] - centres[None, :]) <= FILTER_DELAY):
+            first = max(start - FILTER_DELAY, 0)
+            last = min(int(centres[-1]) + FILTER_DELAY + 1, out_count)
+            reached[first:last] = True
+    return reached
 
 
 # BLOCK
@@ -590,6 +709,7 @@ class BlockResult:
     out_symbol: np.ndarray
     out_frame: np.ndarray
     stages: list
+    undefined: np.ndarray = None
 
 
 def run_block(case):
@@ -607,4 +727,5 @@ def run_block(case):
         return CarrierSet(state.freq, state.code) if state.valid else None
 
     second = run_stage(1, first.out_i, first.out_q, first.out_symbol, first.out_frame, registers, stage0_up_set)
-    return BlockResult(second.out_i, second.out_q, second.out_symbol, second.out_frame, [first, second])
+    undefined = second.undefined | undefined_reach(second, first.out_symbol, first.out_frame, first.undefined)
+    return BlockResult(second.out_i, second.out_q, second.out_symbol, second.out_frame, [first, second], undefined)

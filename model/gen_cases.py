@@ -275,11 +275,62 @@ def reset_tail_case(carriers, rng):
     return case
 
 
+# Each extra strobe is (kind, first sample of the symbol that it falls in, samples into that symbol).
+# A frame strobe on a symbol boundary cuts nothing and restarts the chip index, so the first two cuts
+# get a frame each. A cut 38 samples in puts the chip writes of the next two symbols into the
+# return-chip read slots of the two symbols before it.
+REALIGNMENTS = (
+    ("symbol", 640, 32),
+    ("frame", 1184, 0),
+    ("symbol", 1440, 4),
+    ("frame", 1828, 0),
+    ("frame", 2084, 4),
+    ("symbol", 2472, 38),
+)
+REALIGN_TAIL_SYMBOLS = 4
+REALIGN_CLIP_FRACTION = 0.2
+REALIGN_LIMIT = 256             # on every code, so that nearly every window of stage 1 limits some
+
+
+def realign_strobes(count):
+    symbol = np.zeros(count, dtype=np.int64)
+    frame = np.zeros(count, dtype=np.int64)
+    frame[0] = 1
+    start = 0
+    for kind, cut_symbol, offset in REALIGNMENTS:
+        assert (cut_symbol - start) % model.SAMPLES_PER_SYMBOL == 0
+        symbol[start:cut_symbol:model.SAMPLES_PER_SYMBOL] = 1
+        start = cut_symbol + offset
+        (frame if kind == "frame" else symbol)[start] = 1
+    symbol[start::model.SAMPLES_PER_SYMBOL] = 1
+    return symbol, frame
+
+
+def realign_case(carriers, rng):
+    freq, code = base_settings(carriers)
+    _, last_symbol, last_offset = REALIGNMENTS[-1]
+    count = last_symbol + last_offset + REALIGN_TAIL_SYMBOLS * model.SAMPLES_PER_SYMBOL + 2 * model.STAGE_LATENCY
+    case = build_case(rng, carriers, count, [Frame(0, freq, code)], [0])
+    case.in_symbol, case.in_frame = realign_strobes(count)
+
+    # Stage 0 passes its input, so the realignments meet stage 1's clipping and limits alone.
+    magnitude = np.sqrt(case.in_i.astype(float) ** 2 + case.in_q.astype(float) ** 2)
+    threshold = int(np.quantile(magnitude, 1 - REALIGN_CLIP_FRACTION))
+    thresholds = [(model.threshold_address(0), model.RESET_THRESHOLD), (model.threshold_address(1), threshold)]
+    limits = [[REALIGN_LIMIT] * model.CHIPS_PER_SYMBOL for _ in range(carriers)]
+    case.setup_writes = thresholds + carrier_writes(freq, code) + limit_writes(1, limits)
+
+    windows = model.run_block(case).stages[1].windows
+    assert sum(window.active.any() for window in windows) >= 0.9 * len(windows)
+    return case
+
+
 CASES = {
     "workload": workload_case,
     "limits": limits_case,
     "frames": frames_case,
     "reset_tail": reset_tail_case,
+    "realign": realign_case,
 }
 
 
@@ -293,12 +344,20 @@ def write_lines(path, lines):
     path.write_text(header + "".join(line + "\n" for line in lines))
 
 
+def undefined_ranges(result):
+    marked = np.concatenate([[0], result.undefined.astype(np.int64), [0]])
+    edges = np.flatnonzero(np.diff(marked))
+    return list(zip(edges[0::2], edges[1::2] - 1))
+
+
 def write_case(directory, case, result):
     directory.mkdir(parents=True, exist_ok=True)
     count = len(case.in_i)
     outputs = len(result.out_i)
+    undefined = undefined_ranges(result)
     write_lines(directory / "header.hex", [
-        f"{value:08x}" for value in (count, outputs, len(case.setup_writes), len(case.events), case.carriers)
+        f"{value:08x}" for value in (count, outputs, len(case.setup_writes), len(case.events), case.carriers,
+                                     len(undefined))
     ])
     write_lines(directory / "registers.hex", [f"{address:03x}{data:08x}" for address, data in case.setup_writes])
     write_lines(directory / "stimulus.hex", [
@@ -311,6 +370,7 @@ def write_case(directory, case, result):
     write_lines(directory / "events.hex", [
         f"{index:08x}{address:03x}{data:08x}" for index, address, data in case.events
     ])
+    write_lines(directory / "undefined.hex", [f"{first:08x}{last:08x}" for first, last in undefined])
 
 
 def read_words(path):
@@ -319,7 +379,7 @@ def read_words(path):
 
 
 def read_case(directory):
-    count, outputs, writes, events, carriers = read_words(directory / "header.hex")
+    count, outputs, writes, events, carriers, undefined = read_words(directory / "header.hex")
     stimulus = read_words(directory / "stimulus.hex")
     assert len(stimulus) == count
     in_i = np.array([model.to_signed(word >> 16, 16) for word in stimulus], dtype=np.int64)
@@ -330,6 +390,7 @@ def read_case(directory):
     timed = [(word >> 44, (word >> 32) & 0xFFF, word & 0xFFFFFFFF) for word in read_words(directory / "events.hex")]
     expected = read_words(directory / "expected.hex")
     assert len(setup) == writes and len(timed) == events and len(expected) == outputs
+    assert len(read_words(directory / "undefined.hex")) == undefined
     return model.Case(carriers, in_i, in_q, in_symbol, in_frame, setup, timed), expected
 
 
@@ -345,6 +406,8 @@ def summary(name, case, result):
         start = int(np.argmax(part.correcting)) if part.correcting.any() else None
         lines.append(f"  stage {stage}: clip rate {clipped.mean():.2%} ({int(clipped.sum())} samples), "
                      f"limited codes {limited} of {coefficients}, correcting from sample {start}")
+    for first, last in undefined_ranges(result):
+        lines.append(f"  outputs {first} to {last} undefined")
     return "\n".join(lines)
 
 

@@ -282,6 +282,117 @@ def test_reset_tail():
     assert np.any(result.out_i[frame:] != case.in_i[frame:len(result.out_i)])
 
 
+def symbol_spans(in_symbol, in_frame):
+    # (first sample, next symbol's first sample) of every symbol from the first strobe on
+    strobes = list(np.flatnonzero(in_symbol | in_frame)) + [len(in_symbol)]
+    spans = []
+    for strobe, following in zip(strobes, strobes[1:]):
+        starts = list(range(strobe, following, model.SAMPLES_PER_SYMBOL))
+        spans += [(start, min(start + model.SAMPLES_PER_SYMBOL, following)) for start in starts]
+    return spans
+
+
+def realignment_bounds(in_symbol, in_frame):
+    # Undefined outputs by the bounds of the Sequencer section, for a strobe at t that comes q
+    # samples into the symbol at S, with every symbol next to a cut one counted whole.
+    spans = symbol_spans(in_symbol, in_frame)
+    undefined = np.zeros(len(in_symbol), dtype=bool)
+    cuts = 0
+    for start, end in spans:
+        q = end - start
+        if end == len(in_symbol) or q == model.SAMPLES_PER_SYMBOL:
+            continue
+        if q <= 120:
+            cuts += 1
+            undefined[start - 24:start + 8 * ((q - 1) // 8) + 25] = True
+        if q % 8 and q >= 121:
+            undefined[start - 24:start + 145] = True
+        if q % 8 and q < 16:
+            undefined[start - 152:start + 17] = True
+        if q % 8:
+            undefined[end - 24:end + 145] = True
+    return undefined, cuts
+
+
+def check_cut_symbols(case, result):
+    spans = symbol_spans(case.in_symbol, case.in_frame)
+    cuts = [(start, end) for start, end in spans if end - start <= 120 and end < len(case.in_symbol)]
+    assert len(cuts) == 4
+    assert sum((end - start) % 8 != 0 for start, end in cuts) == 3
+    whole = [start for start, end in spans if (start, end) not in cuts]
+    for part, inputs in zip(result.stages, (len(case.in_i), len(result.stages[0].out_i))):
+        assert sorted({w.start for w in part.windows}) == [start for start in whole if start < inputs]
+
+    expected, _ = realignment_bounds(case.in_symbol, case.in_frame)
+    assert np.array_equal(result.undefined, expected[:len(result.undefined)])
+    assert not result.stages[0].undefined.any()
+
+    # the symbol cut 38 samples in: writes of the next two symbols meet every read of the symbol
+    # before it and the last four of the one before that
+    start = cuts[-1][0]
+    dropped = [start - 256 + 8 * k for k in range(12, 16)] + [start - 128 + 8 * k for k in range(16)]
+    assert result.stages[1].dropped_reads == dropped
+
+
+def test_cut_symbols():
+    case = gen_cases.read_case(CASES_DIRECTORY / "realign")[0]
+    result = model.run_block(case)
+    check_cut_symbols(case, result)
+
+    broken = replace(result, undefined=np.roll(result.undefined, 1))
+    expect_failure(check_cut_symbols, case, broken)
+
+    # cut chips alone, without the chips that cross a strobe moving the grid
+    seeds = model.undefined_seeds
+    model.undefined_seeds = lambda spans, count: [(c, e) for c, e in seeds(spans, count)
+                                                  if any(s <= c < t for s, t in spans if model.is_cut(s, t, count))]
+    try:
+        expect_failure(check_cut_symbols, case, model.run_block(case))
+    finally:
+        model.undefined_seeds = seeds
+
+
+FIFTH_STROBES = (1288, 1296, 1304)
+
+
+def fifth_strobe_case():
+    # Regular strobes to 1280, then three more 8 samples apart. The one at 1304 is the fifth within
+    # 256 samples, counting the regular one at 1152.
+    case = gen_cases.read_case(CASES_DIRECTORY / "realign")[0]
+    count = len(case.in_i)
+    symbol = np.zeros(count, dtype=np.int64)
+    frame = np.zeros(count, dtype=np.int64)
+    frame[0] = 1
+    symbol[model.SAMPLES_PER_SYMBOL:1281:model.SAMPLES_PER_SYMBOL] = 1
+    symbol[list(FIFTH_STROBES)] = 1
+    symbol[FIFTH_STROBES[1] + model.SAMPLES_PER_SYMBOL::model.SAMPLES_PER_SYMBOL] = 1
+    return replace(case, in_symbol=symbol, in_frame=frame)
+
+
+def check_fifth_strobe(case):
+    # the data path runs as if the strobe had never come, and the output strobes leave it out
+    result = model.run_block(case)
+    without = replace(case, in_symbol=case.in_symbol.copy())
+    without.in_symbol[FIFTH_STROBES[-1]] = 0
+    reference = model.run_block(without)
+    assert np.array_equal(result.out_i, reference.out_i) and np.array_equal(result.out_q, reference.out_q)
+    assert np.array_equal(result.undefined, reference.undefined)
+    assert result.out_symbol.tolist() == without.in_symbol[:len(result.out_symbol)].tolist()
+    assert result.stages[0].dropped_strobes == [FIFTH_STROBES[-1]] and result.stages[1].dropped_strobes == []
+
+
+def test_fifth_strobe():
+    case = fifth_strobe_case()
+    check_fifth_strobe(case)
+
+    keep = model.keep_strobes
+    model.keep_strobes = lambda symbol, frame: (np.asarray(symbol), np.asarray(frame), [])
+    try:
+        expect_failure(check_fifth_strobe, case)
+    finally:
+        model.keep_strobes = keep
+
+
 # COMMITTED CASES
 def check_case(directory, expected=None):
     case, committed = gen_cases.read_case(directory)
@@ -291,8 +402,11 @@ def check_case(directory, expected=None):
     computed = [gen_cases.sample_word(f, s, i, q) for f, s, i, q in
                 zip(result.out_frame, result.out_symbol, result.out_i, result.out_q)]
     assert computed == committed, f"{directory.name}: expected.hex differs from the model"
-    assert result.out_symbol.tolist() == case.in_symbol[:len(computed)].tolist()
-    assert result.out_frame.tolist() == case.in_frame[:len(computed)].tolist()
+    ranges = [(word >> 32, word & 0xFFFFFFFF) for word in gen_cases.read_words(directory / "undefined.hex")]
+    assert ranges == gen_cases.undefined_ranges(result), f"{directory.name}: undefined.hex differs from the model"
+    symbol, frame, _ = model.keep_strobes(case.in_symbol, case.in_frame)
+    assert result.out_symbol.tolist() == symbol[:len(computed)].tolist()
+    assert result.out_frame.tolist() == frame[:len(computed)].tolist()
 
 
 def test_committed_cases():

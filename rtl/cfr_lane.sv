@@ -21,12 +21,14 @@ module cfr_lane #(
   input  logic               filter_chip,
   input  logic               chip_write,
   input  logic               chip_frame_first,
+  input  logic               chip_code_step,
   output logic               chip_write_request,
   output logic [47:0]        chip_write_data,
 
   // UP PATH
   input  logic               return_read,
   input  logic               return_frame_first,
+  input  logic               return_code_step,
   input  logic               return_bank_valid,
   output logic               return_read_request,
   input  logic               return_data_valid,
@@ -322,8 +324,8 @@ module cfr_lane #(
   cfr_scrambler u_descrambler (
     .clk          (clk),
     .rst_n        (rst_n),
-    .advance      (slot_start && chip_write),
-    .restart      (chip_frame_first),
+    .advance      (slot_start && chip_write || chip_code_step),
+    .restart      (slot_start && chip_frame_first),
     .source_valid (down_valid),
     .source_xinit (down_xinit),
     .holder_valid (descrambler_valid),
@@ -344,8 +346,9 @@ module cfr_lane #(
     return {24'(sum_i >>> 1), 24'(sum_q >>> 1)};
   endfunction
 
-  // Both codes only change at the end of a phase 0, so copies a cycle late are exact in phase 3,
-  // where they keep the code logic out of the descrambling adders.
+  // Both codes change only at the end of a phase 0, or in the catch-up after a cut, which ends
+  // before the next chip is descrambled, so copies a cycle late are exact in phase 3, where they
+  // keep the code logic out of the descrambling adders.
   always_ff @(posedge clk) begin
     held_code <= descramble_code;
     held_restart_code <= descramble_restart_code;
@@ -415,8 +418,8 @@ module cfr_lane #(
   cfr_scrambler u_rescrambler (
     .clk          (clk),
     .rst_n        (rst_n),
-    .advance      (read_start),
-    .restart      (return_frame_first),
+    .advance      (read_start || return_code_step),
+    .restart      (read_start && return_frame_first),
     .source_valid (descrambler_valid),
     .source_xinit (descrambler_xinit),
     .holder_valid (rescrambler_valid),

@@ -62,6 +62,7 @@ module cfr_stage #(
   logic       chip_frame_first;
   logic       chip_bank;
   logic [3:0] chip_index;
+  logic       chip_code_step;
   logic       window_start;
   logic       window_deadline;
   logic       window_bank;
@@ -70,6 +71,7 @@ module cfr_stage #(
   logic       return_bank;
   logic       return_bank_valid;
   logic [3:0] return_index;
+  logic       return_code_step;
   logic       read_ahead;
   logic       read_ahead_bank;
   logic [3:0] read_ahead_index;
@@ -104,6 +106,7 @@ module cfr_stage #(
     .chip_frame_first   (chip_frame_first),
     .chip_bank          (chip_bank),
     .chip_index         (chip_index),
+    .chip_code_step     (chip_code_step),
     .window_start       (window_start),
     .window_deadline    (window_deadline),
     .window_bank        (window_bank),
@@ -112,6 +115,7 @@ module cfr_stage #(
     .return_bank        (return_bank),
     .return_bank_valid  (return_bank_valid),
     .return_index       (return_index),
+    .return_code_step   (return_code_step),
     .read_ahead         (read_ahead),
     .read_ahead_bank    (read_ahead_bank),
     .read_ahead_index   (read_ahead_index),
@@ -183,10 +187,12 @@ module cfr_stage #(
       .filter_chip         (filter_chip),
       .chip_write          (chip_write),
       .chip_frame_first    (chip_frame_first),
+      .chip_code_step      (chip_code_step),
       .chip_write_request  (chip_write_request[c]),
       .chip_write_data     (chip_write_data[c]),
       .return_read         (return_read),
       .return_frame_first  (return_frame_first),
+      .return_code_step    (return_code_step),
       .return_bank_valid   (return_bank_valid),
       .return_read_request (return_read_request[c]),
       .return_data_valid   (return_data_valid[c]),

@@ -28,6 +28,7 @@ module cfr_stage_sequencer (
   output logic       chip_frame_first,
   output logic       chip_bank,
   output logic [3:0] chip_index,
+  output logic       chip_code_step,      // one catch-up shift of the descramblers
 
   // TRANSFORM WINDOW
   output logic       window_start,
@@ -40,6 +41,7 @@ module cfr_stage_sequencer (
   output logic       return_bank,
   output logic       return_bank_valid,
   output logic [3:0] return_index,
+  output logic       return_code_step,    // one catch-up shift of the rescramblers
   output logic       read_ahead,        // the next slot reads return chips from the chip buffer
   output logic       read_ahead_bank,
   output logic [3:0] read_ahead_index,
@@ -66,6 +68,8 @@ module cfr_stage_sequencer (
   localparam int UP_LAG = 255;
   localparam int OUTPUT_LAG = 256;
   localparam int WINDOW_SLOTS = 77;
+  localparam int CHIP_CODE_AGE = 21;
+  localparam int RETURN_CODE_AGE = 220;
 
   typedef struct packed {
     logic        aligned;
@@ -109,6 +113,23 @@ module cfr_stage_sequencer (
       found[i] = entries[i].valid & (entries[i].age == age);
     end
     return found;
+  endfunction
+
+  // Bank of the next sample's symbol. It changes only after a symbol counted whole, so the symbol
+  // after a cut one takes the cut one's bank, never the bank of the whole symbol still in use.
+  function automatic logic bank_step(logic [6:0] position, logic [6:0] next_position, logic bank);
+    return bank ^ ((next_position == 7'd0) & (position >= 7'd120));
+  endfunction
+
+  // A frame strobe aged first to last, whose code restart is still ahead.
+  function automatic logic restart_ahead(strobe_entry_t [QUEUE_DEPTH-1:0] entries, logic [7:0] first,
+                                         logic [7:0] last);
+    logic ahead;
+    ahead = 1'b0;
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      ahead |= entries[i].valid & entries[i].frame & (entries[i].age >= first) & (entries[i].age <= last);
+    end
+    return ahead;
   endfunction
 
   // SLOT TIMING
@@ -191,6 +212,8 @@ module cfr_stage_sequencer (
   logic                            queue_overflow;
   logic [QUEUE_DEPTH-1:0]          entry_frame;
   logic [QUEUE_DEPTH-1:0]          entry_symbol;
+  logic [QUEUE_DEPTH-1:0][3:0]     queue_skip;     // chips that each queued strobe cuts from its symbol
+  logic [6:0]                      queue_position; // position that the queued strobes give
 
   // LOWEST FREE ENTRY
   always_comb begin
@@ -216,6 +239,8 @@ module cfr_stage_sequencer (
     if (!rst_n) begin
       input_count <= '0;
       queue <= '0;
+      queue_skip <= '0;
+      queue_position <= 7'd0;
       symbol_error <= 1'b0;
       frame_error <= 1'b0;
     end else begin
@@ -225,9 +250,11 @@ module cfr_stage_sequencer (
         input_count <= input_next;
         symbol_error <= symbol_fault | queue_overflow;
         frame_error <= frame_fault;
+        queue_position <= (|entry_push) ? 7'd0 : queue_position + 7'd1;
         for (int i = 0; i < QUEUE_DEPTH; i++) begin
           if (entry_push[i]) begin
             queue[i] <= {1'b1, sample_strobes[1], sample_strobes[0], 8'd0};
+            queue_skip[i] <= ~queue_position[6:3];
           end else if (entry_expiring[i]) begin
             queue[i] <= queue[i] & 11'h3FF;
           end else if (entry_valid[i]) begin
@@ -266,6 +293,7 @@ module cfr_stage_sequencer (
   logic [2:0] filter_position;
   logic       filter_aligned;
   count_t     chip_count;
+  count_t     chip_next;
   count_t     return_count;
   count_t     return_next;
   logic [2:0] interp_position;
@@ -286,8 +314,10 @@ module cfr_stage_sequencer (
   logic       filter_aligned_load;
   logic       chip_present_load;
   count_t     chip_count_load;
+  logic       chip_bank_load;
   logic       return_present_load;
   count_t     return_count_load;
+  logic       return_bank_load;
   logic       interp_step_load;
   logic [2:0] interp_position_load;
   logic       up_step_load;
@@ -299,6 +329,7 @@ module cfr_stage_sequencer (
   assign return_entry = entries_aged(queue, 8'(RETURN_LAG - 1));
   assign interp_entry = entries_aged(queue, 8'(INTERP_LAG - 1));
   assign up_entry = entries_aged(queue, 8'(UP_LAG - 1));
+  assign chip_next = count_step(chip_count, {|(chip_entry & entry_frame), |(chip_entry & entry_symbol)});
   assign return_next = count_step(return_count,
                                   {|(return_entry & entry_frame), |(return_entry & entry_symbol)});
 
@@ -313,6 +344,7 @@ module cfr_stage_sequencer (
       filter_aligned_load <= 1'b0;
       chip_present_load <= 1'b0;
       chip_count_load <= '0;
+      chip_bank_load <= 1'b0;
     end else if (preparing_down) begin
       slot_count_load <= (slot_count != 8'hff) ? slot_count + 8'd1 : slot_count;
       down_step_load <= slot_count >= 8'(DOWN_LAG);
@@ -326,9 +358,10 @@ module cfr_stage_sequencer (
       end
       chip_present_load <= slot_count >= 8'(CHIP_LAG);
       chip_count_load <= chip_count;
+      chip_bank_load <= chip_bank;
       if (slot_count >= 8'(CHIP_LAG)) begin
-        chip_count_load <= count_step(chip_count,
-                                      {|(chip_entry & entry_frame), |(chip_entry & entry_symbol)});
+        chip_count_load <= chip_next;
+        chip_bank_load <= bank_step(chip_count.position, chip_next.position, chip_bank);
       end
     end
   end
@@ -337,6 +370,7 @@ module cfr_stage_sequencer (
     if (!rst_n) begin
       return_present_load <= 1'b0;
       return_count_load <= '0;
+      return_bank_load <= 1'b0;
       interp_step_load <= 1'b0;
       interp_position_load <= 3'd0;
       up_step_load <= 1'b0;
@@ -344,6 +378,10 @@ module cfr_stage_sequencer (
     end else if (preparing_up) begin
       return_present_load <= slot_count >= 8'(RETURN_LAG);
       return_count_load <= (slot_count >= 8'(RETURN_LAG)) ? return_next : return_count;
+      return_bank_load <= return_bank;
+      if (slot_count >= 8'(RETURN_LAG)) begin
+        return_bank_load <= bank_step(return_count.position, return_next.position, return_bank);
+      end
       interp_step_load <= slot_count >= 8'(INTERP_LAG);
       interp_position_load <= interp_position;
       if (slot_count >= 8'(INTERP_LAG)) begin
@@ -365,8 +403,10 @@ module cfr_stage_sequencer (
       filter_aligned <= 1'b0;
       chip_present <= 1'b0;
       chip_count <= '0;
+      chip_bank <= 1'b0;
       return_present <= 1'b0;
       return_count <= '0;
+      return_bank <= 1'b0;
       interp_step <= 1'b0;
       interp_position <= 3'd0;
       up_step <= 1'b0;
@@ -380,8 +420,10 @@ module cfr_stage_sequencer (
       filter_aligned <= filter_aligned_load;
       chip_present <= chip_present_load;
       chip_count <= chip_count_load;
+      chip_bank <= chip_bank_load;
       return_present <= return_present_load;
       return_count <= return_count_load;
+      return_bank <= return_bank_load;
       interp_step <= interp_step_load;
       interp_position <= interp_position_load;
       up_step <= up_step_load;
@@ -395,7 +437,6 @@ module cfr_stage_sequencer (
   assign filter_chip = filter_step & filter_aligned & (filter_position == 3'd0);
   assign chip_write = chip_present & chip_count.aligned & (chip_count.position[2:0] == 3'd0);
   assign chip_index = chip_count.position[6:3];
-  assign chip_bank = chip_count.symbol[0];
   assign chip_frame_first = chip_write & chip_count.frame_aligned & (chip_count.position == 7'd0)
                             & (chip_count.symbol == 12'd0);
 
@@ -498,11 +539,10 @@ module cfr_stage_sequencer (
   // UP PATH STROBES
   assign return_read = return_present & (return_count.position[2:0] == 3'd0);
   assign return_index = return_count.position[6:3];
-  assign return_bank = return_count.symbol[0];
 
   // After a misplaced strobe a read slot can meet a write slot. The write keeps the slot, and the
   // read goes ahead as a zero chip without its buffer access, so the interpolator stays in step.
-  assign return_bank_valid = symbol_windowed & bank_written[return_count.symbol[0]] & ~chip_write;
+  assign return_bank_valid = symbol_windowed & bank_written[return_bank] & ~chip_write;
   assign return_frame_first = return_read & return_count.frame_aligned
                               & (return_count.position == 7'd0) & (return_count.symbol == 12'd0);
 
@@ -519,10 +559,62 @@ module cfr_stage_sequencer (
       read_ahead_index <= 4'd0;
     end else if (slot_cycle[2]) begin
       read_ahead <= return_present_load & (return_count_load.position[2:0] == 3'd0)
-                    & symbol_windowed_load & bank_written_load[return_count_load.symbol[0]]
+                    & symbol_windowed_load & bank_written_load[return_bank_load]
                     & ~(chip_present_load & chip_count_load.aligned & (chip_count_load.position[2:0] == 3'd0));
-      read_ahead_bank <= return_count_load.symbol[0];
+      read_ahead_bank <= return_bank_load;
       read_ahead_index <= return_count_load.position[6:3];
+    end
+  end
+
+  // CODE CATCH-UP
+  // A strobe that cuts a symbol short leaves its later chips unwritten and unread, and the code
+  // generators step only on those accesses, so they owe one shift for each chip it cut. The shifts
+  // are made in cycles without a chip access, from slot t + 21 for the descramblers and t + 220
+  // for the rescramblers (t being the strobe's sample), after the last chip of the symbol before
+  // and ahead of the first chip of the new one. A frame strobe drops what is owed, since the
+  // generators restart at its first chip, and no shift is made while that restart is ahead, or a
+  // cut soon after the frame strobe would lose them.
+  logic [QUEUE_DEPTH-1:0] chip_code_entry;
+  logic [QUEUE_DEPTH-1:0] return_code_entry;
+  logic [3:0]             chip_code_owed;
+  logic [3:0]             return_code_owed;
+  logic [5:0]             chip_code_skip;
+  logic [5:0]             return_code_skip;
+
+  assign chip_code_entry = entries_aged(queue, 8'(CHIP_CODE_AGE));
+  assign return_code_entry = entries_aged(queue, 8'(RETURN_CODE_AGE));
+
+  always_comb begin
+    chip_code_owed = '0;
+    return_code_owed = '0;
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      chip_code_owed |= chip_code_entry[i] ? queue_skip[i] : 4'd0;
+      return_code_owed |= return_code_entry[i] ? queue_skip[i] : 4'd0;
+    end
+  end
+
+  assign chip_code_step = (chip_code_skip != 6'd0) & ~(slot_start & chip_write)
+                          & ~restart_ahead(queue, 8'(CHIP_CODE_AGE), 8'(CHIP_LAG - 1));
+  assign return_code_step = (return_code_skip != 6'd0) & ~(slot_start & return_read)
+                            & ~restart_ahead(queue, 8'(RETURN_CODE_AGE), 8'(RETURN_LAG - 1));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chip_code_skip <= '0;
+      return_code_skip <= '0;
+    end else begin
+      if (preparing_window && (|chip_code_entry)) begin
+        chip_code_skip <= (|(chip_code_entry & entry_frame)) ? 6'd0
+                          : chip_code_skip - 6'(chip_code_step) + 6'(chip_code_owed);
+      end else if (chip_code_step) begin
+        chip_code_skip <= chip_code_skip - 6'd1;
+      end
+      if (preparing_window && (|return_code_entry)) begin
+        return_code_skip <= (|(return_code_entry & entry_frame)) ? 6'd0
+                            : return_code_skip - 6'(return_code_step) + 6'(return_code_owed);
+      end else if (return_code_step) begin
+        return_code_skip <= return_code_skip - 6'd1;
+      end
     end
   end
 

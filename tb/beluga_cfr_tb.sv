@@ -7,6 +7,7 @@ module beluga_cfr_tb;
   localparam int MAX_SAMPLES = 16384;
   localparam int MAX_WRITES = 2048;
   localparam int MAX_EVENTS = 256;
+  localparam int MAX_UNDEFINED = 64;            // ranges of outputs that a case leaves undefined
   localparam int REPORT_LIMIT = 10;
 
   // COMPOSITE AND BUS TIMING
@@ -171,6 +172,7 @@ module beluga_cfr_tb;
   // INPUT BOOKKEEPING
   logic [33:0] stream_input [MAX_SAMPLES];      // {frame, symbol, i, q} by accepted index
   logic [33:0] stream_expected [MAX_SAMPLES];
+  bit          stream_undefined [MAX_SAMPLES];  // output left undefined by a cut symbol
   int          stream_gap [MAX_SAMPLES];        // cycles to the next sample
   logic [2:0]  stream_drops [MAX_SAMPLES];      // extra pulses 1, 2 or 3 cycles after the sample
   int          stream_length = 0;
@@ -233,6 +235,8 @@ module beluga_cfr_tb;
   logic [33:0] stream_output [MAX_SAMPLES];     // {frame, symbol, i, q} by output index
   int          latency_min = 1 << 30;
   int          latency_max = -1;
+  int          compared_count = 0;
+  int          skipped_count = 0;
 
   function automatic void check_output();
     int          k;
@@ -260,7 +264,10 @@ module beluga_cfr_tb;
         latency_max = latency;
       end
     end
-    if (compare_data && k < expected_length) begin
+    if (compare_data && k < expected_length && stream_undefined[k]) begin
+      skipped_count++;
+    end else if (compare_data && k < expected_length) begin
+      compared_count++;
       if (got !== stream_expected[k]) begin
         fail("data", $sformatf("output %0d: expected %s, got %s", k, word_text(stream_expected[k]),
                                word_text(got)));
@@ -711,6 +718,7 @@ module beluga_cfr_tb;
     stream_expected[stream_length] = word;
     stream_gap[stream_length] = gap;
     stream_drops[stream_length] = 3'b000;
+    stream_undefined[stream_length] = 1'b0;
     stream_length++;
     expected_length = stream_length;
   endfunction
@@ -834,15 +842,17 @@ module beluga_cfr_tb;
   endtask
 
   // TEST CASES FROM THE MODEL
-  logic [31:0] case_header [5];
+  logic [31:0] case_header [6];
   logic [33:0] case_stimulus [MAX_SAMPLES];
   logic [33:0] case_expected [MAX_SAMPLES];
   logic [43:0] case_registers [MAX_WRITES];
   logic [75:0] case_events [MAX_EVENTS];
+  logic [63:0] case_undefined [MAX_UNDEFINED];  // first and last output of each range
   int          case_inputs = 0;
   int          case_outputs = 0;
   int          register_count = 0;
   int          event_count = 0;
+  int          undefined_count = 0;
 
   function automatic bit file_exists(string path);
     int descriptor;
@@ -874,14 +884,16 @@ module beluga_cfr_tb;
     case_outputs = int'(case_header[1]);
     register_count = int'(case_header[2]);
     event_count = int'(case_header[3]);
+    undefined_count = int'(case_header[5]);
     if (case_inputs <= 0 || case_inputs > MAX_SAMPLES || case_outputs < 0 || case_outputs > MAX_SAMPLES ||
-        register_count > MAX_WRITES || event_count > MAX_EVENTS) begin
-      fail("case", $sformatf("%s header out of range: %0d inputs, %0d outputs, %0d writes, %0d events",
-                             name, case_inputs, case_outputs, register_count, event_count));
+        register_count > MAX_WRITES || event_count > MAX_EVENTS || undefined_count > MAX_UNDEFINED) begin
+      fail("case", $sformatf("%s header out of range: %0d inputs, %0d outputs, %0d writes, %0d events, %0d undefined ranges",
+                             name, case_inputs, case_outputs, register_count, event_count, undefined_count));
       case_inputs = 0;
       case_outputs = 0;
       register_count = 0;
       event_count = 0;
+      undefined_count = 0;
       return;
     end
     if (int'(case_header[4]) != carriers) begin
@@ -929,6 +941,22 @@ module beluga_cfr_tb;
       stream_expected[m] = case_expected[m];
       stream_gap[m] = MIN_SPACING;
       stream_drops[m] = 3'b000;
+      stream_undefined[m] = 1'b0;
+    end
+    if (!file_exists({directory, "undefined.hex"})) begin
+      fail("case", {"missing ", directory, "undefined.hex"});
+    end else if (undefined_count > 0) begin
+      $readmemh({directory, "undefined.hex"}, case_undefined);
+    end
+    for (int r = 0; r < undefined_count; r++) begin
+      if (case_undefined[r][63:32] > case_undefined[r][31:0] || int'(case_undefined[r][31:0]) >= case_outputs) begin
+        fail("case", $sformatf("%s: undefined range %0d to %0d outside its outputs", name,
+                               case_undefined[r][63:32], case_undefined[r][31:0]));
+        continue;
+      end
+      for (int k = int'(case_undefined[r][63:32]); k <= int'(case_undefined[r][31:0]); k++) begin
+        stream_undefined[k] = 1'b1;
+      end
     end
     stream_length = case_inputs;
     expected_length = case_outputs;
@@ -2001,6 +2029,216 @@ module beluga_cfr_tb;
     end
   endtask
 
+  // REALIGNMENT AGAINST THE MODEL
+  // A strobe at position 1 to 120 of a symbol cuts it, and its chips, at 8k samples from its start
+  // and before the strobe, are undefined. A strobe at a position that is not a multiple of 8 moves
+  // the chip grid, and every chip centred from 24 samples before it to 23 after it is undefined too.
+  // An undefined chip of a symbol with a window spreads through the limiter to all 16 chips, and
+  // every output within 24 samples of an undefined chip is undefined. Those outputs are skipped, and
+  // every other output must equal the model's. Stage 0 never clips, so every chip that it forms or
+  // holds is zero, and only stage 1's chips reach the output.
+  localparam int LAST_WHOLE_POSITION = 120;     // a strobe after this position cuts nothing
+  localparam int FILTER_REACH = 24;             // samples either side of a chip centre
+  localparam int SAMPLES_PER_CHIP = 8;
+  localparam int SAMPLES_PER_SYMBOL = 128;
+  localparam int STROBE_QUEUE_DEPTH = 4;        // strobes that a stage holds within its latency
+  localparam int DIFFERENCE_GAP = 16;           // differing outputs closer than this share a line
+  localparam int DIFFERENCE_LINES = 16;
+
+  bit derived_undefined [MAX_SAMPLES];
+  bit chip_undefined [MAX_SAMPLES];             // by chip centre
+  int chip_symbol [MAX_SAMPLES];                // symbol that holds the chip centred here, or -1
+
+  // The undefined outputs from the stimulus strobes alone, checked against the case's list.
+  function automatic void check_undefined_list();
+    int kept [$];
+    int symbol_start [$];
+    int symbol_end [$];
+    int stage_count;
+    int recent;
+    int start;
+    int last;
+    bit aligned;
+    bit spread;
+    int wrong;
+    int undefined;
+
+    foreach (derived_undefined[k]) begin
+      derived_undefined[k] = 1'b0;
+      chip_undefined[k] = 1'b0;
+      chip_symbol[k] = -1;
+    end
+
+    // strobes that stage 0 keeps, which are all that stage 1 sees
+    stage_count = stream_length - STAGE_LATENCY;
+    for (int m = 0; m < stage_count; m++) begin
+      if (stream_input[m][33] || stream_input[m][32]) begin
+        recent = 0;
+        foreach (kept[j]) begin
+          recent += int'(m - kept[j] < STAGE_LATENCY);
+        end
+        if (recent < STROBE_QUEUE_DEPTH) begin
+          kept.push_back(m);
+        end
+      end
+    end
+
+    // stage 1's symbols from the first strobe, each to the next symbol start
+    aligned = 1'b0;
+    start = 0;
+    for (int m = 0; m <= stage_count; m++) begin
+      if (m == stage_count || (kept.size() > 0 && kept[0] == m) || (aligned && m - start == SAMPLES_PER_SYMBOL)) begin
+        if (aligned) begin
+          symbol_start.push_back(start);
+          symbol_end.push_back(m);
+        end
+        if (kept.size() > 0 && kept[0] == m) begin
+          void'(kept.pop_front());
+          aligned = 1'b1;
+        end
+        start = m;
+      end
+    end
+    foreach (symbol_start[s]) begin
+      for (int centre = symbol_start[s]; centre < symbol_end[s] && centre - symbol_start[s] < SAMPLES_PER_SYMBOL;
+           centre += SAMPLES_PER_CHIP) begin
+        chip_symbol[centre] = s;
+      end
+    end
+
+    // chips of cut symbols, and chips across a strobe that moves the grid
+    foreach (symbol_start[s]) begin
+      if (symbol_end[s] < stage_count) begin
+        if (symbol_end[s] - symbol_start[s] <= LAST_WHOLE_POSITION) begin
+          for (int centre = symbol_start[s]; centre < symbol_end[s]; centre += SAMPLES_PER_CHIP) begin
+            chip_undefined[centre] = 1'b1;
+          end
+        end
+        if ((symbol_end[s] - symbol_start[s]) % SAMPLES_PER_CHIP != 0) begin
+          for (int centre = symbol_end[s] - FILTER_REACH; centre < symbol_end[s] + FILTER_REACH; centre++) begin
+            if (centre >= 0 && centre < MAX_SAMPLES && chip_symbol[centre] >= 0) begin
+              chip_undefined[centre] = 1'b1;
+            end
+          end
+        end
+      end
+    end
+
+    // through the limiter to every chip of a symbol with a window
+    foreach (symbol_start[s]) begin
+      if (symbol_end[s] - symbol_start[s] > LAST_WHOLE_POSITION || symbol_end[s] == stage_count) begin
+        spread = 1'b0;
+        last = symbol_start[s] + SAMPLES_PER_SYMBOL;
+        for (int centre = symbol_start[s]; centre < symbol_end[s] && centre < last; centre += SAMPLES_PER_CHIP) begin
+          spread |= chip_undefined[centre];
+        end
+        for (int centre = symbol_start[s]; centre < symbol_end[s] && centre < last; centre += SAMPLES_PER_CHIP) begin
+          chip_undefined[centre] |= spread;
+        end
+      end
+    end
+
+    // through the interpolator
+    foreach (chip_undefined[centre]) begin
+      if (chip_undefined[centre]) begin
+        for (int k = centre - FILTER_REACH; k <= centre + FILTER_REACH; k++) begin
+          if (k >= 0 && k < MAX_SAMPLES) begin
+            derived_undefined[k] = 1'b1;
+          end
+        end
+      end
+    end
+
+    wrong = 0;
+    undefined = 0;
+    for (int k = 0; k < expected_length; k++) begin
+      undefined += int'(derived_undefined[k]);
+      if (derived_undefined[k] != stream_undefined[k]) begin
+        wrong++;
+        if (wrong <= REPORT_LIMIT) begin
+          fail("case", $sformatf("output %0d: the strobes leave it %0s, the case's list %0s", k,
+                                 derived_undefined[k] ? "undefined" : "defined",
+                                 stream_undefined[k] ? "undefined" : "defined"));
+        end
+      end
+    end
+    if (undefined == 0) begin
+      fail("case", "no strobe cuts a symbol");
+    end
+  endfunction
+
+  function automatic int component_difference(logic [15:0] got, logic [15:0] expected);
+    int difference;
+    difference = int'($signed(got)) - int'($signed(expected));
+    return difference < 0 ? -difference : difference;
+  endfunction
+
+  // Differing outputs, grouped into ranges with their largest difference in LSB.
+  function automatic void print_differences(string what);
+    int first;
+    int last;
+    int largest;
+    int lines;
+    int difference;
+
+    first = -1;
+    last = -1;
+    largest = 0;
+    lines = 0;
+    for (int k = 0; k <= expected_length; k++) begin
+      difference = -1;
+      if (k < expected_length && !stream_undefined[k] && stream_output[k] !== stream_expected[k]) begin
+        difference = component_difference(stream_output[k][31:16], stream_expected[k][31:16]);
+        if (component_difference(stream_output[k][15:0], stream_expected[k][15:0]) > difference) begin
+          difference = component_difference(stream_output[k][15:0], stream_expected[k][15:0]);
+        end
+      end
+      if (first >= 0 && (k == expected_length || (difference >= 0 && k - last > DIFFERENCE_GAP))) begin
+        if (lines < DIFFERENCE_LINES) begin
+          $display("%s: outputs %0d to %0d differ from the model by up to %0d LSB", what, first, last, largest);
+        end
+        lines++;
+        first = -1;
+      end
+      if (difference >= 0) begin
+        if (first < 0) begin
+          first = k;
+          largest = 0;
+        end
+        last = k;
+        if (difference > largest) begin
+          largest = difference;
+        end
+      end
+    end
+    if (lines > DIFFERENCE_LINES) begin
+      $display("%s: %0d more ranges differ", what, lines - DIFFERENCE_LINES);
+    end
+  endfunction
+
+  task automatic run_realign();
+    reset_both();
+    load_case("realign");
+    check_undefined_list();
+    case_setup();
+    if (shadow[word_index(threshold_address(0))] != 32'hFFFF) begin
+      fail("case", "stage 0 clips, so its cut symbols would reach further than stage 1's");
+    end
+    compared_count = 0;
+    skipped_count = 0;
+    start_stream(0, stream_length);
+    finish_stream();
+    status_check(CORRECTING0 | CORRECTING1 | SYMBOL_ERR0 | SYMBOL_ERR1 | FRAME_ERR0 | FRAME_ERR1,
+                 "after the realignments");
+
+    $display("realign: %0d outputs compared with the model, %0d skipped as undefined", compared_count,
+             skipped_count);
+    if (compared_count + skipped_count != expected_length) begin
+      fail("bench", $sformatf("%0d outputs judged of %0d", compared_count + skipped_count, expected_length));
+    end
+    print_differences("realign");
+  endtask
+
   // WATCHDOG
   initial begin
     #3ms;
@@ -2031,6 +2269,7 @@ module beluga_cfr_tb;
       "frames": run_number = 6;
       "clock_stop": run_number = 7;
       "strobes": run_number = 8;
+      "realign": run_number = 9;
       default: begin
         fail("bench", {"unknown test ", test_name});
         run_finished = 1'b1;
@@ -2097,6 +2336,12 @@ module beluga_cfr_tb;
   initial begin
     wait (run_number == 8);
     run_strobes();
+    run_finished = 1'b1;
+  end
+
+  initial begin
+    wait (run_number == 9);
+    run_realign();
     run_finished = 1'b1;
   end
 
