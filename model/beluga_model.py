@@ -406,6 +406,9 @@ class StageResult:
     up_holder: Holder = None
     thresholds: np.ndarray = None
     down_phase: np.ndarray = None
+    first_strobe: int = None        # sample that first aligned the counters
+    returned_i: np.ndarray = None   # rescrambled return chips by carrier and centre
+    returned_q: np.ndarray = None
     undefined: np.ndarray = None    # outputs reached by undefined chips
     cut_chips: list = None          # centres of the chips of cut symbols
     dropped_reads: list = None      # centres of return chips read as zero
@@ -428,6 +431,12 @@ def keep_strobes(symbol, frame):
         else:
             kept.append(n)
     return symbol, frame, dropped
+
+
+def first_strobe(symbol, frame):
+    # The first in_symbol or in_frame after reset aligns the counters; the count when none comes.
+    strobes = np.flatnonzero(np.asarray(symbol) | np.asarray(frame))
+    return int(strobes[0]) if strobes.size else len(symbol)
 
 
 def sequence(symbol, frame):
@@ -463,6 +472,7 @@ def run_stage(stage, in_i, in_q, in_symbol, in_frame, registers, source):
     out_count = max(count - STAGE_LATENCY, 0)
     in_symbol, in_frame, dropped_strobes = keep_strobes(in_symbol, in_frame)
     pos, sym, aligned = sequence(in_symbol, in_frame)
+    first = first_strobe(in_symbol, in_frame)
     frames = [n for n in range(count) if in_frame[n]]
 
     # clip error
@@ -512,10 +522,13 @@ def run_stage(stage, in_i, in_q, in_symbol, in_frame, registers, source):
         up.take(slot, HolderState(settings.valid and code.valid, settings.freq, code.code, settings.start_phase))
 
     # down-mix and matched filter
+    # z counts as zero before the first strobe, so the first chips never reach back across it.
     filtered = []
     for c in range(carriers):
         zi, zq = mix_down(error_i, error_q, down_phase[c])
         assert fits(zi, MIXED_BITS) and fits(zq, MIXED_BITS)
+        zi[:first] = 0
+        zq[:first] = 0
         tail = np.zeros(SAMPLES_PER_SYMBOL, dtype=np.int64)
         ri = rnd(np.convolve(np.concatenate([zi, tail]), FILTER_TAPS), MATCHED_SHIFT)
         rq = rnd(np.convolve(np.concatenate([zq, tail]), FILTER_TAPS), MATCHED_SHIFT)
@@ -526,14 +539,8 @@ def run_stage(stage, in_i, in_q, in_symbol, in_frame, registers, source):
     # model leaves at zero, are undefined with every output that they reach. A chip write of any
     # symbol takes the port from a return-chip read in the same slot, which then reads a zero chip.
     spans = symbol_spans(pos, aligned)
-    write_slots = set()
-    cut_chips = []
-    for start, end in spans:
-        centres = start + SAMPLES_PER_CHIP * np.arange(CHIPS_PER_SYMBOL)
-        formed = [int(c) for c in centres if c < end]
-        write_slots.update(c + CHIP_WRITE_SLOT for c in formed)
-        if end - start <= LAST_CHIP_POSITION and end < count:
-            cut_chips += formed
+    written = written_chips(spans)
+    cut_chips = [c for start, end in spans if is_cut(start, end, count) for c in formed_chips(start, end)]
     dropped_reads = []
     returned_i = np.zeros((carriers, count), dtype=np.int64)
     returned_q = np.zeros((carriers, count), dtype=np.int64)
@@ -542,8 +549,8 @@ def run_stage(stage, in_i, in_q, in_symbol, in_frame, registers, source):
         if end - start <= LAST_CHIP_POSITION and end < count:
             continue
         centres = start + SAMPLES_PER_CHIP * np.arange(CHIPS_PER_SYMBOL)
-        centres_in = [int(c) for c in centres if c < count and c + RETURN_READ_SLOT not in write_slots]
-        dropped_reads += [int(c) for c in centres if c < count and c + RETURN_READ_SLOT in write_slots]
+        centres_in = [int(c) for c in centres if c < count and not read_collides(int(c), written)]
+        dropped_reads += [int(c) for c in centres if c < count and read_collides(int(c), written)]
         first_index = int(sym[start]) * CHIPS_PER_SYMBOL
         window_slot = base + start + WINDOW_START_SLOT
         for c in range(carriers):
@@ -616,7 +623,7 @@ def run_stage(stage, in_i, in_q, in_symbol, in_frame, registers, source):
     undefined_chips = []
     for centre, strobe in undefined_seeds(spans, count):
         last = max(centre, strobe) + FILTER_DELAY
-        if error_i[:last + 1].any() or error_q[:last + 1].any():
+        if error_i[first:last + 1].any() or error_q[first:last + 1].any():
             undefined_chips.append(centre)
     undefined_chips = spread_chips(spans, count, undefined_chips)
     undefined = np.zeros(out_count, dtype=bool)
@@ -627,7 +634,7 @@ def run_stage(stage, in_i, in_q, in_symbol, in_frame, registers, source):
         out_i, out_q,
         np.asarray(in_symbol[:out_count], dtype=np.int64), np.asarray(in_frame[:out_count], dtype=np.int64),
         clipped, error_i, error_q, correcting, rebuilt_i, rebuilt_q, windows, up, thresholds, down_phase,
-        undefined, cut_chips, dropped_reads, undefined_chips, dropped_strobes,
+        first, returned_i, returned_q, undefined, cut_chips, dropped_reads, undefined_chips, dropped_strobes,
     )
 
 
@@ -637,6 +644,17 @@ def formed_chips(start, end):
 
 def is_cut(start, end, count):
     return end - start <= LAST_CHIP_POSITION and end < count
+
+
+def written_chips(spans):
+    # Centres of every chip written to the chip buffer: each chip of a symbol that starts while
+    # aligned, centred before the next symbol start, cut symbols included.
+    return {centre for start, end in spans for centre in formed_chips(start, end)}
+
+
+def read_collides(centre, written):
+    # The return read of the chip centred here meets the write of the chip whose write slot it shares.
+    return centre + RETURN_READ_SLOT - CHIP_WRITE_SLOT in written
 
 
 def undefined_seeds(spans, count):

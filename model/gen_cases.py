@@ -275,21 +275,31 @@ def reset_tail_case(carriers, rng):
     return case
 
 
-# Each extra strobe is (kind, first sample of the symbol that it falls in, samples into that symbol).
-# A frame strobe on a symbol boundary cuts nothing and restarts the chip index, so the first two cuts
-# get a frame each. A cut 38 samples in puts the chip writes of the next two symbols into the
-# return-chip read slots of the two symbols before it.
-REALIGNMENTS = (
-    ("symbol", 640, 32),
-    ("frame", 1184, 0),
-    ("symbol", 1440, 4),
-    ("frame", 1828, 0),
-    ("frame", 2084, 4),
-    ("symbol", 2472, 38),
+# Each strobe of the realign case is (kind, samples into the running symbol, regular symbols after it).
+# The next strobe falls into the symbol that follows those regular ones. A "dropped" strobe is an
+# in_frame that comes while four kept strobes lie in the 255 samples before it, so the running count
+# goes on from the strobe before it. Part A has every cut by in_symbol and by in_frame, a cut in the
+# last symbol before an in_frame (116 samples in, the in_frame 12 samples later on the old frame
+# timing), and a burst of three strobes in 72 samples whose third is dropped. Stage 0 passes its input
+# there, so every cut meets stage 1's clipping and limits alone and the port collisions of the cuts 6
+# and 70 samples in reach the output. Part B lets both stages clip.
+REALIGN_PART_A = (
+    ("symbol", 4, 3), ("frame", 4, 3),
+    ("symbol", 6, 3), ("frame", 6, 3),
+    ("symbol", 12, 3), ("frame", 12, 3),
+    ("symbol", 32, 3), ("frame", 32, 3),
+    ("symbol", 60, 3), ("frame", 60, 3),
+    ("symbol", 70, 3), ("frame", 70, 3),
+    ("symbol", 116, 0), ("frame", 12, 3),
+    ("symbol", 40, 0), ("symbol", 20, 0), ("dropped", 12, 6),
 )
-REALIGN_TAIL_SYMBOLS = 4
+REALIGN_PART_B = (
+    ("symbol", 12, 5), ("frame", 70, 4),
+)
+REALIGN_LEAD_SYMBOLS = 2
+REALIGN_SWITCH_SYMBOLS = 3      # from the start of part A's last symbol to stage 0's first clipping
 REALIGN_CLIP_FRACTION = 0.2
-REALIGN_LIMIT = 256             # on every code, so that nearly every window of stage 1 limits some
+REALIGN_LIMIT = 256             # on every code, so that nearly every window limits some
 
 
 def realign_strobes(count):
@@ -297,31 +307,90 @@ def realign_strobes(count):
     frame = np.zeros(count, dtype=np.int64)
     frame[0] = 1
     start = 0
-    for kind, cut_symbol, offset in REALIGNMENTS:
-        assert (cut_symbol - start) % model.SAMPLES_PER_SYMBOL == 0
-        symbol[start:cut_symbol:model.SAMPLES_PER_SYMBOL] = 1
-        start = cut_symbol + offset
-        (frame if kind == "frame" else symbol)[start] = 1
+    for _ in range(REALIGN_LEAD_SYMBOLS):
+        start += model.SAMPLES_PER_SYMBOL
+        symbol[start] = 1
+    switch = None
+    for plan in (REALIGN_PART_A, REALIGN_PART_B):
+        for kind, offset, follow in plan:
+            sample = start + offset
+            (symbol if kind == "symbol" else frame)[sample] = 1
+            if kind != "dropped":
+                start = sample
+            cut = start
+            for _ in range(follow):
+                start += model.SAMPLES_PER_SYMBOL
+                symbol[start] = 1
+        if switch is None:
+            switch = cut + REALIGN_SWITCH_SYMBOLS * model.SAMPLES_PER_SYMBOL
     symbol[start::model.SAMPLES_PER_SYMBOL] = 1
-    return symbol, frame
+    return symbol, frame, switch
+
+
+def realign_length():
+    length = REALIGN_LEAD_SYMBOLS * model.SAMPLES_PER_SYMBOL
+    for kind, offset, follow in REALIGN_PART_A + REALIGN_PART_B:
+        length += (offset if kind != "dropped" else 0) + follow * model.SAMPLES_PER_SYMBOL
+    return length + 2 * model.STAGE_LATENCY
 
 
 def realign_case(carriers, rng):
     freq, code = base_settings(carriers)
-    _, last_symbol, last_offset = REALIGNMENTS[-1]
-    count = last_symbol + last_offset + REALIGN_TAIL_SYMBOLS * model.SAMPLES_PER_SYMBOL + 2 * model.STAGE_LATENCY
+    count = realign_length()
     case = build_case(rng, carriers, count, [Frame(0, freq, code)], [0])
-    case.in_symbol, case.in_frame = realign_strobes(count)
+    case.in_symbol, case.in_frame, switch = realign_strobes(count)
 
-    # Stage 0 passes its input, so the realignments meet stage 1's clipping and limits alone.
+    # Stage 0 passes its input in part A and clips from the switch on.
     magnitude = np.sqrt(case.in_i.astype(float) ** 2 + case.in_q.astype(float) ** 2)
     threshold = int(np.quantile(magnitude, 1 - REALIGN_CLIP_FRACTION))
     thresholds = [(model.threshold_address(0), model.RESET_THRESHOLD), (model.threshold_address(1), threshold)]
     limits = [[REALIGN_LIMIT] * model.CHIPS_PER_SYMBOL for _ in range(carriers)]
-    case.setup_writes = thresholds + carrier_writes(freq, code) + limit_writes(1, limits)
+    case.setup_writes = thresholds + carrier_writes(freq, code) + limit_writes(0, limits) + limit_writes(1, limits)
+    case.events = [(switch, model.threshold_address(0), threshold)]
 
-    windows = model.run_block(case).stages[1].windows
-    assert sum(window.active.any() for window in windows) >= 0.9 * len(windows)
+    first, second = model.run_block(case).stages
+    assert not first.clipped[:switch].any() and first.clipped[switch:].any() and second.clipped[switch:].any()
+    for windows in ([w for w in first.windows if w.start >= switch], [w for w in second.windows if w.start < switch]):
+        assert sum(window.active.any() for window in windows) >= 0.9 * len(windows)
+    return case
+
+
+# Each late_strobe case starts at a sample-domain reset, and its first strobe is an in_frame this many
+# samples after the first sample taken. The 24 samples before it are scaled up so that they clip in both
+# stages, and the limits bind in the first symbol, so the zero rule before the first strobe reaches the
+# output through all 16 return chips.
+LATE_BOOST = 3
+LATE_SYMBOLS = 4
+
+
+def clipping_samples(in_i, in_q, threshold):
+    # Scaled by LATE_BOOST, and at least to 1.5 times the threshold, on the sample's own phase.
+    value = (in_i + 1j * in_q).astype(complex)
+    magnitude = np.maximum(np.abs(value), 1.0)
+    scale = np.maximum(LATE_BOOST, 1.5 * threshold / magnitude)
+    value = np.where(np.abs(value) > 0, value * scale, 1.5 * threshold)
+    limit = 2 ** 15 - 1
+    return (np.clip(np.round(value.real), -limit - 1, limit).astype(np.int64),
+            np.clip(np.round(value.imag), -limit - 1, limit).astype(np.int64))
+
+
+def late_strobe_case(first, carriers, rng):
+    freq, code = base_settings(carriers)
+    count = first + LATE_SYMBOLS * model.SAMPLES_PER_SYMBOL + 2 * model.STAGE_LATENCY
+    case = build_case(rng, carriers, count, [Frame(first, freq, code)], [first])
+    case.in_symbol[:] = 0
+    case.in_symbol[first + model.SAMPLES_PER_SYMBOL::model.SAMPLES_PER_SYMBOL] = 1
+    magnitude = np.sqrt(case.in_i.astype(float) ** 2 + case.in_q.astype(float) ** 2)
+    threshold = int(np.quantile(magnitude, 1 - REALIGN_CLIP_FRACTION))
+    boosted = slice(max(first - model.FILTER_DELAY, 0), first)
+    case.in_i[boosted], case.in_q[boosted] = clipping_samples(case.in_i[boosted], case.in_q[boosted], threshold)
+    limits = [[REALIGN_LIMIT] * model.CHIPS_PER_SYMBOL for _ in range(carriers)]
+    case.setup_writes = setup_writes(threshold, freq, code, limits)
+
+    result = model.run_block(case)
+    for part in result.stages:
+        assert part.first_strobe == first and part.clipped[boosted].all()
+        assert any(window.active.any() for window in part.windows if window.start == first)
     return case
 
 
@@ -331,6 +400,9 @@ CASES = {
     "frames": frames_case,
     "reset_tail": reset_tail_case,
     "realign": realign_case,
+    "late_strobe_4": lambda carriers, rng: late_strobe_case(4, carriers, rng),
+    "late_strobe_15": lambda carriers, rng: late_strobe_case(15, carriers, rng),
+    "late_strobe_300": lambda carriers, rng: late_strobe_case(300, carriers, rng),
 }
 
 

@@ -282,9 +282,27 @@ def test_reset_tail():
     assert np.any(result.out_i[frame:] != case.in_i[frame:len(result.out_i)])
 
 
+# REALIGNMENT
+CUT_OFFSETS = (4, 6, 12, 32, 60, 70)
+COLLISION_DISTANCE = model.RETURN_READ_SLOT - model.CHIP_WRITE_SLOT
+
+
+def kept_strobes(in_symbol, in_frame):
+    # A strobe that finds four kept ones in the 255 samples before it is dropped.
+    kept = []
+    dropped = []
+    for n in np.flatnonzero(in_symbol | in_frame):
+        if sum(1 for m in kept if n - m < model.STAGE_LATENCY) < model.STROBE_QUEUE_DEPTH:
+            kept.append(int(n))
+        else:
+            dropped.append(int(n))
+    return kept, dropped
+
+
 def symbol_spans(in_symbol, in_frame):
-    # (first sample, next symbol's first sample) of every symbol from the first strobe on
-    strobes = list(np.flatnonzero(in_symbol | in_frame)) + [len(in_symbol)]
+    # (first sample, next symbol's first sample) of every symbol from the first kept strobe on
+    kept, _ = kept_strobes(in_symbol, in_frame)
+    strobes = kept + [len(in_symbol)]
     spans = []
     for strobe, following in zip(strobes, strobes[1:]):
         starts = list(range(strobe, following, model.SAMPLES_PER_SYMBOL))
@@ -292,64 +310,240 @@ def symbol_spans(in_symbol, in_frame):
     return spans
 
 
-def realignment_bounds(in_symbol, in_frame):
-    # Undefined outputs by the bounds of the Sequencer section, for a strobe at t that comes q
-    # samples into the symbol at S, with every symbol next to a cut one counted whole.
-    spans = symbol_spans(in_symbol, in_frame)
-    undefined = np.zeros(len(in_symbol), dtype=bool)
-    cuts = 0
+def chips_of(start, end):
+    return [start + 8 * k for k in range(16) if start + 8 * k < end]
+
+
+def stage_bounds(spans, count, clipping_from):
+    # Undefined outputs of one stage by the table of the Realignment section, for a strobe at t that
+    # comes q samples into the symbol at S, with every symbol next to a cut one counted whole. A strobe
+    # before the stage first clips leaves every chip at zero.
+    undefined = np.zeros(count, dtype=bool)
+    whole = {start for start, end in spans if end - start > 120}
     for start, end in spans:
         q = end - start
-        if end == len(in_symbol) or q == model.SAMPLES_PER_SYMBOL:
+        if end == count or q == model.SAMPLES_PER_SYMBOL or end < clipping_from:
             continue
         if q <= 120:
-            cuts += 1
             undefined[start - 24:start + 8 * ((q - 1) // 8) + 25] = True
         if q % 8 and q >= 121:
             undefined[start - 24:start + 145] = True
-        if q % 8 and q < 16:
+        if q % 8 and q < 16 and start - 128 in whole:
             undefined[start - 152:start + 17] = True
         if q % 8:
             undefined[end - 24:end + 145] = True
-    return undefined, cuts
+    return undefined
 
 
-def check_cut_symbols(case, result):
+def block_bounds(case):
+    # Stage 1 adds, to its own undefined outputs and stage 0's, every symbol with a chip whose span
+    # holds an undefined output of stage 0, from 24 samples before it to 24 after its last chip.
     spans = symbol_spans(case.in_symbol, case.in_frame)
-    cuts = [(start, end) for start, end in spans if end - start <= 120 and end < len(case.in_symbol)]
-    assert len(cuts) == 4
-    assert sum((end - start) % 8 != 0 for start, end in cuts) == 3
-    whole = [start for start, end in spans if (start, end) not in cuts]
-    for part, inputs in zip(result.stages, (len(case.in_i), len(result.stages[0].out_i))):
+    count = len(case.in_i)
+    switch = min([index for index, address, data in case.events
+                  if address == model.threshold_address(0) and data != model.RESET_THRESHOLD] + [count])
+    first = stage_bounds(spans, count, switch)
+    second = stage_bounds(spans, count - model.STAGE_LATENCY, 0)
+    reached = np.zeros(count - model.STAGE_LATENCY, dtype=bool)
+    tainted = np.flatnonzero(first)
+    for start, end in spans:
+        centres = chips_of(start, end)
+        if tainted.size and np.min(np.abs(tainted[:, None] - np.array(centres)[None, :])) <= 24:
+            reached[max(start - 24, 0):centres[-1] + 25] = True
+    return second | first[:len(second)] | reached, switch
+
+
+def check_realign(case, result):
+    kept, dropped = kept_strobes(case.in_symbol, case.in_frame)
+    spans = symbol_spans(case.in_symbol, case.in_frame)
+    count = len(case.in_i)
+    cuts = {("frame" if case.in_frame[end] else "symbol", end - start) for start, end in spans
+            if end < count and end - start <= 120}
+    assert {(kind, q) for kind in ("symbol", "frame") for q in CUT_OFFSETS} <= cuts, cuts
+    assert result.stages[0].dropped_strobes == dropped and len(dropped) == 1 and case.in_frame[dropped[0]]
+    assert result.stages[1].dropped_strobes == []
+
+    whole = [start for start, end in spans if end - start > 120 or end == count]
+    for part, inputs in zip(result.stages, (count, len(result.stages[0].out_i))):
         assert sorted({w.start for w in part.windows}) == [start for start in whole if start < inputs]
 
-    expected, _ = realignment_bounds(case.in_symbol, case.in_frame)
+    expected, switch = block_bounds(case)
+    assert not result.stages[0].clipped[:switch].any() and result.stages[0].clipped[switch:].any()
+    assert result.stages[0].undefined[switch:].any()
     assert np.array_equal(result.undefined, expected[:len(result.undefined)])
-    assert not result.stages[0].undefined.any()
-
-    # the symbol cut 38 samples in: writes of the next two symbols meet every read of the symbol
-    # before it and the last four of the one before that
-    start = cuts[-1][0]
-    dropped = [start - 256 + 8 * k for k in range(12, 16)] + [start - 128 + 8 * k for k in range(16)]
-    assert result.stages[1].dropped_reads == dropped
 
 
-def test_cut_symbols():
+def test_realign_undefined():
     case = gen_cases.read_case(CASES_DIRECTORY / "realign")[0]
     result = model.run_block(case)
-    check_cut_symbols(case, result)
+    check_realign(case, result)
 
     broken = replace(result, undefined=np.roll(result.undefined, 1))
-    expect_failure(check_cut_symbols, case, broken)
+    expect_failure(check_realign, case, broken)
 
     # cut chips alone, without the chips that cross a strobe moving the grid
     seeds = model.undefined_seeds
     model.undefined_seeds = lambda spans, count: [(c, e) for c, e in seeds(spans, count)
                                                   if any(s <= c < t for s, t in spans if model.is_cut(s, t, count))]
     try:
-        expect_failure(check_cut_symbols, case, model.run_block(case))
+        expect_failure(check_realign, case, model.run_block(case))
     finally:
         model.undefined_seeds = seeds
+
+
+def check_port_collisions(case, result):
+    # A return read meets a chip write when the chip centred 198 samples after it is written: the
+    # write keeps the port, and the return chip is zero.
+    spans = symbol_spans(case.in_symbol, case.in_frame)
+    for part, inputs in zip(result.stages, (len(case.in_i), len(result.stages[0].out_i))):
+        written = {c for start, end in spans if start < inputs for c in chips_of(start, end)}
+        read = [c for start, end in spans if end - start > 120 or end == inputs
+                for c in chips_of(start, end) if c < inputs]
+        dropped = sorted(c for c in read if c + COLLISION_DISTANCE in written)
+        assert part.dropped_reads == dropped
+        assert not part.returned_i[:, dropped].any() and not part.returned_q[:, dropped].any()
+
+    # the cuts 6 and 70 samples in by in_symbol: chips 8 to 15 of the symbol at S - 256 and all of the
+    # symbol at S - 128 for the first, all of the symbol at S - 128 for the second
+    second = result.stages[1]
+    for q, first_chip in ((6, 8), (70, 16)):
+        start, end = next((s, e) for s, e in spans if e - s == q and case.in_symbol[e])
+        lost = [start - 256 + 8 * k for k in range(first_chip, 16)] + [start - 128 + 8 * k for k in range(16)]
+        assert [c for c in second.dropped_reads if start - 256 <= c < start] == lost
+
+    # the chips read as zero were not zero before the port went to the write
+    windows = {(w.start, w.carrier): w for w in second.windows}
+    lost_chips = 0
+    for centre in second.dropped_reads:
+        start = next(s for s, e in spans if s <= centre < e)
+        for c in range(case.carriers):
+            window = windows[(start, c)]
+            k = (centre - start) // 8
+            lost_chips += int(window.returned[0][k] != 0 or window.returned[1][k] != 0)
+    assert lost_chips > 100
+
+
+def test_port_collisions():
+    case = gen_cases.read_case(CASES_DIRECTORY / "realign")[0]
+    check_port_collisions(case, model.run_block(case))
+
+    written = model.written_chips
+    model.written_chips = lambda spans: set()
+    try:
+        expect_failure(check_port_collisions, case, model.run_block(case))
+    finally:
+        model.written_chips = written
+
+
+def matched_chip(part, carrier, centre):
+    # the chip by the Chips section, z counted as zero before the stage's first strobe
+    zi, zq = model.mix_down(part.error_i, part.error_q, part.down_phase[carrier])
+    sum_i = sum_q = 0
+    for j in range(49):
+        n = centre + 24 - j
+        if part.first_strobe <= n < len(zi):
+            sum_i += int(model.FILTER_TAPS[j]) * int(zi[n])
+            sum_q += int(model.FILTER_TAPS[j]) * int(zq[n])
+    return model.rnd(sum_i, 8), model.rnd(sum_q, 8)
+
+
+def frame_indices(spans, in_frame, start):
+    # chip index of chip 0 of the symbol at start: 16 for each symbol start since the last in_frame
+    frame = max(s for s, e in spans if s <= start and in_frame[s])
+    by_symbol = 16 * sum(1 for s, e in spans if frame <= s < start)
+    by_writes = sum(len(chips_of(s, e)) for s, e in spans if frame <= s < start)
+    return by_symbol, by_writes
+
+
+def descrambled(chip, code_chip):
+    ri, rq = chip
+    si, sq = code_chip
+    return (ri * si + rq * sq) >> 1, (rq * si - ri * sq) >> 1
+
+
+def scrambling_windows(case, result, rule):
+    # Stage 1's windows as the Scrambling code section gives them, with the chip index by rule.
+    spans = symbol_spans(case.in_symbol, case.in_frame)
+    part = result.stages[1]
+    _, code = gen_cases.base_settings(case.carriers)
+    windows = []
+    for window in part.windows:
+        index = frame_indices(spans, case.in_frame, window.start)[0 if rule == "symbol" else 1]
+        s_i, s_q = model.scrambling_chips(code[window.carrier], index + 16)
+        chips = [descrambled(matched_chip(part, window.carrier, window.start + 8 * k), (s_i[index + k], s_q[index + k]))
+                 for k in range(16)]
+        windows.append(replace(window, chips=(np.array([c[0] for c in chips]), np.array([c[1] for c in chips]))))
+    return windows
+
+
+def check_scrambling_index(case, result, windows):
+    # Each window's chips against stage 1's own, and each return chip rescrambled with the code chip
+    # of the same index, across every cut by in_symbol up to the next in_frame.
+    spans = symbol_spans(case.in_symbol, case.in_frame)
+    part = result.stages[1]
+    _, code = gen_cases.base_settings(case.carriers)
+    apart = 0
+    for window, reference in zip(part.windows, windows):
+        assert np.array_equal(window.chips[0], reference.chips[0]) and np.array_equal(window.chips[1], reference.chips[1])
+        by_symbol, by_writes = frame_indices(spans, case.in_frame, window.start)
+        apart += int(by_symbol != by_writes)
+        s_i, s_q = model.scrambling_chips(code[window.carrier], by_symbol + 16)
+        back_i, back_q = window.returned
+        for k in range(16):
+            centre = window.start + 8 * k
+            if centre >= len(part.returned_i[0]) or centre in part.dropped_reads:
+                continue
+            index = by_symbol + k
+            assert part.returned_i[window.carrier, centre] == model.rnd(back_i[k] * s_i[index] - back_q[k] * s_q[index], 6)
+            assert part.returned_q[window.carrier, centre] == model.rnd(back_i[k] * s_q[index] + back_q[k] * s_i[index], 6)
+    assert apart >= 20
+
+
+def test_scrambling_index():
+    case = gen_cases.read_case(CASES_DIRECTORY / "realign")[0]
+    result = model.run_block(case)
+    check_scrambling_index(case, result, scrambling_windows(case, result, "symbol"))
+    expect_failure(check_scrambling_index, case, result, scrambling_windows(case, result, "writes"))
+
+
+LATE_CASES = {"late_strobe_4": 4, "late_strobe_15": 15, "late_strobe_300": 300}
+
+
+def check_late_strobe(case, result, first):
+    # Chip k of the first symbol is centred at first + 8k, with z zero before the strobe, in each
+    # stage at its own first strobe. The input clipped before the strobe and a limit binds.
+    for part in result.stages:
+        assert part.first_strobe == first
+        assert part.clipped[max(first - 24, 0):first].all()
+        _, code = gen_cases.base_settings(case.carriers)
+        reaching = 0
+        for window in [w for w in part.windows if w.start == first]:
+            s_i, s_q = model.scrambling_chips(code[window.carrier], 16)
+            for k in range(16):
+                chip = matched_chip(part, window.carrier, first + 8 * k)
+                d = descrambled(chip, (s_i[k], s_q[k]))
+                assert (window.chips[0][k], window.chips[1][k]) == d, f"chip {k} of carrier {window.carrier}"
+                zi, zq = model.mix_down(part.error_i, part.error_q, part.down_phase[window.carrier])
+                span = slice(max(first + 8 * k - 24, 0), first)
+                reaching += int(k < 3 and (zi[span].any() or zq[span].any()))
+        assert reaching >= 3
+        assert any(w.active.any() for w in part.windows if w.start == first)
+
+
+def test_late_strobe():
+    for name, first in LATE_CASES.items():
+        case = gen_cases.read_case(CASES_DIRECTORY / name)[0]
+        result = model.run_block(case)
+        assert not result.undefined.any()
+        check_late_strobe(case, result, first)
+
+    case = gen_cases.read_case(CASES_DIRECTORY / "late_strobe_15")[0]
+    rule = model.first_strobe
+    model.first_strobe = lambda symbol, frame: 0
+    try:
+        expect_failure(check_late_strobe, case, model.run_block(case), 15)
+    finally:
+        model.first_strobe = rule
 
 
 FIFTH_STROBES = (1288, 1296, 1304)
