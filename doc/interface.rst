@@ -113,16 +113,26 @@ the data hold their last value.
   samples are taken as if the dropped one had never come.
 * ``out_valid`` stays low for the first 512 accepted samples after a
   sample-domain reset (256 to fill each stage's delay line).
+* The first ``in_symbol`` or ``in_frame`` after a sample-domain reset may
+  come at any sample. Each stage counts its clipping error as zero before its
+  first strobe, so the outputs after that strobe depend neither on how many
+  samples after the reset it came nor on the input before it (the Chips
+  section of the specification).
 * A missing or misplaced ``in_symbol`` or ``in_frame`` realigns the stage's
   counters and sets ``SYMBOL_ERR`` or ``FRAME_ERR``. A fifth strobe within
   256 samples is dropped and sets ``SYMBOL_ERR``, and the output strobes
   repeat the input strobes that were kept. A realignment leaves output samples
   undefined: those that the chips of a cut symbol reach and, where the strobe
   is not a multiple of 8 samples into the symbol and so moves the chip grid,
-  those that the symbols on either side of the strobe reach. They run from at
-  most 152 samples before the first sample of the symbol that the strobe falls
-  in to 144 samples after the strobe. The Realignment part of the Sequencer
-  section of the specification gives the exact bounds.
+  those that the symbols on either side of the strobe reach. In one stage they
+  run from at most 152 samples before the first sample of the symbol that the
+  strobe falls in to 144 samples after the strobe. Where both stages clip,
+  stage 0's undefined outputs spoil whole symbols of stage 1, and the block's
+  run from at most 280 samples before to 272 after. Every other output is
+  defined exactly, including those whose return chips a chip write took the
+  port from after a strobe 6 modulo 8 samples into the symbol. The
+  Realignment part of the Sequencer section and the Chip buffer schedule
+  section of the specification give the exact bounds and reads.
 * With the sample clock stopped, the composite port and the stages hold their
   state and resume where they stopped when the clock returns.
 

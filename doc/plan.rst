@@ -177,6 +177,14 @@ the chip, 24 bits::
 so chip k is complete once z(S + 8k + 24) is in. r fits 24 bits without
 saturation (|r| <= 17976 * 65536 / 256).
 
+In this sum z(n) is zero for every sample n before the stage's first strobe
+after a sample-domain reset (sample F, see Sequencer), whatever the input was.
+The filter's chip grid starts at F, so chip k of the first symbol is centred at
+F + 8k wherever F falls, and chips 0 to 2, whose spans reach back to F - 24,
+hold nothing of the input before F. Each stage applies this to its own input at
+its own first strobe, which for stage 1 is the first strobe that stage 0 passes
+on.
+
 Scrambling code
 ~~~~~~~~~~~~~~~
 
@@ -212,6 +220,12 @@ error onto the carriers, the unlimited model output differs by at most 4 LSB
 (``model/test_model.py``).
 
 The chip index i within the frame (0 to 38,399) selects the code chip for both.
+Chip k of the symbol that the sequencer counts as sym has i = 16 sym + k, and
+its return chip is rescrambled with the code chip of the same i. After a cut
+(see Realignment) the next symbol takes i from its own sym, so the code skips
+the chips that the cut symbol never formed. A lane whose generators step once
+a chip must catch up by those chips before the next symbol's first chip. An
+``in_frame`` restarts i at 0 and cancels any catch-up still owed.
 
 Transform and limiter
 ~~~~~~~~~~~~~~~~~~~~~
@@ -308,8 +322,24 @@ whose window and return reads may still be running.
 The lanes' accesses are fixed in the slot: in a slot where some chip is
 written, lane c writes in phase c, and in a slot where some return chip is
 read, lane c reads in phase c. Write slots are S + 8k + 30 and read slots
-S + 8k + 228, which differ modulo 8, so a lane access never meets another.
-The engine takes every other cycle.
+S + 8k + 228, which differ modulo 8, so a lane access never meets another
+while the strobes are regular. The engine takes every other cycle.
+
+Every chip of a symbol that starts while aligned is written in slot c + 30
+for its centre c, as long as c comes before the next symbol start, so a cut
+symbol's chips before the strobe are written too. The return chip of centre c
+is read in slot c + 228. A read therefore meets a write exactly when the chip
+centred at c + 198 is written. Centres on one 8-sample grid never meet, since
+198 is 6 modulo 8. A strobe that moves the grid by 6 modulo 8 samples (q = 6,
+14, ..., 126 in the terms of Realignment) brings the new grid's writes onto
+the old grid's reads: unless another strobe comes first, every return chip of
+the old grid centred at t - 198 or later meets a write. The write keeps the
+port, and each such return chip is read as zero. The outputs that these chips
+reach are defined with the zero chips, and the model computes them. For
+example, a cut 70 samples into the symbol at 1280 (t = 1350) zeroes all 16
+return chips of the symbol at 1152, so outputs 1128 to 1255 are formed without
+them, and a cut 6 samples into the same symbol zeroes chips 8 to 15 of the
+symbol at 1024 and all 16 of the symbol at 1152.
 
 Transform window
 ~~~~~~~~~~~~~~~~
@@ -344,8 +374,11 @@ the stage's input:
   previous pos plus one, modulo 128. ``in_frame`` marks a symbol start too.
 * A sample with ``in_frame`` has sym = 0. Otherwise sym advances by one,
   modulo 2400, at each pos = 0.
-* The counters are not aligned after reset until the first ``in_symbol`` or
-  ``in_frame``. Chips are formed only for symbols that start while aligned.
+* The counters are not aligned after a reset until the first ``in_symbol`` or
+  ``in_frame``, whichever comes first. Its sample F is the stage's first
+  strobe. It starts the first symbol and the matched filter's chip grid, and
+  z counts as zero before it (see Chips). Chips are formed only for symbols
+  that start while aligned.
 * Once aligned, ``in_symbol`` (or ``in_frame``) at a pos other than 0 of the
   running count, or pos wrapping to 0 without either, sets the sticky
   ``SYMBOL_ERR`` bit of the stage. Once a first ``in_frame`` has come,
@@ -357,7 +390,8 @@ the stage's input:
   aligned, without a break), so the engine never reads a forward word that was
   not written. Where a misplaced strobe brings a chip write and a return-chip
   read into one slot, the write keeps the port and the read gives a zero
-  chip.
+  chip. The Chip buffer schedule section gives exactly which reads meet a
+  write.
 
 A frame strobe at a symbol boundary other than the 2,400th is legal for the
 data path: the frame restarts there (only ``FRAME_ERR`` records it). The
@@ -394,10 +428,11 @@ The limiter scales each code from all 16 chips of the symbol, so an undefined
 chip of a symbol that has a window makes all 16 of its return chips
 undefined. The interpolator then carries every undefined return chip to the
 outputs within 24 samples of its centre. A chip stays defined while the
-stage's clip error has been zero from reset up to sample max(c, t) + 24,
-because it is then zero on either grid. An undefined
-output of stage 0 is an undefined input of stage 1, and makes undefined every
-chip of stage 1 whose span holds it, with the outputs that those chips reach.
+stage's clip error has been zero from its first strobe up to sample
+max(c, t) + 24, because it is then zero on either grid. An undefined output of
+stage 0 is an undefined input of stage 1. It makes undefined every chip of
+stage 1 whose span holds it, and through the limiter every return chip of
+that chip's symbol.
 
 The bounds follow from the 8-sample chip spacing, the 24 samples either side
 of a chip centre, and the last chip of a symbol at position 120. Where the
@@ -427,7 +462,16 @@ For q from 16 to 120 the old grid's three chips lie in the cut symbol. A
 strobe at a multiple of 8 keeps the grid, and only a cut leaves anything
 undefined. For example, ``in_symbol`` 4 samples into the symbol at 1440
 leaves outputs 1288 to 1588 undefined, and 32 samples into the symbol at 640,
-outputs 616 to 688.
+outputs 616 to 688. ``in_frame`` 4 samples into the symbol at 1280 leaves
+outputs 1128 to 1428 undefined, because chips 14 and 15 of the symbol at 1152
+span the strobe.
+
+The table gives one stage's outputs. Where stage 0 clips too, its undefined
+outputs reach the chips of stage 1 within 24 samples of them and so whole
+symbols of stage 1, one more on each side, and the block's undefined outputs
+run from at most S - 280 to t + 272. The ``in_frame`` 4 samples into the
+symbol at 1280 then leaves the block's outputs 1000 to 1556 undefined. Where
+stage 0 does not clip, the block's undefined outputs are stage 1's.
 
 Carrier settings
 ----------------
@@ -477,7 +521,9 @@ rise falls inside the synchronizer's capture window).
 
 After a sample-domain reset every sample-domain register returns to its reset
 value, the carrier holders are marked not valid, and the stages pass their
-delayed input with the rebuilt error held at zero. Stage 0's down-mix holder
+delayed input with the rebuilt error held at zero. Each stage's matched
+filter takes nothing of its input from before its first strobe after the
+reset (see Chips). Stage 0's down-mix holder
 becomes valid when it takes a pending set. Every later holder is valid when it
 copied a valid set. A stage is correcting (status bit ``CORRECTING``) once its
 up-mix holder is valid, so correction starts exactly at the frame whose
