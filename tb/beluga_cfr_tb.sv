@@ -2034,9 +2034,11 @@ module beluga_cfr_tb;
   // and before the strobe, are undefined. A strobe at a position that is not a multiple of 8 moves
   // the chip grid, and every chip centred from 24 samples before it to 23 after it is undefined too.
   // An undefined chip of a symbol with a window spreads through the limiter to all 16 chips, and
-  // every output within 24 samples of an undefined chip is undefined. Those outputs are skipped, and
-  // every other output must equal the model's. Stage 0 never clips, so every chip that it forms or
-  // holds is zero, and only stage 1's chips reach the output.
+  // every output within 24 samples of an undefined chip is undefined. A stage's chips stay zero
+  // while its threshold is 0xFFFF, so a strobe before its first clipping leaves nothing undefined.
+  // Stage 0's undefined outputs are stage 1's undefined inputs: each spoils the whole symbol of
+  // every stage 1 chip within 24 samples of it. Those outputs are skipped, and every other output
+  // must equal the model's.
   localparam int LAST_WHOLE_POSITION = 120;     // a strobe after this position cuts nothing
   localparam int FILTER_REACH = 24;             // samples either side of a chip centre
   localparam int SAMPLES_PER_CHIP = 8;
@@ -2045,33 +2047,23 @@ module beluga_cfr_tb;
   localparam int DIFFERENCE_GAP = 16;           // differing outputs closer than this share a line
   localparam int DIFFERENCE_LINES = 16;
 
-  bit derived_undefined [MAX_SAMPLES];
+  bit stage0_undefined [MAX_SAMPLES];
+  bit stage_undefined [MAX_SAMPLES];
   bit chip_undefined [MAX_SAMPLES];             // by chip centre
   int chip_symbol [MAX_SAMPLES];                // symbol that holds the chip centred here, or -1
+  int symbol_start [$];                         // symbols from the first strobe, each to the next start
+  int symbol_end [$];
 
-  // The undefined outputs from the stimulus strobes alone, checked against the case's list.
-  function automatic void check_undefined_list();
+  // Symbols of the strobes that stage 0 keeps, which are all that stage 1 sees.
+  function automatic void find_symbols();
     int kept [$];
-    int symbol_start [$];
-    int symbol_end [$];
-    int stage_count;
     int recent;
     int start;
-    int last;
     bit aligned;
-    bit spread;
-    int wrong;
-    int undefined;
 
-    foreach (derived_undefined[k]) begin
-      derived_undefined[k] = 1'b0;
-      chip_undefined[k] = 1'b0;
-      chip_symbol[k] = -1;
-    end
-
-    // strobes that stage 0 keeps, which are all that stage 1 sees
-    stage_count = stream_length - STAGE_LATENCY;
-    for (int m = 0; m < stage_count; m++) begin
+    symbol_start.delete();
+    symbol_end.delete();
+    for (int m = 0; m < stream_length; m++) begin
       if (stream_input[m][33] || stream_input[m][32]) begin
         recent = 0;
         foreach (kept[j]) begin
@@ -2082,12 +2074,11 @@ module beluga_cfr_tb;
         end
       end
     end
-
-    // stage 1's symbols from the first strobe, each to the next symbol start
     aligned = 1'b0;
     start = 0;
-    for (int m = 0; m <= stage_count; m++) begin
-      if (m == stage_count || (kept.size() > 0 && kept[0] == m) || (aligned && m - start == SAMPLES_PER_SYMBOL)) begin
+    for (int m = 0; m <= stream_length; m++) begin
+      if (m == stream_length || (kept.size() > 0 && kept[0] == m) ||
+          (aligned && m - start == SAMPLES_PER_SYMBOL)) begin
         if (aligned) begin
           symbol_start.push_back(start);
           symbol_end.push_back(m);
@@ -2099,6 +2090,21 @@ module beluga_cfr_tb;
         start = m;
       end
     end
+  endfunction
+
+  // Undefined outputs of one stage with count input samples, its first clipping at clipping_from,
+  // and stage 0's undefined outputs as its undefined inputs where tainted is set.
+  function automatic void derive_stage(int count, int clipping_from, bit tainted);
+    int  last;
+    int  ending;
+    bit  spread;
+    bit  cut;
+
+    foreach (stage_undefined[k]) begin
+      stage_undefined[k] = tainted ? stage0_undefined[k] : 1'b0;
+      chip_undefined[k] = 1'b0;
+      chip_symbol[k] = -1;
+    end
     foreach (symbol_start[s]) begin
       for (int centre = symbol_start[s]; centre < symbol_end[s] && centre - symbol_start[s] < SAMPLES_PER_SYMBOL;
            centre += SAMPLES_PER_CHIP) begin
@@ -2108,7 +2114,7 @@ module beluga_cfr_tb;
 
     // chips of cut symbols, and chips across a strobe that moves the grid
     foreach (symbol_start[s]) begin
-      if (symbol_end[s] < stage_count) begin
+      if (symbol_end[s] < count && symbol_end[s] >= clipping_from) begin
         if (symbol_end[s] - symbol_start[s] <= LAST_WHOLE_POSITION) begin
           for (int centre = symbol_start[s]; centre < symbol_end[s]; centre += SAMPLES_PER_CHIP) begin
             chip_undefined[centre] = 1'b1;
@@ -2124,15 +2130,23 @@ module beluga_cfr_tb;
       end
     end
 
-    // through the limiter to every chip of a symbol with a window
+    // through the limiter to every chip of a symbol with a window, and of any symbol with a chip
+    // over an undefined input
     foreach (symbol_start[s]) begin
-      if (symbol_end[s] - symbol_start[s] > LAST_WHOLE_POSITION || symbol_end[s] == stage_count) begin
-        spread = 1'b0;
+      if (symbol_start[s] < count) begin
+        ending = symbol_end[s] < count ? symbol_end[s] : count;
+        cut = ending - symbol_start[s] <= LAST_WHOLE_POSITION && ending < count;
         last = symbol_start[s] + SAMPLES_PER_SYMBOL;
-        for (int centre = symbol_start[s]; centre < symbol_end[s] && centre < last; centre += SAMPLES_PER_CHIP) begin
-          spread |= chip_undefined[centre];
+        spread = 1'b0;
+        for (int centre = symbol_start[s]; centre < ending && centre < last; centre += SAMPLES_PER_CHIP) begin
+          spread |= chip_undefined[centre] & !cut;
+          if (tainted) begin
+            for (int k = centre - FILTER_REACH; k <= centre + FILTER_REACH; k++) begin
+              spread |= k >= 0 && k < MAX_SAMPLES && stage0_undefined[k];
+            end
+          end
         end
-        for (int centre = symbol_start[s]; centre < symbol_end[s] && centre < last; centre += SAMPLES_PER_CHIP) begin
+        for (int centre = symbol_start[s]; centre < ending && centre < last; centre += SAMPLES_PER_CHIP) begin
           chip_undefined[centre] |= spread;
         end
       end
@@ -2143,27 +2157,82 @@ module beluga_cfr_tb;
       if (chip_undefined[centre]) begin
         for (int k = centre - FILTER_REACH; k <= centre + FILTER_REACH; k++) begin
           if (k >= 0 && k < MAX_SAMPLES) begin
-            derived_undefined[k] = 1'b1;
+            stage_undefined[k] = 1'b1;
           end
         end
       end
     end
+  endfunction
+
+  // First sample that stage 0 clips at, from the case's threshold writes: the stream's length if its
+  // threshold stays 0xFFFF.
+  function automatic int stage0_clipping_from();
+    for (int w = 0; w < register_count; w++) begin
+      if (case_registers[w][43:32] == threshold_address(0) && case_registers[w][15:0] != 16'hFFFF) begin
+        return 0;
+      end
+    end
+    for (int e = 0; e < event_count; e++) begin
+      if (case_events[e][43:32] == threshold_address(0) && case_events[e][15:0] != 16'hFFFF) begin
+        return int'(case_events[e][75:44]);
+      end
+    end
+    return stream_length;
+  endfunction
+
+  // The undefined outputs from the stimulus strobes alone, checked against the case's list.
+  function automatic void check_undefined_list();
+    int wrong;
+    int undefined;
+
+    find_symbols();
+    derive_stage(stream_length, stage0_clipping_from(), 1'b0);
+    foreach (stage0_undefined[k]) begin
+      stage0_undefined[k] = stage_undefined[k];
+    end
+    derive_stage(stream_length - STAGE_LATENCY, 0, 1'b1);
 
     wrong = 0;
     undefined = 0;
     for (int k = 0; k < expected_length; k++) begin
-      undefined += int'(derived_undefined[k]);
-      if (derived_undefined[k] != stream_undefined[k]) begin
+      undefined += int'(stage_undefined[k]);
+      if (stage_undefined[k] != stream_undefined[k]) begin
         wrong++;
         if (wrong <= REPORT_LIMIT) begin
           fail("case", $sformatf("output %0d: the strobes leave it %0s, the case's list %0s", k,
-                                 derived_undefined[k] ? "undefined" : "defined",
+                                 stage_undefined[k] ? "undefined" : "defined",
                                  stream_undefined[k] ? "undefined" : "defined"));
         end
       end
     end
     if (undefined == 0) begin
       fail("case", "no strobe cuts a symbol");
+    end
+  endfunction
+
+  // The first output that differs from the model where the case defines it, port by port.
+  function automatic void report_first_difference(string what);
+    string ports;
+    for (int k = 0; k < expected_length && k < output_count && k < MAX_SAMPLES; k++) begin
+      if (!stream_undefined[k] && stream_output[k] !== stream_expected[k]) begin
+        ports = "";
+        if (stream_output[k][31:16] !== stream_expected[k][31:16]) begin
+          ports = {ports, $sformatf(" out_i expected %0d got %0d", $signed(stream_expected[k][31:16]),
+                                    $signed(stream_output[k][31:16]))};
+        end
+        if (stream_output[k][15:0] !== stream_expected[k][15:0]) begin
+          ports = {ports, $sformatf(" out_q expected %0d got %0d", $signed(stream_expected[k][15:0]),
+                                    $signed(stream_output[k][15:0]))};
+        end
+        if (stream_output[k][32] !== stream_expected[k][32]) begin
+          ports = {ports, $sformatf(" out_symbol expected %0d got %0d", stream_expected[k][32], stream_output[k][32])};
+        end
+        if (stream_output[k][33] !== stream_expected[k][33]) begin
+          ports = {ports, $sformatf(" out_frame expected %0d got %0d", stream_expected[k][33], stream_output[k][33])};
+        end
+        $display("%s: first differing output y(%0d), sample %0d:%s", what, k, k, ports);
+        return;
+      end
     end
   endfunction
 
@@ -2221,9 +2290,6 @@ module beluga_cfr_tb;
     load_case("realign");
     check_undefined_list();
     case_setup();
-    if (shadow[word_index(threshold_address(0))] != 32'hFFFF) begin
-      fail("case", "stage 0 clips, so its cut symbols would reach further than stage 1's");
-    end
     compared_count = 0;
     skipped_count = 0;
     start_stream(0, stream_length);
@@ -2236,7 +2302,58 @@ module beluga_cfr_tb;
     if (compared_count + skipped_count != expected_length) begin
       fail("bench", $sformatf("%0d outputs judged of %0d", compared_count + skipped_count, expected_length));
     end
+    report_first_difference("realign");
     print_differences("realign");
+  endtask
+
+  // LATE FIRST STROBE
+  // Each case starts at a sample-domain reset alone, with its first strobe an in_frame at the sample
+  // that its name gives, clipping in the samples before it and limits binding. No output is undefined.
+  // The reset falls during an ID read, as in the reset_sample run.
+  task automatic sample_reset_alone(input string what);
+    sample_reset_during(ADDRESS_ID, 1'b0, 32'h0, what);
+    request_reset_pulse(20, 1'b0);
+    wait (sample_rst_n);
+    poll_after_sample_reset(what);
+    wait (!pulse_request);
+    status_check(32'h0, what);
+    shadow_reset();
+  endtask
+
+  task automatic run_late_case(input string name, input int first);
+    int found;
+
+    sample_reset_alone({"before case ", name});
+    load_case(name);
+    found = -1;
+    for (int m = 0; m < stream_length && found < 0; m++) begin
+      if (stream_input[m][33] || stream_input[m][32]) begin
+        found = m;
+      end
+    end
+    if (found != first || !stream_input[first][33] || undefined_count != 0) begin
+      fail("case", $sformatf("%s: first strobe at %0d, expected an in_frame at %0d, %0d undefined ranges", name,
+                             found, first, undefined_count));
+    end
+    case_setup();
+    compared_count = 0;
+    skipped_count = 0;
+    start_stream(0, stream_length);
+    finish_stream();
+    status_check(CORRECTING0 | CORRECTING1, {"after case ", name});
+    $display("%s: %0d outputs compared with the model", name, compared_count);
+    if (compared_count != expected_length) begin
+      fail("bench", $sformatf("%s: %0d outputs compared of %0d", name, compared_count, expected_length));
+    end
+    report_first_difference(name);
+    print_differences(name);
+  endtask
+
+  task automatic run_late_strobe();
+    reset_both();
+    run_late_case("late_strobe_4", 4);
+    run_late_case("late_strobe_15", 15);
+    run_late_case("late_strobe_300", 300);
   endtask
 
   // WATCHDOG
@@ -2270,6 +2387,7 @@ module beluga_cfr_tb;
       "clock_stop": run_number = 7;
       "strobes": run_number = 8;
       "realign": run_number = 9;
+      "late_strobe": run_number = 10;
       default: begin
         fail("bench", {"unknown test ", test_name});
         run_finished = 1'b1;
@@ -2342,6 +2460,12 @@ module beluga_cfr_tb;
   initial begin
     wait (run_number == 9);
     run_realign();
+    run_finished = 1'b1;
+  end
+
+  initial begin
+    wait (run_number == 10);
+    run_late_strobe();
     run_finished = 1'b1;
   end
 
