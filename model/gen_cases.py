@@ -278,11 +278,13 @@ def reset_tail_case(carriers, rng):
 # Each strobe of the realign case is (kind, samples into the running symbol, regular symbols after it).
 # The next strobe falls into the symbol that follows those regular ones. A "dropped" strobe is an
 # in_frame that comes while four kept strobes lie in the 255 samples before it, so the running count
-# goes on from the strobe before it. Part A has every cut by in_symbol and by in_frame, a cut in the
-# last symbol before an in_frame (116 samples in, the in_frame 12 samples later on the old frame
-# timing), and a burst of three strobes in 72 samples whose third is dropped. Stage 0 passes its input
-# there, so every cut meets stage 1's clipping and limits alone and the port collisions of the cuts 6
-# and 70 samples in reach the output. Part B lets both stages clip.
+# goes on from the strobe before it. Part A has every cut by in_symbol and by in_frame, and cuts 16
+# and 18 samples in, whose new symbol's window writes return chips while the last return chips of the
+# symbol before the cut one are still read, so a shared bank shows 32 to 25 samples before the cut
+# symbol. It ends with a cut in the last symbol before an in_frame (116 samples in, the in_frame 12
+# samples later on the old frame timing) and a burst of three strobes in 72 samples whose third is
+# dropped. Stage 0 passes its input there, so every cut meets stage 1's clipping and limits alone and
+# the port collisions of the cuts 6 and 70 samples in reach the output. Part B lets both stages clip.
 REALIGN_PART_A = (
     ("symbol", 4, 3), ("frame", 4, 3),
     ("symbol", 6, 3), ("frame", 6, 3),
@@ -290,6 +292,7 @@ REALIGN_PART_A = (
     ("symbol", 32, 3), ("frame", 32, 3),
     ("symbol", 60, 3), ("frame", 60, 3),
     ("symbol", 70, 3), ("frame", 70, 3),
+    ("symbol", 16, 3), ("frame", 18, 3),
     ("symbol", 116, 0), ("frame", 12, 3),
     ("symbol", 40, 0), ("symbol", 20, 0), ("dropped", 12, 6),
 )
