@@ -324,7 +324,7 @@ module cfr_lane #(
   cfr_scrambler u_descrambler (
     .clk          (clk),
     .rst_n        (rst_n),
-    .advance      (slot_start && chip_write || chip_code_step),
+    .advance      (chip_code_step),
     .restart      (slot_start && chip_frame_first),
     .source_valid (down_valid),
     .source_xinit (down_xinit),
@@ -346,9 +346,9 @@ module cfr_lane #(
     return {24'(sum_i >>> 1), 24'(sum_q >>> 1)};
   endfunction
 
-  // Both codes change only at the end of a phase 0, or in the catch-up after a cut, which ends
-  // before the next chip is descrambled, so copies a cycle late are exact in phase 3, where they
-  // keep the code logic out of the descrambling adders.
+  // Both codes change at the end of a phase 0, or with a catch-up shift after a cut, which the
+  // sequencer makes only where no chip that counts lies in between, so copies a cycle late are exact
+  // in phase 3, where they keep the code logic out of the descrambling adders.
   always_ff @(posedge clk) begin
     held_code <= descramble_code;
     held_restart_code <= descramble_restart_code;
@@ -418,7 +418,7 @@ module cfr_lane #(
   cfr_scrambler u_rescrambler (
     .clk          (clk),
     .rst_n        (rst_n),
-    .advance      (read_start || return_code_step),
+    .advance      (return_code_step),
     .restart      (read_start && return_frame_first),
     .source_valid (descrambler_valid),
     .source_xinit (descrambler_xinit),

@@ -28,7 +28,7 @@ module cfr_stage_sequencer (
   output logic       chip_frame_first,
   output logic       chip_bank,
   output logic [3:0] chip_index,
-  output logic       chip_code_step,      // one catch-up shift of the descramblers
+  output logic       chip_code_step,      // the descramblers move to the next code chip
 
   // TRANSFORM WINDOW
   output logic       window_start,
@@ -41,7 +41,7 @@ module cfr_stage_sequencer (
   output logic       return_bank,
   output logic       return_bank_valid,
   output logic [3:0] return_index,
-  output logic       return_code_step,    // one catch-up shift of the rescramblers
+  output logic       return_code_step,    // the rescramblers move to the next code chip
   output logic       read_ahead,        // the next slot reads return chips from the chip buffer
   output logic       read_ahead_bank,
   output logic [3:0] read_ahead_index,
@@ -68,8 +68,7 @@ module cfr_stage_sequencer (
   localparam int UP_LAG = 255;
   localparam int OUTPUT_LAG = 256;
   localparam int WINDOW_SLOTS = 77;
-  localparam int CHIP_CODE_AGE = 21;
-  localparam int RETURN_CODE_AGE = 220;
+  localparam int CHIP_CODE_AGE = 23;
 
   typedef struct packed {
     logic        aligned;
@@ -115,21 +114,14 @@ module cfr_stage_sequencer (
     return found;
   endfunction
 
-  // Bank of the next sample's symbol. It changes only after a symbol counted whole, so the symbol
-  // after a cut one takes the cut one's bank, never the bank of the whole symbol still in use.
-  function automatic logic bank_step(logic [6:0] position, logic [6:0] next_position, logic bank);
-    return bank ^ ((next_position == 7'd0) & (position >= 7'd120));
-  endfunction
-
-  // A frame strobe aged first to last, whose code restart is still ahead.
-  function automatic logic restart_ahead(strobe_entry_t [QUEUE_DEPTH-1:0] entries, logic [7:0] first,
-                                         logic [7:0] last);
-    logic ahead;
-    ahead = 1'b0;
+  // Queue entries aged first to last.
+  function automatic logic [QUEUE_DEPTH-1:0] entries_between(strobe_entry_t [QUEUE_DEPTH-1:0] entries,
+                                                             logic [7:0] first, logic [7:0] last);
+    logic [QUEUE_DEPTH-1:0] found;
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      ahead |= entries[i].valid & entries[i].frame & (entries[i].age >= first) & (entries[i].age <= last);
+      found[i] = entries[i].valid & (entries[i].age >= first) & (entries[i].age <= last);
     end
-    return ahead;
+    return found;
   endfunction
 
   // SLOT TIMING
@@ -212,8 +204,6 @@ module cfr_stage_sequencer (
   logic                            queue_overflow;
   logic [QUEUE_DEPTH-1:0]          entry_frame;
   logic [QUEUE_DEPTH-1:0]          entry_symbol;
-  logic [QUEUE_DEPTH-1:0][3:0]     queue_skip;     // chips that each queued strobe cuts from its symbol
-  logic [6:0]                      queue_position; // position that the queued strobes give
 
   // LOWEST FREE ENTRY
   always_comb begin
@@ -239,8 +229,6 @@ module cfr_stage_sequencer (
     if (!rst_n) begin
       input_count <= '0;
       queue <= '0;
-      queue_skip <= '0;
-      queue_position <= 7'd0;
       symbol_error <= 1'b0;
       frame_error <= 1'b0;
     end else begin
@@ -250,11 +238,9 @@ module cfr_stage_sequencer (
         input_count <= input_next;
         symbol_error <= symbol_fault | queue_overflow;
         frame_error <= frame_fault;
-        queue_position <= (|entry_push) ? 7'd0 : queue_position + 7'd1;
         for (int i = 0; i < QUEUE_DEPTH; i++) begin
           if (entry_push[i]) begin
             queue[i] <= {1'b1, sample_strobes[1], sample_strobes[0], 8'd0};
-            queue_skip[i] <= ~queue_position[6:3];
           end else if (entry_expiring[i]) begin
             queue[i] <= queue[i] & 11'h3FF;
           end else if (entry_valid[i]) begin
@@ -291,7 +277,6 @@ module cfr_stage_sequencer (
   // The reset value of each *_load register is the value prepared from the reset state.
   logic [7:0] slot_count;               // slots since reset, saturating
   logic [2:0] filter_position;
-  logic       filter_aligned;
   count_t     chip_count;
   count_t     chip_next;
   count_t     return_count;
@@ -311,13 +296,10 @@ module cfr_stage_sequencer (
   logic       down_frame_load;
   logic       filter_step_load;
   logic [2:0] filter_position_load;
-  logic       filter_aligned_load;
   logic       chip_present_load;
   count_t     chip_count_load;
-  logic       chip_bank_load;
   logic       return_present_load;
   count_t     return_count_load;
-  logic       return_bank_load;
   logic       interp_step_load;
   logic [2:0] interp_position_load;
   logic       up_step_load;
@@ -341,28 +323,18 @@ module cfr_stage_sequencer (
       down_frame_load <= 1'b0;
       filter_step_load <= 1'b0;
       filter_position_load <= 3'd0;
-      filter_aligned_load <= 1'b0;
       chip_present_load <= 1'b0;
       chip_count_load <= '0;
-      chip_bank_load <= 1'b0;
     end else if (preparing_down) begin
       slot_count_load <= (slot_count != 8'hff) ? slot_count + 8'd1 : slot_count;
       down_step_load <= slot_count >= 8'(DOWN_LAG);
       down_frame_load <= |(down_entry & entry_frame);
-      filter_step_load <= slot_count >= 8'(FILTER_LAG);
-      filter_position_load <= filter_position;
-      filter_aligned_load <= filter_aligned;
-      if (slot_count >= 8'(FILTER_LAG)) begin
-        filter_position_load <= (|filter_entry) ? 3'd0 : filter_position + 3'd1;
-        filter_aligned_load <= filter_aligned | (|filter_entry);
-      end
+      // The filter starts at the first strobe after reset. Its partial sums keep their reset value
+      // until then, so the samples before that strobe count as zero and its chip grid starts there.
+      filter_step_load <= filter_step | (|filter_entry);
+      filter_position_load <= (|filter_entry) ? 3'd0 : filter_position + 3'd1;
       chip_present_load <= slot_count >= 8'(CHIP_LAG);
-      chip_count_load <= chip_count;
-      chip_bank_load <= chip_bank;
-      if (slot_count >= 8'(CHIP_LAG)) begin
-        chip_count_load <= chip_next;
-        chip_bank_load <= bank_step(chip_count.position, chip_next.position, chip_bank);
-      end
+      chip_count_load <= (slot_count >= 8'(CHIP_LAG)) ? chip_next : chip_count;
     end
   end
 
@@ -370,7 +342,6 @@ module cfr_stage_sequencer (
     if (!rst_n) begin
       return_present_load <= 1'b0;
       return_count_load <= '0;
-      return_bank_load <= 1'b0;
       interp_step_load <= 1'b0;
       interp_position_load <= 3'd0;
       up_step_load <= 1'b0;
@@ -378,10 +349,6 @@ module cfr_stage_sequencer (
     end else if (preparing_up) begin
       return_present_load <= slot_count >= 8'(RETURN_LAG);
       return_count_load <= (slot_count >= 8'(RETURN_LAG)) ? return_next : return_count;
-      return_bank_load <= return_bank;
-      if (slot_count >= 8'(RETURN_LAG)) begin
-        return_bank_load <= bank_step(return_count.position, return_next.position, return_bank);
-      end
       interp_step_load <= slot_count >= 8'(INTERP_LAG);
       interp_position_load <= interp_position;
       if (slot_count >= 8'(INTERP_LAG)) begin
@@ -400,13 +367,10 @@ module cfr_stage_sequencer (
       down_frame <= 1'b0;
       filter_step <= 1'b0;
       filter_position <= 3'd0;
-      filter_aligned <= 1'b0;
       chip_present <= 1'b0;
       chip_count <= '0;
-      chip_bank <= 1'b0;
       return_present <= 1'b0;
       return_count <= '0;
-      return_bank <= 1'b0;
       interp_step <= 1'b0;
       interp_position <= 3'd0;
       up_step <= 1'b0;
@@ -417,13 +381,10 @@ module cfr_stage_sequencer (
       down_frame <= down_frame_load;
       filter_step <= filter_step_load;
       filter_position <= filter_position_load;
-      filter_aligned <= filter_aligned_load;
       chip_present <= chip_present_load;
       chip_count <= chip_count_load;
-      chip_bank <= chip_bank_load;
       return_present <= return_present_load;
       return_count <= return_count_load;
-      return_bank <= return_bank_load;
       interp_step <= interp_step_load;
       interp_position <= interp_position_load;
       up_step <= up_step_load;
@@ -434,7 +395,7 @@ module cfr_stage_sequencer (
   // DOWN PATH STROBES
   assign filter_offset = filter_position;
   assign filter_next_offset = filter_position_load;
-  assign filter_chip = filter_step & filter_aligned & (filter_position == 3'd0);
+  assign filter_chip = filter_step & (filter_position == 3'd0);
   assign chip_write = chip_present & chip_count.aligned & (chip_count.position[2:0] == 3'd0);
   assign chip_index = chip_count.position[6:3];
   assign chip_frame_first = chip_write & chip_count.frame_aligned & (chip_count.position == 7'd0)
@@ -443,6 +404,8 @@ module cfr_stage_sequencer (
   // TRANSFORM WINDOW
   // A window opens in the slot after the last chip of a symbol that was counted whole while
   // aligned, and its deadline falls WINDOW_SLOTS later, where that symbol's first return chip is read.
+  // Each window takes the other bank from the window before it, so the bank flips only after a
+  // whole symbol, and a symbol after a cut one writes the cut one's bank.
   logic       window_opening;
   logic       window_active;
   logic       window_closing;
@@ -474,7 +437,7 @@ module cfr_stage_sequencer (
       if (window_opening) begin
         window_active_load <= 1'b1;
         window_age_load <= 7'd0;
-        window_bank_load <= chip_bank;
+        window_bank_load <= ~window_bank;
       end else if (window_closing) begin
         window_active_load <= 1'b0;
       end else if (window_active) begin
@@ -502,23 +465,17 @@ module cfr_stage_sequencer (
   assign window_start = window_start_slot & slot_start;
   assign window_deadline = window_deadline_slot & slot_start;
 
-  // RETURN BANK VALID
-  // A symbol's return chips are valid only if its window ran, and a bank counts as written once a
-  // window has closed on it since reset.
-  logic [1:0] bank_written;
-  logic       symbol_windowed;
-  logic [1:0] bank_written_load;
-  logic       symbol_windowed_load;
+  // RETURN CHIPS
+  // A symbol's return chips are valid only if its window ran. They are read from the close of that
+  // window until the next window has closed, so while a later window is open they lie in the other
+  // bank.
+  logic symbol_windowed;
+  logic symbol_windowed_load;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bank_written_load <= 2'b00;
       symbol_windowed_load <= 1'b0;
     end else if (preparing_window) begin
-      bank_written_load <= bank_written;
-      if (window_closing) begin
-        bank_written_load[window_bank] <= 1'b1;
-      end
       symbol_windowed_load <= symbol_windowed;
       if (slot_count >= 8'(RETURN_LAG) && return_next.position == 7'd0) begin
         symbol_windowed_load <= window_closing;
@@ -528,21 +485,23 @@ module cfr_stage_sequencer (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bank_written <= 2'b00;
       symbol_windowed <= 1'b0;
     end else if (accept) begin
-      bank_written <= bank_written_load;
       symbol_windowed <= symbol_windowed_load;
     end
   end
 
+  // DOWN PATH BANK
+  assign chip_bank = ~window_bank;
+
   // UP PATH STROBES
   assign return_read = return_present & (return_count.position[2:0] == 3'd0);
   assign return_index = return_count.position[6:3];
+  assign return_bank = window_bank ^ window_active;
 
   // After a misplaced strobe a read slot can meet a write slot. The write keeps the slot, and the
   // read goes ahead as a zero chip without its buffer access, so the interpolator stays in step.
-  assign return_bank_valid = symbol_windowed & bank_written[return_bank] & ~chip_write;
+  assign return_bank_valid = symbol_windowed & ~chip_write;
   assign return_frame_first = return_read & return_count.frame_aligned
                               & (return_count.position == 7'd0) & (return_count.symbol == 12'd0);
 
@@ -559,62 +518,88 @@ module cfr_stage_sequencer (
       read_ahead_index <= 4'd0;
     end else if (slot_cycle[2]) begin
       read_ahead <= return_present_load & (return_count_load.position[2:0] == 3'd0)
-                    & symbol_windowed_load & bank_written_load[return_bank_load]
+                    & symbol_windowed_load
                     & ~(chip_present_load & chip_count_load.aligned & (chip_count_load.position[2:0] == 3'd0));
-      read_ahead_bank <= return_bank_load;
+      read_ahead_bank <= window_bank_load ^ window_active_load;
       read_ahead_index <= return_count_load.position[6:3];
     end
   end
 
-  // CODE CATCH-UP
-  // A strobe that cuts a symbol short leaves its later chips unwritten and unread, and the code
-  // generators step only on those accesses, so they owe one shift for each chip it cut. The shifts
-  // are made in cycles without a chip access, from slot t + 21 for the descramblers and t + 220
-  // for the rescramblers (t being the strobe's sample), after the last chip of the symbol before
-  // and ahead of the first chip of the new one. A frame strobe drops what is owed, since the
-  // generators restart at its first chip, and no shift is made while that restart is ahead, or a
-  // cut soon after the frame strobe would lose them.
+  // DESCRAMBLER CATCH-UP
+  // The generators step once a chip, so a strobe at sample t that cuts a symbol short leaves them
+  // owing a shift for each chip that it cut. The descramblers make them up after phase 0 from slot
+  // t + 23, after the last chip of the whole symbol before and ahead of the chip at t. The count
+  // comes from the position of sample t - 1, found five samples on from the chip counter's next
+  // sample, and a strobe in between leaves a one-chip symbol, which owes 15.
+  // A frame strobe drops what is owed, because the generators restart at its first chip, and no
+  // shift is made while that restart is ahead, or the shifts of a cut just after it would be lost.
+  // A restart at a frame end that no kept frame strobe marks drops what is owed as well.
   logic [QUEUE_DEPTH-1:0] chip_code_entry;
-  logic [QUEUE_DEPTH-1:0] return_code_entry;
+  logic [QUEUE_DEPTH-1:0] chip_code_near;      // strobes of samples t - 6 to t - 1
+  logic [3:0]             chip_cut_chip;       // chip of sample t - 1 in its symbol
   logic [3:0]             chip_code_owed;
-  logic [3:0]             return_code_owed;
+  logic                   chip_code_load;
+  logic                   chip_restart_ahead;
+  logic                   chip_code_shift;
   logic [5:0]             chip_code_skip;
-  logic [5:0]             return_code_skip;
 
   assign chip_code_entry = entries_aged(queue, 8'(CHIP_CODE_AGE));
-  assign return_code_entry = entries_aged(queue, 8'(RETURN_CODE_AGE));
-
-  always_comb begin
-    chip_code_owed = '0;
-    return_code_owed = '0;
-    for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      chip_code_owed |= chip_code_entry[i] ? queue_skip[i] : 4'd0;
-      return_code_owed |= return_code_entry[i] ? queue_skip[i] : 4'd0;
-    end
-  end
-
-  assign chip_code_step = (chip_code_skip != 6'd0) & ~(slot_start & chip_write)
-                          & ~restart_ahead(queue, 8'(CHIP_CODE_AGE), 8'(CHIP_LAG - 1));
-  assign return_code_step = (return_code_skip != 6'd0) & ~(slot_start & return_read)
-                            & ~restart_ahead(queue, 8'(RETURN_CODE_AGE), 8'(RETURN_LAG - 1));
+  assign chip_code_near = entries_between(queue, 8'(CHIP_CODE_AGE + 1), 8'(CHIP_LAG - 1));
+  assign chip_cut_chip = 4'((chip_next.position + 7'd5) >> 3);
+  assign chip_code_owed = (|chip_code_near) ? 4'd15 : ~chip_cut_chip;
+  assign chip_code_load = preparing_window & (|chip_code_entry);
+  assign chip_restart_ahead = |(chip_code_near & entry_frame);
+  assign chip_code_shift = ~slot_start & (chip_code_skip != 6'd0) & ~chip_code_load & ~chip_restart_ahead;
+  assign chip_code_step = slot_start ? chip_write : chip_code_shift;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       chip_code_skip <= '0;
-      return_code_skip <= '0;
+    end else if (slot_start && chip_frame_first && !chip_restart_ahead) begin
+      chip_code_skip <= '0;
+    end else if (chip_code_load && (|(chip_code_entry & entry_frame))) begin
+      chip_code_skip <= '0;
+    end else if (chip_code_load) begin
+      chip_code_skip <= chip_code_skip + 6'(chip_code_owed);
+    end else if (chip_code_shift) begin
+      chip_code_skip <= chip_code_skip - 6'd1;
+    end
+  end
+
+  // RESCRAMBLER CATCH-UP
+  // A symbol without a window was cut, and its return chips are zero whatever their code, so its
+  // reads do not step the rescramblers. The 16 shifts of its chips are made after phase 0 instead,
+  // from its first read on, ahead of the next symbol's first read. A frame restart drops what is
+  // owed, and its own read makes the first shift.
+  logic       return_symbol_start;
+  logic       return_code_shift;
+  logic [5:0] return_code_skip;
+  logic [5:0] return_code_base;
+  logic [5:0] return_code_change;
+
+  assign return_symbol_start = slot_start & return_read & (return_index == 4'd0);
+  assign return_code_shift = ~slot_start & (return_code_skip != 6'd0);
+  assign return_code_step = slot_start ? return_read & (symbol_windowed | return_frame_first)
+                                       : return_code_shift;
+  assign return_code_base = (return_symbol_start & return_frame_first) ? 6'd0 : return_code_skip;
+
+  always_comb begin
+    if (!return_symbol_start) begin
+      return_code_change = 6'h3F;     // a shift takes one
+    end else if (symbol_windowed) begin
+      return_code_change = 6'd0;
+    end else if (return_frame_first) begin
+      return_code_change = 6'd15;
     end else begin
-      if (preparing_window && (|chip_code_entry)) begin
-        chip_code_skip <= (|(chip_code_entry & entry_frame)) ? 6'd0
-                          : chip_code_skip - 6'(chip_code_step) + 6'(chip_code_owed);
-      end else if (chip_code_step) begin
-        chip_code_skip <= chip_code_skip - 6'd1;
-      end
-      if (preparing_window && (|return_code_entry)) begin
-        return_code_skip <= (|(return_code_entry & entry_frame)) ? 6'd0
-                            : return_code_skip - 6'(return_code_step) + 6'(return_code_owed);
-      end else if (return_code_step) begin
-        return_code_skip <= return_code_skip - 6'd1;
-      end
+      return_code_change = 6'd16;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      return_code_skip <= '0;
+    end else if (return_symbol_start || return_code_shift) begin
+      return_code_skip <= return_code_base + return_code_change;
     end
   end
 
