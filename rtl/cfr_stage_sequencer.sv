@@ -531,15 +531,16 @@ module cfr_stage_sequencer (
   // t + 23, after the last chip of the whole symbol before and ahead of the chip at t. The count
   // comes from the position of sample t - 1, found five samples on from the chip counter's next
   // sample, and a strobe in between leaves a one-chip symbol, which owes 15.
-  // A frame strobe drops what is owed, because the generators restart at its first chip, and no
-  // shift is made while that restart is ahead, or the shifts of a cut just after it would be lost.
-  // A restart at a frame end that no kept frame strobe marks drops what is owed as well.
+  // A restart drops what is owed, and shifts made ahead of it are lost, so the count starts again
+  // in phase 1 of the restart slot with 15 for each strobe of the seven samples after the
+  // restarting one, each of which ends a one-chip symbol. A restart that no frame strobe marks is
+  // treated alike.
   logic [QUEUE_DEPTH-1:0] chip_code_entry;
   logic [QUEUE_DEPTH-1:0] chip_code_near;      // strobes of samples t - 6 to t - 1
   logic [3:0]             chip_cut_chip;       // chip of sample t - 1 in its symbol
   logic [3:0]             chip_code_owed;
+  logic [5:0]             chip_restart_owed;
   logic                   chip_code_load;
-  logic                   chip_restart_ahead;
   logic                   chip_code_shift;
   logic [5:0]             chip_code_skip;
 
@@ -547,20 +548,22 @@ module cfr_stage_sequencer (
   assign chip_code_near = entries_between(queue, 8'(CHIP_CODE_AGE + 1), 8'(CHIP_LAG - 1));
   assign chip_cut_chip = 4'((chip_next.position + 7'd5) >> 3);
   assign chip_code_owed = (|chip_code_near) ? 4'd15 : ~chip_cut_chip;
-  assign chip_code_load = preparing_window & (|chip_code_entry);
-  assign chip_restart_ahead = |(chip_code_near & entry_frame);
-  assign chip_code_shift = ~slot_start & (chip_code_skip != 6'd0) & ~chip_code_load & ~chip_restart_ahead;
+  assign chip_code_load = preparing_window & ((|chip_code_entry) | chip_frame_first);
+  assign chip_code_shift = ~slot_start & (chip_code_skip != 6'd0) & ~chip_code_load;
   assign chip_code_step = slot_start ? chip_write : chip_code_shift;
+
+  always_comb begin
+    chip_restart_owed = '0;
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      chip_restart_owed += (chip_code_entry[i] | chip_code_near[i]) ? 6'd15 : 6'd0;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       chip_code_skip <= '0;
-    end else if (slot_start && chip_frame_first && !chip_restart_ahead) begin
-      chip_code_skip <= '0;
-    end else if (chip_code_load && (|(chip_code_entry & entry_frame))) begin
-      chip_code_skip <= '0;
     end else if (chip_code_load) begin
-      chip_code_skip <= chip_code_skip + 6'(chip_code_owed);
+      chip_code_skip <= chip_frame_first ? chip_restart_owed : chip_code_skip + 6'(chip_code_owed);
     end else if (chip_code_shift) begin
       chip_code_skip <= chip_code_skip - 6'd1;
     end
