@@ -612,4 +612,10 @@ module cfr_stage_sequencer (
   // Complete symbols are at least 121 slots apart and a window lasts 77.
   assert property (@(posedge clk) !(accept && window_opening && window_active));
 
+  // Four kept strobes in 256 samples bound what is owed to well within the catch-up counters.
+  assert property (@(posedge clk) !(chip_code_load && !chip_frame_first
+                                    && 7'(chip_code_skip) + 7'(chip_code_owed) > 7'd63));
+  assert property (@(posedge clk) !(return_symbol_start
+                                    && 7'(return_code_base) + 7'(return_code_change) > 7'd63));
+
 endmodule
