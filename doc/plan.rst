@@ -388,10 +388,11 @@ the stage's input:
   (see Realignment below).
 * A window opens only for a symbol counted whole (positions 0 to 120 while
   aligned, without a break), so the engine never reads a forward word that was
-  not written. Where a misplaced strobe brings a chip write and a return-chip
-  read into one slot, the write keeps the port and the read gives a zero
-  chip. The Chip buffer schedule section gives exactly which reads meet a
-  write.
+  not written. A symbol cut short gets no window, and every return chip of it
+  is read as zero (see Realignment). Where a misplaced strobe brings a chip
+  write and a return-chip read into one slot, the write keeps the port and the
+  read gives a zero chip. The Chip buffer schedule section gives exactly which
+  reads meet a write.
 
 A frame strobe at a symbol boundary other than the 2,400th is legal for the
 data path: the frame restarts there (only ``FRAME_ERR`` records it). The
@@ -409,20 +410,33 @@ Realignment
 
 A kept strobe at sample t that falls q samples into the running symbol, which
 started at S = t - q, realigns the stage (q is 1 to 127). With q of 120 or
-less it cuts that symbol, which gets no window. With q not a multiple of 8 it
-also moves the chip grid, by r = q mod 8 samples. The matched filter keeps its
-partial sums on one chip grid and cannot carry them over to another, so the
-chips around a grid move cannot be formed exactly, and we leave them
-undefined rather than redesign the filter.
+less it cuts that symbol. With q not a multiple of 8 it also moves the chip
+grid, by r = q mod 8 samples.
 
-These chips are undefined:
+A cut symbol gets no window. Its chips up to the strobe are written to the
+chip buffer but never transformed, and each of its return chips, centred at
+S + 8k before t, is read as zero. A cut symbol therefore adds no correction,
+and the outputs that its chips reach are defined with those zero chips. The
+model computes them. For example, an ``in_symbol`` 32 samples into the symbol
+at 640 leaves no output undefined, and outputs 616 to 688 are formed without
+the chips at 640 to 664.
 
-* every chip of a cut symbol, centred at S + 8k before t;
-* when the grid moves, every chip whose matched-filter span (c - 24 to
-  c + 24, from the 49 taps) holds samples on both sides of the strobe, on the
-  old grid or the new one. These are the chips centred from t - 24 to
-  t + 23, three on each grid: t - r, t - r - 8 and t - r - 16 on the old grid,
-  t, t + 8 and t + 16 on the new one.
+The matched filter keeps its partial sums on one chip grid and cannot carry
+them over to another, so the chips around a grid move cannot be formed
+exactly. We leave them undefined rather than redesign the filter. These
+chips are undefined:
+
+* when the grid moves, every chip of a symbol with a window whose
+  matched-filter span (c - 24 to c + 24, from the 49 taps) holds samples on
+  both sides of the strobe, on the old grid or the new one. These are the
+  chips centred from t - 24 to t + 23, three on each grid: t - r, t - r - 8
+  and t - r - 16 on the old grid, t, t + 8 and t + 16 on the new one. Those
+  that lie in a cut symbol are zero.
+* when q is 1 modulo 8 and the strobe cuts the symbol (q = 1, 9, ..., 113),
+  the cut symbol's last chip, centred at t - 1. Its return chip is read in the
+  slot before the new symbol's first return chip, and the lane takes it into
+  the interpolator only after that next read has begun, so its value is not
+  defined.
 
 The limiter scales each code from all 16 chips of the symbol, so an undefined
 chip of a symbol that has a window makes all 16 of its return chips
@@ -432,7 +446,8 @@ stage's clip error has been zero from its first strobe up to sample
 max(c, t) + 24, because it is then zero on either grid. An undefined output of
 stage 0 is an undefined input of stage 1. It makes undefined every chip of
 stage 1 whose span holds it, and through the limiter every return chip of
-that chip's symbol.
+that chip's symbol where that symbol has a window. A cut symbol of stage 1
+stays at zero.
 
 The bounds follow from the 8-sample chip spacing, the 24 samples either side
 of a chip centre, and the last chip of a symbol at position 120. Where the
@@ -444,9 +459,9 @@ symbols next to the strobe are counted whole, the undefined outputs are:
    * - Strobe
      - Undefined chips
      - Undefined outputs
-   * - q of 120 or less
-     - the cut symbol's chips, S to S + 8 floor((q - 1) / 8)
-     - S - 24 to S + 8 floor((q - 1) / 8) + 24
+   * - q a multiple of 8
+     - none
+     - none
    * - q not a multiple of 8, below 16
      - the symbol before (S - 128), which holds the old grid's t - r - 16,
        and for q below 8 also t - r - 8
@@ -457,21 +472,25 @@ symbols next to the strobe are counted whole, the undefined outputs are:
    * - q not a multiple of 8
      - the symbol at t, which holds the new grid's first three chips
      - t - 24 to t + 144
+   * - q of 113 or less, 1 modulo 8
+     - the cut symbol's chip at t - 1
+     - t - 25 to t + 23
 
-For q from 16 to 120 the old grid's three chips lie in the cut symbol. A
-strobe at a multiple of 8 keeps the grid, and only a cut leaves anything
-undefined. For example, ``in_symbol`` 4 samples into the symbol at 1440
-leaves outputs 1288 to 1588 undefined, and 32 samples into the symbol at 640,
-outputs 616 to 688. ``in_frame`` 4 samples into the symbol at 1280 leaves
-outputs 1128 to 1428 undefined, because chips 14 and 15 of the symbol at 1152
-span the strobe.
+For q from 16 to 120 the old grid's three chips lie in the cut symbol and are
+zero, so only the symbol at t is undefined, with output t - 25 where q is 1
+modulo 8. For example, ``in_symbol`` 4 samples into the symbol at 1440 leaves
+outputs 1288 to 1588 undefined, 60 samples into the symbol at 640 outputs
+676 to 844, and 17 samples into the symbol at 640 outputs 632 to 801.
+``in_frame`` 4 samples into the symbol at 1280 leaves outputs 1128 to 1428
+undefined, because chips 14 and 15 of the symbol at 1152 span the strobe.
 
 The table gives one stage's outputs. Where stage 0 clips too, its undefined
 outputs reach the chips of stage 1 within 24 samples of them and so whole
-symbols of stage 1, one more on each side, and the block's undefined outputs
-run from at most S - 280 to t + 272. The ``in_frame`` 4 samples into the
-symbol at 1280 then leaves the block's outputs 1000 to 1556 undefined. Where
-stage 0 does not clip, the block's undefined outputs are stage 1's.
+symbols of stage 1 with a window, one more on each side, and the block's
+undefined outputs run from at most S - 280 to t + 272. The ``in_frame`` 4
+samples into the symbol at 1280 then leaves the block's outputs 1000 to 1556
+undefined. Where stage 0 does not clip, the block's undefined outputs are
+stage 1's.
 
 Carrier settings
 ----------------
