@@ -535,9 +535,9 @@ def run_stage(stage, in_i, in_q, in_symbol, in_frame, registers, source):
         filtered.append((ri, rq))
 
     # symbols
-    # A strobe before position 121 cuts a symbol. Its window never opens, and its chips, which the
-    # model leaves at zero, are undefined with every output that they reach. A chip write of any
-    # symbol takes the port from a return-chip read in the same slot, which then reads a zero chip.
+    # A strobe before position 121 cuts a symbol. Its window never opens, so its forward chips are
+    # never used and its return chips are zero. A chip write of any symbol takes the port from a
+    # return-chip read in the same slot, which then reads a zero chip.
     spans = symbol_spans(pos, aligned)
     written = written_chips(spans)
     cut_chips = [c for start, end in spans if is_cut(start, end, count) for c in formed_chips(start, end)]
@@ -657,26 +657,27 @@ def read_collides(centre, written):
     return centre + RETURN_READ_SLOT - CHIP_WRITE_SLOT in written
 
 
+def windowed_chips(spans, count):
+    # Centres of the chips of every symbol that has a window, the last one included.
+    return {centre for start, end in spans if not is_cut(start, end, count) for centre in formed_chips(start, end)}
+
+
 def undefined_seeds(spans, count):
-    # (chip centre, strobe) of every chip that a realignment leaves undefined: each chip of a cut
-    # symbol, and where the strobe moves the chip grid, each chip whose matched-filter span crosses it.
-    holder = {}
-    for start, end in spans:
-        for centre in formed_chips(start, end):
-            holder[centre] = (start, end)
+    # (chip centre, strobe) of every chip that a strobe moving the chip grid leaves undefined: each
+    # chip of a symbol with a window whose matched-filter span crosses the strobe, and the last chip
+    # of a symbol cut 1 modulo 8 samples in, whose return read comes one slot before the next one.
+    windowed = windowed_chips(spans, count)
     seeds = []
     for start, end in spans:
-        if end >= count:
-            continue
-        if is_cut(start, end, count):
-            seeds += [(centre, end) for centre in formed_chips(start, end)]
-        if (end - start) % SAMPLES_PER_CHIP:
-            seeds += [(centre, end) for centre in range(end - FILTER_DELAY, end + FILTER_DELAY) if centre in holder]
+        if end < count and (end - start) % SAMPLES_PER_CHIP:
+            seeds += [(centre, end) for centre in range(end - FILTER_DELAY, end + FILTER_DELAY) if centre in windowed]
+        if end < count and is_cut(start, end, count) and (end - start) % SAMPLES_PER_CHIP == 1:
+            seeds.append((end - 1, end))
     return seeds
 
 
 def spread_chips(spans, count, chips):
-    # The limiter spreads an undefined chip over every return chip of a symbol that has a window.
+    # The limiter spreads an undefined chip over every return chip of its symbol.
     chips = set(chips)
     spread = set(chips)
     for start, end in spans:
@@ -688,7 +689,7 @@ def spread_chips(spans, count, chips):
 
 def undefined_reach(stage_result, in_symbol, in_frame, inputs):
     # Outputs of a stage that can depend on its undefined input samples: the sample itself, and every
-    # symbol whose chips filter it, through the transform to all 16 of its return chips.
+    # symbol with a window whose chips filter it, through the transform to all 16 of its return chips.
     out_count = len(stage_result.out_i)
     reached = np.zeros(out_count, dtype=bool)
     reached[:min(len(inputs), out_count)] = inputs[:out_count]
@@ -698,9 +699,9 @@ def undefined_reach(stage_result, in_symbol, in_frame, inputs):
     in_symbol, in_frame, _ = keep_strobes(in_symbol, in_frame)
     pos, _, aligned = sequence(in_symbol, in_frame)
     for start, end in symbol_spans(pos, aligned):
+        if is_cut(start, end, len(pos)):
+            continue                        # return chips zero whatever the input
         centres = start + SAMPLES_PER_CHIP * np.arange(CHIPS_PER_SYMBOL)
-        if end - start <= LAST_CHIP_POSITION and end < len(pos):
-            centres = centres[centres < end]
         if np.any(np.abs(tainted[:, None] - centres[None, :]) <= FILTER_DELAY):
             first = max(start - FILTER_DELAY, 0)
             last = min(int(centres[-1]) + FILTER_DELAY + 1, out_count)

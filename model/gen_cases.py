@@ -280,11 +280,13 @@ def reset_tail_case(carriers, rng):
 # in_frame that comes while four kept strobes lie in the 255 samples before it, so the running count
 # goes on from the strobe before it. Part A has every cut by in_symbol and by in_frame, and cuts 16
 # and 18 samples in, whose new symbol's window writes return chips while the last return chips of the
-# symbol before the cut one are still read, so a shared bank shows 32 to 25 samples before the cut
-# symbol. It ends with a cut in the last symbol before an in_frame (116 samples in, the in_frame 12
-# samples later on the old frame timing) and a burst of three strobes in 72 samples whose third is
-# dropped. Stage 0 passes its input there, so every cut meets stage 1's clipping and limits alone and
-# the port collisions of the cuts 6 and 70 samples in reach the output. Part B lets both stages clip.
+# symbol before the cut one are still read, and a cut 41 samples in, whose last chip is read one slot
+# before the next symbol's first. It ends with a cut in the last symbol before an in_frame
+# (116 samples in, the in_frame 12 samples later on the old frame timing) and a burst of three strobes
+# in 72 samples whose third is dropped. Stage 0 passes its input there, so every cut meets stage 1's
+# clipping and limits alone and the port collisions of the cuts 6 and 70 samples in reach the output.
+# Part B lets both stages clip. In part C stage 1 passes its input, so stage 0's cut symbols reach
+# the output alone.
 REALIGN_PART_A = (
     ("symbol", 4, 3), ("frame", 4, 3),
     ("symbol", 6, 3), ("frame", 6, 3),
@@ -292,12 +294,15 @@ REALIGN_PART_A = (
     ("symbol", 32, 3), ("frame", 32, 3),
     ("symbol", 60, 3), ("frame", 60, 3),
     ("symbol", 70, 3), ("frame", 70, 3),
-    ("symbol", 16, 3), ("frame", 18, 3),
+    ("symbol", 16, 3), ("frame", 18, 3), ("symbol", 41, 3),
     ("symbol", 116, 0), ("frame", 12, 3),
     ("symbol", 40, 0), ("symbol", 20, 0), ("dropped", 12, 6),
 )
 REALIGN_PART_B = (
     ("symbol", 12, 5), ("frame", 70, 4),
+)
+REALIGN_PART_C = (
+    ("frame", 40, 3), ("symbol", 84, 3),
 )
 REALIGN_LEAD_SYMBOLS = 2
 REALIGN_SWITCH_SYMBOLS = 3      # from the start of part A's last symbol to stage 0's first clipping
@@ -306,6 +311,7 @@ REALIGN_LIMIT = 256             # on every code, so that nearly every window lim
 
 
 def realign_strobes(count):
+    # The strobes, stage 0's first clipping, and the start of the symbol that part C's first strobe cuts.
     symbol = np.zeros(count, dtype=np.int64)
     frame = np.zeros(count, dtype=np.int64)
     frame[0] = 1
@@ -313,8 +319,9 @@ def realign_strobes(count):
     for _ in range(REALIGN_LEAD_SYMBOLS):
         start += model.SAMPLES_PER_SYMBOL
         symbol[start] = 1
-    switch = None
-    for plan in (REALIGN_PART_A, REALIGN_PART_B):
+    marks = []
+    for plan in (REALIGN_PART_A, REALIGN_PART_B, REALIGN_PART_C):
+        marks.append(start)
         for kind, offset, follow in plan:
             sample = start + offset
             (symbol if kind == "symbol" else frame)[sample] = 1
@@ -324,15 +331,15 @@ def realign_strobes(count):
             for _ in range(follow):
                 start += model.SAMPLES_PER_SYMBOL
                 symbol[start] = 1
-        if switch is None:
+        if len(marks) == 1:
             switch = cut + REALIGN_SWITCH_SYMBOLS * model.SAMPLES_PER_SYMBOL
     symbol[start::model.SAMPLES_PER_SYMBOL] = 1
-    return symbol, frame, switch
+    return symbol, frame, switch, marks[2]
 
 
 def realign_length():
     length = REALIGN_LEAD_SYMBOLS * model.SAMPLES_PER_SYMBOL
-    for kind, offset, follow in REALIGN_PART_A + REALIGN_PART_B:
+    for kind, offset, follow in REALIGN_PART_A + REALIGN_PART_B + REALIGN_PART_C:
         length += (offset if kind != "dropped" else 0) + follow * model.SAMPLES_PER_SYMBOL
     return length + 2 * model.STAGE_LATENCY
 
@@ -341,18 +348,21 @@ def realign_case(carriers, rng):
     freq, code = base_settings(carriers)
     count = realign_length()
     case = build_case(rng, carriers, count, [Frame(0, freq, code)], [0])
-    case.in_symbol, case.in_frame, switch = realign_strobes(count)
+    case.in_symbol, case.in_frame, switch, quiet = realign_strobes(count)
 
-    # Stage 0 passes its input in part A and clips from the switch on.
+    # Stage 0 passes its input in part A and clips from the switch on. Stage 1 passes its input from
+    # two symbols before part C's first cut symbol, which is 256 samples before part C in stage 0 slots.
     magnitude = np.sqrt(case.in_i.astype(float) ** 2 + case.in_q.astype(float) ** 2)
     threshold = int(np.quantile(magnitude, 1 - REALIGN_CLIP_FRACTION))
     thresholds = [(model.threshold_address(0), model.RESET_THRESHOLD), (model.threshold_address(1), threshold)]
     limits = [[REALIGN_LIMIT] * model.CHIPS_PER_SYMBOL for _ in range(carriers)]
     case.setup_writes = thresholds + carrier_writes(freq, code) + limit_writes(0, limits) + limit_writes(1, limits)
-    case.events = [(switch, model.threshold_address(0), threshold)]
+    case.events = [(switch, model.threshold_address(0), threshold),
+                   (quiet, model.threshold_address(1), model.RESET_THRESHOLD)]
 
     first, second = model.run_block(case).stages
     assert not first.clipped[:switch].any() and first.clipped[switch:].any() and second.clipped[switch:].any()
+    assert not second.clipped[quiet - 2 * model.SAMPLES_PER_SYMBOL:].any()
     for windows in ([w for w in first.windows if w.start >= switch], [w for w in second.windows if w.start < switch]):
         assert sum(window.active.any() for window in windows) >= 0.9 * len(windows)
     return case
@@ -397,6 +407,35 @@ def late_strobe_case(first, carriers, rng):
     return case
 
 
+# The late_symbol case starts the same way, with an in_symbol as its first strobe and an in_frame one
+# chip later, which cuts the first symbol on its chip grid. Chips 0 and 1 of the frame's first symbol
+# then reach back across the first strobe, and correction starts at that frame.
+LATE_SYMBOL_CUT = 8
+
+
+def late_symbol_case(first, carriers, rng):
+    freq, code = base_settings(carriers)
+    frame_start = first + LATE_SYMBOL_CUT
+    count = frame_start + LATE_SYMBOLS * model.SAMPLES_PER_SYMBOL + 2 * model.STAGE_LATENCY
+    case = build_case(rng, carriers, count, [Frame(frame_start, freq, code)], [frame_start])
+    case.in_symbol[:] = 0
+    case.in_symbol[first] = 1
+    case.in_symbol[frame_start + model.SAMPLES_PER_SYMBOL::model.SAMPLES_PER_SYMBOL] = 1
+    magnitude = np.sqrt(case.in_i.astype(float) ** 2 + case.in_q.astype(float) ** 2)
+    threshold = int(np.quantile(magnitude, 1 - REALIGN_CLIP_FRACTION))
+    boosted = slice(max(first - model.FILTER_DELAY, 0), first)
+    case.in_i[boosted], case.in_q[boosted] = clipping_samples(case.in_i[boosted], case.in_q[boosted], threshold)
+    limits = [[REALIGN_LIMIT] * model.CHIPS_PER_SYMBOL for _ in range(carriers)]
+    case.setup_writes = setup_writes(threshold, freq, code, limits)
+
+    result = model.run_block(case)
+    for part in result.stages:
+        assert part.first_strobe == first and part.clipped[boosted].all()
+        assert any(window.active.any() for window in part.windows if window.start == frame_start)
+    assert not result.undefined.any()
+    return case
+
+
 CASES = {
     "workload": workload_case,
     "limits": limits_case,
@@ -406,6 +445,7 @@ CASES = {
     "late_strobe_4": lambda carriers, rng: late_strobe_case(4, carriers, rng),
     "late_strobe_15": lambda carriers, rng: late_strobe_case(15, carriers, rng),
     "late_strobe_300": lambda carriers, rng: late_strobe_case(300, carriers, rng),
+    "late_symbol_23": lambda carriers, rng: late_symbol_case(23, carriers, rng),
 }
 
 

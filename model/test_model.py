@@ -316,28 +316,30 @@ def chips_of(start, end):
 
 def stage_bounds(spans, count, clipping_from):
     # Undefined outputs of one stage by the table of the Realignment section, for a strobe at t that
-    # comes q samples into the symbol at S, with every symbol next to a cut one counted whole. A strobe
-    # before the stage first clips leaves every chip at zero.
+    # comes q samples into the symbol at S, where the symbol before S and the symbol at t have windows.
+    # A cut symbol adds nothing but its last chip when q is 1 modulo 8, and a strobe before the stage
+    # first clips leaves every chip at zero.
     undefined = np.zeros(count, dtype=bool)
-    whole = {start for start, end in spans if end - start > 120}
+    whole = {start for start, end in spans if end - start > 120 or end >= count}
     for start, end in spans:
         q = end - start
-        if end == count or q == model.SAMPLES_PER_SYMBOL or end < clipping_from:
+        if end >= count or q == model.SAMPLES_PER_SYMBOL or end < clipping_from or q % 8 == 0:
             continue
-        if q <= 120:
-            undefined[start - 24:start + 8 * ((q - 1) // 8) + 25] = True
-        if q % 8 and q >= 121:
+        if q <= 120 and q % 8 == 1:
+            undefined[end - 25:end + 24] = True
+        if q >= 121:
             undefined[start - 24:start + 145] = True
-        if q % 8 and q < 16 and start - 128 in whole:
+        if q < 16 and start - 128 in whole:
             undefined[start - 152:start + 17] = True
-        if q % 8:
+        if end in whole:
             undefined[end - 24:end + 145] = True
     return undefined
 
 
 def block_bounds(case):
-    # Stage 1 adds, to its own undefined outputs and stage 0's, every symbol with a chip whose span
-    # holds an undefined output of stage 0, from 24 samples before it to 24 after its last chip.
+    # Stage 1 adds, to its own undefined outputs and stage 0's, every symbol with a window and a chip
+    # whose span holds an undefined output of stage 0, from 24 samples before it to 24 after its last
+    # chip.
     spans = symbol_spans(case.in_symbol, case.in_frame)
     count = len(case.in_i)
     switch = min([index for index, address, data in case.events
@@ -347,6 +349,8 @@ def block_bounds(case):
     reached = np.zeros(count - model.STAGE_LATENCY, dtype=bool)
     tainted = np.flatnonzero(first)
     for start, end in spans:
+        if end - start <= 120 and end < count:
+            continue
         centres = chips_of(start, end)
         if tainted.size and np.min(np.abs(tainted[:, None] - np.array(centres)[None, :])) <= 24:
             reached[max(start - 24, 0):centres[-1] + 25] = True
@@ -381,14 +385,67 @@ def test_realign_undefined():
     broken = replace(result, undefined=np.roll(result.undefined, 1))
     expect_failure(check_realign, case, broken)
 
-    # cut chips alone, without the chips that cross a strobe moving the grid
+    # no chip across a strobe that moves the grid
     seeds = model.undefined_seeds
-    model.undefined_seeds = lambda spans, count: [(c, e) for c, e in seeds(spans, count)
-                                                  if any(s <= c < t for s, t in spans if model.is_cut(s, t, count))]
+    model.undefined_seeds = lambda spans, count: []
     try:
         expect_failure(check_realign, case, model.run_block(case))
     finally:
         model.undefined_seeds = seeds
+
+    # no undefined last chip after a cut 1 modulo 8 samples in
+    model.undefined_seeds = lambda spans, count: [(c, e) for c, e in seeds(spans, count)
+                                                  if c != e - 1 or c in model.windowed_chips(spans, count)]
+    try:
+        expect_failure(check_realign, case, model.run_block(case))
+    finally:
+        model.undefined_seeds = seeds
+
+    # the chips of cut symbols taken as used
+    windowed = model.windowed_chips
+    model.windowed_chips = lambda spans, count: set(model.written_chips(spans))
+    try:
+        expect_failure(check_realign, case, model.run_block(case))
+    finally:
+        model.windowed_chips = windowed
+
+
+def check_cut_symbols(case, result, telling):
+    # A cut symbol has no window and its return chips are zero. The case can tell a cut symbol that
+    # read its bank instead: the symbol with a window before it left nonzero return chips of the
+    # same chip numbers there, and an output that those chips reach is defined. Stage 1 passes its
+    # input in part C, so stage 0's cut symbols reach the output there alone.
+    spans = symbol_spans(case.in_symbol, case.in_frame)
+    found = []
+    for stage, (part, inputs) in enumerate(zip(result.stages, (len(case.in_i), len(result.stages[0].out_i)))):
+        windows = {(w.start, w.carrier): w for w in part.windows}
+        told = 0
+        for number, (start, end) in enumerate(spans):
+            if end >= inputs or end - start > 120:
+                continue
+            centres = chips_of(start, end)
+            assert not any((start, c) in windows for c in range(case.carriers))
+            assert not part.returned_i[:, centres].any() and not part.returned_q[:, centres].any()
+            before = next(s for s, e in reversed(spans[:number]) if e - s > 120)
+            stale = any(windows[(before, c)].returned[0][k] or windows[(before, c)].returned[1][k]
+                        for c in range(case.carriers) for k in range(len(centres)))
+            reached = [n for c in centres for n in range(c - 24, c + 25) if 0 <= n < len(result.undefined)]
+            quiet = stage == 1 or not result.stages[1].clipped[start - 256:end + 24].any()
+            told += int(stale and quiet and not result.undefined[reached].all())
+        found.append(told)
+    assert found[0] >= telling[0] and found[1] >= telling[1], found
+
+
+def test_cut_symbols():
+    case = gen_cases.read_case(CASES_DIRECTORY / "realign")[0]
+    check_cut_symbols(case, model.run_block(case), (2, 10))
+
+    last = model.LAST_CHIP_POSITION
+    model.LAST_CHIP_POSITION = 0
+    try:
+        expect_failure(check_cut_symbols, case, model.run_block(case), (2, 10))
+    finally:
+        model.LAST_CHIP_POSITION = last
 
 
 def check_port_collisions(case, result):
@@ -506,42 +563,46 @@ def test_scrambling_index():
     expect_failure(check_scrambling_index, case, result, scrambling_windows(case, result, "writes"))
 
 
-LATE_CASES = {"late_strobe_4": 4, "late_strobe_15": 15, "late_strobe_300": 300}
+LATE_CASES = {"late_strobe_4": (4, 4), "late_strobe_15": (15, 15), "late_strobe_300": (300, 300),
+              "late_symbol_23": (23, 31)}
 
 
-def check_late_strobe(case, result, first):
-    # Chip k of the first symbol is centred at first + 8k, with z zero before the strobe, in each
-    # stage at its own first strobe. The input clipped before the strobe and a limit binds.
+def check_late_strobe(case, result, first, frame_start):
+    # Chip k of the frame's first symbol is centred at frame_start + 8k, with z zero before the first
+    # strobe, in each stage at its own first strobe. The input clipped before the strobe, chips of
+    # that symbol reach back across it, and a limit binds.
     for part in result.stages:
         assert part.first_strobe == first
         assert part.clipped[max(first - 24, 0):first].all()
         _, code = gen_cases.base_settings(case.carriers)
         reaching = 0
-        for window in [w for w in part.windows if w.start == first]:
+        for window in [w for w in part.windows if w.start == frame_start]:
             s_i, s_q = model.scrambling_chips(code[window.carrier], 16)
             for k in range(16):
-                chip = matched_chip(part, window.carrier, first + 8 * k)
+                centre = frame_start + 8 * k
+                chip = matched_chip(part, window.carrier, centre)
                 d = descrambled(chip, (s_i[k], s_q[k]))
                 assert (window.chips[0][k], window.chips[1][k]) == d, f"chip {k} of carrier {window.carrier}"
                 zi, zq = model.mix_down(part.error_i, part.error_q, part.down_phase[window.carrier])
-                span = slice(max(first + 8 * k - 24, 0), first)
-                reaching += int(k < 3 and (zi[span].any() or zq[span].any()))
-        assert reaching >= 3
-        assert any(w.active.any() for w in part.windows if w.start == first)
+                span = slice(max(centre - 24, 0), first)
+                reaching += int(centre - 24 < first and (zi[span].any() or zq[span].any()))
+        assert reaching >= 2
+        assert any(w.active.any() for w in part.windows if w.start == frame_start)
 
 
 def test_late_strobe():
-    for name, first in LATE_CASES.items():
+    for name, (first, frame_start) in LATE_CASES.items():
         case = gen_cases.read_case(CASES_DIRECTORY / name)[0]
         result = model.run_block(case)
         assert not result.undefined.any()
-        check_late_strobe(case, result, first)
+        check_late_strobe(case, result, first, frame_start)
 
-    case = gen_cases.read_case(CASES_DIRECTORY / "late_strobe_15")[0]
     rule = model.first_strobe
     model.first_strobe = lambda symbol, frame: 0
     try:
-        expect_failure(check_late_strobe, case, model.run_block(case), 15)
+        for name in ("late_strobe_15", "late_symbol_23"):
+            case = gen_cases.read_case(CASES_DIRECTORY / name)[0]
+            expect_failure(check_late_strobe, case, model.run_block(case), *LATE_CASES[name])
     finally:
         model.first_strobe = rule
 
