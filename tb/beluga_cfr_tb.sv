@@ -172,7 +172,7 @@ module beluga_cfr_tb;
   // INPUT BOOKKEEPING
   logic [33:0] stream_input [MAX_SAMPLES];      // {frame, symbol, i, q} by accepted index
   logic [33:0] stream_expected [MAX_SAMPLES];
-  bit          stream_undefined [MAX_SAMPLES];  // output left undefined by a cut symbol
+  bit          stream_undefined [MAX_SAMPLES];  // output left undefined by a realignment
   int          stream_gap [MAX_SAMPLES];        // cycles to the next sample
   logic [2:0]  stream_drops [MAX_SAMPLES];      // extra pulses 1, 2 or 3 cycles after the sample
   int          stream_length = 0;
@@ -2030,15 +2030,15 @@ module beluga_cfr_tb;
   endtask
 
   // REALIGNMENT AGAINST THE MODEL
-  // A strobe at position 1 to 120 of a symbol cuts it, and its chips, at 8k samples from its start
-  // and before the strobe, are undefined. A strobe at a position that is not a multiple of 8 moves
-  // the chip grid, and every chip centred from 24 samples before it to 23 after it is undefined too.
-  // An undefined chip of a symbol with a window spreads through the limiter to all 16 chips, and
-  // every output within 24 samples of an undefined chip is undefined. A stage's chips stay zero
-  // while its threshold is 0xFFFF, so a strobe before its first clipping leaves nothing undefined.
-  // Stage 0's undefined outputs are stage 1's undefined inputs: each spoils the whole symbol of
-  // every stage 1 chip within 24 samples of it. Those outputs are skipped, and every other output
-  // must equal the model's.
+  // A strobe at position 1 to 120 of a symbol cuts it. A cut symbol has no window and its return
+  // chips are zero, except its last chip where the strobe is 1 modulo 8 samples in, which is
+  // undefined. A strobe at a position that is not a multiple of 8 moves the chip grid, and every
+  // chip of a symbol with a window centred from 24 samples before it to 23 after it is undefined. An
+  // undefined chip of a symbol with a window spreads through the limiter to all 16 chips, and every
+  // output within 24 samples of an undefined chip is undefined. A stage's chips stay zero while its threshold is 0xFFFF, so a strobe before its first
+  // clipping leaves nothing undefined. Stage 0's undefined outputs are stage 1's undefined inputs:
+  // each spoils the whole symbol of every stage 1 chip within 24 samples of it, where that symbol
+  // has a window. Those outputs are skipped, and every other output must equal the model's.
   localparam int LAST_WHOLE_POSITION = 120;     // a strobe after this position cuts nothing
   localparam int FILTER_REACH = 24;             // samples either side of a chip centre
   localparam int SAMPLES_PER_CHIP = 8;
@@ -2092,13 +2092,17 @@ module beluga_cfr_tb;
     end
   endfunction
 
+  // A symbol cut before its last chip has no window, unless the stage's input ends first.
+  function automatic bit symbol_windowed(int s, int count);
+    return symbol_end[s] >= count || symbol_end[s] - symbol_start[s] > LAST_WHOLE_POSITION;
+  endfunction
+
   // Undefined outputs of one stage with count input samples, its first clipping at clipping_from,
   // and stage 0's undefined outputs as its undefined inputs where tainted is set.
   function automatic void derive_stage(int count, int clipping_from, bit tainted);
     int  last;
     int  ending;
     bit  spread;
-    bit  cut;
 
     foreach (stage_undefined[k]) begin
       stage_undefined[k] = tainted ? stage0_undefined[k] : 1'b0;
@@ -2112,34 +2116,32 @@ module beluga_cfr_tb;
       end
     end
 
-    // chips of cut symbols, and chips across a strobe that moves the grid
+    // chips of symbols with a window across a strobe that moves the grid, and the last chip of a
+    // symbol cut 1 modulo 8 samples in
     foreach (symbol_start[s]) begin
-      if (symbol_end[s] < count && symbol_end[s] >= clipping_from) begin
-        if (symbol_end[s] - symbol_start[s] <= LAST_WHOLE_POSITION) begin
-          for (int centre = symbol_start[s]; centre < symbol_end[s]; centre += SAMPLES_PER_CHIP) begin
+      if (symbol_end[s] < count && symbol_end[s] >= clipping_from &&
+          (symbol_end[s] - symbol_start[s]) % SAMPLES_PER_CHIP != 0) begin
+        for (int centre = symbol_end[s] - FILTER_REACH; centre < symbol_end[s] + FILTER_REACH; centre++) begin
+          if (centre >= 0 && centre < MAX_SAMPLES && chip_symbol[centre] >= 0 &&
+              symbol_windowed(chip_symbol[centre], count)) begin
             chip_undefined[centre] = 1'b1;
           end
         end
-        if ((symbol_end[s] - symbol_start[s]) % SAMPLES_PER_CHIP != 0) begin
-          for (int centre = symbol_end[s] - FILTER_REACH; centre < symbol_end[s] + FILTER_REACH; centre++) begin
-            if (centre >= 0 && centre < MAX_SAMPLES && chip_symbol[centre] >= 0) begin
-              chip_undefined[centre] = 1'b1;
-            end
-          end
+        if (!symbol_windowed(s, count) && (symbol_end[s] - symbol_start[s]) % SAMPLES_PER_CHIP == 1) begin
+          chip_undefined[symbol_end[s] - 1] = 1'b1;
         end
       end
     end
 
-    // through the limiter to every chip of a symbol with a window, and of any symbol with a chip
+    // through the limiter to every chip of a symbol with a window and an undefined chip, or a chip
     // over an undefined input
     foreach (symbol_start[s]) begin
-      if (symbol_start[s] < count) begin
+      if (symbol_start[s] < count && symbol_windowed(s, count)) begin
         ending = symbol_end[s] < count ? symbol_end[s] : count;
-        cut = ending - symbol_start[s] <= LAST_WHOLE_POSITION && ending < count;
         last = symbol_start[s] + SAMPLES_PER_SYMBOL;
         spread = 1'b0;
         for (int centre = symbol_start[s]; centre < ending && centre < last; centre += SAMPLES_PER_CHIP) begin
-          spread |= chip_undefined[centre] & !cut;
+          spread |= chip_undefined[centre];
           if (tainted) begin
             for (int k = centre - FILTER_REACH; k <= centre + FILTER_REACH; k++) begin
               spread |= k >= 0 && k < MAX_SAMPLES && stage0_undefined[k];
@@ -2206,7 +2208,7 @@ module beluga_cfr_tb;
       end
     end
     if (undefined == 0) begin
-      fail("case", "no strobe cuts a symbol");
+      fail("case", "no strobe moves the chip grid where a stage clips");
     end
   endfunction
 
@@ -2307,8 +2309,8 @@ module beluga_cfr_tb;
   endtask
 
   // LATE FIRST STROBE
-  // Each case starts at a sample-domain reset alone, with its first strobe an in_frame at the sample
-  // that its name gives, clipping in the samples before it and limits binding. No output is undefined.
+  // Each case starts at a sample-domain reset alone, with its first strobe at the sample that its name
+  // gives, clipping in the samples before it and limits binding. No output is undefined.
   // The reset falls during an ID read, as in the reset_sample run.
   task automatic sample_reset_alone(input string what);
     sample_reset_during(ADDRESS_ID, 1'b0, 32'h0, what);
@@ -2320,8 +2322,12 @@ module beluga_cfr_tb;
     shadow_reset();
   endtask
 
-  task automatic run_late_case(input string name, input int first);
+  // The first strobe is an in_frame at first, or an in_symbol there with the in_frame a chip later,
+  // which cuts that one-chip symbol and sets SYMBOL_ERR in both stages.
+  task automatic run_late_case(input string name, input int first, input bit symbol_first);
     int found;
+    int frame_start;
+    logic [31:0] errors;
 
     sample_reset_alone({"before case ", name});
     load_case(name);
@@ -2331,16 +2337,20 @@ module beluga_cfr_tb;
         found = m;
       end
     end
-    if (found != first || !stream_input[first][33] || undefined_count != 0) begin
-      fail("case", $sformatf("%s: first strobe at %0d, expected an in_frame at %0d, %0d undefined ranges", name,
-                             found, first, undefined_count));
+    frame_start = symbol_first ? first + SAMPLES_PER_CHIP : first;
+    if (found != first || stream_input[first][33] == symbol_first || !stream_input[frame_start][33] ||
+        undefined_count != 0) begin
+      fail("case", $sformatf("%s: first strobe at %0d, expected an %s at %0d and the in_frame at %0d, %0d undefined ranges",
+                             name, found, symbol_first ? "in_symbol" : "in_frame", first, frame_start,
+                             undefined_count));
     end
+    errors = symbol_first ? SYMBOL_ERR0 | SYMBOL_ERR1 : 32'h0;
     case_setup();
     compared_count = 0;
     skipped_count = 0;
     start_stream(0, stream_length);
     finish_stream();
-    status_check(CORRECTING0 | CORRECTING1, {"after case ", name});
+    status_check(CORRECTING0 | CORRECTING1 | errors, {"after case ", name});
     $display("%s: %0d outputs compared with the model", name, compared_count);
     if (compared_count != expected_length) begin
       fail("bench", $sformatf("%s: %0d outputs compared of %0d", name, compared_count, expected_length));
@@ -2351,9 +2361,10 @@ module beluga_cfr_tb;
 
   task automatic run_late_strobe();
     reset_both();
-    run_late_case("late_strobe_4", 4);
-    run_late_case("late_strobe_15", 15);
-    run_late_case("late_strobe_300", 300);
+    run_late_case("late_strobe_4", 4, 1'b0);
+    run_late_case("late_strobe_15", 15, 1'b0);
+    run_late_case("late_strobe_300", 300, 1'b0);
+    run_late_case("late_symbol_23", 23, 1'b1);
   endtask
 
   // WATCHDOG
