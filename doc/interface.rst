@@ -124,8 +124,9 @@ the data hold their last value.
   repeat the input strobes that were kept. A symbol cut short by a strobe
   gets no transform window and adds no correction: its return chips are
   zero. A strobe that is not a multiple of 8 samples into the symbol moves
-  the chip grid and leaves undefined the output samples that the symbols on
-  either side of the strobe reach, and a strobe 1 modulo 8 samples into a
+  the chip grid and leaves undefined the 24 output samples before it and
+  those that the symbols with a window on either side of the strobe reach,
+  and a strobe 1 modulo 8 samples into a
   symbol that it cuts leaves undefined the 49 outputs that the cut symbol's
   last chip reaches. In one stage they run from at most 152 samples before
   the first sample of the symbol that the strobe falls in to 144 samples

@@ -439,15 +439,19 @@ chips are undefined:
   defined.
 
 The limiter scales each code from all 16 chips of the symbol, so an undefined
-chip of a symbol that has a window makes all 16 of its return chips
-undefined. The interpolator then carries every undefined return chip to the
-outputs within 24 samples of its centre. A chip stays defined while the
-stage's clip error has been zero from its first strobe up to sample
-max(c, t) + 24, because it is then zero on either grid. An undefined output of
-stage 0 is an undefined input of stage 1. It makes undefined every chip of
-stage 1 whose span holds it, and through the limiter every return chip of
-that chip's symbol where that symbol has a window. A cut symbol of stage 1
-stays at zero.
+chip of a symbol that has a window makes all 16 of its return chips undefined.
+The interpolator then carries every undefined return chip to the outputs
+within 24 samples of its centre. The interpolator keeps one chip grid as well,
+and forms outputs t - 24 to t - 1 while it already holds chips of the new
+grid, so a grid move leaves those 24 outputs undefined too. Where the symbol
+at t has a window they lie in its undefined region anyway. A chip stays
+defined while the stage's clip error has been zero from its first strobe up to
+sample max(c, t) + 24, because it is then zero on either grid, and the outputs
+before a grid move stay defined while it has been zero up to t + 24. An
+undefined output of stage 0 is an undefined input of stage 1. It makes
+undefined every chip of stage 1 whose span holds it, and through the limiter
+every return chip of that chip's symbol where that symbol has a window. A cut
+symbol of stage 1 stays at zero.
 
 The bounds follow from the 8-sample chip spacing, the 24 samples either side
 of a chip centre, and the last chip of a symbol at position 120. Where the
@@ -470,19 +474,21 @@ symbols next to the strobe are counted whole, the undefined outputs are:
      - the symbol at S, which holds the old grid's last three chips
      - S - 24 to S + 144
    * - q not a multiple of 8
-     - the symbol at t, which holds the new grid's first three chips
-     - t - 24 to t + 144
+     - the symbol at t where it has a window, which holds the new grid's first
+       three chips
+     - t - 24 to t + 144, or t - 24 to t - 1 where the symbol at t is cut
    * - q of 113 or less, 1 modulo 8
      - the cut symbol's chip at t - 1
      - t - 25 to t + 23
 
 For q from 16 to 120 the old grid's three chips lie in the cut symbol and are
-zero, so only the symbol at t is undefined, with output t - 25 where q is 1
-modulo 8. For example, ``in_symbol`` 4 samples into the symbol at 1440 leaves
-outputs 1288 to 1588 undefined, 60 samples into the symbol at 640 outputs
-676 to 844, and 17 samples into the symbol at 640 outputs 632 to 801.
-``in_frame`` 4 samples into the symbol at 1280 leaves outputs 1128 to 1428
-undefined, because chips 14 and 15 of the symbol at 1152 span the strobe.
+zero, so only the symbol at t and the 24 outputs before t are undefined, with
+output t - 25 where q is 1 modulo 8. For example, ``in_symbol`` 4 samples into
+the symbol at 1440 leaves outputs 1288 to 1588 undefined, 60 samples into the
+symbol at 640 outputs 676 to 844, and 17 samples into the symbol at 640
+outputs 632 to 801. ``in_frame`` 4 samples into the symbol at 1280 leaves
+outputs 1128 to 1428 undefined, because chips 14 and 15 of the symbol at 1152
+span the strobe.
 
 The table gives one stage's outputs. Where stage 0 clips too, its undefined
 outputs reach the chips of stage 1 within 24 samples of them and so whole
