@@ -630,6 +630,13 @@ def run_stage(stage, in_i, in_q, in_symbol, in_frame, registers, source):
     for centre in undefined_chips:
         undefined[max(centre - FILTER_DELAY, 0):min(centre + FILTER_DELAY + 1, out_count)] = True
 
+    # The interpolator forms outputs t - 24 to t - 1 of a grid move while it already holds chips of
+    # the new grid, so they are undefined unless every chip is still zero.
+    for strobe in grid_moves(spans, count):
+        last = strobe + FILTER_DELAY
+        if error_i[first:last + 1].any() or error_q[first:last + 1].any():
+            undefined[max(strobe - FILTER_DELAY, 0):min(strobe, out_count)] = True
+
     return StageResult(
         out_i, out_q,
         np.asarray(in_symbol[:out_count], dtype=np.int64), np.asarray(in_frame[:out_count], dtype=np.int64),
@@ -660,6 +667,11 @@ def read_collides(centre, written):
 def windowed_chips(spans, count):
     # Centres of the chips of every symbol that has a window, the last one included.
     return {centre for start, end in spans if not is_cut(start, end, count) for centre in formed_chips(start, end)}
+
+
+def grid_moves(spans, count):
+    # Strobes that move the chip grid.
+    return [end for start, end in spans if end < count and (end - start) % SAMPLES_PER_CHIP]
 
 
 def undefined_seeds(spans, count):

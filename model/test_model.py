@@ -317,14 +317,16 @@ def chips_of(start, end):
 def stage_bounds(spans, count, clipping_from):
     # Undefined outputs of one stage by the table of the Realignment section, for a strobe at t that
     # comes q samples into the symbol at S, where the symbol before S and the symbol at t have windows.
-    # A cut symbol adds nothing but its last chip when q is 1 modulo 8, and a strobe before the stage
-    # first clips leaves every chip at zero.
+    # A cut symbol adds nothing but its last chip when q is 1 modulo 8, a grid move always leaves
+    # outputs t - 24 to t - 1 undefined, and a strobe before the stage first clips leaves every chip
+    # at zero.
     undefined = np.zeros(count, dtype=bool)
     whole = {start for start, end in spans if end - start > 120 or end >= count}
     for start, end in spans:
         q = end - start
         if end >= count or q == model.SAMPLES_PER_SYMBOL or end < clipping_from or q % 8 == 0:
             continue
+        undefined[end - 24:end] = True
         if q <= 120 and q % 8 == 1:
             undefined[end - 25:end + 24] = True
         if q >= 121:
@@ -400,6 +402,14 @@ def test_realign_undefined():
         expect_failure(check_realign, case, model.run_block(case))
     finally:
         model.undefined_seeds = seeds
+
+    # no undefined outputs from the interpolator at a grid move
+    moves = model.grid_moves
+    model.grid_moves = lambda spans, count: []
+    try:
+        expect_failure(check_realign, case, model.run_block(case))
+    finally:
+        model.grid_moves = moves
 
     # the chips of cut symbols taken as used
     windowed = model.windowed_chips
