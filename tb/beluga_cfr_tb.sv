@@ -2035,7 +2035,8 @@ module beluga_cfr_tb;
   // undefined. A strobe at a position that is not a multiple of 8 moves the chip grid, and every
   // chip of a symbol with a window centred from 24 samples before it to 23 after it is undefined. An
   // undefined chip of a symbol with a window spreads through the limiter to all 16 chips, and every
-  // output within 24 samples of an undefined chip is undefined. A stage's chips stay zero while its threshold is 0xFFFF, so a strobe before its first
+  // output within 24 samples of an undefined chip is undefined, as are the 24 outputs before a strobe
+  // that moves the grid. A stage's chips stay zero while its threshold is 0xFFFF, so a strobe before its first
   // clipping leaves nothing undefined. Stage 0's undefined outputs are stage 1's undefined inputs:
   // each spoils the whole symbol of every stage 1 chip within 24 samples of it, where that symbol
   // has a window. Those outputs are skipped, and every other output must equal the model's.
@@ -2159,6 +2160,18 @@ module beluga_cfr_tb;
       if (chip_undefined[centre]) begin
         for (int k = centre - FILTER_REACH; k <= centre + FILTER_REACH; k++) begin
           if (k >= 0 && k < MAX_SAMPLES) begin
+            stage_undefined[k] = 1'b1;
+          end
+        end
+      end
+    end
+
+    // outputs that the interpolator forms across a grid move
+    foreach (symbol_start[s]) begin
+      if (symbol_end[s] < count && symbol_end[s] >= clipping_from &&
+          (symbol_end[s] - symbol_start[s]) % SAMPLES_PER_CHIP != 0) begin
+        for (int k = symbol_end[s] - FILTER_REACH; k < symbol_end[s]; k++) begin
+          if (k >= 0) begin
             stage_undefined[k] = 1'b1;
           end
         end
