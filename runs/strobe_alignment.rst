@@ -4,30 +4,48 @@ Strobe alignment runs
 Release 1.1 adds two bench runs that compare the block's output with the
 reference model output by output wherever the specification defines it:
 
-* ``+test=late_strobe`` runs the cases ``late_strobe_4``, ``late_strobe_15``
-  and ``late_strobe_300``, each after a sample-domain reset alone. The first
-  strobe is an ``in_frame`` 4, 15 or 300 samples after the first sample taken,
-  the 24 samples before it clip in both stages (scaled by 3, and at least to
-  1.5 times the threshold), both thresholds clip 20% of the signal, and every
-  LIMIT is 256, so the limiter acts in the first symbol of both stages. Four
-  symbols follow, and no output is undefined.
-* ``+test=realign`` runs the case ``realign`` (9,120 samples). In its first
+* ``+test=late_strobe`` runs the cases ``late_strobe_4``, ``late_strobe_15``,
+  ``late_strobe_300`` and ``late_symbol_23``, each after a sample-domain reset
+  alone. In the first three the first strobe is an ``in_frame`` 4, 15 or 300
+  samples after the first sample taken. In ``late_symbol_23`` it is an
+  ``in_symbol`` 23 samples after it, and the ``in_frame`` follows 8 samples
+  later, cutting that one-chip symbol on its own chip grid, so chips 0 and 1
+  of the frame's first symbol reach back across the first strobe. The 24
+  samples before the first strobe clip in both stages (scaled by 3, and at
+  least to 1.5 times the threshold), both thresholds clip 20% of the signal,
+  and every LIMIT is 256, so the limiter acts in the first corrected symbol
+  of both stages. Four symbols follow, and no output is undefined.
+* ``+test=realign`` runs the case ``realign`` (10,437 samples). In its first
   part stage 0 passes its input and stage 1 clips 20% with every LIMIT at 256.
   It has cuts by ``in_symbol`` and by ``in_frame`` at 4, 6, 12, 32, 60 and 70
-  samples into a symbol, cuts at 16 and 18 samples, a cut 116 samples into the
-  last symbol of a frame followed by the ``in_frame`` 12 samples later, and a
-  burst whose third strobe (an ``in_frame``) is the fifth within 256 samples
-  and is dropped. In the second part both stages clip, with a cut at 12
-  samples by ``in_symbol`` and at 70 by ``in_frame``. 3,870 outputs are
-  compared and 4,738 lie in the undefined regions of the specification's
-  Realignment section, which the bench derives again from the strobes and
-  checks against the case's list.
+  samples into a symbol, cuts at 16 and 18 samples, a cut at 41 samples, a
+  cut 116 samples into the last symbol of a frame followed by the
+  ``in_frame`` 12 samples later, and a burst whose third strobe (an
+  ``in_frame``) is the fifth within 256 samples and is dropped. In the second
+  part both stages clip, with a cut at 12 samples by ``in_symbol`` and at 70
+  by ``in_frame``. In the third part stage 1 passes its input again and stage
+  0 clips, with a cut at 40 samples by ``in_frame`` and at 84 by
+  ``in_symbol``, so stage 0's cut symbols reach the output alone. 5,575
+  outputs are compared and 4,350 lie in the undefined regions of the
+  specification's Realignment section, which the bench derives again from the
+  strobes and checks against the case's list.
 
 The cases are written by ``model/gen_cases.py`` (``make cases``, the same
-files on every run). ``make model-check`` passes 15 of 15 self-checks.
+files on every run). ``make model-check`` passes 16 of 16 self-checks.
 
 Results
 -------
+
+The ten bench runs at the current commit, in the function group of the
+sign-off (``signoff run signoff/beluga_cfr.toml --only
+lock,design,bench,coverage,mutants --out build/signoff/h107 -j 3``): bench 14
+of 14 items, all ten runs BENCH PASS, 17.5 s of simulation in all (the
+command's ``rtl_simulation_s``), with coverage 99.62% of lines and 99.26% of
+branches and mutants 28 of 30 and 20 of 20. The mutants are in
+runs/mutants.rst.
+
+The same bench on the RTL of main (1.0) and of r11 (b872c19), built with the
+sign-off bench's Verilator flags (Commands below):
 
 .. list-table::
    :header-rows: 1
@@ -38,20 +56,20 @@ Results
      - Other eight runs
      - Folder
    * - main (1.0)
-     - FAIL, 496 outputs differ
-     - FAIL, 1,832 outputs differ
+     - FAIL, 696 outputs differ
+     - FAIL, 2,438 outputs differ
      - pass
-     - build/scratch_bench/logs_10
+     - build/scratch_bench/logs_main
    * - r11 (b872c19)
-     - FAIL, 496 outputs differ
+     - FAIL, 696 outputs differ
      - pass
      - pass
-     - build/signoff/spec_r11
-   * - h-rtl 62d527c ("RTL 1.1")
+     - build/scratch_bench/logs_r11
+   * - current (1.1)
      - pass
      - pass
      - pass
-     - build/combo_rtl11_build/signoff/rtl11
+     - build/signoff/h107
 
 First differing output of each failing run, as the bench prints it:
 
@@ -74,116 +92,231 @@ First differing output of each failing run, as the bench prints it:
      - late_strobe, late_strobe_300
      - y(300): out_i expected 3097, got 2402; out_q expected -1791, got -422
      - 300 to 455, up to 1,369 LSB
+   * - main, r11
+     - late_strobe, late_symbol_23
+     - y(31): out_i expected -8676, got -8311; out_q expected 1758, got -4668
+     - 31 to 244, up to 6,426 LSB
    * - main
      - realign
-     - y(405): out_i expected -6666, got -6684; out_q expected 1504, got 1379
-     - ten ranges, up to 818 LSB (below)
+     - y(405): out_i expected -5250, got -5349; out_q expected 926, got 861
+     - eleven ranges, up to 1,861 LSB (below)
 
-On main the realign outputs differ right after the undefined region of every
-cut by ``in_symbol`` (405 to 491, 1183 to 1245, 1969 to 2055, 2653 to 2995,
-3641 to 3855, 4539 to 4666, 5265 to 5607 after the burst, 7659 to 7873 in the
-second part) and after the cut 116 samples in (6751 to 7093): the generators
-stepped once a chip written, so the code is offset from the chip index until
-the next ``in_frame``. Outputs 5200 to 5207 (up to 91 LSB), 32 to 25 samples
-before the symbol cut 16 samples in, differ because the new symbol's window
-wrote its return chips into the bank of the symbol before the cut one while
-that symbol's last return chips were still read. No output differs after the
-cuts by ``in_frame``, where main restarts the generators. The late strobe
-differs on main and on r11 alike, since neither starts the filter's grid at
-the first strobe nor drops the input before it. At t = 15 the grid of both is
-already aligned (15 is 7 modulo 8), so that case fails on the input before
-the strobe alone.
+On main the realign outputs differ after the undefined region of every cut by
+``in_symbol`` until the next ``in_frame``, because the code generators
+stepped once a chip written. Five cuts also show the chip-buffer bank rule:
+the symbol after the cut one took the bank of the symbol before the cut one,
+and its window wrote return chips there while that symbol's last return chips
+were still read. Those outputs lie from 48 samples before the cut symbol's
+first sample to 16 after it, where only the chips of the symbol before reach:
 
-The other eight runs pass on all three RTLs with the 1.1 bench, so they
-check what they checked on 1.0.
+.. list-table::
+   :header-rows: 1
+
+   * - Cut
+     - Cut symbol S
+     - Outputs that differ on main
+     - Largest difference
+   * - ``in_frame`` 32 samples in
+     - 3020
+     - 2972 to 3027
+     - 423 LSB
+   * - ``in_frame`` 60 samples in
+     - 3880
+     - 3832 to 3896
+     - 445 LSB
+   * - ``in_symbol`` 16 samples in
+     - 5232
+     - 5200 to 5223
+     - 396 LSB
+   * - ``in_frame`` 18 samples in
+     - 5632
+     - 5584 to 5625
+     - 1,194 LSB
+   * - ``in_symbol`` 116 samples in
+     - 6459
+     - 6411 to 6475
+     - 491 LSB
+
+Before the cut symbols' outputs were defined, only the cut 16 samples in
+showed the bank rule (outputs 5200 to 5207). The ``in_frame`` cuts show it
+where main's bank, the parity of the symbol count that an ``in_frame``
+clears, comes out equal to that of the symbol before the cut one. r11 passes
+realign, since it has the bank and scrambling fixes, and fails late_strobe
+like main, since neither starts the filter's grid at the first strobe nor
+drops the input before it. At 15 and 23 samples after the reset the grid of
+both is already aligned (7 modulo 8), so those cases fail on the input before
+the strobe alone. ``late_symbol_23`` shows that the zero rule reaches the
+output when the first strobe is an ``in_symbol``: the frame's first symbol,
+which is the first one corrected, starts one chip after it.
+
+Cut symbols
+-----------
+
+The specification now defines what a cut symbol does: it gets no window, and
+each of its return chips is read as zero. In the RTL a symbol's return reads
+are valid only if its window closed where they start (``cfr_stage_sequencer``,
+RETURN CHIPS: ``symbol_windowed`` is loaded from ``window_closing`` when the
+return counter's position reaches 0), and the lane sets ``return_zero`` from
+``return_bank_valid = symbol_windowed & ~chip_write`` at each read. A window
+of a symbol S closes at S + 228, and no other window can close then, since
+windows open only for symbols counted to position 120 and a symbol is at most
+128 samples long. So every return chip of a cut symbol reads zero, and no
+chip-buffer read is made for it (``read_ahead`` is gated by the same flag).
+
+Probes checked this on the RTL for every cut (build/probe_cut, scratch
+generators and copies of the bench that are not part of the project):
+
+* Single cuts: 240 cuts, q = 1 to 120 by ``in_symbol`` and by ``in_frame``,
+  each followed by two regular symbols, in 18 cases of 6,856 to 11,018
+  samples. In nine of them stage 1 clips 20% with stage 0 passing its input,
+  in the other nine stage 0 clips with stage 1 passing, so stage 0's output
+  reaches the pins unchanged. Every LIMIT is 256.
+* Double cuts: a cut q1 (1 to 48, and 56, 63, 64, 71, 100, 113, 116, 120,
+  121, 124, 127) followed at once by a cut q2 (8, 13, 41 or 100) of the new
+  symbol, the two kinds alternating, then two regular symbols: 236 pairs in
+  10 cases for each stage.
+* Random strobes: 120 cases of 3,000 to 4,500 samples, the first strobe at 0
+  to 31 or 300 samples after the reset, by ``in_symbol`` or ``in_frame``,
+  then cuts at random positions 1 to 127 samples in, with zero to three
+  symbols between them, stage 0 passing or clipping.
+
+They ran with ``+test=realign`` against the model. Two exact cases do not
+hold:
+
+* After a strobe 1 modulo 8 samples into a symbol that it cuts, output
+  t - 25 differs from the model (q = 17, 25, ..., 113, both kinds of strobe:
+  25 of 26 cuts in stage 1, by 1 to 51 LSB, and 24 of 26 in stage 0, by 1 to
+  103 LSB; the others matched by chance). The cut symbol's last chip, centred
+  at t - 1, and the new symbol's first chip at t are read in consecutive
+  slots, the only case where two return reads are one slot apart. The
+  interpolator's history loads a chip in phase 2 of the slot after its read
+  (``load_due`` in ``cfr_lane``), but ``return_zero`` and ``return_code`` are
+  set at each ``read_start``, so by then they belong to chip t. Chip t - 1
+  enters the history as the lane's ``return_word`` rescrambled with chip t's
+  code, and since the cut symbol's chip was never read, ``return_word`` still
+  holds the last return chip read from the chip buffer (chip 15 of the symbol
+  before the cut one). A model of this reproduces the RTL's outputs exactly at
+  four probe outputs (1334, 1607, 5766 and 6047 of the first stage 1 case).
+  Outputs t - 24 to t + 23, which that chip reaches too, lie in undefined
+  regions wherever the stage clips, so only t - 25 showed. By the same
+  reading of the RTL, for q of 121 the two reads put chip 15's data under
+  chip t's code, inside the region that the grid move already leaves
+  undefined (not seen in a probe, since that region is skipped).
+* After a strobe 18 to 39 samples into a symbol, not a multiple of 8, where
+  the symbol that it starts is cut as well, outputs t - 24 to t - 1 differ
+  from the model (4 of the first 60 random cases, and in the double-cut
+  probe 352 outputs in stage 1 and 356 in stage 0, up to 1,668 LSB, every one
+  of them in t - 24 to t - 1 of such a strobe). The sequencer moves the
+  interpolator's position to the new grid only when the strobe reaches it, at
+  slot t + 254 (``interp_entry``), while chip t and the new grid's later chips
+  enter its history from slot t + 229, so outputs t - 24 to t - 1 are formed
+  with the old grid's taps over a history that already holds the new grid's
+  chips. Where the symbol at t has a window and the stage clips, those outputs
+  lie in that symbol's undefined region. Where it is cut too, its chips are
+  zero, and the symbol before the cut one still reaches those outputs when
+  the first cut is at most 40 samples in.
+
+The specification therefore leaves these undefined: the last chip of a cut 1
+modulo 8 samples in (outputs t - 25 to t + 23), and outputs t - 24 to t - 1
+of every grid move. Every other output of a cut is defined. With that rule all
+38 cases of the first two probes and all 120 random cases pass, and the
+bench's undefined list equals the model's in every one (on the 1.1 RTL).
+
+The first of the two is a fault of the RTL against the rule that the plan
+asks for, not a choice of the specification: if the lane carried
+``return_zero`` and ``return_code`` with each read up to its load, the chip
+would be zero like the rest of the cut symbol and that exception could go.
+The second follows from a filter that keeps one grid, which the plan already
+accepts for the matched filter; the interpolator could move its position with
+the first chip of the new grid instead. The realign case has a cut 41 samples
+in, whose output 6050 differs by 22 LSB when the bench takes it as defined
+(seen on a scratch copy of the case).
+
+With the rule, realign compares 5,575 outputs where the previous case and
+rule compared 3,870 of 8,608. Remaining undefined: the chips of a symbol with
+a window across a grid move, in whole symbols, the 24 outputs before a grid
+move, and the last chip of a cut 1 modulo 8 samples in.
 
 Commands
 --------
 
-RTL 1.1 and r11, the whole function group from a tree of this branch (for
-1.1, with ``rtl/`` taken from 62d527c by ``git archive``), after
-``rsync -rl --exclude pending /work/shared/lock/ .``::
+The function group from this tree, after ``rsync -rl --exclude pending
+/work/shared/lock/ .``::
 
-    signoff run signoff/beluga_cfr.toml --only lock,design,bench --out build/signoff/rtl11 -j 3
-    signoff run signoff/beluga_cfr.toml --only lock,design,bench --out build/signoff/spec_r11 -j 3
+    signoff run signoff/beluga_cfr.toml --only lock,design,bench,coverage,mutants --out build/signoff/h107 -j 3
 
-Both give bench 14 of 14 items on 1.1 (SIGNOFF PARTIAL; lock is not
-applicable there, with no ``../shared/lock`` beside the tree) and 13 of 14 on
-r11 (late_strobe failing).
+It gives SIGNOFF PARTIAL with bench 14 of 14 items; lock is not applicable
+there, with no ``../shared/lock`` beside the tree.
 
-Main's RTL, built with the sign-off bench's Verilator flags and its
-``models.sv``, from ``git archive main rtl``, each run from the worktree's
-root::
+Main's and r11's RTL (from ``git archive``), built with the sign-off bench's
+Verilator flags and its ``models.sv``, each run from the worktree's root
+(build/scratch_bench/build.sh and run_all.sh)::
 
     verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
       -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --cc --main --exe \
-      --prefix Vbench --top-module beluga_cfr_tb -o bench --x-initial unique --x-assign unique \
+      --prefix Vbench --top-module beluga_cfr_tb -o bench \
+      --x-initial unique --x-assign unique \
       --output-groups 3 --output-split-cfuncs 1000 -Itb -I<rtl> models.sv <design.json files> \
       tb/beluga_cfr_tb.sv
     bench +verilator+seed+1 +test=realign +period_ns=7.2338
 
+The cut probes used the same build with ``--no-assert`` (as the mutants check
+simulates without assertions) where a mutant was run, and a copy of the bench
+that reports every differing output.
+
 Run times
 ---------
 
-realign simulates 285 us and late_strobe 146 us. With the machine unloaded,
-realign took 1.5 to 1.8 s of Verilator wall time and late_strobe 1.1 to 1.5 s.
-In the runs above, beside other jobs on the machine, realign took 3.1 to
-3.4 s, and the ten runs 12 to 17 s in all, against the 40 s allowed.
+realign simulates 329 us and late_strobe 192 us. Run alone beside other jobs
+on the machine, realign took 1.6 to 2.1 s of Verilator wall time and
+late_strobe 1.1 to 1.2 s, and the ten runs 13 s in all. In the sign-off run
+(build/signoff/h107), beside other jobs, realign took 3.4 s and late_strobe
+1.9 s, and the ten runs 17.5 s of simulation, against the 40 s allowed.
 
 Checks seen to fail
 -------------------
 
-* Each new model self-check was run against a scratch copy of the model with
-  one rule made wrong: no zero before the first strobe (test_late_strobe
-  fails at chip 0 of carrier 0), no chips across a grid move
-  (test_realign_undefined), the code index counted by chips written
-  (test_scrambling_index), no port rule (test_port_collisions), and no
-  fifth-strobe drop (test_fifth_strobe). Each also fails on a broken input
-  inside ``make model-check``.
+* Each model self-check was run against a wrong rule and fails on it: no zero
+  before the first strobe (test_late_strobe, for late_strobe_15 and
+  late_symbol_23); no chips across a grid move, no undefined last chip after
+  a cut 1 modulo 8 samples in, no undefined outputs before a grid move, and
+  the chips of cut symbols taken as used (test_realign_undefined); a cut
+  symbol given a window (test_cut_symbols); the code index counted by chips
+  written (test_scrambling_index); no port rule (test_port_collisions); and no
+  fifth-strobe drop (test_fifth_strobe).
 * The bench's check of the undefined list failed on a scratch copy of the
-  cases with one range of ``realign/undefined.hex`` one output longer
-  ("output 1183: the strobes leave it defined, the case's list undefined").
-* late_strobe and realign fail on main's RTL, as above.
-
-Probe of random strobes
------------------------
-
-A scratch generator (not part of the project) wrote 60 cases of 3,000 to
-4,500 samples with the first strobe at 0 to 31 or 300 samples, by
-``in_symbol`` or ``in_frame``, then cuts at random positions 1 to 127 samples
-in, with zero to three symbols between them, stage 0 passing or clipping, and
-run them with ``+test=realign``. On 62d527c all 60 pass, and the bench's
-undefined list equals the model's in every one. On main 49 fail, and on r11
-18, every one of r11's with an ``in_frame`` as the first strobe, 3 to 31
-samples after the reset.
+  case with the range of the cut 41 samples in starting one output later
+  ("output 6050: the strobes leave it undefined, the case's list defined"),
+  and its comparison failed at y(6050).
+* late_strobe and realign fail on main's RTL, and late_strobe on r11's, as
+  above. The mutant that holds ``symbol_windowed`` at 1 fails realign
+  (runs/mutants.rst).
 
 Weaknesses
 ----------
 
-* The bank rule shows in one place only, the cut 16 samples in (eight
-  outputs on main). Below 16 samples the outputs that it reaches lie in the
-  undefined region, and from about 24 samples the new window writes after the
-  old reads. The cut 18 samples in by ``in_frame`` showed nothing on main,
-  whose bank there depends on the symbol count's parity.
 * Port collisions of stage 0 cannot reach the block's output while stage 1
   clips, because stage 1's symbols beside an undefined region of stage 0 are
   undefined too. Collisions are checked in stage 1, with stage 0 passing its
   input. Both stages are the same module.
+* A cut 6 modulo 8 samples in (22, 30, ..., 118) zeroes the cut symbol's
+  return chips twice over, by the port rule and by the missing window, so
+  those cuts cannot tell the two apart. The realign case's cuts at 6 and 70
+  are of that kind; the others are not.
+* The bench takes a stage's chips as zero until its first threshold write
+  below 0xFFFF, and takes stage 1 as clipping throughout, while the model
+  looks at the clip error itself. They agree on every committed and probe
+  case, but would not for a strobe within 47 samples before a stage's first
+  clipping. Both leave stage 1's symbols undefined over stage 0's undefined
+  outputs even where stage 1 does not clip, which is safe but wider than
+  needed in part C of realign.
 * In the second part of realign, stage 1 clips little after stage 0's
   correction, and few of its windows limit.
-* The bench takes a stage's chips as zero until its first threshold write
-  below 0xFFFF, while the model looks at the clip error itself. They agree on
-  every committed and probe case, but would not for a strobe within 47
-  samples before a stage's first clipping.
-* No committed case has an ``in_symbol`` as the first strobe after a reset.
-  The probes had 24 such cases, which pass on every RTL: correction starts at
-  the ``in_frame`` a symbol later, whose chips reach back no further than 24
-  samples, so the zero rule cannot show at the output there.
 * In Verilator 5.046 the bench's ``always @(negedge sample_rst_n)`` did not
   wake when the late_strobe run's own process lowered ``sample_rst_n`` after a
   falling clock edge (the sample counters kept counting, "pulse 0 taken as
   sample 1028"), with or without a 1 ns delay. Lowered by the bench's
   armed-action process during an ID read, as the reset_sample run does, it
   wakes, and the run now resets that way. The cause was not found.
-* Not run with the new runs: coverage, mutants and gate-level simulation of
-  the synthesized and final netlists.
+* Not run with the new cases: gate-level simulation of the synthesized and
+  final netlists.
