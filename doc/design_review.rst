@@ -7,7 +7,11 @@ further faults of the plan found by the project. Every fault of rows 1 to 14
 was fixed in the specification before the RTL was written. Rows 15 to 18 come
 from a review of the closure's changes to the test-mode resets, the slew
 limits and the SRAM pin placement, made with the specification and the
-changes alone.
+changes alone. Rows 19 to 23 are the review of the release 1.1 plan (strobe
+alignment after reset and after a misplaced strobe), each with the run that
+covers it. Rows 24 to 29 come from a review of the 1.1 RTL change, made with
+the specification and the change to the sequencer, lanes and stage alone,
+with scratch simulations of the sequencer that are not part of the project.
 
 Figures that the review recomputed and found to hold: macro area 341,655 um2,
 the latency table (256 a stage), about 160 chip-buffer accesses against the
@@ -177,3 +181,110 @@ side with the request or the acknowledge up.
        are set beside the spot on their own width or height.
      - ``make floorplan-check`` (fails 159 of 272 read-data pins on the
        earlier placement)
+   * - 19
+     - The matched filter keeps partial sums on one grid, so a grid started
+       at a first strobe at t = 300 never sees z(276..299), which chip 0
+       spans; with a limit binding the transform carries three wrong chips
+       into all 16 return chips (outputs 300 to about 444).
+     - serious
+     - The specification and the model count z as zero before each stage's
+       first strobe after a reset, and the sequencer starts the filter's step
+       and grid at that strobe.
+     - bench run ``test=late_strobe`` (first ``in_frame`` at 4, 15 and 300
+       samples, first ``in_symbol`` at 23, clipping before it, limits
+       binding); fails on the 1.0 RTL at y(4), y(15) and y(300)
+       (runs/strobe_alignment.rst). Gate-level runs of the 1.1 netlists: not
+       yet run
+   * - 20
+     - A strobe off the chip grid leaves chips of the symbol before it whose
+       span crosses the strobe, and the transform spreads each over all 16
+       return chips, so undefined outputs reach whole symbols, wider than 24
+       samples around each chip.
+     - serious
+     - The specification names as undefined every whole symbol with a window
+       whose transform holds such a chip, from 24 samples before its first
+       sample to 24 after its last chip, in each stage and through stage 1.
+     - bench run ``test=realign`` (off-grid cuts at 4, 12 and 60 samples,
+       limits binding), whose own derivation of the undefined outputs must
+       equal the model's; model self-check ``test_realign_undefined``
+   * - 21
+     - A cut 6 modulo 8 samples in puts the new symbol's chip writes in the
+       slots of the previous symbol's return reads; the write keeps the port
+       and the reads give zero, where the model had no port rule.
+     - serious
+     - The model applies the specification's port rule: the return read of
+       chip c meets a write exactly when the chip centred at c + 198 is
+       written, and reads zero.
+     - bench run ``test=realign`` (cuts at 6 and 70 samples); model
+       self-check ``test_port_collisions``
+   * - 22
+     - Area found by a smaller repair margin leaves 144 MHz to ECO rounds that
+       could not buffer on the routed database.
+     - serious
+     - The base keeps its 0.29 ns setup margin toward 144 MHz. The area comes
+       from the change in its cheapest form (+6,000 um2 synthesized, against
+       +16,529 for the first version) and from tie cells shared by up to 8
+       nearby pins (about 64,000 um2 at placement, runs/area_recovery.rst).
+     - ``make utilization-check`` and ``make timing-report`` at 6.9444 ns on
+       the routed 1.1 base and its ECO database, and ``make eco-changes``:
+       not yet run on the final 1.1 RTL
+   * - 23
+     - The release runs compare 17 figures with runs/signoff.csv, which a
+       rebuilt database misses, and the command refuses to record in a
+       release run; build, plain runs and a release run take about 11.5
+       hours.
+     - minor
+     - Plain recorded runs (with the kit's extra DRC rules, at three or more
+       jobs) in one session, the clean release ``make signoff`` in the next,
+       then a commit naming the release commit.
+     - both run records with wall times and record 17 of 17: not yet run
+   * - 24
+     - A frame restart by count (2,400 symbols without ``in_frame``) cleared
+       the descrambler catch-up owed by a strobe 1 to 6 samples after it, so
+       the rest of the frame was descrambled 15 chips behind.
+     - serious
+     - The catch-up count starts again at every code restart, with 15 for
+       each strobe of the seven samples after it; the specification states
+       that a restart by count restarts i and drops what is owed.
+     - scratch sequencer check (5 frame-end patterns, 355 to 359 wrong chips
+       before the fix, none after). No bench run: a frame of 2,400 symbols
+       is beyond the bench's time
+   * - 25
+     - The rescrambler's catch-up (16 shifts, three a slot) is too slow after
+       a symbol cut less than 6 samples in, so the next symbol's first return
+       chips take a code short by up to 13 chips where the specification
+       defines them.
+     - minor
+     - Named in the specification as a limitation of the design, with the
+       return chips that it leaves undefined.
+     - specification, Realignment; bench run ``test=realign``
+   * - 26
+     - The 6-bit catch-up counters peaked at 55 of 63 in the review's worst
+       pattern, with nothing checking the bound.
+     - note
+     - Assertions in the sequencer on both counts.
+     - every bench run (with the bound set to 15 the assertion fires in four
+       runs)
+   * - 27
+     - The specification described reset-cleared bank valid flags and a bank
+       change at a symbol start; the change gates reads by a per-symbol
+       window flag and flips the bank when a window opens.
+     - note
+     - The specification describes the design as built; no change of
+       function.
+     - specification, Chip buffer schedule
+   * - 28
+     - The two code-step signals reach about 110 generator enables a stage
+       and toggle outside phase 0, on paths that the placement gate has not
+       timed.
+     - note
+     - Timed like any other path in the rebuilt base.
+     - placement and routed timing of the 1.1 base (trial builds in
+       runs/area_recovery.rst; the final base not yet built)
+   * - 29
+     - Left unclear: whether a restart by count cancels the catch-up, whether
+       the strobe checks follow a dropped fifth strobe, and the code index
+       before the first ``in_frame``.
+     - note
+     - Stated in the specification's Sequencer and Scrambling code sections.
+     - specification; model self-checks
