@@ -454,8 +454,12 @@ module cfr_lane #(
                                     25'($signed(return_word[23:0])), !return_code[0]) + 26'sd32;
   assign rescrambled_q = signed_sum(25'($signed(return_word[47:24])), return_code[0],
                                     25'($signed(return_word[23:0])), return_code[1]) + 26'sd32;
-  assign history_in_i = return_zero ? '0 : 20'(rescrambled_i >>> 6);
-  assign history_in_q = return_zero ? '0 : 20'(rescrambled_q >>> 6);
+  // Reads one slot apart come only from a strobe 1 modulo 8 samples into a symbol. The first reads
+  // the last chip of the symbol that the strobe ended, which is zero for a cut symbol and undefined
+  // after a whole one of 121 samples. Its load falls in the slot of the second read, which has
+  // already replaced return_zero and return_code, so a load in a read slot enters as zero.
+  assign history_in_i = return_zero || read_pending ? '0 : 20'(rescrambled_i >>> 6);
+  assign history_in_q = return_zero || read_pending ? '0 : 20'(rescrambled_q >>> 6);
 
   // INTERPOLATOR
   // The newest chip enters in phase 2, where the return word is already held for any carrier,
