@@ -64,6 +64,7 @@ module cfr_stage_sequencer (
   localparam int FILTER_LAG = 5;
   localparam int CHIP_LAG = 30;
   localparam int RETURN_LAG = 228;
+  localparam int HISTORY_LAG = 230;    // output c - 24, the first to take chip c
   localparam int INTERP_LAG = 254;
   localparam int UP_LAG = 255;
   localparam int OUTPUT_LAG = 256;
@@ -288,7 +289,7 @@ module cfr_stage_sequencer (
   logic [QUEUE_DEPTH-1:0] filter_entry;
   logic [QUEUE_DEPTH-1:0] chip_entry;
   logic [QUEUE_DEPTH-1:0] return_entry;
-  logic [QUEUE_DEPTH-1:0] interp_entry;
+  logic [QUEUE_DEPTH-1:0] history_entry;
   logic [QUEUE_DEPTH-1:0] up_entry;
 
   logic [7:0] slot_count_load;
@@ -309,7 +310,7 @@ module cfr_stage_sequencer (
   assign filter_entry = entries_aged(queue, 8'(FILTER_LAG - 1));
   assign chip_entry = entries_aged(queue, 8'(CHIP_LAG - 1));
   assign return_entry = entries_aged(queue, 8'(RETURN_LAG - 1));
-  assign interp_entry = entries_aged(queue, 8'(INTERP_LAG - 1));
+  assign history_entry = entries_aged(queue, 8'(HISTORY_LAG - 1));
   assign up_entry = entries_aged(queue, 8'(UP_LAG - 1));
   assign chip_next = count_step(chip_count, {|(chip_entry & entry_frame), |(chip_entry & entry_symbol)});
   assign return_next = count_step(return_count,
@@ -350,9 +351,12 @@ module cfr_stage_sequencer (
       return_present_load <= slot_count >= 8'(RETURN_LAG);
       return_count_load <= (slot_count >= 8'(RETURN_LAG)) ? return_next : return_count;
       interp_step_load <= slot_count >= 8'(INTERP_LAG);
+      // The position takes a new chip grid with the grid's first chip, which is the newest in the
+      // history from output t - 24 on, not with output t. It counts from 24 slots before the first
+      // output, the same modulo 8.
       interp_position_load <= interp_position;
-      if (slot_count >= 8'(INTERP_LAG)) begin
-        interp_position_load <= (|interp_entry) ? 3'd0 : interp_position + 3'd1;
+      if (slot_count >= 8'(HISTORY_LAG)) begin
+        interp_position_load <= (|history_entry) ? 3'd0 : interp_position + 3'd1;
       end
       up_step_load <= slot_count >= 8'(UP_LAG);
       up_frame_load <= |(up_entry & entry_frame);
