@@ -70,6 +70,7 @@ module cfr_stage_sequencer (
   localparam int OUTPUT_LAG = 256;
   localparam int WINDOW_SLOTS = 77;
   localparam int CHIP_CODE_AGE = 23;
+  localparam int RETURN_CODE_AGE = 220;
 
   typedef struct packed {
     logic        aligned;
@@ -574,39 +575,44 @@ module cfr_stage_sequencer (
   end
 
   // RESCRAMBLER CATCH-UP
-  // A symbol without a window was cut, and its return chips are zero whatever their code, so its
-  // reads do not step the rescramblers. The 16 shifts of its chips are made after phase 0 instead,
-  // from its first read on, ahead of the next symbol's first read. A frame restart drops what is
-  // owed, and its own read makes the first shift.
-  logic       return_symbol_start;
-  logic       return_code_shift;
-  logic [5:0] return_code_skip;
-  logic [5:0] return_code_base;
-  logic [5:0] return_code_change;
+  // The rescramblers step at every return read, as the descramblers do at every chip write, and
+  // make up the chips that a cut left out by the same count, taken from the strobe queue eight
+  // slots ahead of the read of the chip at t. The shifts start after phase 0 of slot t + 220, after
+  // the last read of the whole symbol before, and also take phase 0 of a slot without a read, so
+  // even two one-chip symbols in a row are made up before the next symbol's first read. The chips
+  // read in between belong to the cut symbols and are zero. A restart starts the count again with
+  // 15 for each strobe of the eight samples after it.
+  logic [QUEUE_DEPTH-1:0] return_code_entry;
+  logic [QUEUE_DEPTH-1:0] return_code_near;    // strobes of samples t - 7 to t - 1
+  logic [3:0]             return_cut_chip;     // chip of sample t - 1 in its symbol
+  logic [3:0]             return_code_owed;
+  logic [5:0]             return_restart_owed;
+  logic                   return_code_load;
+  logic                   return_code_shift;
+  logic [5:0]             return_code_skip;
 
-  assign return_symbol_start = slot_start & return_read & (return_index == 4'd0);
-  assign return_code_shift = ~slot_start & (return_code_skip != 6'd0);
-  assign return_code_step = slot_start ? return_read & (symbol_windowed | return_frame_first)
-                                       : return_code_shift;
-  assign return_code_base = (return_symbol_start & return_frame_first) ? 6'd0 : return_code_skip;
+  assign return_code_entry = entries_aged(queue, 8'(RETURN_CODE_AGE));
+  assign return_code_near = entries_between(queue, 8'(RETURN_CODE_AGE + 1), 8'(RETURN_LAG - 1));
+  assign return_cut_chip = 4'((return_next.position + 7'd6) >> 3);
+  assign return_code_owed = (|return_code_near) ? 4'd15 : ~return_cut_chip;
+  assign return_code_load = preparing_window & ((|return_code_entry) | return_frame_first);
+  assign return_code_shift = ~(slot_start & return_read) & (return_code_skip != 6'd0) & ~return_code_load;
+  assign return_code_step = (slot_start & return_read) | return_code_shift;
 
   always_comb begin
-    if (!return_symbol_start) begin
-      return_code_change = 6'h3F;     // a shift takes one
-    end else if (symbol_windowed) begin
-      return_code_change = 6'd0;
-    end else if (return_frame_first) begin
-      return_code_change = 6'd15;
-    end else begin
-      return_code_change = 6'd16;
+    return_restart_owed = '0;
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      return_restart_owed += (return_code_entry[i] | return_code_near[i]) ? 6'd15 : 6'd0;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       return_code_skip <= '0;
-    end else if (return_symbol_start || return_code_shift) begin
-      return_code_skip <= return_code_base + return_code_change;
+    end else if (return_code_load) begin
+      return_code_skip <= return_frame_first ? return_restart_owed : return_code_skip + 6'(return_code_owed);
+    end else if (return_code_shift) begin
+      return_code_skip <= return_code_skip - 6'd1;
     end
   end
 
@@ -619,7 +625,7 @@ module cfr_stage_sequencer (
   // Four kept strobes in 256 samples bound what is owed to well within the catch-up counters.
   assert property (@(posedge clk) !(chip_code_load && !chip_frame_first
                                     && 7'(chip_code_skip) + 7'(chip_code_owed) > 7'd63));
-  assert property (@(posedge clk) !(return_symbol_start
-                                    && 7'(return_code_base) + 7'(return_code_change) > 7'd63));
+  assert property (@(posedge clk) !(return_code_load && !return_frame_first
+                                    && 7'(return_code_skip) + 7'(return_code_owed) > 7'd63));
 
 endmodule
