@@ -72,6 +72,7 @@ module cfr_stage #(
   logic       return_bank_valid;
   logic [3:0] return_index;
   logic       return_code_step;
+  logic       return_code_restart;
   logic       read_ahead;
   logic       read_ahead_bank;
   logic [3:0] read_ahead_index;
@@ -116,6 +117,7 @@ module cfr_stage #(
     .return_bank_valid  (return_bank_valid),
     .return_index       (return_index),
     .return_code_step   (return_code_step),
+    .return_code_restart (return_code_restart),
     .read_ahead         (read_ahead),
     .read_ahead_bank    (read_ahead_bank),
     .read_ahead_index   (read_ahead_index),
@@ -193,6 +195,7 @@ module cfr_stage #(
       .return_read         (return_read),
       .return_frame_first  (return_frame_first),
       .return_code_step    (return_code_step),
+      .return_code_restart (return_code_restart),
       .return_bank_valid   (return_bank_valid),
       .return_read_request (return_read_request[c]),
       .return_data_valid   (return_data_valid[c]),

@@ -42,6 +42,7 @@ module cfr_stage_sequencer (
   output logic       return_bank_valid,
   output logic [3:0] return_index,
   output logic       return_code_step,    // the rescramblers move to the next code chip
+  output logic       return_code_restart, // with return_code_step: the rescramblers restart the code
   output logic       read_ahead,        // the next slot reads return chips from the chip buffer
   output logic       read_ahead_bank,
   output logic [3:0] read_ahead_index,
@@ -582,7 +583,15 @@ module cfr_stage_sequencer (
   // even two one-chip symbols in a row are made up before the next symbol's first read. The chips
   // read in between belong to the cut symbols and are zero. A restart starts the count again with
   // 15 for each strobe of the eight samples after it.
+  // A frame symbol cut within eight samples would leave too few cycles between its first read
+  // and the next symbol's, so its restart is made early, in phase 1 of slot S + 220 with the frame
+  // strobe's own count. The reads up to its first one, that one included, then neither restart
+  // nor step, since their chips are zero or left undefined by the grid move.
   logic [QUEUE_DEPTH-1:0] return_code_entry;
+  logic [QUEUE_DEPTH-1:0] return_restart_near; // strobes of samples S + 1 to S + 8
+  logic                   return_restart_early;
+  logic                   return_restart_made; // until the frame symbol's first read
+  logic                   return_restart_read;
   logic [QUEUE_DEPTH-1:0] return_code_near;    // strobes of samples t - 7 to t - 1
   logic [3:0]             return_cut_chip;     // chip of sample t - 1 in its symbol
   logic [3:0]             return_code_owed;
@@ -595,9 +604,14 @@ module cfr_stage_sequencer (
   assign return_code_near = entries_between(queue, 8'(RETURN_CODE_AGE + 1), 8'(RETURN_LAG - 1));
   assign return_cut_chip = 4'((return_next.position + 7'd6) >> 3);
   assign return_code_owed = (|return_code_near) ? 4'd15 : ~return_cut_chip;
-  assign return_code_load = preparing_window & ((|return_code_entry) | return_frame_first);
+  assign return_restart_near = entries_between(queue, 8'(RETURN_CODE_AGE - 8), 8'(RETURN_CODE_AGE - 1));
+  assign return_restart_early = preparing_window & (|(return_code_entry & entry_frame)) & (|return_restart_near);
+  assign return_restart_read = return_frame_first & ~return_restart_made;
+  assign return_code_load = preparing_window & ((|return_code_entry) | return_restart_read);
   assign return_code_shift = ~(slot_start & return_read) & (return_code_skip != 6'd0) & ~return_code_load;
-  assign return_code_step = (slot_start & return_read) | return_code_shift;
+  assign return_code_step = (slot_start & return_read & ~return_restart_made) | return_code_shift
+                            | return_restart_early;
+  assign return_code_restart = (slot_start & return_restart_read) | return_restart_early;
 
   always_comb begin
     return_restart_owed = '0;
@@ -609,10 +623,22 @@ module cfr_stage_sequencer (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       return_code_skip <= '0;
+    end else if (return_restart_early) begin
+      return_code_skip <= '0;
     end else if (return_code_load) begin
-      return_code_skip <= return_frame_first ? return_restart_owed : return_code_skip + 6'(return_code_owed);
+      return_code_skip <= return_restart_read ? return_restart_owed : return_code_skip + 6'(return_code_owed);
     end else if (return_code_shift) begin
       return_code_skip <= return_code_skip - 6'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      return_restart_made <= 1'b0;
+    end else if (return_restart_early) begin
+      return_restart_made <= 1'b1;
+    end else if (preparing_window & return_frame_first) begin
+      return_restart_made <= 1'b0;
     end
   end
 
@@ -625,7 +651,7 @@ module cfr_stage_sequencer (
   // Four kept strobes in 256 samples bound what is owed to well within the catch-up counters.
   assert property (@(posedge clk) !(chip_code_load && !chip_frame_first
                                     && 7'(chip_code_skip) + 7'(chip_code_owed) > 7'd63));
-  assert property (@(posedge clk) !(return_code_load && !return_frame_first
+  assert property (@(posedge clk) !(return_code_load && !return_restart_read
                                     && 7'(return_code_skip) + 7'(return_code_owed) > 7'd63));
 
 endmodule
