@@ -42,6 +42,7 @@ module cfr_stage_sequencer (
   output logic       return_bank_valid,
   output logic [3:0] return_index,
   output logic       return_code_step,    // the rescramblers move to the next code chip
+  output logic       return_code_restart, // with return_code_step: the rescramblers restart the code
   output logic       read_ahead,        // the next slot reads return chips from the chip buffer
   output logic       read_ahead_bank,
   output logic [3:0] read_ahead_index,
@@ -64,11 +65,13 @@ module cfr_stage_sequencer (
   localparam int FILTER_LAG = 5;
   localparam int CHIP_LAG = 30;
   localparam int RETURN_LAG = 228;
+  localparam int HISTORY_LAG = 230;    // output c - 24, the first to take chip c
   localparam int INTERP_LAG = 254;
   localparam int UP_LAG = 255;
   localparam int OUTPUT_LAG = 256;
   localparam int WINDOW_SLOTS = 77;
   localparam int CHIP_CODE_AGE = 23;
+  localparam int RETURN_CODE_AGE = 220;
 
   typedef struct packed {
     logic        aligned;
@@ -288,7 +291,7 @@ module cfr_stage_sequencer (
   logic [QUEUE_DEPTH-1:0] filter_entry;
   logic [QUEUE_DEPTH-1:0] chip_entry;
   logic [QUEUE_DEPTH-1:0] return_entry;
-  logic [QUEUE_DEPTH-1:0] interp_entry;
+  logic [QUEUE_DEPTH-1:0] history_entry;
   logic [QUEUE_DEPTH-1:0] up_entry;
 
   logic [7:0] slot_count_load;
@@ -309,7 +312,7 @@ module cfr_stage_sequencer (
   assign filter_entry = entries_aged(queue, 8'(FILTER_LAG - 1));
   assign chip_entry = entries_aged(queue, 8'(CHIP_LAG - 1));
   assign return_entry = entries_aged(queue, 8'(RETURN_LAG - 1));
-  assign interp_entry = entries_aged(queue, 8'(INTERP_LAG - 1));
+  assign history_entry = entries_aged(queue, 8'(HISTORY_LAG - 1));
   assign up_entry = entries_aged(queue, 8'(UP_LAG - 1));
   assign chip_next = count_step(chip_count, {|(chip_entry & entry_frame), |(chip_entry & entry_symbol)});
   assign return_next = count_step(return_count,
@@ -350,9 +353,12 @@ module cfr_stage_sequencer (
       return_present_load <= slot_count >= 8'(RETURN_LAG);
       return_count_load <= (slot_count >= 8'(RETURN_LAG)) ? return_next : return_count;
       interp_step_load <= slot_count >= 8'(INTERP_LAG);
+      // The position takes a new chip grid with the grid's first chip, which is the newest in the
+      // history from output t - 24 on, not with output t. It counts from 24 slots before the first
+      // output, the same modulo 8.
       interp_position_load <= interp_position;
-      if (slot_count >= 8'(INTERP_LAG)) begin
-        interp_position_load <= (|interp_entry) ? 3'd0 : interp_position + 3'd1;
+      if (slot_count >= 8'(HISTORY_LAG)) begin
+        interp_position_load <= (|history_entry) ? 3'd0 : interp_position + 3'd1;
       end
       up_step_load <= slot_count >= 8'(UP_LAG);
       up_frame_load <= |(up_entry & entry_frame);
@@ -570,39 +576,69 @@ module cfr_stage_sequencer (
   end
 
   // RESCRAMBLER CATCH-UP
-  // A symbol without a window was cut, and its return chips are zero whatever their code, so its
-  // reads do not step the rescramblers. The 16 shifts of its chips are made after phase 0 instead,
-  // from its first read on, ahead of the next symbol's first read. A frame restart drops what is
-  // owed, and its own read makes the first shift.
-  logic       return_symbol_start;
-  logic       return_code_shift;
-  logic [5:0] return_code_skip;
-  logic [5:0] return_code_base;
-  logic [5:0] return_code_change;
+  // The rescramblers step at every return read, as the descramblers do at every chip write, and
+  // make up the chips that a cut left out by the same count, taken from the strobe queue eight
+  // slots ahead of the read of the chip at t. The shifts start after phase 0 of slot t + 220, after
+  // the last read of the whole symbol before, and also take phase 0 of a slot without a read, so
+  // even two one-chip symbols in a row are made up before the next symbol's first read. The chips
+  // read in between belong to the cut symbols and are zero. A restart starts the count again with
+  // 15 for each strobe of the eight samples after it.
+  // A frame symbol cut within eight samples would leave too few cycles between its first read
+  // and the next symbol's, so its restart is made early, in phase 1 of slot S + 220 with the frame
+  // strobe's own count. The reads up to its first one, that one included, then neither restart
+  // nor step, since their chips are zero or left undefined by the grid move.
+  logic [QUEUE_DEPTH-1:0] return_code_entry;
+  logic [QUEUE_DEPTH-1:0] return_restart_near; // strobes of samples S + 1 to S + 8
+  logic                   return_restart_early;
+  logic                   return_restart_made; // until the frame symbol's first read
+  logic                   return_restart_read;
+  logic [QUEUE_DEPTH-1:0] return_code_near;    // strobes of samples t - 7 to t - 1
+  logic [3:0]             return_cut_chip;     // chip of sample t - 1 in its symbol
+  logic [3:0]             return_code_owed;
+  logic [5:0]             return_restart_owed;
+  logic                   return_code_load;
+  logic                   return_code_shift;
+  logic [5:0]             return_code_skip;
 
-  assign return_symbol_start = slot_start & return_read & (return_index == 4'd0);
-  assign return_code_shift = ~slot_start & (return_code_skip != 6'd0);
-  assign return_code_step = slot_start ? return_read & (symbol_windowed | return_frame_first)
-                                       : return_code_shift;
-  assign return_code_base = (return_symbol_start & return_frame_first) ? 6'd0 : return_code_skip;
+  assign return_code_entry = entries_aged(queue, 8'(RETURN_CODE_AGE));
+  assign return_code_near = entries_between(queue, 8'(RETURN_CODE_AGE + 1), 8'(RETURN_LAG - 1));
+  assign return_cut_chip = 4'((return_next.position + 7'd6) >> 3);
+  assign return_code_owed = (|return_code_near) ? 4'd15 : ~return_cut_chip;
+  assign return_restart_near = entries_between(queue, 8'(RETURN_CODE_AGE - 8), 8'(RETURN_CODE_AGE - 1));
+  assign return_restart_early = preparing_window & (|(return_code_entry & entry_frame)) & (|return_restart_near);
+  assign return_restart_read = return_frame_first & ~return_restart_made;
+  assign return_code_load = preparing_window & ((|return_code_entry) | return_restart_read);
+  assign return_code_shift = ~(slot_start & return_read) & (return_code_skip != 6'd0) & ~return_code_load;
+  assign return_code_step = (slot_start & return_read & ~return_restart_made) | return_code_shift
+                            | return_restart_early;
+  assign return_code_restart = (slot_start & return_restart_read) | return_restart_early;
 
   always_comb begin
-    if (!return_symbol_start) begin
-      return_code_change = 6'h3F;     // a shift takes one
-    end else if (symbol_windowed) begin
-      return_code_change = 6'd0;
-    end else if (return_frame_first) begin
-      return_code_change = 6'd15;
-    end else begin
-      return_code_change = 6'd16;
+    return_restart_owed = '0;
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      return_restart_owed += (return_code_entry[i] | return_code_near[i]) ? 6'd15 : 6'd0;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       return_code_skip <= '0;
-    end else if (return_symbol_start || return_code_shift) begin
-      return_code_skip <= return_code_base + return_code_change;
+    end else if (return_restart_early) begin
+      return_code_skip <= '0;
+    end else if (return_code_load) begin
+      return_code_skip <= return_restart_read ? return_restart_owed : return_code_skip + 6'(return_code_owed);
+    end else if (return_code_shift) begin
+      return_code_skip <= return_code_skip - 6'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      return_restart_made <= 1'b0;
+    end else if (return_restart_early) begin
+      return_restart_made <= 1'b1;
+    end else if (preparing_window & return_frame_first) begin
+      return_restart_made <= 1'b0;
     end
   end
 
@@ -615,7 +651,7 @@ module cfr_stage_sequencer (
   // Four kept strobes in 256 samples bound what is owed to well within the catch-up counters.
   assert property (@(posedge clk) !(chip_code_load && !chip_frame_first
                                     && 7'(chip_code_skip) + 7'(chip_code_owed) > 7'd63));
-  assert property (@(posedge clk) !(return_symbol_start
-                                    && 7'(return_code_base) + 7'(return_code_change) > 7'd63));
+  assert property (@(posedge clk) !(return_code_load && !return_restart_read
+                                    && 7'(return_code_skip) + 7'(return_code_owed) > 7'd63));
 
 endmodule
