@@ -20,6 +20,7 @@ WINDOW_START_SLOT = 151         # after the symbol start
 LAST_CHIP_POSITION = 120        # a symbol counted up to here is whole
 STROBE_QUEUE_DEPTH = 4          # strobes held within one stage latency
 RETURN_READ_SLOT = 228          # after the chip centre
+RESCRAMBLER_SHIFTS_PER_SLOT = 3  # catch-up shifts in phases 1 to 3
 UP_MIX_SLOT = 255               # after the input slot of the sample
 
 # MAGNITUDE LIMIT CORE
@@ -631,11 +632,17 @@ def run_stage(stage, in_i, in_q, in_symbol, in_frame, registers, source):
         undefined[max(centre - FILTER_DELAY, 0):min(centre + FILTER_DELAY + 1, out_count)] = True
 
     # The interpolator forms outputs t - 24 to t - 1 of a grid move while it already holds chips of
-    # the new grid, so they are undefined unless every chip is still zero.
+    # the new grid, so they are undefined unless every return chip that it can hold then is zero.
+    returned = returned_i.any(axis=0) | returned_q.any(axis=0)
     for strobe in grid_moves(spans, count):
-        last = strobe + FILTER_DELAY
-        if error_i[first:last + 1].any() or error_q[first:last + 1].any():
+        if returned[max(strobe - 2 * FILTER_DELAY, 0):strobe + FILTER_DELAY + 1].any():
             undefined[max(strobe - FILTER_DELAY, 0):min(strobe, out_count)] = True
+
+    # A return chip read while the rescramblers still owe shifts for a cut symbol is undefined unless
+    # it is zero.
+    for centre in rescrambler_debts(spans, sym, frames[0] if frames else count, count):
+        if returned[centre]:
+            undefined[max(centre - FILTER_DELAY, 0):min(centre + FILTER_DELAY + 1, out_count)] = True
 
     return StageResult(
         out_i, out_q,
@@ -686,6 +693,31 @@ def undefined_seeds(spans, count):
         if end < count and is_cut(start, end, count) and (end - start) % SAMPLES_PER_CHIP == 1:
             seeds.append((end - 1, end))
     return seeds
+
+
+def rescrambler_debts(spans, sym, frame_from, count):
+    # Centres of the return chips of symbols with a window that are read while the rescramblers still
+    # owe code shifts. A cut symbol owes 16 from its first return read (15 where it is the first of a
+    # frame, whose read makes one), a frame's first symbol drops what is owed, and the shifts are made
+    # three a slot at one sample every four cycles.
+    owed = 0
+    previous = None
+    debts = []
+    for start, end in spans:
+        if start >= count:
+            break
+        if previous is not None:
+            owed = max(owed - RESCRAMBLER_SHIFTS_PER_SLOT * (start - previous), 0)
+        previous = start
+        frame_first = sym[start] == 0 and start >= frame_from
+        if frame_first:
+            owed = 0
+        if is_cut(start, end, count):
+            owed += CHIPS_PER_SYMBOL - 1 if frame_first else CHIPS_PER_SYMBOL
+            continue
+        debts += [centre for centre in formed_chips(start, end)
+                  if owed > RESCRAMBLER_SHIFTS_PER_SLOT * (centre - start)]
+    return debts
 
 
 def spread_chips(spans, count, chips):

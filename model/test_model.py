@@ -658,6 +658,49 @@ def test_fifth_strobe():
         model.keep_strobes = keep
 
 
+# RESCRAMBLER CATCH-UP
+# (strobe kind at 1280 or None for a count wrap there, [(kind, sample)], centres read short)
+DEBT_EXAMPLES = [("symbol", [("symbol", 1280 + d)], [1280 + d] if d <= 5 else []) for d in range(1, 9)] \
+    + [("frame", [("symbol", 1280 + d)], [1280 + d] if d <= 4 else []) for d in range(1, 7)] \
+    + [("symbol", [("symbol", 1281), ("symbol", 1282)], [1282, 1290]),
+       ("symbol", [("symbol", 1283), ("frame", 1286)], []),
+       (None, [("symbol", 1281), ("symbol", 1282), ("symbol", 1283), ("symbol", 1284)], [1284, 1292, 1300])]
+
+
+def debt_spans(lead, strobes, count=2400):
+    symbol = np.zeros(count, dtype=np.int64)
+    frame = np.zeros(count, dtype=np.int64)
+    frame[0] = 1
+    symbol[model.SAMPLES_PER_SYMBOL:1280 if lead else 1024:model.SAMPLES_PER_SYMBOL] = 1
+    if lead:
+        (symbol if lead == "symbol" else frame)[1280] = 1
+    for kind, sample in strobes:
+        (symbol if kind == "symbol" else frame)[sample] = 1
+    symbol[strobes[-1][1] + model.STAGE_LATENCY::model.SAMPLES_PER_SYMBOL] = 1
+    symbol, frame, dropped = model.keep_strobes(symbol, frame)
+    assert dropped == []
+    pos, sym, aligned = model.sequence(symbol, frame)
+    return model.symbol_spans(pos, aligned), sym
+
+
+def check_rescrambler_debts():
+    # The Realignment section's examples, a cut by in_frame, and four one-sample cuts after a count wrap.
+    for lead, strobes, short in DEBT_EXAMPLES:
+        spans, sym = debt_spans(lead, strobes)
+        assert model.rescrambler_debts(spans, sym, 0, len(sym)) == short, (lead, strobes, short)
+
+
+def test_rescrambler_debts():
+    check_rescrambler_debts()
+
+    shifts = model.RESCRAMBLER_SHIFTS_PER_SLOT
+    model.RESCRAMBLER_SHIFTS_PER_SLOT = 4
+    try:
+        expect_failure(check_rescrambler_debts)
+    finally:
+        model.RESCRAMBLER_SHIFTS_PER_SLOT = shifts
+
+
 # COMMITTED CASES
 def check_case(directory, expected=None):
     case, committed = gen_cases.read_case(directory)
