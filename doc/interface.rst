@@ -121,21 +121,25 @@ the data hold their last value.
 * A missing or misplaced ``in_symbol`` or ``in_frame`` realigns the stage's
   counters and sets ``SYMBOL_ERR`` or ``FRAME_ERR``. A fifth strobe within 256
   samples is dropped and sets ``SYMBOL_ERR``, and the output strobes repeat
-  the input strobes that were kept. A symbol cut short by a strobe gets no
-  transform window, and its return chips are zero, so it adds no correction. A
-  strobe that is not a multiple of 8 samples into the symbol moves the chip
-  grid and leaves undefined the 24 output samples before it and those that the
-  symbols with a window on either side of the strobe reach, and a strobe 1
-  modulo 8 samples into a symbol that it cuts leaves undefined the 49 outputs
-  that the cut symbol's last chip reaches. In one stage they run from at most
-  152 samples before the first sample of the symbol that the strobe falls in
-  to 144 samples after the strobe. Where both stages clip, stage 0's undefined
-  outputs spoil whole symbols of stage 1, and the block's run from at most 280
-  samples before to 272 after. Every other output is defined exactly,
-  including those that a cut symbol's chips reach and those whose return chips
-  a chip write took the port from after a strobe 6 modulo 8 samples into the
-  symbol. The Realignment part of the Sequencer section and the Chip buffer
-  schedule section of the specification give the exact bounds and reads.
+  the input strobes that were kept. The strobe checks still count from the
+  dropped strobe, while the data path does not see it. A symbol cut short by a
+  strobe gets no transform window, and its return chips are zero, so it adds
+  no correction. A strobe that is not a multiple of 8 samples into the symbol
+  moves the chip grid and leaves undefined the 24 output samples before it and
+  those that the symbols with a window on either side of the strobe reach, and
+  a strobe 1 modulo 8 samples into a symbol that it cuts leaves undefined the
+  49 outputs that the cut symbol's last chip reaches. After cuts shorter than
+  6 samples the first return chips of the next symbol can be rescrambled with
+  an earlier code chip, and the outputs that they reach are undefined too. In
+  one stage they run from at most 152 samples before the first sample of the
+  symbol that the strobe falls in to 144 samples after the strobe. Where both
+  stages clip, stage 0's undefined outputs spoil whole symbols of stage 1, and
+  the block's run from at most 280 samples before to 272 after. Every other
+  output is defined exactly, including those that a cut symbol's chips reach
+  and those whose return chips a chip write took the port from after a strobe
+  6 modulo 8 samples into the symbol. The Realignment part of the Sequencer
+  section and the Chip buffer schedule section of the specification give the
+  exact bounds and reads.
 * With the sample clock stopped, the composite port and the stages hold their
   state and resume where they stopped when the clock returns.
 

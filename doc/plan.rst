@@ -224,8 +224,14 @@ Chip k of the symbol that the sequencer counts as sym has i = 16 sym + k, and
 its return chip is rescrambled with the code chip of the same i. After a cut
 (see Realignment) the next symbol takes i from its own sym, so the code skips
 the chips that the cut symbol never formed. A lane whose generators step once
-a chip must catch up by those chips before the next symbol's first chip. An
-``in_frame`` restarts i at 0 and cancels any catch-up still owed.
+a chip must catch up by those chips before the next symbol's first chip. Since
+sym runs modulo 2,400, i restarts at 0 with every symbol whose sym is 0, both
+where an ``in_frame`` starts it and where the count reaches 2,400 symbols
+without one (a restart by count). Either restart drops any catch-up still
+owed, and the symbols after it take i from their own sym as after any other
+strobe. Before the first ``in_frame`` after a reset, i follows the
+count from the first strobe, but it reaches no output, because every return
+chip is zero until the rescrambler holds a valid set (see Resets).
 
 Transform and limiter
 ~~~~~~~~~~~~~~~~~~~~~
@@ -313,11 +319,14 @@ Chip buffer schedule
 
 The chip buffer has one port. Its address is {direction, bank, carrier, chip}
 (1, 1, 2 and 4 bits): direction 0 holds forward chips d, direction 1 return
-chips d'. The bank changes at a symbol start only when the symbol that ended
-was counted whole, up to position 120. With regular strobes it alternates, so
-a symbol never touches the banks in use for the symbol before it. After a cut
-the next symbol takes the cut symbol's bank, never that of the whole symbol
-whose window and return reads may still be running.
+chips d'. Forward chips are written to the bank that the last window did not
+take. A window opens in slot S + 151 of a symbol counted whole (up to position
+120), takes the bank that its chips were written to, and from then on the chip
+writes go to the other bank. Return chips are read from the bank of the last
+window that has closed. With regular strobes the banks alternate by symbol, so
+a symbol never touches the banks in use for the symbol before it. A cut symbol
+opens no window, so the symbol after it writes the cut symbol's bank, never
+that of the whole symbol whose window and return reads may still be running.
 
 The lanes' accesses are fixed in the slot: in a slot where some chip is
 written, lane c writes in phase c, and in a slot where some return chip is
@@ -403,7 +412,10 @@ keeps the position (modulo 256) and kind of up to four input strobes in a
 queue, and marks the output sample that leaves 256 slots later. A fifth
 strobe within 256 samples, one that comes while four kept strobes lie in the
 255 samples before it, is dropped and sets ``SYMBOL_ERR``. The data path and
-the output strobes go on as if it had never come.
+the output strobes go on as if it had never come. The checks do not: the
+input counters that set ``SYMBOL_ERR`` and ``FRAME_ERR`` take every strobe, a
+dropped one too, so the checks count from it like from any other strobe. A
+dropped ``in_frame`` also counts as the first ``in_frame`` for ``FRAME_ERR``.
 
 Realignment
 ~~~~~~~~~~~
@@ -443,15 +455,37 @@ chip of a symbol that has a window makes all 16 of its return chips undefined.
 The interpolator then carries every undefined return chip to the outputs
 within 24 samples of its centre. The interpolator keeps one chip grid as well,
 and forms outputs t - 24 to t - 1 while it already holds chips of the new
-grid, so a grid move leaves those 24 outputs undefined too. Where the symbol
-at t has a window they lie in its undefined region anyway. A chip stays
-defined while the stage's clip error has been zero from its first strobe up to
-sample max(c, t) + 24, because it is then zero on either grid, and the outputs
-before a grid move stay defined while it has been zero up to t + 24. An
-undefined output of stage 0 is an undefined input of stage 1. It makes
-undefined every chip of stage 1 whose span holds it, and through the limiter
-every return chip of that chip's symbol where that symbol has a window. A cut
-symbol of stage 1 stays at zero.
+grid, so a grid move leaves those 24 outputs undefined too, unless every return
+chip centred from t - 48 to t + 24 is zero. Where the symbol at t has a window
+they lie in its undefined region anyway. A chip stays defined while the
+stage's clip error has been zero from its first strobe up to sample
+max(c, t) + 24, because it is then zero on either grid. Its return chip need
+not be zero, since the limiter spreads the other chips of the symbol over it,
+so a zero clip error up to t + 24 alone does not keep the outputs before a
+grid move defined. An undefined output of stage 0 is an undefined input of
+stage 1. It makes undefined every chip of stage 1 whose span holds it, and
+through the limiter every return chip of that chip's symbol where that symbol
+has a window. A cut symbol of stage 1 stays at zero.
+
+The rescramblers step once a return chip read. For a cut symbol they make up
+its 16 code chips (15 where it is the first of a frame, whose own read makes
+one) by extra shifts in the free cycles of every slot from its first return
+read on, at least three a slot, and a frame's first symbol drops what is still
+owed. A return chip read before they have caught up is rescrambled with an
+earlier code chip. This is a limitation of the design, and such a return chip
+is undefined unless it is zero. It arises only after cuts shorter than 6
+samples. Take D as 0 at the stage's first strobe. At each symbol start, D is
+lowered by 3 for each sample since the previous symbol start (not below 0),
+set to 0 where the symbol is the first of a frame, and raised by 16 (15 for a
+frame's first) where the symbol is cut. Return chip k of a symbol with a
+window is then undefined where D at its start exceeds 24k, which is 3 for each
+sample up to its read. For example, a regular strobe at 1280 and an
+``in_symbol`` at 1280 + d (d = 1 to 5) leave return chip 0 of the symbol at
+1280 + d short by 16 - 3d code chips, and strobes at 1281 and 1282 after one
+at 1280 leave chips 0 and 1 of the symbol at 1282 short by 26 and 2. These are
+the new grid's first chips, so the rule adds outputs only where the zero rule
+above has kept the chips themselves defined. At a slower input rate the
+rescramblers have more free cycles and may catch up sooner.
 
 The bounds follow from the 8-sample chip spacing, the 24 samples either side
 of a chip centre, and the last chip of a symbol at position 120. Where the
@@ -557,8 +591,11 @@ rescrambler holder is not valid are zero, so the chips of symbols from before
 that frame never reach the output.
 
 ``out_valid`` stays low until the stage's delay line holds 256 samples. Words
-not written since reset are never used, and each chip-buffer bank has a valid
-flag that reset clears; a read from a bank that is not valid gives zero.
+not written since reset are never used. A window reads only the forward chips
+of a symbol counted whole, which were all written, and a symbol's return chips
+are read from the chip buffer only if its window closed in the slot of its
+first return read. That flag is kept for each symbol in turn and cleared by
+reset, so every return chip before the first window is zero.
 
 Reset of the hclk domain alone is described in the interface notes.
 
