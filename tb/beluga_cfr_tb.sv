@@ -2040,6 +2040,9 @@ module beluga_cfr_tb;
   // clipping leaves nothing undefined. Stage 0's undefined outputs are stage 1's undefined inputs:
   // each spoils the whole symbol of every stage 1 chip within 24 samples of it, where that symbol
   // has a window. Those outputs are skipped, and every other output must equal the model's.
+  // The return chips that the rescramblers read short after cuts of under 6 samples need no rule of
+  // their own here. Their symbol always has a chip within 23 samples after a grid move, so it is
+  // skipped already wherever the stage clips.
   localparam int LAST_WHOLE_POSITION = 120;     // a strobe after this position cuts nothing
   localparam int FILTER_REACH = 24;             // samples either side of a chip centre
   localparam int SAMPLES_PER_CHIP = 8;
