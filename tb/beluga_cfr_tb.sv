@@ -2048,6 +2048,7 @@ module beluga_cfr_tb;
   localparam int SAMPLES_PER_CHIP = 8;
   localparam int SAMPLES_PER_SYMBOL = 128;
   localparam int STROBE_QUEUE_DEPTH = 4;        // strobes that a stage holds within its latency
+  localparam int READ_WRITE_DISTANCE = 198;     // chip c is read in the slot where chip c + 198 is written
   localparam int DIFFERENCE_GAP = 16;           // differing outputs closer than this share a line
   localparam int DIFFERENCE_LINES = 16;
 
@@ -2107,6 +2108,7 @@ module beluga_cfr_tb;
     int  last;
     int  ending;
     bit  spread;
+    bit  held;
 
     foreach (stage_undefined[k]) begin
       stage_undefined[k] = tainted ? stage0_undefined[k] : 1'b0;
@@ -2169,11 +2171,18 @@ module beluga_cfr_tb;
       end
     end
 
-    // outputs that the interpolator forms across a grid move
+    // outputs that the interpolator forms across a grid move, where it can hold a nonzero chip: one of
+    // a symbol with a window whose read no chip write takes the port from
     foreach (symbol_start[s]) begin
       if (symbol_end[s] < count && symbol_end[s] >= clipping_from &&
           (symbol_end[s] - symbol_start[s]) % SAMPLES_PER_CHIP != 0) begin
-        for (int k = symbol_end[s] - FILTER_REACH; k < symbol_end[s]; k++) begin
+        held = 1'b0;
+        for (int centre = symbol_end[s] - 2 * FILTER_REACH; centre <= symbol_end[s] + FILTER_REACH; centre++) begin
+          if (centre >= 0 && centre + READ_WRITE_DISTANCE < MAX_SAMPLES && chip_symbol[centre] >= 0) begin
+            held |= symbol_windowed(chip_symbol[centre], count) && chip_symbol[centre + READ_WRITE_DISTANCE] < 0;
+          end
+        end
+        for (int k = symbol_end[s] - FILTER_REACH; k < symbol_end[s] && held; k++) begin
           if (k >= 0) begin
             stage_undefined[k] = 1'b1;
           end
