@@ -223,15 +223,15 @@ The chip index i within the frame (0 to 38,399) selects the code chip for both.
 Chip k of the symbol that the sequencer counts as sym has i = 16 sym + k, and
 its return chip is rescrambled with the code chip of the same i. After a cut
 (see Realignment) the next symbol takes i from its own sym, so the code skips
-the chips that the cut symbol never formed. A lane whose generators step once
-a chip must catch up by those chips before the next symbol's first chip. Since
+the chips that the cut symbol never formed. A lane whose generators step once a
+chip must catch up by those chips before the next symbol's first chip. Since
 sym runs modulo 2,400, i restarts at 0 with every symbol whose sym is 0, both
 where an ``in_frame`` starts it and where the count reaches 2,400 symbols
-without one (a restart by count). Either restart drops any catch-up still
-owed, and the symbols after it take i from their own sym as after any other
-strobe. Before the first ``in_frame`` after a reset, i follows the
-count from the first strobe, but it reaches no output, because every return
-chip is zero until the rescrambler holds a valid set (see Resets).
+without one (a restart by count). Either restart drops any catch-up still owed,
+and the symbols after it take i from their own sym as after any other strobe.
+Before the first ``in_frame`` after a reset, i follows the count from the first
+strobe, but it reaches no output, because every return chip is zero until the
+rescrambler holds a valid set (see Resets).
 
 Transform and limiter
 ~~~~~~~~~~~~~~~~~~~~~
@@ -468,24 +468,25 @@ through the limiter every return chip of that chip's symbol where that symbol
 has a window. A cut symbol of stage 1 stays at zero.
 
 The rescramblers step once a return chip read. For a cut symbol they make up
-its 16 code chips (15 where it is the first of a frame, whose own read makes
-one) by extra shifts in the free cycles of every slot from its first return
-read on, at least three a slot, and a frame's first symbol drops what is still
-owed. A return chip read before they have caught up is rescrambled with an
-earlier code chip. This is a limitation of the design, and such a return chip
-is undefined unless it is zero. It arises only after cuts shorter than 6
-samples. Take D as 0 at the stage's first strobe. At each symbol start, D is
-lowered by 3 for each sample since the previous symbol start (not below 0),
-set to 0 where the symbol is the first of a frame, and raised by 16 (15 for a
-frame's first) where the symbol is cut. Return chip k of a symbol with a
-window is then undefined where D at its start exceeds 24k, which is 3 for each
-sample up to its read. For example, a regular strobe at 1280 and an
-``in_symbol`` at 1280 + d (d = 1 to 5) leave return chip 0 of the symbol at
-1280 + d short by 16 - 3d code chips, and strobes at 1281 and 1282 after one
-at 1280 leave chips 0 and 1 of the symbol at 1282 short by 26 and 2. These are
-the new grid's first chips, so the rule adds outputs only where the zero rule
-above has kept the chips themselves defined. At a slower input rate the
-rescramblers have more free cycles and may catch up sooner.
+its 16 code chips (15 where it is the first of a frame, sym 0 once an
+``in_frame`` has come, whose own read makes one) by extra shifts in the free
+cycles of every slot from its first return read on, at least three a slot, and
+a frame's first symbol drops what is still owed. A return chip read before they
+have caught up is rescrambled with an earlier code chip. This is a limitation
+of the design, and such a return chip is undefined unless it is zero. It arises
+only after cuts shorter than 6 samples. Take D as 0 at the stage's first
+strobe. At each symbol start, D is lowered by 3 for each sample since the
+previous symbol start (not below 0), set to 0 where the symbol is the first of
+a frame, and raised by 16 (15 for a frame's first) where the symbol is cut.
+Return chip k of a symbol with a window is then undefined where D at its start
+exceeds 24k, which is 3 for each sample up to its read. For example, a regular
+strobe at 1280 and an ``in_symbol`` at 1280 + d (d = 1 to 5) leave return chip
+0 of the symbol at 1280 + d short by 16 - 3d code chips, and strobes at 1281
+and 1282 after one at 1280 leave chips 0 and 1 of the symbol at 1282 short by
+26 and 2. A symbol read short always has a chip within 23 samples after a grid
+move, so the rule adds outputs only where the zero rule above keeps that
+symbol's chips defined. At a slower input rate the rescramblers have more free
+cycles and may catch up sooner.
 
 The bounds follow from the 8-sample chip spacing, the 24 samples either side
 of a chip centre, and the last chip of a symbol at position 120. Where the
