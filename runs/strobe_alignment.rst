@@ -31,18 +31,22 @@ reference model output by output wherever the specification defines it:
   strobes and checks against the case's list.
 
 The cases are written by ``model/gen_cases.py`` (``make cases``, the same
-files on every run). ``make model-check`` passes 16 of 16 self-checks.
+files on every run). ``make model-check`` passes 17 of 17 self-checks.
 
 Results
 -------
 
 The ten bench runs at the current commit, in the function group of the
 sign-off (``signoff run signoff/beluga_cfr.toml --only
-lock,design,bench,coverage,mutants --out build/signoff/h107 -j 3``): bench 14
-of 14 items, all ten runs BENCH PASS, 17.5 s of simulation in all (the
-command's ``rtl_simulation_s``), with coverage 99.62% of lines and 99.26% of
-branches and mutants 28 of 30 and 20 of 20. The mutants are in
-runs/mutants.rst.
+lock,design,bench,coverage,mutants --out build/signoff/h_rev -j 3``): bench 14
+of 14 items, all ten runs BENCH PASS, 10.1 s of simulation in all (the
+command's ``rtl_simulation_s``), with coverage 99.73% of lines and 99.37% of
+branches and mutants 28 of 30 and 20 of 20, the same two survivors as in
+build/signoff/h107 (runs/mutants.rst). Two uncovered branches of
+``cfr_stage_sequencer`` concern the strobes: the symbol count wrapping from
+2,399 (a restart by count, A below) and the catch-up of a cut first symbol of
+a frame, which no committed case has. The short-cut probes (B below) cut a
+frame's first symbol 1 to 5 samples in, and the RTL matches the model there.
 
 The same bench on the RTL of main (1.0) and of r11 (b872c19), built with the
 sign-off bench's Verilator flags (Commands below):
@@ -69,7 +73,7 @@ sign-off bench's Verilator flags (Commands below):
      - pass
      - pass
      - pass
-     - build/signoff/h107
+     - build/signoff/h_rev
 
 First differing output of each failing run, as the bench prints it:
 
@@ -219,8 +223,10 @@ hold:
 The specification therefore leaves these undefined: the last chip of a cut 1
 modulo 8 samples in (outputs t - 25 to t + 23), and outputs t - 24 to t - 1
 of every grid move. Every other output of a cut is defined. With that rule all
-38 cases of the first two probes and all 120 random cases pass, and the
-bench's undefined list equals the model's in every one (on the 1.1 RTL).
+38 cases of the first two probes and all 120 random cases passed, and the
+bench's undefined list equalled the model's in every one (on the 1.1 RTL, with
+the model and bench of that commit; for the rules that followed see the next
+section).
 
 The first of the two is a fault of the RTL against the rule that the plan
 asks for, not a choice of the specification: if the lane carried
@@ -237,13 +243,126 @@ rule compared 3,870 of 8,608. Remaining undefined: the chips of a symbol with
 a window across a grid move, in whole symbols, the 24 outputs before a grid
 move, and the last chip of a cut 1 modulo 8 samples in.
 
+Review of the 1.1 RTL against the specification
+-----------------------------------------------
+
+Four points were raised against the 1.1 RTL change, read against the
+specification. We settled each in the specification, the model and the bench, with the
+probes below (build/probe_b, scratch generators and a copy of the bench that
+reports every differing output, none of it part of the project, all on the
+current RTL at one sample every 4 cycles).
+
+**A. Restart by count.** The specification said that an ``in_frame`` cancels
+any catch-up owed. The RTL restarts the code (and drops what its descramblers
+and rescramblers owe) at every symbol whose sym is 0 once an ``in_frame`` has
+come, so also where the count reaches 2,400 symbols without one. That is what
+i = 16 sym + k with sym modulo 2,400 asks, and the Scrambling code section
+now says so: either restart drops the catch-up, and the symbols after it take
+i from their own sym. The model indexes the code by sym and needed no change.
+No bench case reaches a restart by count: a frame is 307,200 samples, about
+10 ms of simulated time at 4.5 cycles a sample, against the bench's 3 ms
+watchdog and 40 s of simulation for all runs, so the rule is checked on RTL
+only by the sequencer-alone check that the RTL change's commit records (5
+frame-end patterns), which we did not run. The committed cases restart the
+frame by ``in_frame`` only.
+
+**B. Rescrambler catch-up after a cut shorter than 6 samples.** The
+rescramblers make up the 16 code chips of a cut symbol (15 where it is a
+frame's first) in the free cycles of the slots from its first return read, three a
+slot at 4 cycles a sample, so after a cut of d samples they still owe
+16 - 3d when the next symbol's first return chip is read. We built 20 cases
+per stage (the other stage passing its input): a regular strobe at 640 and an
+``in_symbol`` d = 1 to 6 samples later, an ``in_frame`` at 640 and an
+``in_symbol`` d = 1 to 5 later, seven pairs of cuts, four one-sample cuts
+after a count wrap, and a cut by ``in_frame`` 3 samples in. The clipping
+stage's input is scaled to a tenth up to t + 40, so the zero rule keeps every
+chip of the symbol at t defined, and clips from t + 41 with every LIMIT at
+256. Against the model of the previous commit, 36 of the 40 cases differed
+(up to 226 LSB):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cases
+     - Outputs that differ
+     - Cause
+   * - ``in_symbol`` d = 1 to 5 after a regular strobe, ``in_frame`` then
+       ``in_symbol`` d = 1 to 4, pairs of short cuts
+     - t - 24 to t + 24
+     - return chip 0 rescrambled with a code chip 1 to 26 places early (chip 1
+       of the pair at 1 and 2, 2 places early, happened to meet the same code
+       chip)
+   * - four one-sample cuts after a count wrap
+     - t - 24 to t + 40
+     - chips 0, 1 and 2 short by 52, 28 and 4
+   * - d = 6, ``in_frame`` then ``in_symbol`` 5 later, ``in_frame`` 3 in
+     - t - 24 to t - 1
+     - the interpolator's grid move with return chips of the symbol at t
+       that are nonzero
+   * - four cases (d = 2 and 5, a pair at 4 and 8, stage 1; d = 4, stage 0)
+     - none
+     - no code limited in the symbol at t, so its return chips at t to t + 16
+       are zero
+
+A cheap fix in the RTL may follow. Until then the specification names the short return chips as undefined unless they are zero,
+as a limitation of the design, with the count D of the Realignment section
+(16 for each cut symbol, 15 for a frame's first, minus 3 a sample, zero at a
+frame's first symbol; chip k short where D > 24k). The third row showed a
+fault of our own rule: a zero clip error up to t + 24 keeps the chips zero but
+not their return chips, which the limiter fills from the other chips of the
+symbol. The outputs before a grid move are now undefined unless every return
+chip centred from t - 48 to t + 24 is zero. With both rules the model makes
+every output of the 40 cases match the RTL (build/probe_b/b0 to b39, 1,216 to
+1,288 outputs compared in each). The 98 earlier probe cases, generated again
+with the new model, also match in every output they compare (244,559 in all):
+the 18 single-cut and 20 double-cut cases, and the first 60 random ones. The
+new rule for the outputs before a grid move compares 1,248 more outputs there
+than the old one in the double cuts and 1,097 more in the random cases, and
+the committed cases do not change.
+
+The bench's own derivation needs no rule for the short reads. We enumerated
+every chain of one to four strobes 1 to 20 samples apart after a regular
+``in_symbol``, an ``in_frame`` or a count wrap (the strobe closing it of
+either kind): 2,604 chains leave a short read, and in each the symbol read
+short has a chip within 23 samples after a grid move, so it lies in a symbol
+that the bench already skips wherever the stage clips. For the outputs before
+a grid move the bench now asks, as the model does, whether the interpolator
+can hold a nonzero chip there: a chip of a symbol with a window, centred from
+t - 48 to t + 24, whose read no chip write takes. The committed lists do not
+change, and in the 79 probe cases where stage 1 clips the bench's list equals
+the model's (three double cuts differed by 24 outputs each under its previous
+derivation, at return chips that port collisions zero). In the 19 probe cases
+where stage 1 passes its input, the bench's list is wider than the probe's,
+which the generator takes from stage 0 alone (see Weaknesses). No output
+differs in any of them.
+
+**C. Chip-buffer banks.** The Chip buffer schedule section now says what the
+RTL does: chips are written to the bank that the last window did not take, a
+window opening at slot S + 151 of a symbol counted whole takes its symbol's
+bank and turns the writes to the other, and return chips are read from the
+bank of the last window that closed. The Resets section no longer speaks of a
+valid flag for each bank: a symbol's return chips are read only if its window
+closed in the slot of its first return read, a flag kept for each symbol in
+turn and cleared by reset. The function is unchanged.
+
+**D. Unclear points.** The sequencer's input counters (``input_count``) step
+with every accepted strobe before the queue is consulted, so a dropped fifth
+strobe realigns them like any other: ``SYMBOL_ERR`` and ``FRAME_ERR`` are
+judged from it on, and a dropped ``in_frame`` counts as the first one for
+``FRAME_ERR``, while the data path and the output strobes never see it. The
+Sequencer section and the interface notes now say so. No bench run tells the
+two apart, since the realign and strobes runs expect both sticky bits
+anyway. Before the first ``in_frame`` the code index follows the count from
+the first strobe, but every return chip is zero until the rescrambler holds a
+valid set, so it reaches no output. The Scrambling code section says so.
+
 Commands
 --------
 
 The function group from this tree, after ``rsync -rl --exclude pending
 /work/shared/lock/ .``::
 
-    signoff run signoff/beluga_cfr.toml --only lock,design,bench,coverage,mutants --out build/signoff/h107 -j 3
+    signoff run signoff/beluga_cfr.toml --only lock,design,bench,coverage,mutants --out build/signoff/h_rev -j 3
 
 It gives SIGNOFF PARTIAL with bench 14 of 14 items; lock is not applicable
 there, with no ``../shared/lock`` beside the tree.
@@ -271,7 +390,8 @@ realign simulates 329 us and late_strobe 192 us. Run alone beside other jobs
 on the machine, realign took 1.6 to 2.1 s of Verilator wall time and
 late_strobe 1.1 to 1.2 s, and the ten runs 13 s in all. In the sign-off run
 (build/signoff/h107), beside other jobs, realign took 3.4 s and late_strobe
-1.9 s, and the ten runs 17.5 s of simulation, against the 40 s allowed.
+1.9 s, and the ten runs 17.5 s of simulation, against the 40 s allowed. In
+build/signoff/h_rev the ten runs took 10.1 s.
 
 Checks seen to fail
 -------------------
@@ -282,8 +402,13 @@ Checks seen to fail
   a cut 1 modulo 8 samples in, no undefined outputs before a grid move, and
   the chips of cut symbols taken as used (test_realign_undefined); a cut
   symbol given a window (test_cut_symbols); the code index counted by chips
-  written (test_scrambling_index); no port rule (test_port_collisions); and no
-  fifth-strobe drop (test_fifth_strobe).
+  written (test_scrambling_index); no port rule (test_port_collisions); no
+  fifth-strobe drop (test_fifth_strobe); and four catch-up shifts a slot
+  instead of three (test_rescrambler_debts, which holds the model's count D
+  to the Realignment section's examples).
+* The model of the previous commit fails 36 of the 40 short-cut probe cases
+  on the 1.1 RTL (B above), and the bench's previous derivation fails its own
+  list check on three double-cut probes by 24 outputs each.
 * The bench's check of the undefined list failed on a scratch copy of the
   case with the range of the cut 41 samples in starting one output later
   ("output 6050: the strobes leave it undefined, the case's list defined"),
@@ -305,9 +430,11 @@ Weaknesses
   are of that kind; the others are not.
 * The bench takes a stage's chips as zero until its first threshold write
   below 0xFFFF, and takes stage 1 as clipping throughout, while the model
-  looks at the clip error itself. They agree on every committed and probe
-  case, but would not for a strobe within 47 samples before a stage's first
-  clipping. Both leave stage 1's symbols undefined over stage 0's undefined
+  looks at the clip error and the return chips themselves. They agree on every
+  committed case and on the 79 probe cases where stage 1 clips, but not in
+  the 19 where stage 1 passes its input (the bench's list is wider), nor in
+  the short-cut probes, whose clipping starts 41 samples after a strobe. Both
+  leave stage 1's symbols undefined over stage 0's undefined
   outputs even where stage 1 does not clip, which is safe but wider than
   needed in part C of realign.
 * In the second part of realign, stage 1 clips little after stage 0's
@@ -318,5 +445,16 @@ Weaknesses
   sample 1028"), with or without a 1 ns delay. Lowered by the bench's
   armed-action process during an ID read, as the reset_sample run does, it
   wakes, and the run now resets that way. The cause was not found.
+* The rescramblers' catch-up after cuts shorter than 6 samples is a
+  limitation of the design, which the specification names (B above). The
+  probes ran at one sample every 4 cycles only, where the catch-up is
+  slowest. At slower rates the short return chips may be right, and the
+  specification leaves them undefined at every rate.
+* No bench case reaches a restart by count (A above), and no committed case
+  cuts a symbol shorter than 6 samples except the realign case's cut 4
+  samples in, whose short return chip lies in a region that the grid move
+  leaves undefined. The short-cut rule rests on the 40 probe cases.
+* No bench run checks that ``SYMBOL_ERR`` and ``FRAME_ERR`` follow a dropped
+  strobe (D above). That rests on reading ``cfr_stage_sequencer``.
 * Not run with the new cases: gate-level simulation of the synthesized and
   final netlists.
