@@ -79,6 +79,10 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # chains are stitched in placement order. The stock flow's placement without pins, where stitching
 # usually goes, is skipped here because the pins are placed with the floorplan.
 export POST_GLOBAL_PLACE_TCL = $(BELUGA_FLOW)/post_global_place.tcl
+# Tied pins then share tie cells (flow/tie_share.tcl), before the resizer and the legalizer.
+export PRE_RESIZE_TCL = $(BELUGA_FLOW)/tie_share.tcl
+export BELUGA_TIE_FANOUT = 8
+export BELUGA_TIE_REACH = 20
 # Pin registers and drivers go just outside the SRAM halo (MACRO_PLACE_HALO, 20 um).
 export BELUGA_PIN_CLEARANCE = 23
 export POST_DETAIL_PLACE_TCL = $(BELUGA_FLOW)/supplies.tcl
