@@ -202,3 +202,24 @@ detailed router's violation count.
      - 0; sign-off drc no marker (extra rules left out by the release runs)
      - 3,016,747 cells in 204,078 instances, 53.90%; ECO 0 cells changed
      - release.rst
+   * - 1.1 first version (b872c19) with 1.0 settings, ``make synth floorplan
+       place place-gate NUM_CORES=4``
+     - 3_6 placement timing repair
+     - +0.300; +0.010 at 6.9444
+     - 0.0; 0.0 at 6.9444
+     - -0.700 (stock hold cells removed before the tree)
+     - 3.56% of tiles (estimate)
+     - not routed
+     - 2,816,009 cells in 198,897 instances, 50.67%
+     - area_recovery.rst
+   * - same with shared tie cells (4bdf9d6), ``make place-gate NUM_CORES=4``
+       from the baseline's global placement
+     - 3_6 placement timing repair
+     - +0.296; +0.006 at 6.9444
+     - 0.0; 0.0 at 6.9444
+     - -0.700 (as above)
+     - 3.56% of tiles (same global placement)
+     - not routed
+     - 2,752,113 cells in 190,093 instances, 49.65%; 8,804 of 12,477 tie
+       cells removed
+     - area_recovery.rst
