@@ -255,9 +255,15 @@ side with the request or the acknowledge up.
        chips take a code short by up to 13 chips where the specification
        defines them.
      - minor
-     - Named in the specification as a limitation of the design, with the
-       return chips that it leaves undefined.
-     - specification, Realignment; bench run ``test=realign``
+     - The rescramblers step at every return read and make up the skipped
+       shifts from the descramblers' count, taken at strobe age 220, also in
+       phase 0 of slots without a read, and restart early for a frame symbol
+       cut within 8 samples. The specification, written before this fix,
+       still names those return chips undefined unless zero; narrowing it
+       again is open.
+     - scratch probes, not part of the project (52 strobe patterns: 17
+       differed before the fix, none after; 20 frame patterns: 8 before,
+       none after); bench run ``test=realign``
    * - 26
      - The 6-bit catch-up counters peaked at 55 of 63 in the review's worst
        pattern, with nothing checking the bound.
