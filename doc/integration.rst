@@ -93,8 +93,11 @@ build/signoff/eco_full) gave SIGNOFF PASS with 31 checks passed: setup
 +0.020 ns at the slow corner at 6.9444 ns, hold +0.028 ns at the fast corner,
 equiv and frozen against the base, drc with the kit's extra rules and no
 marker, 282.9 mW on the workload at 144 MHz and 0.137% of static drop. The
-installed OpenROAD cannot move cells for timing on the routed database, so a
-round that needs timing moves is not yet possible; none was needed.
+rounds can size cells and swap pins. Every attempt at a round that buffers or
+moves cells on the routed database stopped in the installed OpenROAD's
+resizer, with RSZ-0074 when the saved global routes were loaded and with
+Signal 11 in the global router when they were not (runs/eco_rounds.rst,
+Round 1), so such a round is not yet possible; none was needed.
 
 Hand-off views
 --------------

@@ -6,6 +6,7 @@ ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/beluga_cfr/eco
 # The database that the routed checks read: the base's by default, the 144 MHz ECO's with CHECKED=eco.
 CHECKED ?= base
 CHECKED_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/beluga_cfr/$(CHECKED)
+CHECKED_PERIOD_NS = $(if $(filter eco,$(CHECKED)),$(ECO_PERIOD_NS),7.2338)
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES)
 
@@ -176,7 +177,7 @@ clock-tree-check:
 timing-report:
 	for corner in slow fast; do \
 	  TIMING_REPORT_ODB=$(CHECKED_RESULTS)/6_final.odb TIMING_REPORT_SPEF=$(CHECKED_RESULTS)/6_final_$$corner.spef \
-	    TIMING_REPORT_CORNER=$$corner openroad -no_init -exit -threads $(NUM_CORES) flow/timing_report.tcl \
+	    TIMING_REPORT_CORNER=$$corner TIMING_REPORT_PERIOD=$(CHECKED_PERIOD_NS) openroad -no_init -exit -threads $(NUM_CORES) flow/timing_report.tcl \
 	    > $(FLOW_WORK)/timing_report_$(CHECKED)_$$corner.rpt || { cat $(FLOW_WORK)/timing_report_$(CHECKED)_$$corner.rpt; exit 1; }; \
 	  grep -E "^(corner|worst|tns|endpoints|hold buffers)" $(FLOW_WORK)/timing_report_$(CHECKED)_$$corner.rpt; \
 	done

@@ -116,8 +116,8 @@ chips that a grid move leaves undefined, the fifth-strobe drop in the model
 and a bench run ``test=realign`` with four cuts were written and pass together:
 bench 13 of 13, coverage 99.84% of lines and 99.47% of branches, mutants 28 of
 30 and 19 of 20 (``signoff run ... --only lock,design,bench,coverage,mutants``,
-build/signoff/realign_h3). They are kept off main, on the branch
-``realign-fix``, because the fix adds 78 registers and 16,529 um2 of
+build/signoff/realign_h3). They were kept out of release 1.0, on a side
+branch that was not delivered, because the fix adds 78 registers and 16,529 um2 of
 synthesized area (``make synth``, against 2,729,134 um2 of the frozen RTL),
 and the rebuilt base stands at 53.89% utilization against the 54% ceiling, so
 the fix needs area found elsewhere before it can be built. A realignment is an
@@ -166,7 +166,7 @@ generator, not part of the project):
      - none (the first symbol is not corrected)
 
 A model of the RTL's two grids reproduced its chips bit for bit for t = 4 and
-300. The branch ``realign-fix`` gives the same outputs, since it changes
+300. The realignment fix above gives the same outputs, since it changes
 neither grid. A remedy that gates ``filter_step_load`` until alignment also
 changes what the specification says of the samples before the first strobe,
 so it needs the specification, the model and a bench case with it; it was

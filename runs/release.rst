@@ -8,7 +8,14 @@ A fresh clone of commit 37f890d, with ``build/`` linked to a new, empty
 folder, ran ``make signoff NUM_CORES=8`` as one command under ``/usr/bin/time -v``,
 its log kept outside the checkout. It started at 07:05:28 UTC and ended at 11:57:53 UTC,
 4 h 52 min of wall time, with exit 0 and the line ``base sign-off exit 0, ECO
-sign-off exit 0``. Its largest process held 16.8 GB. Both whole sign-off runs
+sign-off exit 0``. Its largest process held 16.8 GB. Release 1.0 is this run
+of 37f890d, recorded in commit e4c5570; no tag marks it.
+
+A second run of the same command on a clean checkout of e4c5570 with an empty
+build folder exited 0 after 5 h 20 min, its largest process at 18.5 GB, with
+the same verdicts and figures. The wall time varies with the machine's load,
+so a release run must be started with more than five and a half hours of the
+window left. Both whole sign-off runs
 were ``--release`` runs (the default ``SIGNOFF_ARGS`` of the Makefile), at
 ``-j 3``, and neither was repeated.
 
@@ -103,4 +110,4 @@ both release runs found their 17 figures within 2% of it.
 Not part of this run: the kit's extra DRC rules, which a release run of over
 10,000 cells leaves out (runs/drc_runtime.rst), and the hand-off views,
 which ``make handoff HANDOFF_JOBS=4`` built afterwards on the same build with
-the hand-off scripts of the release commit.
+the hand-off scripts of commit e4c5570.

@@ -22,12 +22,17 @@ lines. The placed picture of the same design, coloured by unit, is
 
 ## Status
 
-**Release 1.0 (tag v1.0): both databases signed off, SIGNOFF PASS.** One
-`make signoff NUM_CORES=8` from a clean clone of commit 37f890d with an empty
-build folder rebuilt the base from synthesis to GDS, took it to 144 MHz by the
-ECO rounds, ran the project's scripts on both databases and both whole
-sign-off runs as `--release` runs, in 4 h 52 min with exit 0
-(runs/release.rst, which gives every stage's time):
+**Release 1.0: both databases signed off, SIGNOFF PASS.** Release 1.0 is
+the `make signoff NUM_CORES=8` run on commit 37f890d, recorded in commit
+e4c5570; the repository carries no tag for it. That run, from a clean clone
+of 37f890d with an empty build folder, rebuilt the base from synthesis to GDS,
+took it to 144 MHz by the ECO rounds, ran the project's scripts on both
+databases and both whole sign-off runs as `--release` runs, in 4 h 52 min
+with exit 0 (runs/release.rst, which gives every stage's time). A second run
+of the same command on a clean checkout of e4c5570 with an empty build folder
+exited 0 after 5 h 20 min, its largest process at 18.5 GB, with the same
+verdicts and figures. The time varies with the machine's load, and 5 h 20 min
+leaves little of a six-hour window.
 
 - base, 138.24 MHz: `signoff run signoff/beluga_cfr.toml -j 3 --release`
   (build/signoff/full of that run, 56 min): **SIGNOFF PASS beluga_cfr: 31
@@ -39,12 +44,12 @@ sign-off runs as `--release` runs, in 4 h 52 min with exit 0
 
 The figures in the table below come from that run unless the row names
 another. The run rebuilt the earlier signed-off base byte for byte (netlists
-and DEF). The release tag stands on a later commit that adds this record,
-the hand-off scripts' derate fold and scan_en report (commit 9f48d73), and
-documents; none of them is read by `make signoff`'s flow or sign-off runs
-(`git diff 37f890d v1.0` touches only `flow/handoff*`, `README.md`, `doc/`
-and `runs/`). `make handoff HANDOFF_JOBS=4` built every hand-off view of
-both databases on the release build with the scripts of the tag (15 min).
+and DEF). Commit e4c5570 adds this record to 37f890d, with the hand-off
+scripts' derate fold and scan_en report (commit 9f48d73) and documents; none
+of them is read by `make signoff`'s flow or sign-off runs (`git diff 37f890d
+e4c5570` touches only `flow/handoff*`, `README.md`, `doc/` and `runs/`).
+`make handoff HANDOFF_JOBS=4` built every hand-off view of both databases on
+the release build with the scripts of e4c5570 (15 min).
 
 ### Release note, 1.0
 
@@ -63,19 +68,28 @@ integration notes (doc/integration.rst). Signed off as above. Still open:
 - runs/signoff.csv holds the last plain runs' figures, since the command
   does not record in a release run; both release runs matched it.
 - The ECO database meets 144 MHz with +0.020 ns of setup slack, the least
-  margin in either database; the ECO changed no cell. The installed
-  OpenROAD cannot move cells for timing on the routed database.
-- `make timing-report CHECKED=eco` times the ECO database at the base
-  period of 7.2338 ns, not 6.9444 ns; the sign-off run times it at 6.9444 ns.
+  margin in either database; the ECO changed no cell. Its rounds could size
+  cells and swap pins, but every attempt at a round that buffers or moves
+  cells on the routed database stopped in the resizer: `repair_timing` with
+  the saved global routes loaded stopped with RSZ-0074 ("Failed to build tree
+  from global routes"), and without them with Signal 11 in
+  `GlobalRouter::getPinGridPositions` or `GlobalRouter::addDirtyNet`
+  (runs/eco_rounds.rst, Round 1).
+- `make timing-report CHECKED=eco` in release 1.0 timed the ECO database at
+  the base period of 7.2338 ns; the sign-off run timed it at 6.9444 ns. Since
+  release 1.0 the target times it at 6.9444 ns: its commands on the release
+  build's ECO database give setup +0.020 ns and hold +0.080 ns at the slow
+  corner and hold +0.028 ns at the fast corner, as the sign-off run does.
 - **Realignment**: after a misplaced `in_symbol` or `in_frame`, the RTL
   differs from the reference model outside the region that the specification
   leaves undefined, until the next `in_frame` (the code generators step per
   chip written, the chip-buffer bank follows the symbol parity, and the
-  matched filter cannot form chips across a moved chip grid). A fix with its
-  specification and bench run passes on the branch `realign-fix` but adds
-  16,529 um2 of synthesis area, against 0.10% of headroom under the 54%
-  utilization ceiling (53.90%) and a frozen outline (runs/mutants.rst,
-  section Open: realignment).
+  matched filter cannot form chips across a moved chip grid). A first fix
+  with its specification and bench run passed the function group in an
+  earlier build but added 16,529 um2 of synthesis area, against 0.10% of
+  headroom under the 54% utilization ceiling (53.90%) and a frozen outline,
+  so it was not taken into 1.0 (runs/mutants.rst, section Open:
+  realignment).
 - **Late first strobe**: after a sample-domain reset, the matched filter's
   chip grid runs from the reset, and a first `in_frame` that is not 7 modulo
   8 samples after it moves the grid, so up to about 150 outputs from that
