@@ -831,7 +831,9 @@ Open items
 * **rtl.** 78 of 19,740 register next states of the base rest on 20,000
   random cycles in 64 runs rather than on a proof.
 * **DRC extra rules.** The base's release sign-off leaves out the kit's extra
-  rules at this size; they have not been run on the repaired base.
+  rules at this size. A drc-only run at three cores on the release build's
+  base ran all 862 rules with no marker (runs/drc_runtime.rst), as the whole
+  run of the ECO database did.
 * **Not provided or not measured.** The drop with the supply at the chip's
   feed points, a Liberty model of shift mode, scan fault coverage, and any
   memory test of the SRAMs. scan_en is timed by a hand-off report, not by

@@ -180,3 +180,43 @@ slew-repaired base. They ran with no marker on the fourth rebuild (above) and
 on the 144 MHz ECO database, whose cells and placement are the repaired
 base's and whose wires differ on about 58 nets (runs/eco_rounds.rst); that
 is not a run of the base, and the item stays open.
+
+Drc alone on the release 1.0 base, at three cores
+-------------------------------------------------
+
+``signoff run signoff/beluga_cfr.toml --only drc --out build/signoff/base_drc3
+-j 3``, from a checkout of 37f890d whose ``build/`` is the release build of
+``make signoff`` (runs/release.rst), read that run's final base GDS. It
+started at 18:51 and ended at 20:46 UTC (1 h 55 min under ``/usr/bin/time``,
+the command's own process at 10.4 GB, the largest klayout part at 8.1 GB),
+beside the flow and the function runs of release 1.1:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 6871 s
+   gds/wires  0 shapes of the database are missing from the GDS
+   gds/cells  0 cells differ between the GDS and the database
+   deck       ran 862 KLayout rules; markers in .../signoff/base_drc3/drc
+
+.. list-table:: Parts of the kit's extra rules
+   :header-rows: 1
+
+   * - Part
+     - Time (klayout's own figure)
+   * - extra0
+     - 6,469 s
+   * - extra1
+     - 819 s
+   * - extra2
+     - 2,030 s
+   * - extra3
+     - 1,941 s
+   * - extra4
+     - 3,832 s
+   * - extra5
+     - 1,051 s
+
+Every part, the front end, wells and back end, ran to the end with no marker.
+The kit's extra rules have therefore now run clean on the final base of
+release 1.0 as well as on its 144 MHz ECO database. The run's notes: the
+SRAMs are black boxes not checked inside, and density was not checked.

@@ -60,11 +60,10 @@ project's own scripts, the hand-off views (`make handoff`) and the
 integration notes (doc/integration.rst). Signed off as above. Still open:
 
 - The kit's extra DRC rules, which a release run of this size leaves out,
-  ran with no marker on the fourth rebuild and on the 144 MHz ECO database
-  (whole run, build/signoff/eco_full), whose cells and placement are the
-  repaired base's; on the repaired base itself a drc-only run at two cores
-  timed out on the unsplit extra part (runs/drc_runtime.rst), so they have
-  not been run on it.
+  ran with no marker on the release's base (`signoff run
+  signoff/beluga_cfr.toml --only drc -j 3` on the release build, 1 h 55 min,
+  862 rules, build/signoff/base_drc3 of that build) and on the 144 MHz ECO
+  database (whole run, build/signoff/eco_full), runs/drc_runtime.rst.
 - runs/signoff.csv holds the last plain runs' figures, since the command
   does not record in a release run; both release runs matched it.
 - The ECO database meets 144 MHz with +0.020 ns of setup slack, the least
@@ -124,7 +123,7 @@ integration notes (doc/integration.rst). Signed off as above. Still open:
 | Slew at most 0.64 ns data, SRAM pins at their Liberty limits; capacitance; fanout 8 | 0 pins over at every mode and corner; worst slew 0.607 ns (slow); worst SRAM output load 18.3 fF of 64; fanout at most 8 | `make signoff` release run, base, build/signoff/full, electrical |
 | Clock tree: fanout at most 8, slew, port skew | 16 of 16 items; sample_clk skew 0.405 ns, SRAM lead 0.582 ns at the slow corner | `make signoff` release run, base, build/signoff/full, clocks; `make clock-tree-check` |
 | Routing: no overflow, no violation, no antenna | 0 opens of 203,164 nets, 0 shorts, 0 rule violations, 0 antenna nets | `make signoff` release run, base, build/signoff/full, routing and antenna |
-| DRC, the kit's deck with its extra rules | 590 rules, no marker (extra rules left out by the release run); extra rules: no marker on the ECO database (862 rules, build/signoff/eco_full), not run on the repaired base (see Status) | `make signoff` release run, base, build/signoff/full, drc; build/signoff/base_drc |
+| DRC, the kit's deck with its extra rules | 590 rules, no marker (extra rules left out by the release run); with the extra rules, 862 rules and no marker on the release's base and on the ECO database | `make signoff` release run, base, build/signoff/full, drc; `signoff run ... --only drc -j 3` on the release build (build/signoff/base_drc3); build/signoff/eco_full |
 | LVS | 12 of 12 items (496,523 instances, 203,732 nets, 180 ports compared) | `make signoff` release run, base, build/signoff/full, lvs |
 | IR drop at most 3% | 0.131% VDD, 0.132% VSS (static, ideal supplies at the 141 TopMetal1 pin shapes of each rail) | `make signoff` release run, base, build/signoff/full, ir |
 | Power on the workload at 7.2338 ns | 271.8 mW at the typical corner | `make signoff` release run, base, build/signoff/full, power |
