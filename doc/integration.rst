@@ -93,8 +93,11 @@ build/signoff/eco_full) gave SIGNOFF PASS with 31 checks passed: setup
 +0.020 ns at the slow corner at 6.9444 ns, hold +0.028 ns at the fast corner,
 equiv and frozen against the base, drc with the kit's extra rules and no
 marker, 282.9 mW on the workload at 144 MHz and 0.137% of static drop. The
-installed OpenROAD cannot move cells for timing on the routed database, so a
-round that needs timing moves is not yet possible; none was needed.
+rounds can size cells and swap pins. Every attempt at a round that buffers or
+moves cells on the routed database stopped in the installed OpenROAD's
+resizer, with RSZ-0074 when the saved global routes were loaded and with
+Signal 11 in the global router when they were not (runs/eco_rounds.rst,
+Round 1), so such a round is not yet possible; none was needed.
 
 Hand-off views
 --------------
@@ -828,7 +831,9 @@ Open items
 * **rtl.** 78 of 19,740 register next states of the base rest on 20,000
   random cycles in 64 runs rather than on a proof.
 * **DRC extra rules.** The base's release sign-off leaves out the kit's extra
-  rules at this size; they have not been run on the repaired base.
+  rules at this size. A drc-only run at three cores on the release build's
+  base ran all 862 rules with no marker (runs/drc_runtime.rst), as the whole
+  run of the ECO database did.
 * **Not provided or not measured.** The drop with the supply at the chip's
   feed points, a Liberty model of shift mode, scan fault coverage, and any
   memory test of the SRAMs. scan_en is timed by a hand-off report, not by
