@@ -244,7 +244,7 @@ legalizer, and the design's half-perimeter after detailed placement fell from
 Placement runs
 --------------
 
-Both runs use the RTL of this branch, which carries the first version of the
+Both runs use the 1.1 RTL, which carries the first version of the
 1.1 change (synthesis 2,745,663 um2 by Yosys, 16,529 um2 and 78 registers over
 1.0), and four threads.
 

@@ -160,7 +160,7 @@ specification define or name the rest:
   same move.
 
 The realign run shows both RTL faults on 1.0 and passes on 1.1, with the
-bench of this branch (runs/strobe_alignment.rst): on main's RTL it fails with
+1.1 bench (runs/strobe_alignment.rst): on the 1.0 RTL it fails with
 2,438 differing outputs, first y(405), after every cut by ``in_symbol`` (the
 code offset) and at five cuts before the cut symbol (the bank: outputs 2972
 to 3027, 3832 to 3896, 5200 to 5223, 5584 to 5625 and 6411 to 6475, up to
@@ -190,9 +190,9 @@ to 9,276 LSB at t = 8).
 The 1.1 specification counts z as zero before each stage's first strobe after
 a reset, and the 1.1 sequencer starts the filter's step and position at that
 strobe. The late_strobe run shows the fault on 1.0 and passes on 1.1: on
-main's RTL it fails with 696 differing outputs (late_strobe_4 from y(4),
+the 1.0 RTL it fails with 696 differing outputs (late_strobe_4 from y(4),
 late_strobe_15 from y(15), late_strobe_300 from y(300), and late_symbol_23,
-whose first strobe is an ``in_symbol``, from y(31), up to 6,426 LSB); on r11,
+whose first strobe is an ``in_symbol``, from y(31), up to 6,426 LSB); on b872c19,
 which has the realignment fixes but not this one, it fails the same way; on
 1.1 it passes (build/signoff/h107). At 15 and 23 samples the grid of 1.0 is
 already aligned, so those cases fail on the input before the strobe alone.

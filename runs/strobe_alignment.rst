@@ -48,7 +48,7 @@ build/signoff/h107 (runs/mutants.rst). Two uncovered branches of
 a frame, which no committed case has. The short-cut probes (B below) cut a
 frame's first symbol 1 to 5 samples in, and the RTL matches the model there.
 
-The same bench on the RTL of main (1.0) and of r11 (b872c19), built with the
+The same bench on the RTL of 1.0 (e4c5570) and of b872c19 (first realignment fix), built with the
 sign-off bench's Verilator flags (Commands below):
 
 .. list-table::
@@ -59,12 +59,12 @@ sign-off bench's Verilator flags (Commands below):
      - realign
      - Other eight runs
      - Folder
-   * - main (1.0)
+   * - 1.0 (e4c5570)
      - FAIL, 696 outputs differ
      - FAIL, 2,438 outputs differ
      - pass
      - build/scratch_bench/logs_main
-   * - r11 (b872c19)
+   * - b872c19 (first realignment fix)
      - FAIL, 696 outputs differ
      - pass
      - pass
@@ -84,28 +84,28 @@ First differing output of each failing run, as the bench prints it:
      - Run, case
      - First differing output
      - Outputs that differ
-   * - main, r11
+   * - 1.0, b872c19
      - late_strobe, late_strobe_4
      - y(4): out_i expected -1178, got 2464; out_q expected -5438, got -7893
      - 4 to 159, up to 3,642 LSB
-   * - main, r11
+   * - 1.0, b872c19
      - late_strobe, late_strobe_15
      - y(15): out_i expected 6875, got 12346; out_q expected 4922, got 2782
      - 15 to 251, up to 5,471 LSB
-   * - main, r11
+   * - 1.0, b872c19
      - late_strobe, late_strobe_300
      - y(300): out_i expected 3097, got 2402; out_q expected -1791, got -422
      - 300 to 455, up to 1,369 LSB
-   * - main, r11
+   * - 1.0, b872c19
      - late_strobe, late_symbol_23
      - y(31): out_i expected -8676, got -8311; out_q expected 1758, got -4668
      - 31 to 244, up to 6,426 LSB
-   * - main
+   * - 1.0
      - realign
      - y(405): out_i expected -5250, got -5349; out_q expected 926, got 861
      - eleven ranges, up to 1,861 LSB (below)
 
-On main the realign outputs differ after the undefined region of every cut by
+On 1.0 the realign outputs differ after the undefined region of every cut by
 ``in_symbol`` until the next ``in_frame``, because the code generators
 stepped once a chip written. Five cuts also show the chip-buffer bank rule:
 the symbol after the cut one took the bank of the symbol before the cut one,
@@ -118,7 +118,7 @@ first sample to 16 after it, where only the chips of the symbol before reach:
 
    * - Cut
      - Cut symbol S
-     - Outputs that differ on main
+     - Outputs that differ on 1.0
      - Largest difference
    * - ``in_frame`` 32 samples in
      - 3020
@@ -143,10 +143,10 @@ first sample to 16 after it, where only the chips of the symbol before reach:
 
 Before the cut symbols' outputs were defined, only the cut 16 samples in
 showed the bank rule (outputs 5200 to 5207). The ``in_frame`` cuts show it
-where main's bank, the parity of the symbol count that an ``in_frame``
-clears, comes out equal to that of the symbol before the cut one. r11 passes
+where the 1.0 bank, the parity of the symbol count that an ``in_frame``
+clears, comes out equal to that of the symbol before the cut one. b872c19 passes
 realign, since it has the bank and scrambling fixes, and fails late_strobe
-like main, since neither starts the filter's grid at the first strobe nor
+like 1.0, since neither starts the filter's grid at the first strobe nor
 drops the input before it. At 15 and 23 samples after the reset the grid of
 both is already aligned (7 modulo 8), so those cases fail on the input before
 the strobe alone. ``late_symbol_23`` shows that the zero rule reaches the
@@ -367,7 +367,7 @@ The function group from this tree, after ``rsync -rl --exclude pending
 It gives SIGNOFF PARTIAL with bench 14 of 14 items; lock is not applicable
 there, with no ``../shared/lock`` beside the tree.
 
-Main's and r11's RTL (from ``git archive``), built with the sign-off bench's
+The RTL of 1.0 and of b872c19 (from ``git archive``), built with the sign-off bench's
 Verilator flags and its ``models.sv``, each run from the worktree's root
 (build/scratch_bench/build.sh and run_all.sh)::
 
@@ -413,7 +413,7 @@ Checks seen to fail
   case with the range of the cut 41 samples in starting one output later
   ("output 6050: the strobes leave it undefined, the case's list defined"),
   and its comparison failed at y(6050).
-* late_strobe and realign fail on main's RTL, and late_strobe on r11's, as
+* late_strobe and realign fail on the 1.0 RTL, and late_strobe on b872c19's, as
   above. The mutant that holds ``symbol_windowed`` at 1 fails realign
   (runs/mutants.rst).
 
