@@ -811,23 +811,30 @@ Open items
   corner, the least margin of any item in either database. Its wires differ
   from the base's on about 58 nets, which the rounds' detailed routing
   rewrote (runs/eco_rounds.rst).
-* **Realignment.** After a misplaced ``in_symbol`` or ``in_frame`` the output
-  differs from the specification until the next ``in_frame`` (Surviving
-  mutants, section Open: realignment, runs/mutants.rst). The system should
-  treat the output as unusable from a ``SYMBOL_ERR`` or ``FRAME_ERR`` event
-  until the next frame has passed.
-* **Late first strobe.** After a sample-domain reset, unless the first
-  ``in_frame`` comes 7 modulo 8 samples after the reset's release, up to
-  about 150 outputs from that strobe on differ from the specification where
-  the input clips before it (Surviving mutants, section Open: a late first
-  strobe, runs/mutants.rst). The system can discard the first frame after a
-  reset.
+* **Realignment and late first strobe (release 1.0).** In the released 1.0
+  RTL, after a misplaced ``in_symbol`` or ``in_frame`` the output differs
+  from the specification until the next ``in_frame``, and after a
+  sample-domain reset, unless the first ``in_frame`` comes 7 modulo 8 samples
+  after the reset's release, up to about 150 outputs from that strobe on
+  differ where the input clips before it (runs/mutants.rst, sections
+  Realignment and A late first strobe). With 1.0 the system should treat the
+  output as unusable from a ``SYMBOL_ERR`` or ``FRAME_ERR`` event until the
+  next frame has passed, and discard the first frame after a reset. The RTL
+  of the repository's head corrects both and passes the bench runs
+  ``late_strobe`` and ``realign``, which 1.0 fails; it is not yet built to a
+  signed-off database (README, Status).
+* **Realignment limits of 1.1.** The 1.1 specification still names some
+  outputs around a misplaced strobe as undefined (Sequencer section,
+  Realignment): whole symbols whose chips span a grid move, the outputs
+  before a grid move unless the return chips near it are zero, and short
+  reads after cuts under 6 samples. The system should treat them as unusable.
 * **Liberty models.** The block's 5% derate is added to each setup and hold
   arc as one figure measured on flat timing (section Hand-off views). The
   setup and hold arcs are scalar, written with no driving cell, so they do
   not vary with the slew of the chip's driver at the port.
-* **Surviving mutants** 13, 15 and 107 change nothing that the specification
-  promises (Surviving mutants, runs/mutants.rst).
+* **Surviving mutants** 13, 15 and 107 of 1.0 change nothing that the
+  specification promises (Surviving mutants, runs/mutants.rst). With the 1.1
+  specification and bench, 107 is caught; 13 and 15 remain.
 * **rtl.** 78 of 19,740 register next states of the base rest on 20,000
   random cycles in 64 runs rather than on a proof.
 * **DRC extra rules.** The base's release sign-off leaves out the kit's extra

@@ -22,6 +22,40 @@ lines. The placed picture of the same design, coloured by unit, is
 
 ## Status
 
+**Release 1.1: in progress, not signed off. Release 1.0 remains the
+released design.** Release 1.1 corrects the two RTL faults that the 1.0
+records list, the late first strobe and the realignment, in the frozen 1.0
+floorplan and under the same limits. The repository's head carries:
+
+- the specification, model and bench of 1.1 (doc/plan.rst, Chips, Scrambling
+  code, Chip buffer schedule and Sequencer sections): z counts as zero before
+  each stage's first strobe after a reset, the code chip follows the chip
+  index in the frame across a cut, a cut symbol gets no window and adds no
+  correction, and the outputs that a grid move leaves undefined are named in
+  whole symbols. Two new bench runs, `late_strobe` and `realign`, compare the
+  output with the model output by output; both fail on the 1.0 RTL, first at
+  y(4) and y(405) (runs/strobe_alignment.rst);
+- the 1.1 RTL (sequencer, lanes, stage): the filter starts at the first
+  strobe, the chip-buffer bank flips only after a whole symbol, and both code
+  generators catch up after a cut. `make synth` gives 2,736,985 um2 and
+  19,437 flops, against 2,729,134 um2 and 19,423 for 1.0 and 2,745,663 um2
+  for a first fix of the realignment alone;
+- the function group on it: `signoff run signoff/beluga_cfr.toml --only
+  lock,design,bench,coverage,mutants -j 4` (build/signoff/r11_func): bench 10
+  of 10 runs (14 of 14 items, 13.5 s of simulation), coverage 99.62% of lines
+  and 99.26% of branches, mutants 28 of 30 and 20 of 20 (survivor 107 of 1.0
+  now caught; 13 and 15 remain, runs/mutants.rst);
+- tie cells shared by up to 8 nearby pins of one constant after global
+  placement (flow/tie_share.tcl), which takes about 64,000 um2 of standard
+  cells out at placement with slack within 4 ps (runs/area_recovery.rst).
+
+Not yet done for 1.1: the base built from the final RTL to GDS, the 144 MHz
+ECO rounds on it, gate-level simulation of the new runs on its netlists, the
+plain recorded sign-off runs of both databases with the kit's extra DRC rules,
+and the release `make signoff`. Trial builds of the earlier 1.1 RTL are
+recorded in runs/area_recovery.rst. The figures in the table below are
+release 1.0's.
+
 **Release 1.0: both databases signed off, SIGNOFF PASS.** Release 1.0 is
 the `make signoff NUM_CORES=8` run on commit 37f890d, recorded in commit
 e4c5570; the repository carries no tag for it. That run, from a clean clone
@@ -87,15 +121,16 @@ integration notes (doc/integration.rst). Signed off as above. Still open:
   with its specification and bench run passed the function group in an
   earlier build but added 16,529 um2 of synthesis area, against 0.10% of
   headroom under the 54% utilization ceiling (53.90%) and a frozen outline,
-  so it was not taken into 1.0 (runs/mutants.rst, section Open:
-  realignment).
+  so it was not taken into 1.0 (runs/mutants.rst, section Realignment: a
+  fault of 1.0, fixed in 1.1).
 - **Late first strobe**: after a sample-domain reset, the matched filter's
   chip grid runs from the reset, and a first `in_frame` that is not 7 modulo
   8 samples after it moves the grid, so up to about 150 outputs from that
   strobe differ from the specification where the input clipped just before
   it (probe: up to 9,276 LSB). The RTL is at fault; the fix needs the
   specification, the model and a bench case, and is not made
-  (runs/mutants.rst, section Open: a late first strobe).
+  (runs/mutants.rst, section A late first strobe: a fault of 1.0, fixed in
+  1.1).
 - **Mutant survivors** 13, 15 and 107 change nothing that the specification
   promises, so no bench test catches them (runs/mutants.rst).
 - **rtl**: 78 of 19,740 register next states rest on 20,000 random cycles in
