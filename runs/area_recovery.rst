@@ -317,13 +317,64 @@ add. No repair margin changes: ``SETUP_SLACK_MARGIN``,
 ``POST_ROUTE_SETUP_MARGIN``, ``HOLD_SLACK_MARGIN`` and ``SLEW_REPAIR_MARGIN``
 stay as in 1.0.
 
+Trial builds of the 1.1 RTL through routing
+-------------------------------------------
+
+Two builds of the 1.1 RTL of commit 62d527c (2,734,054 um2 synthesized, the
+version before the later catch-up and interpolator fixes, which add about
+2,900 um2 more) ran side by side from empty build folders with ``make finish
+NUM_CORES=8``, beside the function runs, on a machine loaded to 15 to 17
+threads. Utilization is by ``tests/utilization.tcl``, slack by
+``flow/timing_report.tcl`` with the database's own SPEF of each corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Stage
+     - Standard cells
+     - Utilization
+     - Setup, slow, 7.2338 / 6.9444 ns
+     - Hold, slow / fast
+   * - 1.0 release base (for comparison)
+     - 6_final
+     - 3,016,747 um2
+     - 53.90%
+     - +0.309 / +0.020
+     - +0.080 / +0.028
+   * - 1.1 with 1.0 settings
+     - 6_final (4 h 03 min)
+     - 3,013,107 um2
+     - 53.84%
+     - +0.279 / -0.010
+     - +0.099 / +0.029
+   * - 1.1 with shared ties
+     - 5_route (stopped in post-route repair at the session's end)
+     - 2,945,864 um2
+     - 52.76% (1.0 at 5_route: 53.87%)
+     - not read
+     - not read
+
+With 1.0's settings the change fitted: the routed base came out 3,640 um2
+below 1.0's, because the placer's and repairs' own moves vary by more than
+the change's 4,920 um2 of synthesized area. Both figures are within 0.16 points
+of the ceiling, so the final RTL, about 2,900 um2 larger, would leave no
+margin worth the name. With shared ties the routed database stood 1.1 points
+under 1.0's at the same stage, and detailed routing ended with 0 violations
+and 0 antenna nets.
+
+The build with 1.0's settings lost 30 ps of setup against 1.0 at the slow
+corner: at 6.9444 ns it misses by 10 ps (TNS -0.010 ns), on the down-mix
+sine digits of stage 0, lane 1, not on the sequencer's new logic (the
+sequencer's ``window_age`` paths stand at +0.338 ns at 7.2338 ns by the
+post-route database). The ECO rounds can size cells there; whether the final
+base keeps its margin toward 144 MHz is read on that base.
+
 Not run
 -------
 
-* No stage after placement ran with shared ties. The clock tree, the
-  global-route, post-route and slew repairs, routing, antenna repair, DRC and
-  sign-off of a base with shared ties are not known; the routed utilization
-  above is an estimate. Up to eight tied pins on one net add a short Metal2
+* A base with shared ties ran through detailed routing only (above); its
+  post-route and slew repairs, final timing, DRC and sign-off are not known. Up to eight tied pins on one net add a short Metal2
   net where each pin had a cell beside it, so the router's antenna repair and
   the sign-off's electrical and antenna checks must be read on the first
   routed 1.1 base.

@@ -223,3 +223,23 @@ detailed router's violation count.
      - 2,752,113 cells in 190,093 instances, 49.65%; 8,804 of 12,477 tie
        cells removed
      - area_recovery.rst
+   * - 1.1 RTL of 62d527c with 1.0 settings, ``make finish NUM_CORES=8``
+       from an empty build folder (4 h 03 min on a loaded machine)
+     - 6_final
+     - +0.279; -0.010 at 6.9444 (``flow/timing_report.tcl``, slow)
+     - 0.0; -0.010 at 6.9444
+     - +0.099 slow, +0.029 fast
+     - 0 overflow
+     - 0
+     - 3,013,107 cells in 204,465 instances, 53.84%
+     - area_recovery.rst
+   * - 1.1 RTL of 62d527c with shared tie cells (4bdf9d6), ``make finish
+       NUM_CORES=8`` from an empty build folder, stopped in post-route repair
+     - 5_route
+     - not read
+     - not read
+     - not read
+     - 0 overflow
+     - 0; antenna 0 nets
+     - 2,945,864 cells in 195,413 instances, 52.76%
+     - area_recovery.rst

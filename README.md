@@ -52,8 +52,11 @@ floorplan and under the same limits. The repository's head carries:
 Not yet done for 1.1: the base built from the final RTL to GDS, the 144 MHz
 ECO rounds on it, gate-level simulation of the new runs on its netlists, the
 plain recorded sign-off runs of both databases with the kit's extra DRC rules,
-and the release `make signoff`. Trial builds of the earlier 1.1 RTL are
-recorded in runs/area_recovery.rst. The figures in the table below are
+and the release `make signoff`. Trial builds of the 1.1 RTL of 62d527c
+(runs/area_recovery.rst): with 1.0's flow settings the routed base came out
+at 53.84% utilization, setup +0.279 ns at 7.2338 ns and -0.010 ns at
+6.9444 ns (slow); with shared ties the database after detailed routing stood
+at 52.76%, with 0 route violations and 0 antenna nets. The figures in the table below are
 release 1.0's.
 
 **Release 1.0: both databases signed off, SIGNOFF PASS.** Release 1.0 is
