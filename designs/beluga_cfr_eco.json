@@ -76,7 +76,8 @@
       "+test=frames",
       "+test=clock_stop",
       "+test=strobes",
-      "+test=realign"
+      "+test=realign",
+      "+test=late_strobe"
     ]
   },
   "spec": "doc/plan.rst",
