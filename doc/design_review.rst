@@ -224,7 +224,8 @@ side with the request or the acknowledge up.
      - The base keeps its 0.29 ns setup margin toward 144 MHz. The area comes
        from the change in its cheapest form (+6,000 um2 synthesized, against
        +16,529 for the first version) and from tie cells shared by up to 8
-       nearby pins (about 64,000 um2 at placement, runs/area_recovery.rst).
+       nearby pins (about 64,000 um2 at placement, runs/area_recovery.rst);
+       its routed trial lost setup toward 144 MHz, not yet explained.
      - ``make utilization-check`` and ``make timing-report`` at 6.9444 ns on
        the routed 1.1 base and its ECO database, and ``make eco-changes``:
        not yet run on the final 1.1 RTL

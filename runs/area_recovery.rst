@@ -349,11 +349,11 @@ threads. Utilization is by ``tests/utilization.tcl``, slack by
      - +0.279 / -0.010
      - +0.099 / +0.029
    * - 1.1 with shared ties
-     - 5_route (stopped in post-route repair at the session's end)
-     - 2,945,864 um2
-     - 52.76% (1.0 at 5_route: 53.87%)
-     - not read
-     - not read
+     - 6_final (3 h 28 min)
+     - 2,947,605 um2
+     - 52.79% (at 5_route 52.76%, 1.0 there 53.87%)
+     - +0.206 / -0.083 (TNS -0.369 ns)
+     - +0.102 / +0.036
 
 With 1.0's settings the change fitted: the routed base came out 3,640 um2
 below 1.0's, because the placer's and repairs' own moves vary by more than
@@ -361,20 +361,32 @@ the change's 4,920 um2 of synthesized area. Both figures are within 0.16 points
 of the ceiling, so the final RTL, about 2,900 um2 larger, would leave no
 margin worth the name. With shared ties the routed database stood 1.1 points
 under 1.0's at the same stage, and detailed routing ended with 0 violations
-and 0 antenna nets.
+and 0 antenna nets. Its final database stands at 52.79%, 1.1 points under
+1.0's base.
 
 The build with 1.0's settings lost 30 ps of setup against 1.0 at the slow
 corner: at 6.9444 ns it misses by 10 ps (TNS -0.010 ns), on the down-mix
 sine digits of stage 0, lane 1, not on the sequencer's new logic (the
 sequencer's ``window_age`` paths stand at +0.338 ns at 7.2338 ns by the
-post-route database). The ECO rounds can size cells there; whether the final
-base keeps its margin toward 144 MHz is read on that base.
+post-route database). The ECO rounds can size cells there.
+
+The build with shared ties lost more: +0.206 ns at 7.2338 ns and -0.083 ns
+at 6.9444 ns (TNS -0.369 ns), its worst endpoints the output register
+``out_i`` of stage 0's combine (-0.083 to -0.045 ns on six bits), where the
+post-route repair's own report read +0.240 ns at 7.2338 ns (1.0: +0.311,
+the build with 1.0's settings: +0.225). Nothing shows yet whether the shared
+ties or the placement's variation caused it; the combine's paths carry no
+tie net. This is more than a sizing round is known to recover, so the base
+with shared ties does not yet keep 1.0's margin toward 144 MHz (design review
+finding 20), and the paths must be read and the loss found before the final
+base is built.
+
 
 Not run
 -------
 
-* A base with shared ties ran through detailed routing only (above); its
-  post-route and slew repairs, final timing, DRC and sign-off are not known. Up to eight tied pins on one net add a short Metal2
+* The base with shared ties ran to GDS (above), but its DRC, LVS,
+  equivalence and sign-off electrical checks were not run. Up to eight tied pins on one net add a short Metal2
   net where each pin had a cell beside it, so the router's antenna repair and
   the sign-off's electrical and antenna checks must be read on the first
   routed 1.1 base.

@@ -234,12 +234,12 @@ detailed router's violation count.
      - 3,013,107 cells in 204,465 instances, 53.84%
      - area_recovery.rst
    * - 1.1 RTL of 62d527c with shared tie cells (4bdf9d6), ``make finish
-       NUM_CORES=8`` from an empty build folder, stopped in post-route repair
-     - 5_route
-     - not read
-     - not read
-     - not read
+       NUM_CORES=8`` from an empty build folder (3 h 28 min)
+     - 6_final
+     - +0.206; -0.083 at 6.9444 (``flow/timing_report.tcl``, slow)
+     - 0.0; -0.369 at 6.9444
+     - +0.102 slow, +0.036 fast
      - 0 overflow
      - 0; antenna 0 nets
-     - 2,945,864 cells in 195,413 instances, 52.76%
+     - 2,947,605 cells in 195,542 instances, 52.79%
      - area_recovery.rst

@@ -55,8 +55,10 @@ plain recorded sign-off runs of both databases with the kit's extra DRC rules,
 and the release `make signoff`. Trial builds of the 1.1 RTL of 62d527c
 (runs/area_recovery.rst): with 1.0's flow settings the routed base came out
 at 53.84% utilization, setup +0.279 ns at 7.2338 ns and -0.010 ns at
-6.9444 ns (slow); with shared ties the database after detailed routing stood
-at 52.76%, with 0 route violations and 0 antenna nets. The figures in the table below are
+6.9444 ns (slow); with shared ties it came out at 52.79%, with 0 route
+violations and 0 antenna nets, but setup +0.206 ns at 7.2338 ns and
+-0.083 ns at 6.9444 ns, so that base does not yet keep 1.0's margin toward
+144 MHz and the cause is not yet found. The figures in the table below are
 release 1.0's.
 
 **Release 1.0: both databases signed off, SIGNOFF PASS.** Release 1.0 is
