@@ -15,8 +15,8 @@ transformed onto the 16 spreading-factor-16 codes. A limiter scales each code's
 error to its limit, the inverse transform takes it back to chips, and the
 stage rescrambles, interpolates and mixes the result up again. The rebuilt
 error is subtracted from the delayed input. Limiting at SF16 bounds every
-longer code below it, so the peak code-domain error holds for every code in
-use.
+longer code below it, so the peak code-domain error that the stage's own
+transform measures holds for every code in use.
 
 ``CARRIERS`` is planned at 3 and may be 2 or 3. The figures below are given
 for N = ``CARRIERS``.
@@ -263,6 +263,20 @@ Lim[k] is the 16-bit ``LIMIT`` register of the stage, carrier and code
 the composite at an RMS level of 7,000 has |C| of about 7e5, and its error
 coefficients are smaller still, so the step is about 1% of a typical limit and
 the top of the range never binds. With no code over its limit, d' = d exactly.
+
+LIMIT bounds the coefficient C' of the stage's own projection. The
+interpolator's 49 taps followed by the same taps do not form a Nyquist filter
+(the pair keeps 0.6%, -1.1% and 4.3% of its peak at one, two and three chips),
+so a code-domain measurement of the output also reads, in a limited code, the
+error of unlimited ones. With two carriers 5 MHz apart in a 7,000 RMS
+composite, stage 0 clipping at 5,000 to 8,000, stage 1 passing its input, and
+half the codes of each carrier at LIMIT 150 to 1,650 and the rest unlimited, a
+measurement of y - x with the TS 25.213 codes read a limited code at up to 1.49
+times its limit in one symbol with a 33-chip root-raised-cosine (1.98 with the
+block's own 49 taps), and at up to 1.11 times the limit's square in mean power
+over 39 symbols (1.32 with the 49 taps), while the codes that read above it
+held 0.92 to 1.00 of it at the limiter's output
+(``python3 model/code_domain_leak.py``).
 
 Interpolator and output
 ~~~~~~~~~~~~~~~~~~~~~~~

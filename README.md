@@ -218,7 +218,7 @@ every generated result and is not committed.
 |---|---|
 | `rtl/` | SystemVerilog, one module a file |
 | `tb/` | self-checking top-level testbench |
-| `model/` | bit-exact reference model, case generator, self-checks, sine-table generator |
+| `model/` | bit-exact reference model, case generator, self-checks, sine-table generator, code-domain measurement of the output |
 | `tests/cases/` | generated test vectors (written by `model/gen_cases.py`) |
 | `tests/` | the project's own checks: floorplan and scan, scan shift, four-state, utilization, clock trees |
 | `constraints/` | SDC by mode (func, shift) |
