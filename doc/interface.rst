@@ -315,8 +315,9 @@ Resets
 Stopped sample clock
 ~~~~~~~~~~~~~~~~~~~~
 
-A transfer that waits 32 hclk cycles without acknowledge ends with ERROR, in
-its 33rd data-phase cycle. The same count runs while a transfer waits for an
+A transfer that waits 32 hclk cycles without acknowledge gets the two-cycle
+ERROR response in its 33rd and 34th data-phase cycles. The same count runs
+while a transfer waits for an
 earlier acknowledge to fall. The
 slave then keeps the request and its payload unchanged, and answers every
 transfer with ERROR, until the acknowledge has risen. It then drops the
