@@ -120,7 +120,9 @@ NCO and mixers
 Each carrier lane has a 32-bit phase P and a 32-bit frequency word F (the
 ``NCO_FREQ`` register, two's complement, one LSB is 30.72 MHz / 2^32). Sample
 n is mixed with phase P(n), and P(n + 1) = P(n) + F(n) modulo 2^32, where F(n)
-is the word held for sample n. Reset clears P and F of both NCOs of a lane,
+is the word held for sample n. The sample n_f that carries ``in_frame`` already
+holds the word of the set taken there, so P(n_f + 1) = P(n_f) + F of the new
+set. Reset clears P and F of both NCOs of a lane,
 and they hold those values until the first take, so the samples before the
 first frame are mixed with phase 0.
 
