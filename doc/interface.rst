@@ -274,8 +274,11 @@ Where requests meet
 
 * A write to NCO_FREQ or SCRAMBLE_CODE changes only the bank. The carriers
   change only when a commit's set is taken at stage 0's frame strobe. A COMMIT
-  write captures the bank as it is in the cycle of the write. A commit that
-  finishes its code shift in the cycle of the strobe is taken at the next one.
+  write captures the bank as it is in the cycle of the write. Stage 0 takes a
+  pending set in the cycle after the edge that takes x(n_f + 4), where x(n_f)
+  is the sample with ``in_frame``. A commit whose code shift has ended by that
+  edge (``COMMIT_PENDING`` high) is taken at this strobe, and one that ends
+  later at the next.
 * A commit while a set is busy or pending replaces it, and its shift starts
   again. A set that was already taken is not affected.
 * A THRESHOLD write applies from the next sample slot of that stage.
