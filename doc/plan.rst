@@ -408,9 +408,9 @@ the stage's input:
   running count, or pos wrapping to 0 without either, sets the sticky
   ``SYMBOL_ERR`` bit of the stage. Once a first ``in_frame`` has come,
   ``in_frame`` at a sym other than 0 of the running count, or sym wrapping to
-  0 without ``in_frame``, sets ``FRAME_ERR``. So the first strobes after a
-  reset, wherever they fall, set neither bit. The counters follow the strobe
-  (see Realignment below).
+  0 without ``in_frame``, sets ``FRAME_ERR``. The first strobe after a reset
+  sets neither bit, and the first ``in_frame`` spares only ``FRAME_ERR``. The
+  counters follow the strobe (see Realignment below).
 * A window opens only for a symbol counted whole (positions 0 to 120 while
   aligned, without a break), so the engine never reads a forward word that was
   not written. A symbol cut short gets no window, and every return chip of it
