@@ -106,7 +106,8 @@ A sample is taken at each rising edge of sample_clk with ``in_valid`` high.
 The output sample y(n) leaves with ``out_valid`` high exactly three cycles
 after x(n + 512) is taken, and ``out_symbol`` and ``out_frame`` repeat the
 strobes that came with x(n). Between output samples ``out_valid`` is low and
-the data hold their last value.
+the data hold their last value. ``out_symbol`` and ``out_frame`` are high only
+with ``out_valid``.
 
 * Input spacing must be four cycles or more. An ``in_valid`` one to three
   cycles after an accepted one is dropped and sets ``OVERRUN``. The following
