@@ -244,8 +244,9 @@ A sticky bit that is set in the same cycle as its clearing write stays set.
 Error responses
 ---------------
 
-The slave gives the two-cycle AHB ERROR response, with no effect on any
-register, to:
+The slave gives the two-cycle AHB ERROR response in the first two data-phase
+cycles, even while the acknowledge of an earlier transfer is still high, and
+with no effect on any register, to:
 
 * a transfer with hsize other than word (3'b010) or haddr[1:0] not zero;
 * an address that no register occupies, including carriers c >= N;
