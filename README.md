@@ -1,14 +1,14 @@
 # Beluga-CFR
 
 Beluga-CFR is the code-domain-constrained crest factor reduction block of a
-multicarrier WCDMA/LTE transmit front end. Two identical stages in series clip
-the composite of the carriers against a magnitude threshold, split the
-clipping error per carrier, transform each SF16 symbol of it onto the 16
-spreading codes, limit each code's error, and subtract the rebuilt error from
-the delayed input. Each stage has three single-port SRAMs, and an AHB-Lite
-slave sets the threshold, NCO words, scrambling codes and per-code limits. The
-block is implemented flat in IHP SG13G2 at 138.24 MHz, to be taken to 144 MHz
-by a timing ECO on the routed database.
+multicarrier WCDMA/LTE transmit front end. Two identical stages in series,
+each built for two carriers, clip the composite against a magnitude threshold,
+split the clipping error per carrier, transform each SF16 symbol of it onto
+the 16 spreading codes, limit each code's error, and subtract the rebuilt
+error from the delayed input. Each stage has three single-port SRAMs, and an
+AHB-Lite slave sets the threshold, NCO words, scrambling codes and per-code
+limits. The block is implemented flat in IHP SG13G2 at 138.24 MHz, to be
+taken to 144 MHz by a timing ECO on the routed database.
 
 ![Routed layout](doc/images/beluga_cfr_routed.png)
 
@@ -155,6 +155,7 @@ integration notes (doc/integration.rst). Signed off as above. Still open:
 | Mutants at least 85% of 30 and 70% of 20 in control | 28 of 30 (93.3%), 19 of 20 (95%); survivors 13, 15, 107 (runs/mutants.rst) | `make signoff` release run, base, build/signoff/full, mutants |
 | Gate-level simulation of the synthesized and final netlists | 16 of 16, from three random starts and all ones | `make signoff` release run, base, build/signoff/full, gatesim |
 | Netlist against RTL, and final against synthesized netlist | rtl 7 of 7 (19,662 of 19,740 register next states proved, 78 on 20,000 random cycles in 64 runs); equiv 6 of 6 (19,319 registers) | `make signoff` release run, base, build/signoff/full, rtl and equiv |
+| Carriers per stage: planned 3, accepted 2 to 3 | built 2 (`CARRIERS`), CONFIG reads 0x00000022 | `make signoff` release run, base, build/signoff/full, bench (reads CONFIG after each reset) |
 | Cell count: about 146,000 logic cells (setting 292,000, check at most 438,000) | 165,653 logic cells, buffers and ties aside | `make signoff` release run, base, build/signoff/full, size |
 | Utilization at most 54% | 53.90% (3,016,747 um2 of cells in 204,078 instances, 341,655 um2 of SRAMs) | `make utilization-check` in the `make signoff` release run |
 | Die area at most 6,350,000 um2 | 3550.08 x 1787.94 um, 6,347,330 um2 | `make signoff` release run, base, build/signoff/full, goals |
