@@ -257,8 +257,13 @@ the limit by the same s, capped at 0xFFFF::
         if not active: C' = C                              (exact)
         else:          C' = (gi << s, gq << s)
 
-A limited coefficient is then within 2^-13 of L relative, and an unlimited one
-passes exactly.
+An unlimited coefficient passes exactly, and every C' lies within
+6e-5 L + 4 x 2^s of C min(1, L/\|C\|), which for s > 0 is below
+(6e-5 + 2^-12 \|C\|/L) L, while C' is zero where L >> s is 0 (LIMIT 7 with
+\|C\| of 3.4e7, for example). For LIMIT 150 to 1,650 that error is at most
+0.17% of L up to the \|C\| of 7e5 given below, and 15% up to the largest
+\|C\| that a 16-bit clip error can give, 16 x 17,976 x 2^7 = 3.7e7
+(``python3 model/limiter_error.py``, 10^6 random coefficients).
 
 Lim[k] is the 16-bit ``LIMIT`` register of the stage, carrier and code
 (reset 0xFFFF), so the limit on |C| runs to 1.7e7 in steps of 256. A code of
