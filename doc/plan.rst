@@ -74,7 +74,7 @@ bit for bit.
 Magnitude limit core
 ~~~~~~~~~~~~~~~~~~~~
 
-The clip and the code limiter both need g = v min(1, L/|v|) for a complex v
+The clip and the code limiter both need g = v min(1, L/\|v\|) for a complex v
 and a magnitude L. Both use the same CORDIC definition, with K = 16 iterations
 and G = 2 guard bits. The constants are A_Q = 53961 (the CORDIC gain 1.64676
 in units of 2^-15) and B_Q = 19898 (its inverse).
@@ -99,7 +99,7 @@ in units of 2^-15) and B_Q = 19898 (its inverse).
 The vectoring pair (X, Y) and the rotation pair (RX, RY) step together, each
 rotation step using the decision of the same vectoring step. Inside the limit
 the input passes unchanged, so an unlimited round trip through the transforms
-is exact. The rotated output is within 4 LSB of L v / |v| for 16-bit inputs,
+is exact. The rotated output is within 4 LSB of L v / \|v\| for 16-bit inputs,
 and within 6e-5 L + 3 LSB for coefficients.
 
 Clip
@@ -110,7 +110,7 @@ clips). For input x(n) = (xi, xq), 16 bits each::
 
     e(n) = x(n) - g(x(n), T)
 
-so e is zero while |x| is within T. The clip runs the core as four pipeline
+so e is zero while \|x\| is within T. The clip runs the core as four pipeline
 stages of four iterations, one iteration a cycle, and delivers e(n) at the end
 of slot n + 3.
 
@@ -163,7 +163,7 @@ The taps are symmetric, h[j] = h[48 - j], and h[0] to h[24] are::
     -95, -186, -260, -300, -290, -219, -83, 113, 358, 631,
     907, 1159, 1361, 1492, 1538
 
-The sum of |h| is 17,976, and the sum of h^2 is 2^24 within 0.003%. The
+The sum of \|h\| is 17,976, and the sum of h^2 is 2^24 within 0.003%. The
 multipliers are sized by these widths: 16 x 12 bits in the down-mix, 17 x 12
 in the matched filter, 20 x 12 in the interpolator and 18 x 12 in the up-mix.
 
@@ -177,7 +177,7 @@ the chip, 24 bits::
     r(c) = rnd( sum over j = 0 .. 48 of h[j] z(c + 24 - j), 8 )
 
 so chip k is complete once z(S + 8k + 24) is in. r fits 24 bits without
-saturation (|r| <= 17976 * 65536 / 256).
+saturation (\|r\| <= 17976 * 65536 / 256).
 
 In this sum z(n) is zero for every sample n before the stage's first strobe
 after a sample-domain reset (sample F, see Sequencer), whatever the input was.
@@ -249,7 +249,7 @@ chips d[0..15] of a carrier's symbol::
     d'[i] = sat( rnd( sum over k of C'[k] w_k[i], 4 ), 24 )
 
 The limiter runs the same 16-bit core as the clip. Both parts of C are shifted
-right by the smallest s that makes max(|Ci|, |Cq|) >> s less than 2^15, and
+right by the smallest s that makes max(\|Ci\|, \|Cq\|) >> s less than 2^15, and
 the limit by the same s, capped at 0xFFFF::
 
     limit(C, L):
@@ -266,8 +266,8 @@ An unlimited coefficient passes exactly, and every C' lies within
 (``python3 model/limiter_error.py``, 10^6 random coefficients).
 
 Lim[k] is the 16-bit ``LIMIT`` register of the stage, carrier and code
-(reset 0xFFFF), so the limit on |C| runs to 1.7e7 in steps of 256. A code of
-the composite at an RMS level of 7,000 has |C| of about 7e5, and its error
+(reset 0xFFFF), so the limit on \|C\| runs to 1.7e7 in steps of 256. A code of
+the composite at an RMS level of 7,000 has \|C\| of about 7e5, and its error
 coefficients are smaller still, so the step is about 1% of a typical limit and
 the top of the range never binds. With no code over its limit, d' = d exactly.
 
