@@ -108,9 +108,12 @@ Clip
 T is the stage's 16-bit threshold register (unsigned, reset 0xFFFF, which never
 clips). For input x(n) = (xi, xq), 16 bits each::
 
-    e(n) = x(n) - g(x(n), T)
+    e(n) = sat(x(n) - g(x(n), T), 16)     per component
 
-so e is zero while |x| is within T. The clip runs the core as four pipeline
+so e is zero while |x| is within T. The saturation acts only at T = 1 and 2.
+There the core can answer a full-scale input with a point across the origin
+(for T = 1, x = (-32768, 19120) gives g = (1, -1)), and the difference passes
+the 16-bit range by up to 2 LSB. The clip runs the core as four pipeline
 stages of four iterations, one iteration a cycle, and delivers e(n) at the end
 of slot n + 3.
 

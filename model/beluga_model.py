@@ -135,6 +135,13 @@ def magnitude_limit(vi, vq, limit):
     return rnd(rx, CORDIC_GUARD_BITS), rnd(ry, CORDIC_GUARD_BITS), True
 
 
+def clip_error(xi, xq, threshold):
+    # At a threshold of 1 or 2 the core can answer a full-scale input with a point across the
+    # origin, and the difference then needs 17 bits: it is saturated to 16.
+    gi, gq, hit = magnitude_limit(xi, xq, threshold)
+    return sat(xi - gi, SAMPLE_BITS), sat(xq - gq, SAMPLE_BITS), hit
+
+
 def limit_coefficient(ci, cq, limit):
     # The core runs on 16 bits: both parts are shifted right by the same s until they fit, and a
     # limited result is shifted back. A coefficient inside its limit passes exactly.
@@ -482,11 +489,7 @@ def run_stage(stage, in_i, in_q, in_symbol, in_frame, registers, source):
     error_q = np.zeros(count, dtype=np.int64)
     clipped = np.zeros(count, dtype=bool)
     for n in range(count):
-        gi, gq, hit = magnitude_limit(int(in_i[n]), int(in_q[n]), int(thresholds[n]))
-        error_i[n] = in_i[n] - gi
-        error_q[n] = in_q[n] - gq
-        clipped[n] = hit
-    assert fits(error_i, SAMPLE_BITS) and fits(error_q, SAMPLE_BITS)
+        error_i[n], error_q[n], clipped[n] = clip_error(int(in_i[n]), int(in_q[n]), int(thresholds[n]))
 
     # down-mix holder and NCO
     down = Holder(carriers)

@@ -86,6 +86,32 @@ def test_magnitude_limit():
     expect_failure(check_magnitude_limit, without_gain, np.random.default_rng(1))
 
 
+# CLIP ERROR
+def check_clip_error(clip_error):
+    # At thresholds 1 and 2 a full-scale input can meet a core output of the opposite sign.
+    assert clip_error(-32768, 19120, 1) == (-32768, 19121, True)
+    for threshold in (0, 1, 2, 3, 1000, 0xFFFF):
+        for edge in (-32768, 32767):
+            for other in range(-32768, 32768, 61):
+                for xi, xq in ((edge, other), (other, edge)):
+                    ei, eq, hit = clip_error(xi, xq, threshold)
+                    gi, gq, core_hit = model.magnitude_limit(xi, xq, threshold)
+                    assert hit == core_hit
+                    for error, exact in ((ei, xi - gi), (eq, xq - gq)):
+                        assert model.fits(error, model.SAMPLE_BITS)
+                        assert error == exact or (abs(error - exact) <= 2 and abs(error) >= 32767)
+
+
+def test_clip_error():
+    check_clip_error(model.clip_error)
+
+    def wrapping(xi, xq, threshold):
+        gi, gq, hit = model.magnitude_limit(xi, xq, threshold)
+        return model.to_signed(xi - gi, model.SAMPLE_BITS), model.to_signed(xq - gq, model.SAMPLE_BITS), hit
+
+    expect_failure(check_clip_error, wrapping)
+
+
 # OVSF CODES
 def recursion_codes(length):
     if length == 1:

@@ -24,6 +24,8 @@ module cfr_clip (
   logic [1:0]         read_slot_next;
   logic signed [17:0] difference_i;
   logic signed [17:0] difference_q;
+  logic [15:0]        saturated_i;
+  logic [15:0]        saturated_q;
 
   // LIMIT CORE
   // The threshold is taken with the sample, so a new value applies from the next slot.
@@ -99,12 +101,21 @@ module cfr_clip (
   assign difference_i = 18'($signed(pending_i)) - 18'(limit_i);
   assign difference_q = 18'($signed(pending_q)) - 18'(limit_q);
 
+  // SATURATION
+  // At a threshold of 1 or 2 the core may return a point across the origin from a full-scale input,
+  // and the difference then passes the 16-bit range by up to two LSB. Bit 16 still holds its sign,
+  // so only bits 16 and 15 are compared.
+  assign saturated_i = (difference_i[16] == difference_i[15]) ? difference_i[15:0]
+                                                              : {difference_i[16], {15{~difference_i[16]}}};
+  assign saturated_q = (difference_q[16] == difference_q[15]) ? difference_q[15:0]
+                                                              : {difference_q[16], {15{~difference_q[16]}}};
+
   // At the fastest rate e(t - 4) and x(t) meet on one entry in phase 0 of slot t, and the sample
   // wins because the error leaves through the bypass below.
   for (genvar e = 0; e < IN_FLIGHT; e++) begin : gen_entry
     always_ff @(posedge clk) begin
       if (limit_valid && read_select[0][e]) begin
-        held_i[e] <= difference_i[15:0];
+        held_i[e] <= saturated_i;
       end
       if (slot_start && write_select[0][e]) begin
         held_i[e] <= sample_i;
@@ -113,7 +124,7 @@ module cfr_clip (
 
     always_ff @(posedge clk) begin
       if (limit_valid && read_select[1][e]) begin
-        held_q[e] <= difference_q[15:0];
+        held_q[e] <= saturated_q;
       end
       if (slot_start && write_select[1][e]) begin
         held_q[e] <= sample_q;
@@ -139,15 +150,15 @@ module cfr_clip (
 
   always_ff @(posedge clk) begin
     if (slot_start) begin
-      error_i <= (limit_valid && slot_match[0]) ? difference_i[15:0] : slot_word_i;
-      error_q <= (limit_valid && slot_match[1]) ? difference_q[15:0] : slot_word_q;
+      error_i <= (limit_valid && slot_match[0]) ? saturated_i : slot_word_i;
+      error_q <= (limit_valid && slot_match[1]) ? saturated_q : slot_word_q;
     end
   end
 
   // ASSERTIONS
-  // The error of a 16-bit input never needs a seventeenth bit.
+  // The difference before saturation stays within two LSB of the 16-bit range.
   assert property (@(posedge clk) !limit_valid
-                   || (difference_i < 18'sd32768 && difference_i >= -18'sd32768
-                       && difference_q < 18'sd32768 && difference_q >= -18'sd32768));
+                   || (difference_i <= 18'sd32768 && difference_i >= -18'sd32770
+                       && difference_q <= 18'sd32768 && difference_q >= -18'sd32770));
 
 endmodule
