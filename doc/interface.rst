@@ -250,7 +250,8 @@ register, to:
 * an address that no register occupies, including carriers c >= N;
 * a write to ID or CONFIG (COMMIT reads as 0 with OKAY);
 * any transfer while the sample domain is in reset, as the slave sees it
-  through its synchronizer;
+  through its synchronizer (after a reset of both domains, from the start
+  until the slave sees the sample domain released);
 * any transfer after a timeout, until the timed-out request has ended (below).
 
 BUSY transfers get a zero-wait OKAY, as AHB-Lite requires, and IDLE transfers
@@ -264,10 +265,13 @@ The slave inserts wait states until the acknowledge comes back through its
 synchronizer, then ends the transfer with OKAY (for a read, with the register's
 value at the cycle in which the register bank performed the access). A write
 takes effect in the sample-clock cycle in which the register bank sees the
-request. The slave takes a new transfer only once the acknowledge of the one
-before has fallen; until then the new transfer waits.
+request. The slave raises the request and counts the acknowledge only while it
+sees the sample domain running. It takes a new transfer only once the
+acknowledge of the one before has fallen; until then the new transfer waits.
 
-A transfer is accepted in the first cycle after ``hresetn`` rises.
+A transfer in the first cycle after ``hresetn`` rises is accepted while the
+slave sees the sample domain running, and ends with ERROR and no effect
+while it sees it in reset.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -295,14 +299,21 @@ Resets
   AHB slave sees the reset through a two-flop synchronizer and answers every
   transfer with ERROR while it lasts, from two to three hclk cycles after the
   pin falls until two to three cycles after the sample domain's internal reset
-  is released. A request already in flight is held with its payload. If the
-  register bank had not performed it before the reset, it is performed once
-  the reset ends, so a write caught by a sample reset either takes effect or
-  not. The transfer that carried it ends with ERROR, and a new transfer waits
-  until that request has been acknowledged. A sample reset shorter than about
-  one hclk cycle can pass unseen by the synchronizer; the transfer then ends
-  with OKAY once the held request is performed. Samples are accepted from the
-  third rising edge of sample_clk after the pin rises.
+  is released. A transfer whose request has not risen when the slave sees the
+  reset ends with ERROR and has no effect. A request already up is held with
+  its payload. If the slave saw its acknowledge before it saw the reset, the
+  transfer ends with OKAY, since the register bank performed it before the
+  reset. Otherwise the transfer ends with ERROR, and the register bank
+  performs the held request once the reset ends, whether or not it had
+  performed it before, so a write caught by a sample reset either takes
+  effect or not. A new transfer waits until that request has been
+  acknowledged. A sample reset shorter than about one hclk cycle can pass
+  unseen by the synchronizer; the transfer then ends with OKAY once the held
+  request is performed. A sample reset shorter than about 25 ns can also let
+  a read end with OKAY on the acknowledge from before the reset while the
+  register bank performs it again, and take read data as they change. The pin
+  must therefore be held low for at least two hclk cycles. Samples are
+  accepted from the third rising edge of sample_clk after the pin rises.
 * ``hresetn`` alone: the slave returns to idle at once (``hreadyout`` high).
   A request already in flight is kept up until the register bank has
   acknowledged it, so a write in it takes effect, and the first transfer after
@@ -310,7 +321,14 @@ Resets
   have no reset and stay stable, so a write never takes a mixed address and
   data. The sample domain and the data path carry on untouched.
 * At power-up both resets must be asserted together. The handshake's own
-  state clears only while both are asserted.
+  state, with the synchronizers that tell the slave the sample domain's state
+  and the acknowledge, clears only while both are asserted, and the slave then
+  takes the sample domain as in reset. Where ``hresetn`` is released first,
+  the slave answers ERROR until two to three hclk cycles after the sample
+  domain's internal reset is released. Where ``sample_rst_n`` is released
+  first, the slave sees that release four to five hclk cycles after it,
+  because the handshake state leaves its reset two to three cycles after the
+  release.
 
 Stopped sample clock
 ~~~~~~~~~~~~~~~~~~~~

@@ -30,6 +30,7 @@ module cfr_ahb_slave #(
   logic        bank_ready;                // sample domain out of reset: asserts at once
   logic        bank_running;              // the same, through a plain synchronizer
   logic        handshake_reset_n;
+  logic        acknowledge_synchronized;
   logic        acknowledge_seen;
   logic        draining;                  // request dropped, acknowledge not yet seen low
   logic        bank_idle;
@@ -55,6 +56,10 @@ module cfr_ahb_slave #(
   logic [4:0]  wait_count_next;
 
   // SAMPLE RESET STATE
+  // The handshake state, both synchronizers included, clears only while both
+  // domains are in reset, when hresetn holds every other register that reads
+  // it. The state synchronizer then starts from "in reset", and over an
+  // hresetn alone it keeps following the sample domain.
   cfr_reset_sync u_bank_reset_sync (
     .clk         (hclk),
     .async_rst_n (sample_reset_n),
@@ -62,24 +67,26 @@ module cfr_ahb_slave #(
     .sync_rst_n  (bank_ready)
   );
 
-  cfr_sync #(
-    .RESET_VALUE (1'b1)
-  ) u_bank_state_sync (
+  assign handshake_reset_n = hresetn | bank_ready;
+
+  cfr_sync u_bank_state_sync (
     .clk      (hclk),
-    .rst_n    (hresetn),
+    .rst_n    (handshake_reset_n),
     .async_in (sample_reset_n),
     .sync_out (bank_running)
   );
 
   // ACKNOWLEDGE
-  // A sample reset empties the acknowledge synchronizer at once, so an
-  // acknowledge from before the reset never answers the request held over it.
+  // Ignored while the sample domain is seen in reset, so no transfer ends
+  // with OKAY then.
   cfr_sync u_acknowledge_sync (
     .clk      (hclk),
-    .rst_n    (bank_ready),
+    .rst_n    (handshake_reset_n),
     .async_in (acknowledge),
-    .sync_out (acknowledge_seen)
+    .sync_out (acknowledge_synchronized)
   );
+
+  assign acknowledge_seen = acknowledge_synchronized & bank_running;
 
   // ADDRESS DECODE
   assign transfer = hsel & hready & htrans[1];
@@ -157,9 +164,8 @@ module cfr_ahb_slave #(
   // The request clears only when both domains are in reset, so it completes
   // after an hresetn and is held over a sample reset. It rises the cycle after
   // its payload is loaded, so an hresetn during the load never raises it over
-  // a partly loaded payload.
-  assign handshake_reset_n = hresetn | bank_ready;
-
+  // a partly loaded payload, and only while the sample domain is seen running,
+  // so a transfer answered ERROR for a sample reset never raises it.
   always_ff @(posedge hclk or negedge handshake_reset_n) begin
     if (!handshake_reset_n) begin
       request <= 1'b0;
@@ -173,7 +179,7 @@ module cfr_ahb_slave #(
       if (!acknowledge_seen) begin
         draining <= 1'b0;
       end
-    end else if (started) begin
+    end else if (started && bank_running) begin
       request <= 1'b1;
     end
   end

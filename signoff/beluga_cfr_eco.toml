@@ -95,13 +95,13 @@ scheme = "reset"
 from = ["u_sample_reset_sync.second_stage"]
 to = ["u_ahb_slave.u_bank_reset_sync.*"]
 modes = ["func"]
-reason = "the synchronized sample reset clears the acknowledge synchronizer at once and releases it through u_bank_reset_sync on hclk"
+reason = "the synchronized sample reset asserts u_bank_reset_sync at once and is released through it on hclk; its output clears the slave's request, draining flag and its state and acknowledge synchronizers only while hresetn is also asserted, when every other hclk register that reads them is held in reset or is loaded again before it is used"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_sample_reset_sync.second_stage"]
 to = ["u_ahb_slave.u_bank_state_sync.*"]
-reason = "the slave reads whether the sample domain is out of reset through a two-flop synchronizer"
+reason = "the slave reads whether the sample domain is out of reset through a two-flop synchronizer, cleared to 'in reset' only while both resets are asserted"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -111,7 +111,7 @@ reason = "request level of the register handshake, into u_config.u_request_sync 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_config.acknowledge"]
-reason = "acknowledge level of the register handshake, into u_ahb_slave.u_acknowledge_sync on hclk"
+reason = "acknowledge level of the register handshake, into u_ahb_slave.u_acknowledge_sync on hclk, cleared only while both resets are asserted; the slave reads its output only together with u_bank_state_sync's"
 
 [[crossing]]
 scheme = "qualified"
@@ -121,7 +121,7 @@ reason = "payload held by the slave while its request is up; u_config captures i
 [[crossing]]
 scheme = "qualified"
 from = ["u_config.read_data"]
-reason = "read data held by u_config from its acknowledge until the request falls; the slave loads hrdata when the synchronized acknowledge rises"
+reason = "read data held by u_config from its acknowledge until the request falls; the slave loads hrdata when the synchronized acknowledge rises, and with the sample reset held low for two hclk cycles, as the interface requires, the register bank performs a held read again only after the slave has stopped reading an acknowledge from before the reset"
 
 # POWER
 [power]
