@@ -60,6 +60,8 @@ module beluga_cfr #(
   logic [31:0] commit_freq [CARRIERS];
   logic [17:0] commit_xinit [CARRIERS];
   logic        commit_taken;
+  logic        commit_ready;
+  logic        commit_offered;
 
   logic [1:0]  correcting;
   logic [1:0]  overrun;
@@ -72,7 +74,8 @@ module beluga_cfr #(
   logic [15:0] middle_q;
   logic        middle_symbol;
   logic        middle_frame;
-  logic        middle_set_valid;
+  logic        middle_set_offered;
+  logic        middle_set_taken;
   logic [31:0] middle_freq [CARRIERS];
   logic [17:0] middle_xinit [CARRIERS];
 
@@ -139,6 +142,9 @@ module beluga_cfr #(
   );
 
   // STAGES
+  // A committed set waits while stage 0 still carries the set taken before it.
+  assign commit_offered = commit_pending & commit_ready;
+
   cfr_stage #(
     .CARRIERS (CARRIERS)
   ) u_stage0 (
@@ -163,11 +169,13 @@ module beluga_cfr #(
     .limit_read_carrier (limit_carrier),
     .limit_read_code    (limit_code),
     .limit_read_data    (limit_read_data[0]),
-    .source_valid       (commit_pending),
+    .take_ready         (commit_ready),
+    .source_valid       (commit_offered),
     .source_freq        (commit_freq),
     .source_xinit       (commit_xinit),
     .taken              (commit_taken),
-    .up_valid           (middle_set_valid),
+    .up_offered         (middle_set_offered),
+    .up_taken           (middle_set_taken),
     .up_freq            (middle_freq),
     .up_xinit           (middle_xinit),
     .correcting         (correcting[0]),
@@ -177,7 +185,8 @@ module beluga_cfr #(
     .window_late        (window_late[0])
   );
 
-  // Nothing follows stage 1, so its up holder and take pulse are left open.
+  // Nothing follows stage 1, so its up holder is left open. Stage 1 takes only the sets that
+  // stage 0 took, which never meet a set still travelling through it.
   // verilator lint_off PINCONNECTEMPTY
   cfr_stage #(
     .CARRIERS (CARRIERS)
@@ -203,11 +212,13 @@ module beluga_cfr #(
     .limit_read_carrier (limit_carrier),
     .limit_read_code    (limit_code),
     .limit_read_data    (limit_read_data[1]),
-    .source_valid       (middle_set_valid),
+    .take_ready         (),
+    .source_valid       (middle_set_offered),
     .source_freq        (middle_freq),
     .source_xinit       (middle_xinit),
-    .taken              (),
-    .up_valid           (),
+    .taken              (middle_set_taken),
+    .up_offered         (),
+    .up_taken           (1'b0),
     .up_freq            (),
     .up_xinit           (),
     .correcting         (correcting[1]),

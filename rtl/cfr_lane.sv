@@ -21,6 +21,7 @@ module cfr_lane #(
   input  logic               filter_chip,
   input  logic               chip_write,
   input  logic               chip_frame_first,
+  input  logic               chip_frame_take,
   input  logic               chip_code_step,
   output logic               chip_write_request,
   output logic [47:0]        chip_write_data,
@@ -28,6 +29,7 @@ module cfr_lane #(
   // UP PATH
   input  logic               return_read,
   input  logic               return_frame_first,
+  input  logic               return_frame_take,
   input  logic               return_code_step,
   input  logic               return_code_restart,
   input  logic               return_bank_valid,
@@ -38,7 +40,7 @@ module cfr_lane #(
   input  logic [2:0]         interp_offset,
   input  logic [2:0]         interp_next_offset,
   input  logic               up_step,
-  input  logic               up_frame,
+  input  logic               up_frame_take,
   output logic signed [20:0] rebuilt_i,
   output logic signed [20:0] rebuilt_q,
   output logic               up_valid,
@@ -126,11 +128,8 @@ module cfr_lane #(
   logic        down_valid;
   logic [31:0] down_freq;
   logic [17:0] down_xinit;
-  logic [31:0] down_start_phase;
-  logic [31:0] down_phase;
   logic        down_take;
   logic        down_stepping;
-  logic        down_took;
 
   assign down_take = slot_start && down_step && down_frame;
   assign taken = down_take && source_valid;
@@ -140,33 +139,28 @@ module cfr_lane #(
       down_valid <= 1'b0;
       down_freq <= '0;
       down_xinit <= '0;
-      down_start_phase <= '0;
-    end else if (down_take) begin
-      down_start_phase <= down_phase;
-      if (source_valid) begin
-        down_valid <= 1'b1;
-        down_freq <= source_freq;
-        down_xinit <= source_xinit;
-      end
+    end else if (taken) begin
+      down_valid <= 1'b1;
+      down_freq <= source_freq;
+      down_xinit <= source_xinit;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       down_stepping <= 1'b0;
-      down_took <= 1'b0;
     end else if (slot_start) begin
       down_stepping <= down_step;
-      down_took <= down_take;
     end
   end
 
   // NCOS AND THEIR SHARED TABLE
   // The down NCO looks up the cosine and sine of sample t in phases 0 and 1 of its slot t + 4.
   // The up NCO looks up sample n one slot ahead, in phases 2 and 3 of slot n + 254, since its
-  // mixer multiplies in phases 1 and 2 of slot n + 255. A frame strobe is only known in that
-  // slot, so at a frame the up-mix takes the start phase's cosine and sine, kept from the
-  // down-mix that recorded the start phase.
+  // mixer multiplies in phases 1 and 2 of slot n + 255. The up NCO is never loaded. It starts
+  // from the down NCO's reset phase and steps once a sample by the same frequency word, which the
+  // up-mix holder changes at the same sample as the down-mix holder, so it repeats the down NCO's
+  // phase of every sample.
   logic        up_take;
   logic        up_stepping;
   logic [8:0]  down_index;
@@ -178,13 +172,10 @@ module cfr_lane #(
   logic [10:0] table_value;
   logic [11:0] table_word;
   logic [11:0] down_cosine;
-  logic [11:0] down_sine;
-  logic [11:0] start_cosine;
-  logic [11:0] start_sine;
   logic [11:0] up_cosine;
   logic [11:0] up_sine;
 
-  assign up_take = slot_start && up_step && up_frame;
+  assign up_take = slot_start && up_step && up_frame_take;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -197,29 +188,21 @@ module cfr_lane #(
   cfr_nco u_down_nco (
     .clk          (clk),
     .rst_n        (rst_n),
-    .load         (1'b0),
-    .load_phase   ('0),
     .advance      (phase[1] && down_stepping),
     .frequency    (down_freq),
     .sine         (phase[1]),
     .table_index  (down_index),
-    .table_negate (down_negate),
-    .phase        (down_phase)
+    .table_negate (down_negate)
   );
 
   cfr_nco u_up_nco (
     .clk          (clk),
     .rst_n        (rst_n),
-    .load         (up_take),
-    .load_phase   (down_start_phase),
     .advance      (phase[1] && up_stepping),
     .frequency    (up_freq),
     .sine         (phase[3]),
     .table_index  (up_index),
-    .table_negate (up_negate),
-    /* verilator lint_off PINCONNECTEMPTY */
-    .phase        ()   // only the down-mix records a start phase
-    /* verilator lint_on PINCONNECTEMPTY */
+    .table_negate (up_negate)
   );
 
   assign table_index = phase[2] || phase[3] ? up_index : down_index;
@@ -235,39 +218,24 @@ module cfr_lane #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       down_cosine <= '0;
-      down_sine <= '0;
-      start_cosine <= '0;
-      start_sine <= '0;
       up_cosine <= '0;
       up_sine <= '0;
     end else begin
       if (slot_start) begin
         down_cosine <= table_word;
       end
-      if (phase[1]) begin
-        down_sine <= table_word;
-      end
-      if (phase[2] && down_took) begin
-        start_cosine <= down_cosine;
-        start_sine <= down_sine;
-      end
       if (phase[2]) begin
         up_cosine <= table_word;
-      end else if (up_take) begin
-        up_cosine <= start_cosine;
       end
       if (phase[3]) begin
         up_sine <= table_word;
-      end else if (up_take) begin
-        up_sine <= start_sine;
       end
     end
   end
 
   // DOWN-MIX
-  // The mixer takes the sine's table word in phase 1, while down_sine is still being loaded.
-  // Its out_i carries zi and then zq, which the matched filter multiplies straight from the
-  // register.
+  // The mixer reads the sine from the table in phase 1. Its out_i carries zi and then zq, which
+  // the matched filter multiplies straight from the register.
   logic signed [16:0] mixed;
 
   cfr_mixer #(
@@ -327,6 +295,7 @@ module cfr_lane #(
     .rst_n        (rst_n),
     .advance      (chip_code_step),
     .restart      (slot_start && chip_frame_first),
+    .take         (chip_frame_take),
     .source_valid (down_valid),
     .source_xinit (down_xinit),
     .holder_valid (descrambler_valid),
@@ -421,6 +390,7 @@ module cfr_lane #(
     .rst_n        (rst_n),
     .advance      (return_code_step),
     .restart      (return_code_restart),
+    .take         (return_frame_take),
     .source_valid (descrambler_valid),
     .source_xinit (descrambler_xinit),
     .holder_valid (rescrambler_valid),
@@ -435,7 +405,8 @@ module cfr_lane #(
       return_zero <= 1'b1;
     end else if (read_start) begin
       return_code <= return_frame_first ? rescramble_restart_code : rescramble_running_code;
-      return_zero <= !return_bank_valid || !(return_frame_first ? descrambler_valid : rescrambler_valid);
+      return_zero <= !return_bank_valid
+                     || !(return_frame_first && return_frame_take ? descrambler_valid : rescrambler_valid);
     end
   end
 
@@ -483,6 +454,9 @@ module cfr_lane #(
   );
 
   // UP-MIX HOLDER
+  // Copied only at a frame that took a new set. The down-mix holder takes no other set until
+  // this copy is made, and the rescrambler holder copied the same set at the frame's first
+  // return read.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       up_valid <= 1'b0;
@@ -496,11 +470,8 @@ module cfr_lane #(
   end
 
   // UP-MIX
-  // The up-mix registers its factors in phase 0, before a take has reached up_cosine and up_sine.
   // Its output loads zero until the up holder is valid. Every lane takes its set at the same
   // strobes, so the lanes start correcting together, as the stage's status shows.
-  logic [11:0]        up_mix_cosine;
-  logic [11:0]        up_mix_sine;
   logic signed [18:0] up_mixed_i;
   logic signed [18:0] up_mixed_q;
 
@@ -516,14 +487,12 @@ module cfr_lane #(
     .mute       (!up_valid),
     .in_i       (interpolated_i),
     .in_q       (interpolated_q),
-    .cosine     (up_mix_cosine),
-    .sine       (up_mix_sine),
+    .cosine     (up_cosine),
+    .sine       (up_sine),
     .out_i      (up_mixed_i),
     .out_q      (up_mixed_q)
   );
 
-  assign up_mix_cosine = up_take ? start_cosine : up_cosine;
-  assign up_mix_sine = up_take ? start_sine : up_sine;
   assign rebuilt_i = 21'(up_mixed_i);
   assign rebuilt_q = 21'(up_mixed_q);
 

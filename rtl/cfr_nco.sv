@@ -2,19 +2,17 @@
 module cfr_nco (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        load,           // take load_phase as the phase of this sample
-  input  logic [31:0] load_phase,
   input  logic        advance,        // move on to the next sample
   input  logic [31:0] frequency,
   input  logic        sine,           // 0: index of the cosine, 1: of the sine
   output logic [8:0]  table_index,
-  output logic        table_negate,
-  output logic [31:0] phase           // phase of the sample to mix next
+  output logic        table_negate
 );
 
-  logic [9:0] index_phase;
-  logic [1:0] quadrant;
-  logic [7:0] offset;
+  logic [31:0] phase;          // phase of the sample to mix next
+  logic [9:0]  index_phase;
+  logic [1:0]  quadrant;
+  logic [7:0]  offset;
 
   // QUADRANT FOLDING
   // cos(p) is sin(p + 256), so the cosine looks up the following quadrant.
@@ -28,8 +26,6 @@ module cfr_nco (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= '0;
-    end else if (load) begin
-      phase <= load_phase;
     end else if (advance) begin
       phase <= phase + frequency;
     end

@@ -3,17 +3,19 @@ module cfr_scrambler (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        advance,         // this chip's code is used; move to the next chip
-  input  logic        restart,         // with advance: first chip of a frame, take the set and restart first
+  input  logic        restart,         // with advance: first chip of a frame, restart first
+  input  logic        take,            // with restart: the frame took a new set, so copy the source set
   input  logic        source_valid,
   input  logic [17:0] source_xinit,
   output logic        holder_valid,
   output logic [17:0] holder_xinit,
   output logic [1:0]  code,            // {zI, zQ} of the current chip, running on
-  output logic [1:0]  restart_code     // {zI, zQ} of a chip that restarts from the source set
+  output logic [1:0]  restart_code     // {zI, zQ} of a chip that restarts the code
 );
 
   logic [17:0] x;
   logic [17:0] y;
+  logic [17:0] restart_xinit;
   logic [17:0] x_start;
   logic [17:0] y_start;
 
@@ -29,11 +31,13 @@ module cfr_scrambler (
   endfunction
 
   // CODE OF THE CURRENT CHIP
+  // A frame that took no new set restarts from the set already held.
+  assign restart_xinit = take ? source_xinit : holder_xinit;
   assign code = chip_code(x, y);
-  assign restart_code = chip_code(source_xinit, '1);
+  assign restart_code = chip_code(restart_xinit, '1);
 
   // SHIFT REGISTERS AND HOLDER
-  assign x_start = restart ? source_xinit : x;
+  assign x_start = restart ? restart_xinit : x;
   assign y_start = restart ? '1 : y;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -45,7 +49,7 @@ module cfr_scrambler (
     end else if (advance) begin
       x <= {x_start[0] ^ x_start[7], x_start[17:1]};
       y <= {y_start[0] ^ y_start[5] ^ y_start[7] ^ y_start[10], y_start[17:1]};
-      if (restart) begin
+      if (restart && take) begin
         holder_valid <= source_valid;
         holder_xinit <= source_xinit;
       end

@@ -29,11 +29,13 @@ module cfr_stage #(
   output logic [15:0] limit_read_data,
 
   // CARRIER SETTINGS
+  output logic        take_ready,
   input  logic        source_valid,
   input  logic [31:0] source_freq [CARRIERS],
   input  logic [17:0] source_xinit [CARRIERS],
   output logic        taken,
-  output logic        up_valid,
+  output logic        up_offered,      // a new set at the up-mix holders waits for the next stage
+  input  logic        up_taken,
   output logic [31:0] up_freq [CARRIERS],
   output logic [17:0] up_xinit [CARRIERS],
 
@@ -60,6 +62,7 @@ module cfr_stage #(
   logic       filter_chip;
   logic       chip_write;
   logic       chip_frame_first;
+  logic       chip_frame_take;
   logic       chip_bank;
   logic [3:0] chip_index;
   logic       chip_code_step;
@@ -68,6 +71,7 @@ module cfr_stage #(
   logic       window_bank;
   logic       return_read;
   logic       return_frame_first;
+  logic       return_frame_take;
   logic       return_bank;
   logic       return_bank_valid;
   logic [3:0] return_index;
@@ -80,7 +84,7 @@ module cfr_stage #(
   logic [2:0] interp_offset;
   logic [2:0] interp_next_offset;
   logic       up_step;
-  logic       up_frame;
+  logic       up_frame_take;
   logic       output_symbol;
   logic       output_frame;
 
@@ -99,12 +103,15 @@ module cfr_stage #(
     .frame_error        (frame_error),
     .down_step          (down_step),
     .down_frame         (down_frame),
+    .take_ready         (take_ready),
+    .taken              (taken),
     .filter_step        (filter_step),
     .filter_offset      (filter_offset),
     .filter_next_offset (filter_next_offset),
     .filter_chip        (filter_chip),
     .chip_write         (chip_write),
     .chip_frame_first   (chip_frame_first),
+    .chip_frame_take    (chip_frame_take),
     .chip_bank          (chip_bank),
     .chip_index         (chip_index),
     .chip_code_step     (chip_code_step),
@@ -113,6 +120,7 @@ module cfr_stage #(
     .window_bank        (window_bank),
     .return_read        (return_read),
     .return_frame_first (return_frame_first),
+    .return_frame_take  (return_frame_take),
     .return_bank        (return_bank),
     .return_bank_valid  (return_bank_valid),
     .return_index       (return_index),
@@ -125,7 +133,7 @@ module cfr_stage #(
     .interp_offset      (interp_offset),
     .interp_next_offset (interp_next_offset),
     .up_step            (up_step),
-    .up_frame           (up_frame),
+    .up_frame_take      (up_frame_take),
     .output_symbol      (output_symbol),
     .output_frame       (output_frame)
   );
@@ -189,11 +197,13 @@ module cfr_stage #(
       .filter_chip         (filter_chip),
       .chip_write          (chip_write),
       .chip_frame_first    (chip_frame_first),
+      .chip_frame_take     (chip_frame_take),
       .chip_code_step      (chip_code_step),
       .chip_write_request  (chip_write_request[c]),
       .chip_write_data     (chip_write_data[c]),
       .return_read         (return_read),
       .return_frame_first  (return_frame_first),
+      .return_frame_take   (return_frame_take),
       .return_code_step    (return_code_step),
       .return_code_restart (return_code_restart),
       .return_bank_valid   (return_bank_valid),
@@ -204,7 +214,7 @@ module cfr_stage #(
       .interp_offset       (interp_offset),
       .interp_next_offset  (interp_next_offset),
       .up_step             (up_step),
-      .up_frame            (up_frame),
+      .up_frame_take       (up_frame_take),
       .rebuilt_i           (rebuilt_i[c]),
       .rebuilt_q           (rebuilt_q[c]),
       .up_valid            (lane_up_valid[c]),
@@ -219,8 +229,19 @@ module cfr_stage #(
   // HOLDER STATUS
   // Every lane takes its set at the same strobes, so the lanes agree.
   assign taken = |lane_taken;
-  assign up_valid = &lane_up_valid;
   assign correcting = &lane_up_valid;
+
+  // OFFERED SET
+  // A new set at the up-mix holders waits for the next stage's strobe of the same frame.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      up_offered <= 1'b0;
+    end else if (slot_start && up_step && up_frame_take) begin
+      up_offered <= 1'b1;
+    end else if (up_taken) begin
+      up_offered <= 1'b0;
+    end
+  end
 
   // CHIP BUFFER
   logic        engine_request;

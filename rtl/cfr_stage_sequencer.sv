@@ -20,12 +20,15 @@ module cfr_stage_sequencer (
   // DOWN PATH
   output logic       down_step,
   output logic       down_frame,
+  output logic       take_ready,          // no set is travelling, so this slot's frame may take one
+  input  logic       taken,               // the down-mix holders take a new set in this slot
   output logic       filter_step,
   output logic [2:0] filter_offset,
   output logic [2:0] filter_next_offset,  // the next slot's filter_offset, from phase 2
   output logic       filter_chip,
   output logic       chip_write,
   output logic       chip_frame_first,
+  output logic       chip_frame_take,     // the frame of this first chip took a new set
   output logic       chip_bank,
   output logic [3:0] chip_index,
   output logic       chip_code_step,      // the descramblers move to the next code chip
@@ -38,6 +41,7 @@ module cfr_stage_sequencer (
   // UP PATH
   output logic       return_read,
   output logic       return_frame_first,
+  output logic       return_frame_take,   // with a code restart: its frame took a new set
   output logic       return_bank,
   output logic       return_bank_valid,
   output logic [3:0] return_index,
@@ -50,7 +54,7 @@ module cfr_stage_sequencer (
   output logic [2:0] interp_offset,
   output logic [2:0] interp_next_offset,  // the next slot's interp_offset, from phase 2
   output logic       up_step,
-  output logic       up_frame,
+  output logic       up_frame_take,       // the output sample of a frame that took a new set
 
   // OUTPUT STROBES
   output logic       output_symbol,
@@ -207,6 +211,7 @@ module cfr_stage_sequencer (
   logic                            queue_overflow;
   logic [QUEUE_DEPTH-1:0]          entry_frame;
   logic [QUEUE_DEPTH-1:0]          entry_symbol;
+  logic [QUEUE_DEPTH-1:0]          queue_take;        // the entry's in_frame took a new set
 
   // LOWEST FREE ENTRY
   always_comb begin
@@ -306,7 +311,7 @@ module cfr_stage_sequencer (
   logic       interp_step_load;
   logic [2:0] interp_position_load;
   logic       up_step_load;
-  logic       up_frame_load;
+  logic       up_frame_take_load;
 
   assign down_entry = entries_aged(queue, 8'(DOWN_LAG - 1));
   assign filter_entry = entries_aged(queue, 8'(FILTER_LAG - 1));
@@ -348,7 +353,7 @@ module cfr_stage_sequencer (
       interp_step_load <= 1'b0;
       interp_position_load <= 3'd0;
       up_step_load <= 1'b0;
-      up_frame_load <= 1'b0;
+      up_frame_take_load <= 1'b0;
     end else if (preparing_up) begin
       return_present_load <= slot_count >= 8'(RETURN_LAG);
       return_count_load <= (slot_count >= 8'(RETURN_LAG)) ? return_next : return_count;
@@ -361,7 +366,7 @@ module cfr_stage_sequencer (
         interp_position_load <= (|history_entry) ? 3'd0 : interp_position + 3'd1;
       end
       up_step_load <= slot_count >= 8'(UP_LAG);
-      up_frame_load <= |(up_entry & entry_frame);
+      up_frame_take_load <= |(up_entry & queue_take);
     end
   end
 
@@ -380,7 +385,7 @@ module cfr_stage_sequencer (
       interp_step <= 1'b0;
       interp_position <= 3'd0;
       up_step <= 1'b0;
-      up_frame <= 1'b0;
+      up_frame_take <= 1'b0;
     end else if (accept) begin
       slot_count <= slot_count_load;
       down_step <= down_step_load;
@@ -394,7 +399,28 @@ module cfr_stage_sequencer (
       interp_step <= interp_step_load;
       interp_position <= interp_position_load;
       up_step <= up_step_load;
-      up_frame <= up_frame_load;
+      up_frame_take <= up_frame_take_load;
+    end
+  end
+
+  // SETS TAKEN
+  // Each kept strobe records whether its in_frame took a new set, and the later holders copy a set
+  // only at such a frame. A set is taken only once the one before it has reached the up-mix holder
+  // in slot f + 255, so at most one set travels through the stage, and every holder has copied it
+  // before the down-mix holder can take another.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_take <= '0;
+    end else if (slot_start) begin
+      queue_take <= (queue_take & ~entry_push) | (down_entry & {QUEUE_DEPTH{taken}});
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      take_ready <= 1'b1;
+    end else if (preparing_down) begin
+      take_ready <= ~|(queue_take & ~entry_free);
     end
   end
 
@@ -406,6 +432,8 @@ module cfr_stage_sequencer (
   assign chip_index = chip_count.position[6:3];
   assign chip_frame_first = chip_write & chip_count.frame_aligned & (chip_count.position == 7'd0)
                             & (chip_count.symbol == 12'd0);
+  // From phase 1 of the filter slot, where the restarted code is formed, to the write slot's phase 0.
+  assign chip_frame_take = |(chip_entry & queue_take);
 
   // TRANSFORM WINDOW
   // A window opens in the slot after the last chip of a symbol that was counted whole while
@@ -612,6 +640,8 @@ module cfr_stage_sequencer (
   assign return_code_step = (slot_start & return_read & ~return_restart_made) | return_code_shift
                             | return_restart_early;
   assign return_code_restart = (slot_start & return_restart_read) | return_restart_early;
+  assign return_frame_take = return_restart_early ? |(return_code_entry & queue_take)
+                                                  : |(return_entry & queue_take);
 
   always_comb begin
     return_restart_owed = '0;
@@ -647,6 +677,10 @@ module cfr_stage_sequencer (
 
   // Complete symbols are at least 121 slots apart and a window lasts 77.
   assert property (@(posedge clk) !(accept && window_opening && window_active));
+
+  // A set is never taken while the set before it still travels. Stage 0 waits for take_ready, and
+  // stage 1 takes only the sets that stage 0 took.
+  assert property (@(posedge clk) !(taken && |(queue_take & ~entry_free)));
 
   // Four kept strobes in 256 samples bound what is owed to well within the catch-up counters.
   assert property (@(posedge clk) !(chip_code_load && !chip_frame_first
