@@ -22,6 +22,7 @@ STROBE_QUEUE_DEPTH = 4          # strobes held within one stage latency
 RETURN_READ_SLOT = 228          # after the chip centre
 RESCRAMBLER_SHIFTS_PER_SLOT = 3  # catch-up shifts in phases 1 to 3
 UP_MIX_SLOT = 255               # after the input slot of the sample
+TAKE_SPACING = UP_MIX_SLOT - DOWN_MIX_SLOT + 1  # from a frame that took a set to the next that may take one
 
 # MAGNITUDE LIMIT CORE
 CORDIC_ITERATIONS = 16
@@ -507,20 +508,15 @@ def run_stage(stage, in_i, in_q, in_symbol, in_frame, registers, source):
             phase[c] = (phase[c] + current.freq[c]) & 0xFFFFFFFF
 
     # later holders
+    # Each holds the set of its own frame, as the down-mix holder took it at the frame strobe.
     descrambler = Holder(carriers)
     rescrambler = Holder(carriers)
     up = Holder(carriers)
     for f in frames:
-        slot = base + f + CHIP_WRITE_SLOT
-        descrambler.take(slot, down.at(slot))
-    for f in frames:
-        slot = base + f + RETURN_READ_SLOT
-        rescrambler.take(slot, descrambler.at(slot))
-    for f in frames:
-        slot = base + f + UP_MIX_SLOT
-        settings = down.at(slot)
-        code = rescrambler.at(slot)
-        up.take(slot, HolderState(settings.valid and code.valid, settings.freq, code.code, settings.start_phase))
+        state = down.at(base + f + DOWN_MIX_SLOT)
+        descrambler.take(base + f + CHIP_WRITE_SLOT, state)
+        rescrambler.take(base + f + RETURN_READ_SLOT, state)
+        up.take(base + f + UP_MIX_SLOT, state)
 
     # down-mix and matched filter
     # z counts as zero before the first strobe, so the first chips never reach back across it.
@@ -778,9 +774,15 @@ class BlockResult:
 def run_block(case):
     registers = Registers(case.carriers, case.setup_writes, case.events)
     last_taken = [None]
+    taking_frame = [None]
 
     def pending_set(sample, slot):
+        # A set is taken only once the set before it has reached stage 0's up-mix holder.
+        if taking_frame[0] is not None and sample - taking_frame[0] < TAKE_SPACING:
+            return None
         bank, last_taken[0] = registers.commit_for_frame(sample, last_taken[0])
+        if bank is not None:
+            taking_frame[0] = sample
         return bank
 
     first = run_stage(0, case.in_i, case.in_q, case.in_symbol, case.in_frame, registers, pending_set)
