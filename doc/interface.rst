@@ -220,7 +220,7 @@ STATUS bits:
    * - 3
      - COMMIT_PENDING
      - RO
-     - a committed set waits for stage 0's next frame strobe
+     - a committed set waits for a frame strobe of stage 0 that can take it
    * - 8
      - OVERRUN
      - W1C
@@ -276,6 +276,9 @@ Where requests meet
   change only when a commit's set is taken at stage 0's frame strobe. A COMMIT
   write captures the bank as it is in the cycle of the write. A commit that
   finishes its code shift in the cycle of the strobe is taken at the next one.
+  A set is taken only at a frame strobe at least 252 samples after the one
+  that took the set before it, so after a shorter frame it stays pending until
+  such a strobe.
 * A commit while a set is busy or pending replaces it, and its shift starts
   again. A set that was already taken is not affected.
 * A THRESHOLD write applies from the next sample slot of that stage.

@@ -544,28 +544,42 @@ register by its code number, one shift a cycle (at most 262,142 cycles, about
 (``COMMIT_PENDING``). A commit while a set is busy or pending replaces it and
 starts again.
 
-The set travels with the data. Each of these holders takes it at its own frame
-strobe, from the holder before it:
+The set travels with the data, so that every output is formed with the set of
+the frame that its sample belongs to. Only stage 0's down-mix holder takes a
+new set, and the later holders copy it from the holder before them at their
+own slot of the same frame (f is the frame strobe's sample in the stage):
 
-1. Stage 0 down-mix: the pending set, at the sample with ``in_frame``. It also
-   records its phase P of that sample as the set's start phase. The pending
-   flag clears. With nothing pending it keeps its set and records the phase.
-2. Stage 0 descrambler: from the stage 0 down-mix holder, at the first chip of
-   the frame.
-3. Stage 0 rescrambler: from the descrambler holder, at the read of the
-   frame's first return chip.
-4. Stage 0 up-mix: frequency word and start phase from the down-mix holder,
+1. Stage 0 down-mix, slot f + 4: the pending set, at the sample with
+   ``in_frame``, if the set taken before it has reached the up-mix holder
+   (below). The pending flag clears. With nothing pending it keeps its set.
+2. Stage 0 descrambler, slot f + 30: from the down-mix holder, at the frame's
+   first chip.
+3. Stage 0 rescrambler, slot f + 228: from the descrambler holder, at the read
+   of the frame's first return chip.
+4. Stage 0 up-mix, slot f + 255: frequency word from the down-mix holder and
    code from the rescrambler holder, at the output sample of the frame strobe.
-   It loads its phase with the start phase, so every sample meets the same
-   phase at its down-mix and its up-mix, frequency changes included.
-5. Stage 1 down-mix: from the stage 0 up-mix holder, at its ``in_frame``
-   (stage 0's ``out_frame``), then the same chain in stage 1.
+5. Stage 1 down-mix: the set that the stage 0 up-mix holder copied, at stage
+   1's next ``in_frame`` (stage 0's ``out_frame`` of the same frame), then the
+   same chain in stage 1.
+
+At a frame strobe that takes no new set, every holder keeps its set and both
+code generators restart from the set that they hold. A pending set is taken
+only at a frame strobe at least 252 samples after the one that took the set
+before it, because that set reaches the up-mix holder only in slot f + 255.
+Until then it stays pending. So at most one set travels through a stage,
+every holder copies it before the down-mix holder can take another, and each
+frame between two takes keeps the set taken before it. Stage 1 takes only the
+sets that stage 0 took, 252 samples apart or more.
+
+The up-mix NCO is never loaded. It starts from the reset phase of the down-mix
+NCO and steps once a sample by the up-mix holder's frequency word, which
+changes at the same sample as the down-mix holder's. The up-mix phase of sample
+n is therefore P(n), the down-mix phase of the same sample, frequency changes
+included.
 
 The down-mix holder is the only one that reads ``cfr_config``, so a commit
 that lands between the stages' frame strobes, or between a down-mix and its
-descrambler, changes nothing until the next frame of stage 0. Each holder's
-copy is made one frame strobe at a time, and the next strobe of the same
-holder is a frame later, so a copy is never overwritten while in use.
+descrambler, changes nothing until a later frame of stage 0.
 
 Threshold and limits belong to each stage. The clip samples the threshold in
 phase 0 of each slot, so a write applies from the next slot.
