@@ -23,6 +23,7 @@ RETURN_READ_SLOT = 228          # after the chip centre
 RESCRAMBLER_SHIFTS_PER_SLOT = 3  # catch-up shifts in phases 1 to 3
 UP_MIX_SLOT = 255               # after the input slot of the sample
 TAKE_SPACING = UP_MIX_SLOT - DOWN_MIX_SLOT + 1  # from a frame that took a set to the next that may take one
+SET_LEAD = STAGE_LATENCY + DOWN_MIX_SLOT - UP_MIX_SLOT  # from stage 0's up-mix copy to stage 1's take
 
 # MAGNITUDE LIMIT CORE
 CORDIC_ITERATIONS = 16
@@ -775,10 +776,14 @@ def run_block(case):
     registers = Registers(case.carriers, case.setup_writes, case.events)
     last_taken = [None]
     taking_frame = [None]
+    _, kept_frame, _ = keep_strobes(case.in_symbol, case.in_frame)
 
     def pending_set(sample, slot):
-        # A set is taken only once the set before it has reached stage 0's up-mix holder.
+        # A set is taken only once the set before it has reached stage 0's up-mix holder, and not
+        # within SET_LEAD samples after another frame strobe, so that stage 1 takes it at the same frame.
         if taking_frame[0] is not None and sample - taking_frame[0] < TAKE_SPACING:
+            return None
+        if kept_frame[max(sample - SET_LEAD, 0):sample].any():
             return None
         bank, last_taken[0] = registers.commit_for_frame(sample, last_taken[0])
         if bank is not None:

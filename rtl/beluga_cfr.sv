@@ -185,8 +185,8 @@ module beluga_cfr #(
     .window_late        (window_late[0])
   );
 
-  // Nothing follows stage 1, so its up holder is left open. Stage 1 takes only the sets that
-  // stage 0 took, which never meet a set still travelling through it.
+  // Nothing follows stage 1, so its up holder is left open. Stage 1 takes each set that stage 0
+  // took at its strobe of the same frame.
   // verilator lint_off PINCONNECTEMPTY
   cfr_stage #(
     .CARRIERS (CARRIERS)

@@ -76,6 +76,7 @@ module cfr_stage_sequencer (
   localparam int WINDOW_SLOTS = 77;
   localparam int CHIP_CODE_AGE = 23;
   localparam int RETURN_CODE_AGE = 220;
+  localparam int SET_LEAD = OUTPUT_LAG + DOWN_LAG - UP_LAG;  // from the up-mix copy to the next stage's take
 
   typedef struct packed {
     logic        aligned;
@@ -407,7 +408,13 @@ module cfr_stage_sequencer (
   // Each kept strobe records whether its in_frame took a new set, and the later holders copy a set
   // only at such a frame. A set is taken only once the one before it has reached the up-mix holder
   // in slot f + 255, so at most one set travels through the stage, and every holder has copied it
-  // before the down-mix holder can take another.
+  // before the down-mix holder can take another. A frame strobe within SET_LEAD samples after
+  // another takes none either, so the next stage, which takes the set at its first frame strobe
+  // after the up-mix copy, takes it at the same frame.
+  logic [QUEUE_DEPTH-1:0] frame_before;   // frame strobes of the SET_LEAD samples before the take
+
+  assign frame_before = entries_between(queue, 8'(DOWN_LAG), 8'(DOWN_LAG + SET_LEAD - 1)) & entry_frame;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_take <= '0;
@@ -420,7 +427,7 @@ module cfr_stage_sequencer (
     if (!rst_n) begin
       take_ready <= 1'b1;
     end else if (preparing_down) begin
-      take_ready <= ~|(queue_take & ~entry_free);
+      take_ready <= ~|(queue_take & ~entry_free) & ~|frame_before;
     end
   end
 
@@ -679,7 +686,7 @@ module cfr_stage_sequencer (
   assert property (@(posedge clk) !(accept && window_opening && window_active));
 
   // A set is never taken while the set before it still travels. Stage 0 waits for take_ready, and
-  // stage 1 takes only the sets that stage 0 took.
+  // stage 1 takes only the sets that stage 0 took, at the same frames.
   assert property (@(posedge clk) !(taken && |(queue_take & ~entry_free)));
 
   // Four kept strobes in 256 samples bound what is owed to well within the catch-up counters.
