@@ -277,8 +277,8 @@ Where requests meet
   write captures the bank as it is in the cycle of the write. A commit that
   finishes its code shift in the cycle of the strobe is taken at the next one.
   A set is taken only at a frame strobe at least 252 samples after the one
-  that took the set before it, so after a shorter frame it stays pending until
-  such a strobe.
+  that took the set before it and at least 6 samples after the frame strobe
+  before it. Until such a strobe it stays pending.
 * A commit while a set is busy or pending replaces it, and its shift starts
   again. A set that was already taken is not affected.
 * A THRESHOLD write applies from the next sample slot of that stage.

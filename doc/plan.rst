@@ -550,8 +550,8 @@ new set, and the later holders copy it from the holder before them at their
 own slot of the same frame (f is the frame strobe's sample in the stage):
 
 1. Stage 0 down-mix, slot f + 4: the pending set, at the sample with
-   ``in_frame``, if the set taken before it has reached the up-mix holder
-   (below). The pending flag clears. With nothing pending it keeps its set.
+   ``in_frame``, unless the strobe is too close to an earlier one (below).
+   The pending flag clears. With nothing pending it keeps its set.
 2. Stage 0 descrambler, slot f + 30: from the down-mix holder, at the frame's
    first chip.
 3. Stage 0 rescrambler, slot f + 228: from the descrambler holder, at the read
@@ -568,8 +568,13 @@ only at a frame strobe at least 252 samples after the one that took the set
 before it, because that set reaches the up-mix holder only in slot f + 255.
 Until then it stays pending. So at most one set travels through a stage,
 every holder copies it before the down-mix holder can take another, and each
-frame between two takes keeps the set taken before it. Stage 1 takes only the
-sets that stage 0 took, 252 samples apart or more.
+frame between two takes keeps the set taken before it.
+
+Stage 0's up-mix holder copies the set 5 slots before stage 1's down-mix slot
+of the same frame, and stage 1 takes it at its first frame strobe after that
+copy. A frame strobe less than 6 samples after another kept frame strobe
+therefore takes no set in stage 0 either, so stage 1 takes each set at the
+same frame as stage 0, with the same spacing.
 
 The up-mix NCO is never loaded. It starts from the reset phase of the down-mix
 NCO and steps once a sample by the up-mix holder's frequency word, which
