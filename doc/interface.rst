@@ -221,7 +221,7 @@ STATUS bits:
    * - 3
      - COMMIT_PENDING
      - RO
-     - a committed set waits for stage 0's next frame strobe
+     - a committed set waits for a frame strobe of stage 0 that can take it
    * - 8
      - OVERRUN
      - W1C
@@ -284,7 +284,9 @@ Where requests meet
   pending set in the cycle after the edge that takes x(n_f + 4), where x(n_f)
   is the sample with ``in_frame``. A commit whose code shift has ended by that
   edge (``COMMIT_PENDING`` high) is taken at this strobe, and one that ends
-  later at the next.
+  later at the next. A set is taken only at a frame strobe at least 252
+  samples after the one that took the set before it and at least 6 samples
+  after the frame strobe before it. Until such a strobe it stays pending.
 * A commit while a set is busy or pending replaces it, and its shift starts
   again. A set that was already taken is not affected.
 * A THRESHOLD write applies from the next sample slot of that stage.
