@@ -477,16 +477,17 @@ def run_stage(stage, in_i, in_q, in_symbol, in_frame, registers, source):
     frames = [n for n in range(count) if in_frame[n]]
 
     # clip error
+    # At thresholds 1 and 2 the core's output can take the opposite sign of a full-scale input, so
+    # the difference needs a seventeenth bit, and the error is saturated to 16 bits.
     thresholds = np.array([registers.at(base + n).threshold[stage] for n in range(count)], dtype=np.int64)
     error_i = np.zeros(count, dtype=np.int64)
     error_q = np.zeros(count, dtype=np.int64)
     clipped = np.zeros(count, dtype=bool)
     for n in range(count):
         gi, gq, hit = magnitude_limit(int(in_i[n]), int(in_q[n]), int(thresholds[n]))
-        error_i[n] = in_i[n] - gi
-        error_q[n] = in_q[n] - gq
+        error_i[n] = sat(int(in_i[n]) - gi, SAMPLE_BITS)
+        error_q[n] = sat(int(in_q[n]) - gq, SAMPLE_BITS)
         clipped[n] = hit
-    assert fits(error_i, SAMPLE_BITS) and fits(error_q, SAMPLE_BITS)
 
     # down-mix holder and NCO
     down = Holder(carriers)
@@ -507,20 +508,20 @@ def run_stage(stage, in_i, in_q, in_symbol, in_frame, registers, source):
             phase[c] = (phase[c] + current.freq[c]) & 0xFFFFFFFF
 
     # later holders
+    # Each holder copies what the holder before it took at the same frame strobe, so a frame shorter
+    # than the stage's pipeline never lends its set to the frame before it.
     descrambler = Holder(carriers)
     rescrambler = Holder(carriers)
     up = Holder(carriers)
     for f in frames:
-        slot = base + f + CHIP_WRITE_SLOT
-        descrambler.take(slot, down.at(slot))
+        descrambler.take(base + f + CHIP_WRITE_SLOT, down.at(base + f + DOWN_MIX_SLOT))
     for f in frames:
-        slot = base + f + RETURN_READ_SLOT
-        rescrambler.take(slot, descrambler.at(slot))
+        rescrambler.take(base + f + RETURN_READ_SLOT, descrambler.at(base + f + CHIP_WRITE_SLOT))
     for f in frames:
-        slot = base + f + UP_MIX_SLOT
-        settings = down.at(slot)
-        code = rescrambler.at(slot)
-        up.take(slot, HolderState(settings.valid and code.valid, settings.freq, code.code, settings.start_phase))
+        settings = down.at(base + f + DOWN_MIX_SLOT)
+        code = rescrambler.at(base + f + RETURN_READ_SLOT)
+        up.take(base + f + UP_MIX_SLOT,
+                HolderState(settings.valid and code.valid, settings.freq, code.code, settings.start_phase))
 
     # down-mix and matched filter
     # z counts as zero before the first strobe, so the first chips never reach back across it.
@@ -786,7 +787,7 @@ def run_block(case):
     first = run_stage(0, case.in_i, case.in_q, case.in_symbol, case.in_frame, registers, pending_set)
 
     def stage0_up_set(sample, slot):
-        state = first.up_holder.at(slot)
+        state = first.up_holder.at(sample + UP_MIX_SLOT)
         return CarrierSet(state.freq, state.code) if state.valid else None
 
     second = run_stage(1, first.out_i, first.out_q, first.out_symbol, first.out_frame, registers, stage0_up_set)

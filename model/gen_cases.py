@@ -143,16 +143,20 @@ def carrier_writes(freq, code):
     return writes
 
 
-def signal_code_levels(case):
+def signal_code_levels(case, settings=None, span=None):
     # With the threshold at 0 the clipping error is the whole signal, so its coefficients give the code levels.
+    # By default the windows of the first frame count, except its last two symbols.
+    settings = settings if settings is not None else base_settings(case.carriers)
     probe = model.Case(case.carriers, case.in_i, case.in_q, case.in_symbol, case.in_frame,
-                       [(model.threshold_address(0), 0)] + carrier_writes(*base_settings(case.carriers)), [])
+                       [(model.threshold_address(0), 0)] + carrier_writes(*settings), [])
     result = model.run_block(probe)
     levels = np.zeros((case.carriers, model.CHIPS_PER_SYMBOL))
     counts = np.zeros(case.carriers)
-    frame_starts = list(np.flatnonzero(case.in_frame)) + [len(case.in_i)]
+    if span is None:
+        frame_starts = list(np.flatnonzero(case.in_frame)) + [len(case.in_i)]
+        span = (frame_starts[0], frame_starts[1] - 2 * model.SAMPLES_PER_SYMBOL)
     for window in result.stages[0].windows:
-        if frame_starts[0] <= window.start < frame_starts[1] - 2 * model.SAMPLES_PER_SYMBOL:
+        if span[0] <= window.start < span[1]:
             levels[window.carrier] += np.hypot(window.coefficients[0], window.coefficients[1])
             counts[window.carrier] += 1
     return levels / counts[:, None]
@@ -436,6 +440,167 @@ def late_symbol_case(first, carriers, rng):
     return case
 
 
+# The short_frames case has an in_frame with every in_symbol, so every frame is one symbol long and
+# shorter than a stage's pipeline. Both stages clip and limit. Each output must be formed with the
+# start phase, frequency word and code of its own frame, which a holder that copies from the one
+# before it at its own, later strobe would take from the next frame instead.
+SHORT_FRAME_FREQ = (0x03000000, 0x0D000000, -0x07000000)
+SHORT_FRAME_CODE = (16, 48, 112)
+SHORT_FRAME_SYMBOLS = 12
+SHORT_FRAME_THRESHOLDS = (10000, 9000)
+
+
+def short_frames_case(carriers, rng):
+    freq, code = SHORT_FRAME_FREQ[:carriers], SHORT_FRAME_CODE[:carriers]
+    count = SHORT_FRAME_SYMBOLS * model.SAMPLES_PER_SYMBOL + 2 * model.STAGE_LATENCY
+    starts = list(range(0, count, model.SAMPLES_PER_SYMBOL))
+    case = build_case(rng, carriers, count, [Frame(start, freq, code) for start in starts], starts)
+    levels = signal_code_levels(case, (freq, code), (0, count - 2 * model.STAGE_LATENCY))
+    limits = data_code_limits(levels, carriers, 0.06)
+    thresholds = [(model.threshold_address(stage), value) for stage, value in enumerate(SHORT_FRAME_THRESHOLDS)]
+    case.setup_writes = thresholds + carrier_writes(freq, code) + limit_writes(0, limits) + limit_writes(1, limits)
+
+    result = model.run_block(case)
+    for part in result.stages:
+        assert part.clipped.any() and part.correcting.all()
+        assert sum(window.active.any() for window in part.windows) >= len(part.windows) // 2
+    assert not result.undefined.any()
+    return case
+
+
+# The early_frame case has a frame strobe every six symbols, and after each one a second in_frame, either
+# with the next in_symbol or a multiple of 8 samples into the frame's first symbol, which cuts that symbol
+# without moving the chip grid. Where a commit is pending at the second strobe, the new set must reach
+# only the frame that it starts. Stage 1 passes its input, so the output is stage 0's.
+EARLY_FRAME_FREQ = (0x05000000, 0x0B000000, -0x05000000)
+EARLY_FRAME_CODE = (32, 80, 144)
+EARLY_FRAME_PLAN = ((128, False), (128, True), (16, False), (48, True), (112, False))
+EARLY_FRAME_THRESHOLD = 10000
+
+
+def early_frame_strobes(count):
+    # The strobes, the sample of each frame strobe, and its set: 0 the first, 1 the committed one.
+    symbol = np.zeros(count, dtype=np.int64)
+    frame = np.zeros(count, dtype=np.int64)
+    frames = [(0, 0)]
+    settings = 0
+    frame[0] = 1
+    start = 0
+    for offset, commit in EARLY_FRAME_PLAN:
+        regular = start + 6 * model.SAMPLES_PER_SYMBOL
+        symbol[start:regular:model.SAMPLES_PER_SYMBOL] = 1
+        frame[regular] = 1
+        frames.append((regular, settings))
+        start = regular + offset
+        frame[start] = 1
+        settings = 1 - settings if commit else settings
+        frames.append((start, settings))
+    symbol[start::model.SAMPLES_PER_SYMBOL] = 1
+    return symbol, frame, frames
+
+
+def early_frame_case(carriers, rng):
+    sets = ((SHORT_FRAME_FREQ[:carriers], SHORT_FRAME_CODE[:carriers]),
+            (EARLY_FRAME_FREQ[:carriers], EARLY_FRAME_CODE[:carriers]))
+    count = sum(6 * model.SAMPLES_PER_SYMBOL + offset for offset, _ in EARLY_FRAME_PLAN) \
+        + 2 * model.SAMPLES_PER_SYMBOL + 2 * model.STAGE_LATENCY
+    symbol, frame, frames = early_frame_strobes(count)
+    case = build_case(rng, carriers, count, [Frame(start, *sets[number]) for start, number in frames], [])
+    case.in_symbol, case.in_frame = symbol, frame
+    levels = signal_code_levels(case, sets[0], (0, 5 * model.SAMPLES_PER_SYMBOL))
+    limits = data_code_limits(levels, carriers, 0.06)
+    thresholds = [(model.threshold_address(0), EARLY_FRAME_THRESHOLD),
+                  (model.threshold_address(1), model.RESET_THRESHOLD)]
+    case.setup_writes = thresholds + carrier_writes(*sets[0]) + limit_writes(0, limits)
+
+    # Each commit is written one sample after the frame strobe before the early one.
+    events = []
+    for (start, number), (early, next_number) in zip(frames[1::2], frames[2::2]):
+        if next_number != number:
+            events += [(start + 1, address, data) for address, data in carrier_writes(*sets[next_number])]
+            events.append((start + 1, model.ADDRESS_COMMIT, 1))
+    case.events = events
+
+    result = model.run_block(case)
+    first, second = result.stages
+    assert first.clipped.any() and not second.clipped.any() and first.correcting.all()
+    for start, number in frames:
+        state = first.up_holder.at(start + model.UP_MIX_SLOT)
+        assert state.freq == sets[number][0] and state.code == sets[number][1]
+        assert state.start_phase == tuple(int(p) for p in first.down_phase[:, start])
+    assert any(window.active.any() for window in first.windows
+               if any(window.start == start for start, _ in frames[1::2]))
+    assert not result.undefined.any()
+    return case
+
+
+# The clip_edge case drives full-scale samples on the edges of the input plane, every other one a sample
+# whose difference x - g needs a seventeenth bit at the threshold in use (8,149 edge samples at threshold
+# 1, 1,148 at 2, none at other thresholds). Stage 0 clips at 1, then at 2, while stage 1 passes its input.
+# Then stage 0 passes its input, and once its own rebuilt error has died out, stage 1 clips at 1, then
+# at 2. Each segment gives its stage, threshold and first sample at that stage's input.
+CLIP_EDGE_PLAN = ((0, 1, 0), (0, 2, 256), (1, 1, 768), (1, 2, 1024))
+CLIP_EDGE_SEGMENT = 256
+CLIP_EDGE_EXAMPLE = (-32768, 19120)
+
+
+def edge_samples():
+    edge = set()
+    for value in range(-32768, 32768):
+        edge.update({(-32768, value), (32767, value), (value, -32768), (value, 32767)})
+    return sorted(edge)
+
+
+def wide_errors(samples, threshold):
+    wide = []
+    for vi, vq in samples:
+        gi, gq, _ = model.magnitude_limit(vi, vq, threshold)
+        if not (model.fits(vi - gi, model.SAMPLE_BITS) and model.fits(vq - gq, model.SAMPLE_BITS)):
+            wide.append((vi, vq))
+    return wide
+
+
+def clip_edge_case(carriers, rng):
+    freq, code = base_settings(carriers)
+    count = CLIP_EDGE_PLAN[-1][2] + CLIP_EDGE_SEGMENT + 2 * model.STAGE_LATENCY
+    edge = edge_samples()
+    wide = {threshold: wide_errors(edge, threshold) for threshold in (1, 2)}
+    assert len(wide[1]) == 8149 and len(wide[2]) == 1148
+
+    picks = [edge[j] for j in rng.integers(0, len(edge), count)]
+    for _, threshold, first in CLIP_EDGE_PLAN:
+        for n in range(first + 1, first + CLIP_EDGE_SEGMENT, 2):
+            picks[n] = wide[threshold][int(rng.integers(0, len(wide[threshold])))]
+    picks[1] = CLIP_EDGE_EXAMPLE
+    in_symbol, in_frame = strobes(count, [0])
+    in_i = np.array([vi for vi, _ in picks], dtype=np.int64)
+    in_q = np.array([vq for _, vq in picks], dtype=np.int64)
+    case = model.Case(carriers, in_i, in_q, in_symbol, in_frame, [], [])
+
+    # Stage 1's thresholds are written in the stage 0 slot of its first sample.
+    thresholds = [(model.threshold_address(0), CLIP_EDGE_PLAN[0][1]),
+                  (model.threshold_address(1), model.RESET_THRESHOLD)]
+    case.setup_writes = thresholds + carrier_writes(freq, code)
+    events = []
+    last_stage0 = max(first for stage, _, first in CLIP_EDGE_PLAN if stage == 0)
+    events.append((last_stage0 + CLIP_EDGE_SEGMENT, model.threshold_address(0), model.RESET_THRESHOLD))
+    for stage, threshold, first in CLIP_EDGE_PLAN[1:]:
+        events.append((first + stage * model.STAGE_LATENCY, model.threshold_address(stage), threshold))
+    case.events = sorted(events)
+
+    result = model.run_block(case)
+    for stage, threshold, first in CLIP_EDGE_PLAN:
+        part = result.stages[stage]
+        span = slice(first, first + CLIP_EDGE_SEGMENT)
+        assert (part.thresholds[span] == threshold).all() and part.clipped[span].all()
+        if stage == 1:
+            assert np.array_equal(result.stages[0].out_i[span], in_i[span])
+            assert np.array_equal(result.stages[0].out_q[span], in_q[span])
+        assert (part.error_i[span] == -32768).any() or (part.error_q[span] == -32768).any()
+    assert not result.undefined.any()
+    return case
+
+
 CASES = {
     "workload": workload_case,
     "limits": limits_case,
@@ -446,6 +611,9 @@ CASES = {
     "late_strobe_15": lambda carriers, rng: late_strobe_case(15, carriers, rng),
     "late_strobe_300": lambda carriers, rng: late_strobe_case(300, carriers, rng),
     "late_symbol_23": lambda carriers, rng: late_symbol_case(23, carriers, rng),
+    "short_frames": short_frames_case,
+    "early_frame": early_frame_case,
+    "clip_edge": clip_edge_case,
 }
 
 

@@ -701,6 +701,60 @@ def test_rescrambler_debts():
         model.RESCRAMBLER_SHIFTS_PER_SLOT = shifts
 
 
+# SHORT FRAMES
+# Every frame's up-mix holder carries the frequency word and start phase that the down-mix used from
+# that frame's own strobe, however soon the next strobe comes.
+def check_frame_holders(part, frames, base):
+    for f in frames:
+        state = part.up_holder.at(base + f + model.UP_MIX_SLOT)
+        step = (part.down_phase[:, f + 1] - part.down_phase[:, f]) & 0xFFFFFFFF
+        assert state.start_phase == tuple(int(p) for p in part.down_phase[:, f])
+        assert tuple(word & 0xFFFFFFFF for word in state.freq) == tuple(int(p) for p in step)
+
+
+def next_frame_holder(part, frames, base):
+    # The up-mix holder of each frame replaced by the next frame's, as a copy made at a later strobe gives.
+    broken = model.Holder(len(part.up_holder.states[0].freq))
+    for f, following in zip(frames, frames[1:]):
+        broken.take(base + f + model.UP_MIX_SLOT, part.up_holder.at(base + following + model.UP_MIX_SLOT))
+    return replace(part, up_holder=broken)
+
+
+def test_short_frames():
+    for name in ("short_frames", "early_frame"):
+        case = gen_cases.read_case(CASES_DIRECTORY / name)[0]
+        result = model.run_block(case)
+        symbol, frame = case.in_symbol, case.in_frame
+        for stage, part in enumerate(result.stages):
+            frames = [int(f) for f in np.flatnonzero(model.keep_strobes(symbol, frame)[1])]
+            frames = [f for f in frames if f + 1 < len(part.down_phase[0])]
+            assert len(frames) > 5
+            check_frame_holders(part, frames, model.STAGE_LATENCY * stage)
+            symbol, frame = part.out_symbol, part.out_frame
+        part = result.stages[0]
+        frames = [int(f) for f in np.flatnonzero(case.in_frame)]
+        expect_failure(check_frame_holders, next_frame_holder(part, frames, 0), frames[:-1], 0)
+
+
+# CLIP ERROR AT FULL SCALE
+def check_clip_error(in_i, in_q, thresholds, error_i, error_q):
+    for n in range(len(error_i)):
+        gi, gq, _ = model.magnitude_limit(int(in_i[n]), int(in_q[n]), int(thresholds[n]))
+        assert error_i[n] == model.sat(int(in_i[n]) - gi, 16) and error_q[n] == model.sat(int(in_q[n]) - gq, 16)
+
+
+def test_clip_edge():
+    case = gen_cases.read_case(CASES_DIRECTORY / "clip_edge")[0]
+    result = model.run_block(case)
+    first = result.stages[0]
+    inputs = (case.in_i, case.in_q, first.thresholds)
+    check_clip_error(*inputs, first.error_i, first.error_q)
+    assert model.magnitude_limit(-32768, 19120, 1) == (1, -1, True) and first.error_i[1] == -32768
+    wrapped = first.error_i.copy()
+    wrapped[1] = 32767
+    expect_failure(check_clip_error, *inputs, wrapped, first.error_q)
+
+
 # COMMITTED CASES
 def check_case(directory, expected=None):
     case, committed = gen_cases.read_case(directory)
