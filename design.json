@@ -77,7 +77,9 @@
       "+test=clock_stop",
       "+test=strobes",
       "+test=realign",
-      "+test=late_strobe"
+      "+test=late_strobe",
+      "+test=short_frames",
+      "+test=clip_edge"
     ]
   },
   "spec": "doc/plan.rst",

@@ -553,6 +553,7 @@ module beluga_cfr_tb;
   localparam int ACTION_HCLK_RESET = 2;
   localparam int ACTION_STOP_CLOCK = 3;
   localparam int ACTION_START_CLOCK = 4;
+  localparam int ACTION_SAMPLE_RELEASE = 5;
   localparam int AT_ADDRESS = -1;
 
   int armed_action = ACTION_NONE;
@@ -570,6 +571,7 @@ module beluga_cfr_tb;
         ACTION_SAMPLE_RESET: sample_rst_n = 1'b0;
         ACTION_HCLK_RESET: hresetn = 1'b0;
         ACTION_STOP_CLOCK: sample_clock_enable = 1'b0;
+        ACTION_SAMPLE_RELEASE: sample_rst_n = 1'b1;
         default: sample_clock_enable = 1'b1;
       endcase
       armed_action = ACTION_NONE;
@@ -1665,6 +1667,10 @@ module beluga_cfr_tb;
     finish_stream();
     check_clean_status(CORRECTING0 | CORRECTING1, "after case workload");
     both_resets_with_request_held();
+    for (int delay = 0; delay < 4; delay++) begin
+      write_before_sample_release(delay, 6);
+      write_before_sample_release(delay, 12);
+    end
   endtask
 
   // BOTH RESETS WITH A REQUEST HELD
@@ -1730,6 +1736,62 @@ module beluga_cfr_tb;
     end
     check_all_registers("after both resets caught a timed-out write");
     status_check(32'h0, "after both resets caught a timed-out write");
+  endtask
+
+  // HRESETN RELEASED FIRST
+  // Both resets fall together, as at power-up, and hresetn rises while sample_rst_n stays low. A
+  // write with its address phase delay cycles after the rise meets the sample domain in reset, and
+  // sample_rst_n rises release_cycles after that address phase. The write must end with ERROR and
+  // leave the register at its reset value, or wait until the slave knows the sample domain's state
+  // and then end as that state calls for, the register agreeing with the answer.
+  localparam logic [31:0] EARLY_WRITE_DATA = 32'hE55C_2B8B;
+
+  task automatic write_before_sample_release(input int delay, input int release_cycles);
+    logic [31:0] data;
+    logic [31:0] value;
+    bit          error;
+    int          waits;
+    longint      rise_edge;
+    string       what;
+
+    what = $sformatf("with its address phase %0d cycles after hresetn rose and sample_rst_n %0d cycles later",
+                     delay, release_cycles);
+    hclk_cycles(8);
+    @(posedge hclk);
+    #1;
+    sample_rst_n = 1'b0;
+    hresetn = 1'b0;
+    hclk_cycles(4);
+    @(posedge hclk);
+    #1;
+    hresetn = 1'b1;
+    rise_edge = hclk_edge;
+    if (delay > 0) begin
+      repeat (delay) @(posedge hclk);
+      #1;
+    end
+
+    ahb_acquire();
+    arm(ACTION_SAMPLE_RELEASE, release_cycles);
+    ahb_transfer(frequency_address(0), 1'b1, SIZE_WORD, EARLY_WRITE_DATA, TRANS_NONSEQ, data, error);
+    waits = ahb_wait_cycles;
+    ahb_release();
+    if (ahb_address_edge != rise_edge + 1 + longint'(delay)) begin
+      fail("bench", $sformatf("write meant for cycle %0d after hresetn rose took cycle %0d", delay,
+                              ahb_address_edge - rise_edge - 1));
+    end
+    wait (sample_rst_n);
+    poll_after_sample_reset({"after a write ", what});
+    ahb_read(frequency_address(0), value);
+    if (waits >= TIMEOUT_WAITS) begin
+      fail("reset_order", $sformatf("write %s timed out after %0d wait states", what, waits));
+    end else if (error && value != 32'h0) begin
+      fail("reset_order", $sformatf("write %s ended with ERROR after %0d wait states, but NCO_FREQ(0) reads 0x%08h",
+                                    what, waits, value));
+    end else if (!error && value != EARLY_WRITE_DATA) begin
+      fail("reset_order", $sformatf("write %s ended with OKAY after %0d wait states, but NCO_FREQ(0) reads 0x%08h",
+                                    what, waits, value));
+    end
   endtask
 
   // The acknowledge of the transfer before falls some sample cycles after its
@@ -2392,6 +2454,48 @@ module beluga_cfr_tb;
     run_late_case("late_symbol_23", 23, 1'b1);
   endtask
 
+  // SHORT FRAMES AND CLIP EDGES
+  // Cases that leave no output undefined, compared with the model output by output.
+  function automatic void set_uneven_gaps(int first, int last);
+    for (int m = first; m < last; m++) begin
+      stream_gap[m] = m % 3 == 2 ? MIN_SPACING + 2 : MIN_SPACING;
+    end
+  endfunction
+
+  task automatic run_compared_case(input string name, input bit uneven);
+    reset_both();
+    load_case(name);
+    if (undefined_count != 0) begin
+      fail("case", $sformatf("%s leaves %0d ranges of outputs undefined", name, undefined_count));
+    end
+    case_setup();
+    if (uneven) begin
+      set_uneven_gaps(0, stream_length);
+    end
+    compared_count = 0;
+    skipped_count = 0;
+    start_stream(0, stream_length);
+    finish_stream();
+    check_clean_status(CORRECTING0 | CORRECTING1, {"after case ", name});
+    $display("%s: %0d outputs compared with the model", name, compared_count);
+    if (compared_count != expected_length) begin
+      fail("bench", $sformatf("%s: %0d outputs compared of %0d", name, compared_count, expected_length));
+    end
+    report_first_difference(name);
+    print_differences(name);
+  endtask
+
+  // One-symbol frames, then an early frame strobe after frames of six symbols, at one sample every
+  // four or six cycles.
+  task automatic run_short_frames();
+    run_compared_case("short_frames", 1'b1);
+    run_compared_case("early_frame", 1'b1);
+  endtask
+
+  task automatic run_clip_edge();
+    run_compared_case("clip_edge", 1'b0);
+  endtask
+
   // WATCHDOG
   initial begin
     #3ms;
@@ -2424,6 +2528,8 @@ module beluga_cfr_tb;
       "strobes": run_number = 8;
       "realign": run_number = 9;
       "late_strobe": run_number = 10;
+      "short_frames": run_number = 11;
+      "clip_edge": run_number = 12;
       default: begin
         fail("bench", {"unknown test ", test_name});
         run_finished = 1'b1;
@@ -2502,6 +2608,18 @@ module beluga_cfr_tb;
   initial begin
     wait (run_number == 10);
     run_late_strobe();
+    run_finished = 1'b1;
+  end
+
+  initial begin
+    wait (run_number == 11);
+    run_short_frames();
+    run_finished = 1'b1;
+  end
+
+  initial begin
+    wait (run_number == 12);
+    run_clip_edge();
     run_finished = 1'b1;
   end
 
