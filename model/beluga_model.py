@@ -353,9 +353,11 @@ class Registers:
         return self.snapshots[position][1]
 
     def commit_for_frame(self, frame_slot, last_taken):
+        # Stage 0 takes a set in the cycle after the edge that takes x(n_f + 4), so a commit that is
+        # pending before that sample is taken at this frame.
         latest = None
         for number, (index, bank) in enumerate(self.commits):
-            if index <= frame_slot:
+            if index <= frame_slot + DOWN_MIX_SLOT:
                 latest = number
         if latest is None or latest == last_taken:
             return None, last_taken

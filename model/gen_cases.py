@@ -513,12 +513,13 @@ def early_frame_case(carriers, rng):
                   (model.threshold_address(1), model.RESET_THRESHOLD)]
     case.setup_writes = thresholds + carrier_writes(*sets[0]) + limit_writes(0, limits)
 
-    # Each commit is written one sample after the frame strobe before the early one.
+    # Each commit is written 8 samples after the frame strobe before the early one, clear of that
+    # strobe's take in slot n_f + 4.
     events = []
     for (start, number), (early, next_number) in zip(frames[1::2], frames[2::2]):
         if next_number != number:
-            events += [(start + 1, address, data) for address, data in carrier_writes(*sets[next_number])]
-            events.append((start + 1, model.ADDRESS_COMMIT, 1))
+            events += [(start + 8, address, data) for address, data in carrier_writes(*sets[next_number])]
+            events.append((start + 8, model.ADDRESS_COMMIT, 1))
     case.events = events
 
     result = model.run_block(case)

@@ -781,6 +781,25 @@ def test_clip_edge():
     expect_failure(check_stage_clip_error, *inputs, wrapped, first.error_q)
 
 
+# COMMIT AT A FRAME STROBE
+# A commit pending before x(n_f + 4) is taken at the frame strobe n_f, and one after it at the next.
+def check_commit_take(commit_for_frame):
+    for delay in range(model.DOWN_MIX_SLOT + 3):
+        registers = model.Registers(2, [], [(100 + delay, model.ADDRESS_COMMIT, 1)])
+        bank, number = commit_for_frame(registers, 100, 0)
+        assert (number == 1) == (delay <= model.DOWN_MIX_SLOT)
+
+
+def test_commit_take():
+    check_commit_take(model.Registers.commit_for_frame)
+
+    def at_the_strobe(registers, frame_slot, last_taken):
+        latest = max(number for number, (index, _) in enumerate(registers.commits) if index <= frame_slot)
+        return None, latest
+
+    expect_failure(check_commit_take, at_the_strobe)
+
+
 # COMMITTED CASES
 def check_case(directory, expected=None):
     case, committed = gen_cases.read_case(directory)
