@@ -12,6 +12,8 @@ alignment after reset and after a misplaced strobe), each with the run that
 covers it. Rows 24 to 29 come from a review of the 1.1 RTL change, made with
 the specification and the change to the sequencer, lanes and stage alone,
 with scratch simulations of the sequencer that are not part of the project.
+Rows 30 to 33 are faults of the RTL against the specification found after the
+1.1 change, three of them present since release 1.0.
 
 Figures that the review recomputed and found to hold: macro area 341,655 um2,
 the latency table (256 a stage), about 160 chip-buffer accesses against the
@@ -54,8 +56,9 @@ side with the request or the acknowledge up.
        stage 1 one data frame early, and an up-mix reading the shared register
        breaks the phase repeat.
      - serious
-     - The set travels with the data, each holder copying it from the one
-       before at its own frame strobe.
+     - The set travels with the data. Each later holder copies, at the frame
+       that took it, the set taken there, and at most one set travels through
+       a stage at a time.
      - bench run ``test=frames`` (case frames)
    * - 4
      - A base core at exactly 54% puts the ECO database, which keeps the
@@ -141,7 +144,7 @@ side with the request or the acknowledge up.
        new scrambling codes.
      - serious
      - Only the down-mix holder reads the pending set. The descrambler copies
-       its code from the down-mix holder at its own strobe.
+       its code from the set taken at the same frame.
      - bench run ``test=frames`` (commit just after a frame strobe)
    * - 15
      - Holding the resets high only through shift left capture open: a tester
@@ -295,3 +298,38 @@ side with the request or the acknowledge up.
      - note
      - Stated in the specification's Sequencer and Scrambling code sections.
      - specification; model self-checks
+   * - 30
+     - Frame strobes closer than a stage's pipeline (one-symbol frames, or an
+       in_frame a multiple of 8 samples into a frame's first symbol): the
+       later carrier holders copied the next frame's start phase, frequency
+       word and code, so the rebuilt error was rotated.
+     - serious
+     - The up-mix NCO repeats the down-mix phase without a start phase. Each
+       later holder copies only at a frame that took a set. A set is taken
+       only at a frame strobe at least 252 samples after the previous take and
+       6 samples after the frame strobe before it.
+     - bench run ``test=short_frames`` (cases short_frames and early_frame)
+   * - 31
+     - THRESHOLD 1 or 2 with a full-scale input: the core may answer with a
+       point across the origin, and the clip error needed 17 bits and wrapped.
+     - serious
+     - The clip error is saturated to 16 bits in the specification, model and
+       RTL.
+     - bench run ``test=clip_edge``; model check test_clip_error
+   * - 32
+     - A transfer in the first hclk cycle after hresetn, with the sample
+       domain still in reset, ended with ERROR and still took effect.
+     - serious
+     - The slave's sample-state synchronizer clears to "in reset" only while
+       both resets are asserted, and the request rises only while the slave
+       sees the sample domain running.
+     - bench run ``test=reset_hclk`` (reset order part)
+   * - 33
+     - The sample reset cleared the acknowledge synchronizer asynchronously
+       under hclk registers that sample its output.
+     - serious
+     - The acknowledge synchronizer clears only while both resets are
+       asserted, and its output is read only with the synchronized sample
+       state. The sample reset must be held low for two hclk cycles.
+     - sign-off's crossing check with the reasons of every register involved
+       (the check judges structure only and passes on the faulty RTL too)

@@ -531,7 +531,8 @@ Resets
      - south
      - asynchronous, active low (AMBA)
      - released synchronously to hclk by the system and used directly. A
-       transfer in the first cycle after the rise is accepted.
+       transfer in the first cycle after the rise gets the answer that the
+       sample domain's state calls for.
      - the pin clears the flops directly
 
 Both resets are described in full in the Beluga-CFR interface, section
@@ -550,9 +551,11 @@ Resets. For the chip:
 * Either reset may be asserted alone. sample_rst_n alone returns the registers,
   the carrier bank, any commit and both stages to their reset values, and
   hresetn alone returns the slave to idle without touching the data path.
-* A sample_rst_n pulse shorter than about one hclk cycle can pass unseen by
-  the slave's synchronizer, which then ends a held transfer with OKAY, so the
-  chip should hold the pin low for longer.
+* sample_rst_n must be held low for at least two hclk cycles. A shorter pulse
+  can let a read end with OKAY on an acknowledge from before the reset while
+  the register bank performs it again.
+* Where sample_rst_n is released before hresetn, the slave sees the release
+  four to five hclk cycles after it.
 * After a sample reset, out_valid stays low for the first 512 accepted
   samples, and each stage starts correcting only at the first frame whose
   carrier settings it took after the reset (status bits ``CORRECTING``).
