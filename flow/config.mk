@@ -108,9 +108,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(BELUGA_FLOW)/macro_antennas.tcl
 
 # POST-ROUTE REPAIR
 # Slow wires carry 1.12 times the nominal capacitance, fast ones 0.88 times, as sign-off extracts them.
-# The setup margin covers the difference between the estimates of the edited nets and their routes.
+# The setup margin is the two periods' difference, as in the earlier repairs, plus 0.05 ns for the
+# difference between the estimates of the edited nets and their routes. The ECO rounds on the routed
+# base only resize cells, so this is the last step that can buffer a path toward 144 MHz.
 export BELUGA_CAP_SCALE = slow 1.12 typ 1.0 fast 0.88
-export POST_ROUTE_SETUP_MARGIN = 0.05
+export POST_ROUTE_SETUP_MARGIN = 0.34
 # Nets within this many percent of their slew limits, by the extraction of the routed database, get
 # a stronger driver or a buffer (flow/slew_repair.tcl).
 export SLEW_REPAIR_MARGIN = 5
