@@ -57,6 +57,7 @@ RETURN_BITS = 20
 INTERPOLATED_BITS = 18
 
 # REGISTER MAP
+ADDRESS_STATUS = 0x008
 ADDRESS_COMMIT = 0x00C
 ADDRESS_THRESHOLD = 0x010
 ADDRESS_NCO_FREQ = 0x040
@@ -309,6 +310,7 @@ class RegisterState:
 
 class Registers:
     # Times are stage 0 slots. The setup writes are followed by one COMMIT before the first sample.
+    # An event at the STATUS address is a read that the testbench checks, and changes nothing here.
 
     def __init__(self, carriers, setup_writes, events):
         self.carriers = carriers
@@ -321,6 +323,8 @@ class Registers:
         self.commits = [(0, self._bank(state))]
         self.snapshots = [(-1, state.copy())]
         for index, address, data in sorted(events, key=lambda event: event[0]):
+            if address == ADDRESS_STATUS:
+                continue
             self._write(state, address, data, self.commits, index)
             self.snapshots.append((index, state.copy()))
         self._indices = [index for index, _ in self.snapshots]
@@ -773,12 +777,14 @@ class BlockResult:
     out_frame: np.ndarray
     stages: list
     undefined: np.ndarray = None
+    takes: list = None          # (stage 0 frame strobe, commit number) of each set taken
 
 
 def run_block(case):
     registers = Registers(case.carriers, case.setup_writes, case.events)
     last_taken = [None]
     taking_frame = [None]
+    takes = []
     _, kept_frame, _ = keep_strobes(case.in_symbol, case.in_frame)
 
     def pending_set(sample, slot):
@@ -788,9 +794,11 @@ def run_block(case):
             return None
         if kept_frame[max(sample - SET_LEAD, 0):sample].any():
             return None
-        bank, last_taken[0] = registers.commit_for_frame(sample, last_taken[0])
+        # The take is in slot f + 4, so a commit that becomes pending up to then is taken.
+        bank, last_taken[0] = registers.commit_for_frame(slot, last_taken[0])
         if bank is not None:
             taking_frame[0] = sample
+            takes.append((sample, last_taken[0]))
         return bank
 
     first = run_stage(0, case.in_i, case.in_q, case.in_symbol, case.in_frame, registers, pending_set)
@@ -801,4 +809,5 @@ def run_block(case):
 
     second = run_stage(1, first.out_i, first.out_q, first.out_symbol, first.out_frame, registers, stage0_up_set)
     undefined = second.undefined | undefined_reach(second, first.out_symbol, first.out_frame, first.undefined)
-    return BlockResult(second.out_i, second.out_q, second.out_symbol, second.out_frame, [first, second], undefined)
+    return BlockResult(second.out_i, second.out_q, second.out_symbol, second.out_frame, [first, second], undefined,
+                       takes)

@@ -468,68 +468,133 @@ def short_frames_case(carriers, rng):
     return case
 
 
-# The early_frame case has a frame strobe every six symbols, and after each one a second in_frame, either
+# The early_frame case has a frame strobe every six symbols, and after each one a second strobe, either
 # with the next in_symbol or a multiple of 8 samples into the frame's first symbol, which cuts that symbol
-# without moving the chip grid. Where a commit is pending at the second strobe, the new set must reach
-# only the frame that it starts. Stage 1 passes its input, so the output is stage 0's.
+# without moving the chip grid. Stage 1 passes its input, so the output is stage 0's. Each commit switches
+# the bank to the other set. An entry of the plan gives the second strobe's distance and kind, and the
+# commits written around the regular frame strobe (samples after it) with the strobe meant to take each:
+# the regular one, the second one, or the next entry's regular one. Stage 0 takes a commit written up to
+# 4 samples after a frame strobe at that strobe, and one written 5 samples after it at a later one.
+# - A commit taken at the second strobe must reach only the frame that it starts.
+# - A frame that took a set and is cut 8 samples in by an in_symbol or an in_frame makes the
+#   rescramblers restart early, with the new set.
+# - A commit written after the regular strobe took one waits past the second strobe, 128 samples
+#   later, for the next regular strobe, since a set is taken only 252 samples after the one before.
+# The case opens with stage 0 passing its input and two in_frame 5 samples apart. The commit written
+# between them waits past the second, since a set is taken only 6 samples after the frame strobe
+# before it, and stage 0 starts clipping in the frame that keeps the old set.
 EARLY_FRAME_FREQ = (0x05000000, 0x0B000000, -0x05000000)
 EARLY_FRAME_CODE = (32, 80, 144)
-EARLY_FRAME_PLAN = ((128, False), (128, True), (16, False), (48, True), (112, False))
+EARLY_FRAME_PLAN = (
+    (128, "frame", ()),
+    (128, "frame", ((5, "second"),)),
+    (16, "frame", ()),
+    (48, "frame", ((5, "second"),)),
+    (112, "frame", ()),
+    (8, "symbol", ((4, "regular"),)),
+    (128, "frame", ((-64, "regular"), (64, "next"))),
+    (8, "frame", ()),
+)
+EARLY_FRAME_PAIR = (384, 5)         # first in_frame of the opening pair, and the second's distance
+EARLY_FRAME_CLIP_FROM = 192         # samples after the pair's second in_frame
+EARLY_FRAME_CHECK = 16              # STATUS read this many samples after a strobe that holds a commit, and after its take
 EARLY_FRAME_THRESHOLD = 10000
 
 
 def early_frame_strobes(count):
-    # The strobes, the sample of each frame strobe, and its set: 0 the first, 1 the committed one.
+    # The strobes, the end of the opening pair, and each commit as (sample written, frame strobe taking it).
     symbol = np.zeros(count, dtype=np.int64)
     frame = np.zeros(count, dtype=np.int64)
-    frames = [(0, 0)]
-    settings = 0
     frame[0] = 1
-    start = 0
-    for offset, commit in EARLY_FRAME_PLAN:
+    first, distance = EARLY_FRAME_PAIR
+    symbol[0:first:model.SAMPLES_PER_SYMBOL] = 1
+    frame[first] = 1
+    start = first + distance
+    frame[start] = 1
+    commits = []
+    waiting = [start]
+    for offset, kind, written in EARLY_FRAME_PLAN:
         regular = start + 6 * model.SAMPLES_PER_SYMBOL
         symbol[start:regular:model.SAMPLES_PER_SYMBOL] = 1
         frame[regular] = 1
-        frames.append((regular, settings))
-        start = regular + offset
-        frame[start] = 1
-        settings = 1 - settings if commit else settings
-        frames.append((start, settings))
+        commits += [(sample, regular) for sample in waiting]
+        second = regular + offset
+        (frame if kind == "frame" else symbol)[second] = 1
+        waiting = []
+        for after, taker in written:
+            if taker == "next":
+                waiting.append(regular + after)
+            else:
+                commits.append((regular + after, regular if taker == "regular" else second))
+        start = second
+    assert not waiting
     symbol[start::model.SAMPLES_PER_SYMBOL] = 1
-    return symbol, frame, frames
+    return symbol, frame, first + distance, sorted(commits)
+
+
+def early_frame_length():
+    first, distance = EARLY_FRAME_PAIR
+    return first + distance + sum(6 * model.SAMPLES_PER_SYMBOL + offset for offset, _, _ in EARLY_FRAME_PLAN) \
+        + 2 * model.SAMPLES_PER_SYMBOL + 2 * model.STAGE_LATENCY
+
+
+def commit_pending(events, takes, sample):
+    # COMMIT_PENDING as a STATUS read before x(sample) finds it: the last commit written before it is
+    # not yet taken, a take being made in slot f + 4.
+    written = [index for index, address, _ in events if address == model.ADDRESS_COMMIT and index < sample]
+    taken = [number for strobe, number in takes if strobe + model.DOWN_MIX_SLOT < sample]
+    return bool(written) and max(taken, default=0) < len(written)
 
 
 def early_frame_case(carriers, rng):
     sets = ((SHORT_FRAME_FREQ[:carriers], SHORT_FRAME_CODE[:carriers]),
             (EARLY_FRAME_FREQ[:carriers], EARLY_FRAME_CODE[:carriers]))
-    count = sum(6 * model.SAMPLES_PER_SYMBOL + offset for offset, _ in EARLY_FRAME_PLAN) \
-        + 2 * model.SAMPLES_PER_SYMBOL + 2 * model.STAGE_LATENCY
-    symbol, frame, frames = early_frame_strobes(count)
-    case = build_case(rng, carriers, count, [Frame(start, *sets[number]) for start, number in frames], [])
+    count = early_frame_length()
+    symbol, frame, pair_end, commits = early_frame_strobes(count)
+    takes = [(0, 0)] + [(strobe, number + 1) for number, (_, strobe) in enumerate(commits)]
+    frame_sets = [(int(f), max(number for strobe, number in takes if strobe <= f) % 2) for f in np.flatnonzero(frame)]
+    case = build_case(rng, carriers, count, [Frame(f, *sets[number]) for f, number in frame_sets], [])
     case.in_symbol, case.in_frame = symbol, frame
     levels = signal_code_levels(case, sets[0], (0, 5 * model.SAMPLES_PER_SYMBOL))
     limits = data_code_limits(levels, carriers, 0.06)
-    thresholds = [(model.threshold_address(0), EARLY_FRAME_THRESHOLD),
+    thresholds = [(model.threshold_address(0), model.RESET_THRESHOLD),
                   (model.threshold_address(1), model.RESET_THRESHOLD)]
     case.setup_writes = thresholds + carrier_writes(*sets[0]) + limit_writes(0, limits)
 
-    # Each commit is written one sample after the frame strobe before the early one.
-    events = []
-    for (start, number), (early, next_number) in zip(frames[1::2], frames[2::2]):
-        if next_number != number:
-            events += [(start + 1, address, data) for address, data in carrier_writes(*sets[next_number])]
-            events.append((start + 1, model.ADDRESS_COMMIT, 1))
-    case.events = events
+    events = [(pair_end + EARLY_FRAME_CLIP_FROM, model.threshold_address(0), EARLY_FRAME_THRESHOLD)]
+    for number, (sample, _) in enumerate(commits):
+        events += [(sample, address, data) for address, data in carrier_writes(*sets[(number + 1) % 2])]
+        events.append((sample, model.ADDRESS_COMMIT, 1))
+
+    # STATUS reads after each strobe that holds a commit back, and after the strobe that takes it
+    held = [(int(strobe), taker) for strobe in np.flatnonzero(frame) for sample, taker in commits
+            if sample <= strobe + model.DOWN_MIX_SLOT < taker]
+    assert len(held) == 2
+    for sample in sorted({strobe + EARLY_FRAME_CHECK for pair in held for strobe in pair}):
+        pending = commit_pending(events, takes, sample)
+        events.append((sample, model.ADDRESS_STATUS, 0x8 if pending else 0x0))
+    case.events = sorted(events, key=lambda event: event[0])
 
     result = model.run_block(case)
     first, second = result.stages
-    assert first.clipped.any() and not second.clipped.any() and first.correcting.all()
-    for start, number in frames:
-        state = first.up_holder.at(start + model.UP_MIX_SLOT)
+    assert result.takes == takes, result.takes
+    assert not first.clipped[:pair_end + EARLY_FRAME_CLIP_FROM].any() and first.clipped.any()
+    assert not second.clipped.any() and first.correcting.all()
+    for f, number in frame_sets:
+        state = first.up_holder.at(f + model.UP_MIX_SLOT)
         assert state.freq == sets[number][0] and state.code == sets[number][1]
-        assert state.start_phase == tuple(int(p) for p in first.down_phase[:, start])
-    assert any(window.active.any() for window in first.windows
-               if any(window.start == start for start, _ in frames[1::2]))
+        assert state.start_phase == tuple(int(p) for p in first.down_phase[:, f])
+        if f + model.STAGE_LATENCY + model.UP_MIX_SLOT < 2 * count:
+            later = second.up_holder.at(model.STAGE_LATENCY + f + model.UP_MIX_SLOT)
+            assert later.freq == state.freq and later.code == state.code
+
+    # Each frame that took a set and is cut within 8 samples limits in one of the two symbols after the cut.
+    strobes = np.flatnonzero(symbol | frame)
+    cut = [(f, int(strobes[strobes > f][0])) for f, _ in takes[1:] if strobes[strobes > f][0] - f <= 8]
+    assert len(cut) == 2
+    for f, after in cut:
+        assert any(window.active.any() for window in first.windows
+                   if after <= window.start <= after + model.SAMPLES_PER_SYMBOL)
     assert not result.undefined.any()
     return case
 

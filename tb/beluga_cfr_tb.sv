@@ -746,14 +746,24 @@ module beluga_cfr_tb;
     pulse_index = -1;
   endtask
 
+  // An event at the STATUS address is a read, whose data give COMMIT_BUSY and COMMIT_PENDING.
   task automatic play_event(input int index);
     logic [11:0] address;
     logic [31:0] data;
+    logic [31:0] status;
     address = case_events[index][43:32];
     data = case_events[index][31:0];
     sample_cycles(EVENT_PAUSE);
-    ahb_write(address, data);
-    shadow[word_index(address)] = data & field_mask(address);
+    if (address == ADDRESS_STATUS) begin
+      status_read(status);
+      if ((status & (COMMIT_BUSY | COMMIT_PENDING)) != data) begin
+        fail("commit", $sformatf("STATUS 0x%08h before sample %0d, expected COMMIT_BUSY and COMMIT_PENDING 0x%08h",
+                                 status, case_events[index][75:44], data));
+      end
+    end else begin
+      ahb_write(address, data);
+      shadow[word_index(address)] = data & field_mask(address);
+    end
     if (address == ADDRESS_COMMIT && data[0]) begin
       wait_commit_pending();
     end
