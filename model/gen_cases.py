@@ -480,9 +480,13 @@ def short_frames_case(carriers, rng):
 #   rescramblers restart early, with the new set.
 # - A commit written after the regular strobe took one waits past the second strobe, 128 samples
 #   later, for the next regular strobe, since a set is taken only 252 samples after the one before.
-# The case opens with stage 0 passing its input and two in_frame 5 samples apart. The commit written
-# between them waits past the second, since a set is taken only 6 samples after the frame strobe
-# before it, and stage 0 starts clipping in the frame that keeps the old set.
+# The case opens with stage 0 passing its input. A commit waits past an in_frame 251 samples after the
+# first take (252-sample rule) and one 5 samples later (6-sample rule) for the regular strobe after them.
+# The next commit waits past an in_frame 246 samples after that take and is taken at the in_frame 6
+# samples later, exactly 252 samples after the take, whose first symbol an in_symbol then cuts 3
+# samples in, off the chip grid. Stage 0 starts clipping later in that frame, so
+# its outputs show the set that it took and the code after the rescramblers' early restart, while the
+# grid moves leave no chip undefined.
 EARLY_FRAME_FREQ = (0x05000000, 0x0B000000, -0x05000000)
 EARLY_FRAME_CODE = (32, 80, 144)
 EARLY_FRAME_PLAN = (
@@ -495,24 +499,37 @@ EARLY_FRAME_PLAN = (
     (128, "frame", ((-64, "regular"), (64, "next"))),
     (8, "frame", ()),
 )
-EARLY_FRAME_PAIR = (384, 5)         # first in_frame of the opening pair, and the second's distance
-EARLY_FRAME_CLIP_FROM = 192         # samples after the pair's second in_frame
-EARLY_FRAME_CHECK = 16              # STATUS read this many samples after a strobe that holds a commit, and after its take
+EARLY_FRAME_HELD = (251, 5)         # in_frame after the first take, and a second one after it
+EARLY_FRAME_CLOSE = 6               # in_frame before the one that takes a set 252 samples after the one before
+EARLY_FRAME_LEAD_CUT = 3            # in_symbol after the in_frame that takes that set
+EARLY_FRAME_CLIP_FROM = 192         # samples after that in_symbol
+EARLY_FRAME_CHECK = 16              # STATUS read after each strobe that takes a set or holds one back
 EARLY_FRAME_THRESHOLD = 10000
 
 
 def early_frame_strobes(count):
-    # The strobes, the end of the opening pair, and each commit as (sample written, frame strobe taking it).
+    # The strobes, the in_symbol that ends the opening, and each commit as (sample written, frame strobe
+    # taking it).
     symbol = np.zeros(count, dtype=np.int64)
     frame = np.zeros(count, dtype=np.int64)
     frame[0] = 1
-    first, distance = EARLY_FRAME_PAIR
-    symbol[0:first:model.SAMPLES_PER_SYMBOL] = 1
-    frame[first] = 1
-    start = first + distance
+    held, distance = EARLY_FRAME_HELD
+    symbol[0:held:model.SAMPLES_PER_SYMBOL] = 1
+    frame[held] = 1
+    start = held + distance
     frame[start] = 1
-    commits = []
-    waiting = [start]
+    regular = start + 6 * model.SAMPLES_PER_SYMBOL
+    symbol[start:regular:model.SAMPLES_PER_SYMBOL] = 1
+    frame[regular] = 1
+    close = regular + model.TAKE_SPACING
+    symbol[regular:close:model.SAMPLES_PER_SYMBOL] = 1
+    frame[close - EARLY_FRAME_CLOSE] = 1
+    frame[close] = 1
+    commits = [(held - 64, regular), (regular + 64, close)]
+    start = close + EARLY_FRAME_LEAD_CUT
+    symbol[start] = 1
+    lead_end = start
+    waiting = []
     for offset, kind, written in EARLY_FRAME_PLAN:
         regular = start + 6 * model.SAMPLES_PER_SYMBOL
         symbol[start:regular:model.SAMPLES_PER_SYMBOL] = 1
@@ -529,12 +546,13 @@ def early_frame_strobes(count):
         start = second
     assert not waiting
     symbol[start::model.SAMPLES_PER_SYMBOL] = 1
-    return symbol, frame, first + distance, sorted(commits)
+    return symbol, frame, lead_end, sorted(commits)
 
 
 def early_frame_length():
-    first, distance = EARLY_FRAME_PAIR
-    return first + distance + sum(6 * model.SAMPLES_PER_SYMBOL + offset for offset, _, _ in EARLY_FRAME_PLAN) \
+    held, distance = EARLY_FRAME_HELD
+    lead = held + distance + 6 * model.SAMPLES_PER_SYMBOL + model.TAKE_SPACING + EARLY_FRAME_LEAD_CUT
+    return lead + sum(6 * model.SAMPLES_PER_SYMBOL + offset for offset, _, _ in EARLY_FRAME_PLAN) \
         + 2 * model.SAMPLES_PER_SYMBOL + 2 * model.STAGE_LATENCY
 
 
@@ -550,7 +568,7 @@ def early_frame_case(carriers, rng):
     sets = ((SHORT_FRAME_FREQ[:carriers], SHORT_FRAME_CODE[:carriers]),
             (EARLY_FRAME_FREQ[:carriers], EARLY_FRAME_CODE[:carriers]))
     count = early_frame_length()
-    symbol, frame, pair_end, commits = early_frame_strobes(count)
+    symbol, frame, lead_end, commits = early_frame_strobes(count)
     takes = [(0, 0)] + [(strobe, number + 1) for number, (_, strobe) in enumerate(commits)]
     frame_sets = [(int(f), max(number for strobe, number in takes if strobe <= f) % 2) for f in np.flatnonzero(frame)]
     case = build_case(rng, carriers, count, [Frame(f, *sets[number]) for f, number in frame_sets], [])
@@ -561,16 +579,18 @@ def early_frame_case(carriers, rng):
                   (model.threshold_address(1), model.RESET_THRESHOLD)]
     case.setup_writes = thresholds + carrier_writes(*sets[0]) + limit_writes(0, limits)
 
-    events = [(pair_end + EARLY_FRAME_CLIP_FROM, model.threshold_address(0), EARLY_FRAME_THRESHOLD)]
+    events = [(lead_end + EARLY_FRAME_CLIP_FROM, model.threshold_address(0), EARLY_FRAME_THRESHOLD)]
     for number, (sample, _) in enumerate(commits):
         events += [(sample, address, data) for address, data in carrier_writes(*sets[(number + 1) % 2])]
         events.append((sample, model.ADDRESS_COMMIT, 1))
 
-    # STATUS reads after each strobe that holds a commit back, and after the strobe that takes it
-    held = [(int(strobe), taker) for strobe in np.flatnonzero(frame) for sample, taker in commits
+    # STATUS reads after each strobe that holds a commit back and after each take
+    held = [int(strobe) for strobe in np.flatnonzero(frame) for sample, taker in commits
             if sample <= strobe + model.DOWN_MIX_SLOT < taker]
-    assert len(held) == 2
-    for sample in sorted({strobe + EARLY_FRAME_CHECK for pair in held for strobe in pair}):
+    assert len(held) == 4
+    reads = sorted(strobe + EARLY_FRAME_CHECK for strobe in held + [strobe for strobe, _ in takes[1:]])
+    assert not {index for index, _, _ in events}.intersection(reads)
+    for sample in reads:
         pending = commit_pending(events, takes, sample)
         events.append((sample, model.ADDRESS_STATUS, 0x8 if pending else 0x0))
     case.events = sorted(events, key=lambda event: event[0])
@@ -578,7 +598,7 @@ def early_frame_case(carriers, rng):
     result = model.run_block(case)
     first, second = result.stages
     assert result.takes == takes, result.takes
-    assert not first.clipped[:pair_end + EARLY_FRAME_CLIP_FROM].any() and first.clipped.any()
+    assert not first.clipped[:lead_end + EARLY_FRAME_CLIP_FROM].any() and first.clipped.any()
     assert not second.clipped.any() and first.correcting.all()
     for f, number in frame_sets:
         state = first.up_holder.at(f + model.UP_MIX_SLOT)
@@ -588,13 +608,16 @@ def early_frame_case(carriers, rng):
             later = second.up_holder.at(model.STAGE_LATENCY + f + model.UP_MIX_SLOT)
             assert later.freq == state.freq and later.code == state.code
 
-    # Each frame that took a set and is cut within 8 samples limits in one of the two symbols after the cut.
+    # Each frame that took a set and is cut within 8 samples limits in one of the three symbols after the
+    # cut, and before its next frame strobe.
     strobes = np.flatnonzero(symbol | frame)
+    frames = np.flatnonzero(frame)
     cut = [(f, int(strobes[strobes > f][0])) for f, _ in takes[1:] if strobes[strobes > f][0] - f <= 8]
-    assert len(cut) == 2
+    assert len(cut) == 3
     for f, after in cut:
         assert any(window.active.any() for window in first.windows
-                   if after <= window.start <= after + model.SAMPLES_PER_SYMBOL)
+                   if after <= window.start <= after + 2 * model.SAMPLES_PER_SYMBOL
+                   and window.start < frames[frames > after].min(initial=count))
     assert not result.undefined.any()
     return case
 

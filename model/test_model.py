@@ -762,6 +762,102 @@ def test_short_frames():
         expect_failure(check_frame_holders, next_frame_holder(part, frames, 0), frames[:-1], 0)
 
 
+# CARRIER SET TAKES
+TAKE_SPACING = 252      # from the frame strobe that took the set before
+FRAME_SPACING = 6       # from the kept frame strobe before
+TAKE_SLOT = 4           # a commit pending by the edge that takes x(f + 4) is taken at f
+COMMIT_PENDING = 0x8
+
+
+def commit_samples(case):
+    # sample before which each commit is written, the setup's commit first
+    return [0] + sorted(index for index, address, data in case.events if address == model.ADDRESS_COMMIT and data & 1)
+
+
+def spec_takes(case):
+    # (frame strobe, commit number) of each set that stage 0 takes, by the interface's rule
+    commits = commit_samples(case)
+    _, frame, _ = model.keep_strobes(case.in_symbol, case.in_frame)
+    takes = []
+    previous = None
+    for f in (int(f) for f in np.flatnonzero(frame)):
+        latest = max(number for number, sample in enumerate(commits) if sample <= f + TAKE_SLOT)
+        newer = not takes or latest > takes[-1][1]
+        spaced = not takes or f - takes[-1][0] >= TAKE_SPACING
+        apart = previous is None or f - previous >= FRAME_SPACING
+        if newer and spaced and apart:
+            takes.append((f, latest))
+        previous = f
+    return takes
+
+
+def held_strobes(case, takes):
+    # (frame strobe, rule) of each strobe that finds a newer commit pending and does not take it
+    commits = commit_samples(case)
+    _, frame, _ = model.keep_strobes(case.in_symbol, case.in_frame)
+    held = []
+    for f in (int(f) for f in np.flatnonzero(frame)):
+        before = [take for take in takes if take[0] < f]
+        latest = max(number for number, sample in enumerate(commits) if sample <= f + TAKE_SLOT)
+        if before and latest > before[-1][1] and (f, latest) not in takes:
+            held.append((f, "take" if f - before[-1][0] < TAKE_SPACING else "frame"))
+    return held
+
+
+def check_take_rule(case, result):
+    # Stage 0 takes each set where the rule says, stage 1 takes it at the same frame, a commit written 4
+    # samples after a frame strobe is taken there and one written 5 after is not, each spacing rule holds
+    # a set back at least once, and the bench's STATUS reads expect COMMIT_PENDING as the rule gives it.
+    takes = spec_takes(case)
+    assert result.takes == takes, result.takes
+    commits = commit_samples(case)
+    frames = set(int(f) for f in np.flatnonzero(model.keep_strobes(case.in_symbol, case.in_frame)[1]))
+    assert any(commits[number] == f + TAKE_SLOT for f, number in takes)
+    assert any(sample - TAKE_SLOT - 1 in frames and (sample - TAKE_SLOT - 1, number) not in takes
+               for number, sample in enumerate(commits))
+    assert {rule for _, rule in held_strobes(case, takes)} == {"take", "frame"}
+
+    first, second = result.stages
+    for f, _ in takes:
+        own = first.up_holder.at(f + model.UP_MIX_SLOT)
+        later = second.up_holder.at(model.STAGE_LATENCY + f + model.UP_MIX_SLOT)
+        assert (own.freq, own.code) == (later.freq, later.code)
+
+    reads = [(index, data) for index, address, data in case.events if address == model.ADDRESS_STATUS]
+    assert len(reads) >= 4
+    for index, data in reads:
+        written = max(number for number, sample in enumerate(commits) if sample < index)
+        taken = max(number for f, number in takes if f + TAKE_SLOT < index)
+        assert data == (COMMIT_PENDING if written > taken else 0), index
+
+
+def test_take_rule():
+    case = gen_cases.read_case(CASES_DIRECTORY / "early_frame")[0]
+    check_take_rule(case, model.run_block(case))
+
+    spacing = model.TAKE_SPACING
+    model.TAKE_SPACING = 128
+    try:
+        expect_failure(check_take_rule, case, model.run_block(case))
+    finally:
+        model.TAKE_SPACING = spacing
+
+    lead = model.SET_LEAD
+    model.SET_LEAD = 0
+    try:
+        expect_failure(check_take_rule, case, model.run_block(case))
+    finally:
+        model.SET_LEAD = lead
+
+    # a commit compared with the frame strobe's own sample instead of slot f + 4
+    offered = model.Registers.commit_for_frame
+    model.Registers.commit_for_frame = lambda registers, slot, last: offered(registers, slot - TAKE_SLOT, last)
+    try:
+        expect_failure(check_take_rule, case, model.run_block(case))
+    finally:
+        model.Registers.commit_for_frame = offered
+
+
 # CLIP ERROR AT FULL SCALE
 def check_stage_clip_error(in_i, in_q, thresholds, error_i, error_q):
     for n in range(len(error_i)):
