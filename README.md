@@ -37,14 +37,24 @@ floorplan and under the same limits. The repository's head carries:
   y(4) and y(405) (runs/strobe_alignment.rst);
 - the 1.1 RTL (sequencer, lanes, stage): the filter starts at the first
   strobe, the chip-buffer bank flips only after a whole symbol, and both code
-  generators catch up after a cut. `make synth` gives 2,736,985 um2 and
-  19,437 flops, against 2,729,134 um2 and 19,423 for 1.0 and 2,745,663 um2
-  for a first fix of the realignment alone;
+  generators catch up after a cut;
+- four repairs of faults that 1.0 carries too (runs/rtl_repairs.rst): the
+  carrier holders keep each frame's own set for frame strobes closer than a
+  stage's pipeline (a set is taken at most once in 252 samples, and the
+  up-mix NCO repeats the down-mix phase without a start phase), the clip
+  error is saturated to 16 bits at THRESHOLD 1 and 2, and the AHB slave's
+  state and acknowledge synchronizers clear only while both resets are
+  asserted, so a transfer in the first cycle after hresetn gets ERROR with no
+  effect while the sample domain is in reset. New bench runs `short_frames`
+  and `clip_edge` and a reset-order part of `reset_hclk` fail on the RTL
+  before the repairs and pass after them. `make synth` gives 2,728,902 um2,
+  against 2,736,985 um2 before the repairs and 2,729,134 um2 for 1.0;
 - the function group on it: `signoff run signoff/beluga_cfr.toml --only
-  lock,design,bench,coverage,mutants -j 4` (build/signoff/r11_func): bench 10
-  of 10 runs (14 of 14 items, 13.5 s of simulation), coverage 99.62% of lines
-  and 99.26% of branches, mutants 28 of 30 and 20 of 20 (survivor 107 of 1.0
-  now caught; 13 and 15 remain, runs/mutants.rst);
+  lock,design,bench,coverage,mutants -j 4` on e22a675 (build/signoff/func):
+  bench 12 of 12 runs (16 of 16 items, about 21 s of simulation), coverage
+  99.84% of lines and 99.48% of branches, mutants 28 of 30 and 20 of 20
+  (survivors 13 and 15, runs/mutants.rst); gate-level simulation of the
+  synthesized netlist 24 of 24;
 - tie cells shared by up to 8 nearby pins of one constant after global
   placement (flow/tie_share.tcl), which takes about 64,000 um2 of standard
   cells out at placement with slack within 4 ps (runs/area_recovery.rst).
@@ -58,8 +68,11 @@ at 53.84% utilization, setup +0.279 ns at 7.2338 ns and -0.010 ns at
 6.9444 ns (slow); with shared ties it came out at 52.79%, with 0 route
 violations and 0 antenna nets, but setup +0.206 ns at 7.2338 ns and
 -0.083 ns at 6.9444 ns, so that base does not yet keep 1.0's margin toward
-144 MHz and the cause is not yet found. The figures in the table below are
-release 1.0's.
+144 MHz. The post-route repair, the last step that can add buffers, worked
+only to 7.2338 ns plus 0.05 ns, so it now works to 6.9444 ns plus 0.05 ns like
+the earlier repairs (`POST_ROUTE_SETUP_MARGIN` 0.34 ns in flow/config.mk).
+The figures in the table below are release 1.0's, and both 1.0 databases
+carry the four faults repaired above.
 
 **Release 1.0: both databases signed off, SIGNOFF PASS.** Release 1.0 is
 the `make signoff NUM_CORES=8` run on commit 37f890d, recorded in commit
