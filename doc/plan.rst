@@ -100,7 +100,8 @@ The vectoring pair (X, Y) and the rotation pair (RX, RY) step together, each
 rotation step using the decision of the same vectoring step. Inside the limit
 the input passes unchanged, so an unlimited round trip through the transforms
 is exact. The rotated output is within 4 LSB of L v / \|v\| for 16-bit inputs,
-and within 6e-5 L + 3 LSB for coefficients.
+and within 6e-5 L + 4 LSB for coefficients (the largest seen in
+``python3 model/limiter_error.py`` was 3.76 LSB over 6e-5 L).
 
 Clip
 ~~~~
@@ -272,7 +273,8 @@ Lim[k] is the 16-bit ``LIMIT`` register of the stage, carrier and code
 (reset 0xFFFF), so the limit on \|C\| runs to 1.7e7 in steps of 256. A code of
 the composite at an RMS level of 7,000 has \|C\| of about 7e5, and its error
 coefficients are smaller still, so the step is about 1% of a typical limit and
-the top of the range never binds. With no code over its limit, d' = d exactly.
+the top of the range does not bind at that level. A full-scale clip error can
+reach 3.7e7, so LIMIT 0xFFFF can bind there. With no code over its limit, d' = d exactly.
 
 LIMIT bounds the coefficient C' of the stage's own projection. The
 interpolator's 49 taps followed by the same taps do not form a Nyquist filter
