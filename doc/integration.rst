@@ -826,6 +826,19 @@ Open items
   of the repository's head corrects both and passes the bench runs
   ``late_strobe`` and ``realign``, which 1.0 fails; it is not yet built to a
   signed-off database (README, Status).
+* **Carrier holders, clip error and slave reset (release 1.0 and the 1.1
+  RTL before its repairs).** The released databases give wrong outputs where
+  frame strobes come closer than about 256 samples (one-symbol frames, or an
+  ``in_frame`` within a frame's first symbol), wrap the clip error at
+  THRESHOLD 1 and 2 with a full-scale input, may perform a write that ended
+  with ERROR in the first hclk cycle after hresetn while the sample domain is
+  in reset, and clear the slave's acknowledge synchronizer asynchronously
+  under hclk registers that read it. With 1.0 the system should keep frame
+  strobes at least 256 samples apart, keep THRESHOLD at 3 or more, release
+  sample_rst_n no later than hresetn, and avoid a sample reset during a
+  transfer. The repository's head repairs all four (runs/rtl_repairs.rst),
+  with the new take rule that a set is taken at most once in 252 samples; it
+  is not yet built to a signed-off database (README, Status).
 * **Realignment limits of 1.1.** The 1.1 specification still names some
   outputs around a misplaced strobe as undefined (Sequencer section,
   Realignment): whole symbols whose chips span a grid move, the outputs
