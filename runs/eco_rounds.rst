@@ -1,6 +1,48 @@
 144 MHz ECO rounds
 ==================
 
+Rounds on the base with the holder, clip and slave repairs
+----------------------------------------------------------
+
+The base of a61ee75 (``make finish NUM_CORES=8`` from an empty build folder)
+has the RTL with the four repairs of runs/rtl_repairs.rst and the post-route
+repair working to 6.9444 ns plus 0.05 ns (``POST_ROUTE_SETUP_MARGIN`` 0.34).
+That repair found the routed database at +0.199 ns at 7.2338 ns by
+extraction, that is -0.090 ns at 6.9444 ns, and added 77 cells and resized 48
+(338 nets routed again). The slew repair then took three passes (40, 2 and 0
+nets within 5% of a limit). Round 0 is that base, extracted at each corner
+and timed at 6.9444 ns (``make eco NUM_CORES=8`` on a61ee75, round0.rpt):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Setup WNS / TNS, slow (ns)
+     - Hold slow / fast (ns)
+     - Cells changed in the round / in all
+     - Equivalence
+     - Commit and command
+   * - 0 (the base)
+     - +0.057 / 0.000
+     - +0.127 / +0.049
+     - 0 / 0
+     - the base's own (equiv 6 of 6 in its sign-off run)
+     - a61ee75, ``make eco NUM_CORES=8``
+   * - 1
+     - +0.057 / 0.000
+     - +0.128 / +0.049
+     - 0 / 0 (no setup or hold miss to repair, no slew violation)
+     - the round changed no cell
+     - a61ee75, the same command
+
+Round 2, the ECO's slew pass, its final report and GDS, ``make eco-changes``
+and the ECO database's sign-off were not finished in this run, so the 144 MHz
+database of this base is not yet signed off.
+
+So the base keeps its margin toward 144 MHz: +0.057 ns against +0.020 ns for
+1.0's base and -0.010 and -0.083 ns for the two trial bases of the 1.1 RTL
+whose post-route repair worked only to 7.2338 ns.
+
 Rounds on the slew-repaired base
 --------------------------------
 

@@ -243,3 +243,14 @@ detailed router's violation count.
      - 0; antenna 0 nets
      - 2,947,605 cells in 195,542 instances, 52.79%
      - area_recovery.rst
+   * - RTL with the holder, clip and slave repairs, post-route margin 0.34
+       (a61ee75), ``make finish NUM_CORES=8`` from an empty build folder
+       (4 h 01 min, with CI and simulations beside it)
+     - 6_final
+     - +0.345 (``make timing-report``, slow); +0.057 at 6.9444 (ECO round 0)
+     - 0.0; 0.0 at 6.9444
+     - +0.127 slow, +0.049 fast
+     - 0 overflow
+     - 0; antenna 0 nets
+     - 2,937,949 cells in 196,298 instances, 52.63%
+     - eco_rounds.rst

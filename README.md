@@ -59,20 +59,34 @@ floorplan and under the same limits. The repository's head carries:
   placement (flow/tie_share.tcl), which takes about 64,000 um2 of standard
   cells out at placement with slack within 4 ps (runs/area_recovery.rst).
 
-Not yet done for 1.1: the base built from the final RTL to GDS, the 144 MHz
-ECO rounds on it, gate-level simulation of the new runs on its netlists, the
-plain recorded sign-off runs of both databases with the kit's extra DRC rules,
-and the release `make signoff`. Trial builds of the 1.1 RTL of 62d527c
-(runs/area_recovery.rst): with 1.0's flow settings the routed base came out
-at 53.84% utilization, setup +0.279 ns at 7.2338 ns and -0.010 ns at
-6.9444 ns (slow); with shared ties it came out at 52.79%, with 0 route
-violations and 0 antenna nets, but setup +0.206 ns at 7.2338 ns and
--0.083 ns at 6.9444 ns, so that base does not yet keep 1.0's margin toward
-144 MHz. The post-route repair, the last step that can add buffers, worked
-only to 7.2338 ns plus 0.05 ns, so it now works to 6.9444 ns plus 0.05 ns like
-the earlier repairs (`POST_ROUTE_SETUP_MARGIN` 0.34 ns in flow/config.mk).
-The figures in the table below are release 1.0's, and both 1.0 databases
-carry the four faults repaired above.
+The base of a61ee75, which has all of the above, was built from an empty
+build folder with `make finish NUM_CORES=8` (4 h 01 min). The post-route
+repair, the last step that can add buffers, now works to 6.9444 ns plus
+0.05 ns like the earlier repairs (`POST_ROUTE_SETUP_MARGIN` 0.34 ns in
+flow/config.mk); two trial bases of the 1.1 RTL whose post-route repair
+worked only to 7.2338 ns had lost setup at 6.9444 ns (-0.010 and -0.083 ns,
+runs/area_recovery.rst). On that base:
+
+| Item | Result | Run |
+|---|---|---|
+| Utilization at most 54% | 52.63% (2,937,949 um2 of cells in 196,298 instances, 341,655 um2 of SRAMs) | `make utilization-check` on a61ee75 |
+| Setup and hold at 138.24 MHz | setup +0.345 ns (slow), hold +0.127 ns (slow) | `make timing-report` on a61ee75 |
+| Toward 144 MHz | setup +0.057 ns at 6.9444 ns (slow), hold +0.127 ns (slow) and +0.049 ns (fast) | `make eco`, round 0 (runs/eco_rounds.rst) |
+| Routing | 0 detailed-route violations, 0 antenna nets | the flow's logs of a61ee75 |
+| Project scripts | floorplan check, scan shift (8 chains, 19,107 flops), four-state, utilization and clock trees pass | `make floorplan-check scan-check four-state utilization-check clock-tree-check timing-report` on a61ee75 |
+
+The base's release sign-off, `signoff run signoff/beluga_cfr.toml -j 3
+--release` on a61ee75, was started beside the ECO. Every check that it
+finished passed (design, size, structure, antenna, placement, equiv 6 of 6,
+coverage, grid, bench 16 of 16, lvs 12 of 12, crossings 9 of 9), but it had
+not reached its verdict when the records were written, so the base of 1.1 is
+not signed off. ECO round 1 changed no cell (runs/eco_rounds.rst).
+
+Not yet done for 1.1: the base's whole sign-off, the ECO's round 2, final
+report and sign-off, the plain recorded sign-off runs of both databases with the kit's
+extra DRC rules, and the release `make signoff`. The figures in the table
+below are release 1.0's, and both 1.0 databases carry the four faults
+repaired above.
 
 **Release 1.0: both databases signed off, SIGNOFF PASS.** Release 1.0 is
 the `make signoff NUM_CORES=8` run on commit 37f890d, recorded in commit
