@@ -35,7 +35,8 @@ and timed at 6.9444 ns (``make eco NUM_CORES=8`` on a61ee75, round0.rpt):
      - the round changed no cell
      - a61ee75, the same command
 
-Round 2, the ECO's slew pass, its final report and GDS, ``make eco-changes``
+Round 2 also changed no cell (0 nets touched, from the flow's log); its
+extraction and report, the ECO's slew pass, its final report and GDS, ``make eco-changes``
 and the ECO database's sign-off were not finished in this run, so the 144 MHz
 database of this base is not yet signed off.
 

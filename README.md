@@ -78,9 +78,11 @@ runs/area_recovery.rst). On that base:
 The base's release sign-off, `signoff run signoff/beluga_cfr.toml -j 3
 --release` on a61ee75, was started beside the ECO. Every check that it
 finished passed (design, size, structure, antenna, placement, equiv 6 of 6,
-coverage, grid, bench 16 of 16, lvs 12 of 12, crossings 9 of 9), but it had
-not reached its verdict when the records were written, so the base of 1.1 is
-not signed off. ECO round 1 changed no cell (runs/eco_rounds.rst).
+coverage, grid, bench 16 of 16, lvs 12 of 12, crossings 9 of 9, drc 3 of 3
+without the extra rules, macros, power, parasitics, electrical 19 of 19,
+corners, slack 36 of 36), but it had not reached its verdict when the records
+were written, so the base of 1.1 is not signed off. ECO rounds 1 and 2
+changed no cell (runs/eco_rounds.rst).
 
 Not yet done for 1.1: the base's whole sign-off, the ECO's round 2, final
 report and sign-off, the plain recorded sign-off runs of both databases with the kit's
