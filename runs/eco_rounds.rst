@@ -34,11 +34,34 @@ and timed at 6.9444 ns (``make eco NUM_CORES=8`` on a61ee75, round0.rpt):
      - 0 / 0 (no setup or hold miss to repair, no slew violation)
      - the round changed no cell
      - a61ee75, the same command
+   * - 2
+     - +0.057 / 0.000
+     - +0.127 / +0.049
+     - 0 / 0 (0 nets touched: no setup or hold miss to repair, no slew
+       violation)
+     - the round changed no cell
+     - a61ee75, the same command; its report, slew pass, final report and
+       GDS with ``make -o .../eco/round2.rpt eco NUM_CORES=8`` on be32322
+       (the same flow; 10 min)
 
-Round 2 also changed no cell (0 nets touched, from the flow's log); its
-extraction and report, the ECO's slew pass, its final report and GDS, ``make eco-changes``
-and the ECO database's sign-off were not finished in this run, so the 144 MHz
-database of this base is not yet signed off.
+The ECO's slew pass on round 2, extracted at each corner, found 0 nets over
+95% of their limits and edited nothing, so round 2 became the ECO's final
+database. On it (be32322, the same build):
+
+- ``make eco-changes``: "ECO CHANGES PASS: 0 of 196298 standard cells
+  changed (0.00 %, limit 4 %): 0 added, 0 removed, 0 resized (0 clock), 0
+  moved; 6 SRAMs; 64083 Metal5 grid shapes";
+- ``make CHECKED=eco timing-report``, at 6.9444 ns: setup +0.057 ns, TNS 0,
+  hold +0.127 ns (slow); hold +0.049 ns (fast); 188 endpoints under 0.29 ns
+  of setup slack, none failing;
+- ``make CHECKED=eco scan-check``: 8 chains, 19,107 flops, pass;
+  ``utilization-check``: 52.63%; ``clock-tree-check``: sample_clk skew
+  0.376 ns and SRAM lead 0.572 ns at the slow corner, pass at every corner.
+
+Since no round changed a cell, each round's database has the base's cells,
+connections and placement, and the equivalence of the ECO database with
+the synthesized netlist is the ECO sign-off run's equiv check (below). No
+round was proved equivalent by a run of its own.
 
 So the base keeps its margin toward 144 MHz: +0.057 ns against +0.020 ns for
 1.0's base and -0.010 and -0.083 ns for the two trial bases of the 1.1 RTL

@@ -254,3 +254,13 @@ detailed router's violation count.
      - 0; antenna 0 nets
      - 2,937,949 cells in 196,298 instances, 52.63%
      - eco_rounds.rst
+   * - 144 MHz ECO of that base, rounds 1 and 2 and the slew pass
+       (``make eco NUM_CORES=8``; finished on be32322)
+     - eco 6_final
+     - +0.057 at 6.9444 (``make CHECKED=eco timing-report``, slow)
+     - 0.0 at 6.9444
+     - +0.127 slow, +0.049 fast
+     - 0 violations (sign-off routing)
+     - 0; antenna 0 nets
+     - 2,937,949 cells in 196,298 instances, 52.63%; 0 cells changed
+     - eco_rounds.rst, signoff_1_1.rst
