@@ -228,10 +228,12 @@ side with the request or the acknowledge up.
        from the change in its cheapest form (+6,000 um2 synthesized, against
        +16,529 for the first version) and from tie cells shared by up to 8
        nearby pins (about 64,000 um2 at placement, runs/area_recovery.rst);
-       its routed trial lost setup toward 144 MHz, not yet explained.
-     - ``make utilization-check`` and ``make timing-report`` at 6.9444 ns on
-       the routed 1.1 base and its ECO database, and ``make eco-changes``:
-       not yet run on the final 1.1 RTL
+       the routed trials lost setup toward 144 MHz because the post-route
+       repair worked only to 7.2338 ns; it now works to 6.9444 ns plus
+       0.05 ns (``POST_ROUTE_SETUP_MARGIN`` 0.34 ns).
+     - on the 1.1 databases of a61ee75: ``make utilization-check`` 52.63%,
+       ``make CHECKED=eco timing-report`` +0.057 ns at 6.9444 ns, ``make
+       eco-changes`` 0 of 196,298 cells (runs/eco_rounds.rst)
    * - 23
      - The release runs compare 17 figures with runs/signoff.csv, which a
        rebuilt database misses, and the command refuses to record in a
@@ -241,7 +243,11 @@ side with the request or the acknowledge up.
      - Plain recorded runs (with the kit's extra DRC rules, at three or more
        jobs) in one session, the clean release ``make signoff`` in the next,
        then a commit naming the release commit.
-     - both run records with wall times and record 17 of 17: not yet run
+     - base: plain recorded run, SIGNOFF PASS (2 h 22 min); ECO: a release
+       run failed record on two of 17 figures recorded from 1.0, the ECO's
+       figure checks were recorded, and the release run was repeated
+       (runs/signoff_1_1.rst). The clean release ``make signoff`` of 1.1
+       has not been run
    * - 24
      - A frame restart by count (2,400 symbols without ``in_frame``) cleared
        the descrambler catch-up owed by a strobe 1 to 6 samples after it, so
@@ -289,8 +295,8 @@ side with the request or the acknowledge up.
        timed.
      - note
      - Timed like any other path in the rebuilt base.
-     - placement and routed timing of the 1.1 base (trial builds in
-       runs/area_recovery.rst; the final base not yet built)
+     - placement and routed timing of the 1.1 base; sign-off slack 36 of 36
+       on both 1.1 databases (runs/signoff_1_1.rst)
    * - 29
      - Left unclear: whether a restart by count cancels the catch-up, whether
        the strobe checks follow a dropped fifth strobe, and the code index

@@ -13,6 +13,14 @@ What is seen at the ports and in the registers is given in the Beluga-CFR
 interface. These notes cover what the chip needs to place, connect, time,
 power and test the block.
 
+The figures and hand-off views in these notes are those of release 1.0's
+databases unless a passage names 1.1. The repository's head (1.1) has its
+own two databases, built by the same flow with the repaired RTL and signed
+off: the base by a whole run with the kit's extra DRC rules and the 144 MHz
+database by a release run, both SIGNOFF PASS (README, Status, which gives
+their figures: setup +0.346 ns at 7.2338 ns and +0.057 ns at 6.9444 ns, hold
++0.049 ns, 52.63% utilization). Their hand-off views have not been built.
+
 Databases
 ---------
 
@@ -824,8 +832,8 @@ Open items
   output as unusable from a ``SYMBOL_ERR`` or ``FRAME_ERR`` event until the
   next frame has passed, and discard the first frame after a reset. The RTL
   of the repository's head corrects both and passes the bench runs
-  ``late_strobe`` and ``realign``, which 1.0 fails; it is not yet built to a
-  signed-off database (README, Status).
+  ``late_strobe`` and ``realign``, which 1.0 fails; its two databases are
+  signed off (README, Status).
 * **Carrier holders, clip error and slave reset (release 1.0 and the 1.1
   RTL before its repairs).** The released databases give wrong outputs where
   frame strobes come closer than about 256 samples (one-symbol frames, or an
@@ -837,8 +845,8 @@ Open items
   strobes at least 256 samples apart, keep THRESHOLD at 3 or more, release
   sample_rst_n no later than hresetn, and avoid a sample reset during a
   transfer. The repository's head repairs all four (runs/rtl_repairs.rst),
-  with the new take rule that a set is taken at most once in 252 samples; it
-  is not yet built to a signed-off database (README, Status).
+  with the new take rule that a set is taken at most once in 252 samples; its
+  two databases are signed off (README, Status).
 * **Realignment limits of 1.1.** The 1.1 specification still names some
   outputs around a misplaced strobe as undefined (Sequencer section,
   Realignment): whole symbols whose chips span a grid move, the outputs

@@ -60,7 +60,7 @@ database. On it (be32322, the same build):
 
 Since no round changed a cell, each round's database has the base's cells,
 connections and placement, and the equivalence of the ECO database with
-the synthesized netlist is the ECO sign-off run's equiv check (below). No
+the synthesized netlist is the ECO sign-off run's equiv check (runs/signoff_1_1.rst). No
 round was proved equivalent by a run of its own.
 
 So the base keeps its margin toward 144 MHz: +0.057 ns against +0.020 ns for

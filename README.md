@@ -17,22 +17,34 @@ Routed GDS of the 144 MHz ECO database (`make routed-picture CHECKED=eco`,
 placement: Metal1 rails, Metal2 to Metal5 signal routing and the TopMetal1
 supply straps in the kit's layer colours. The six SRAMs are the blocks on the
 north and south edges (coefficient and chip buffers) and the two upright delay
-lines. The placed picture of the same design, coloured by unit, is
-[doc/images/beluga_cfr_placed.png](doc/images/beluga_cfr_placed.png).
+lines. The placed picture of the same database, coloured by unit, is
+[doc/images/beluga_cfr_placed.png](doc/images/beluga_cfr_placed.png)
+(`PICTURE_ODB=.../eco/6_final.odb PICTURE_PNG=doc/images/beluga_cfr_placed.png
+openroad -python -no_init -exit flow/layout_picture.py`). Both pictures are
+of the 1.1 databases of a61ee75.
 
 ## Status
 
-**Release 1.1: in progress, not signed off. Release 1.0 remains the
-released design.** Release 1.1 corrects the two RTL faults that the 1.0
-records list, the late first strobe and the realignment, in the frozen 1.0
-floorplan and under the same limits. The repository's head carries:
+**Head of main (1.1): both databases signed off, SIGNOFF PASS; the signed-off
+commit is 1282fb6.** The databases were built by the flow of a61ee75, whose
+RTL, flow, constraints and sign-off configurations equal 1282fb6's (`git diff
+a61ee75 1282fb6` touches only the model, the bench, its cases, documents,
+pictures and runs/). The sign-off runs ran in a checkout of be32322, so they
+judged its bench and cases; 1282fb6 adds to be32322 only records, pictures
+and runs/signoff.csv, which the base's run and the ECO's figure run wrote
+there and the ECO's release run compared with.
+Release 1.0 remains the last release made by `make signoff` from a clean
+clone; that run has not been made for 1.1 (it needs over five hours).
+Release 1.1 corrects the two RTL faults that the 1.0 records list, the late
+first strobe and the realignment, in the frozen 1.0 floorplan and under the
+same limits, and repairs four faults that 1.0 carries too. The head carries:
 
 - the specification, model and bench of 1.1 (doc/plan.rst, Chips, Scrambling
   code, Chip buffer schedule and Sequencer sections): z counts as zero before
   each stage's first strobe after a reset, the code chip follows the chip
   index in the frame across a cut, a cut symbol gets no window and adds no
   correction, and the outputs that a grid move leaves undefined are named in
-  whole symbols. Two new bench runs, `late_strobe` and `realign`, compare the
+  whole symbols. Two bench runs, `late_strobe` and `realign`, compare the
   output with the model output by output; both fail on the 1.0 RTL, first at
   y(4) and y(405) (runs/strobe_alignment.rst);
 - the 1.1 RTL (sequencer, lanes, stage): the filter starts at the first
@@ -45,50 +57,68 @@ floorplan and under the same limits. The repository's head carries:
   error is saturated to 16 bits at THRESHOLD 1 and 2, and the AHB slave's
   state and acknowledge synchronizers clear only while both resets are
   asserted, so a transfer in the first cycle after hresetn gets ERROR with no
-  effect while the sample domain is in reset. New bench runs `short_frames`
-  and `clip_edge` and a reset-order part of `reset_hclk` fail on the RTL
-  before the repairs and pass after them. `make synth` gives 2,728,902 um2,
-  against 2,736,985 um2 before the repairs and 2,729,134 um2 for 1.0;
-- the function group on it: `signoff run signoff/beluga_cfr.toml --only
-  lock,design,bench,coverage,mutants -j 4` on e22a675 (build/signoff/func):
-  bench 12 of 12 runs (16 of 16 items, about 21 s of simulation), coverage
-  99.84% of lines and 99.48% of branches, mutants 28 of 30 and 20 of 20
-  (survivors 13 and 15, runs/mutants.rst); gate-level simulation of the
-  synthesized netlist 24 of 24;
+  effect while the sample domain is in reset. Bench runs `short_frames` and
+  `clip_edge` and a reset-order part of `reset_hclk` fail on the RTL before
+  the repairs and pass after them; fault 4 (the acknowledge synchronizer's
+  clear) has no failing test, since the crossing check judges structure only;
+- the post-route repair, the last step that can add buffers, working to
+  6.9444 ns plus 0.05 ns like the earlier repairs (`POST_ROUTE_SETUP_MARGIN`
+  0.34 ns in flow/config.mk, commit a61ee75); two trial bases of the 1.1 RTL
+  whose post-route repair worked only to 7.2338 ns had lost setup at
+  6.9444 ns (-0.010 and -0.083 ns, runs/area_recovery.rst);
 - tie cells shared by up to 8 nearby pins of one constant after global
   placement (flow/tie_share.tcl), which takes about 64,000 um2 of standard
   cells out at placement with slack within 4 ps (runs/area_recovery.rst).
 
-The base of a61ee75, which has all of the above, was built from an empty
-build folder with `make finish NUM_CORES=8` (4 h 01 min). The post-route
-repair, the last step that can add buffers, now works to 6.9444 ns plus
-0.05 ns like the earlier repairs (`POST_ROUTE_SETUP_MARGIN` 0.34 ns in
-flow/config.mk); two trial bases of the 1.1 RTL whose post-route repair
-worked only to 7.2338 ns had lost setup at 6.9444 ns (-0.010 and -0.083 ns,
-runs/area_recovery.rst). On that base:
+How the databases were made, in a clean clone with its own empty build
+folder:
 
-| Item | Result | Run |
-|---|---|---|
-| Utilization at most 54% | 52.63% (2,937,949 um2 of cells in 196,298 instances, 341,655 um2 of SRAMs) | `make utilization-check` on a61ee75 |
-| Setup and hold at 138.24 MHz | setup +0.345 ns (slow), hold +0.127 ns (slow) | `make timing-report` on a61ee75 |
-| Toward 144 MHz | setup +0.057 ns at 6.9444 ns (slow), hold +0.127 ns (slow) and +0.049 ns (fast) | `make eco`, round 0 (runs/eco_rounds.rst) |
-| Routing | 0 detailed-route violations, 0 antenna nets | the flow's logs of a61ee75 |
-| Project scripts | floorplan check, scan shift (8 chains, 19,107 flops), four-state, utilization and clock trees pass | `make floorplan-check scan-check four-state utilization-check clock-tree-check timing-report` on a61ee75 |
+- base: `make finish NUM_CORES=8` on a61ee75 (4 h 01 min); the project's
+  scripts `make floorplan-check scan-check four-state utilization-check
+  clock-tree-check timing-report` on it, all pass;
+- 144 MHz ECO: `make eco NUM_CORES=8` on a61ee75 (rounds 0 to 2), finished by
+  `make -o .../eco/round2.rpt eco NUM_CORES=8` on be32322 (its slew pass,
+  final report and GDS); no round changed a cell (runs/eco_rounds.rst); then
+  `make eco-changes` and `make CHECKED=eco scan-check utilization-check
+  clock-tree-check timing-report`, all pass;
+- base sign-off: `signoff run signoff/beluga_cfr.toml -j 3 --record` on
+  be32322 (build/signoff/full, 2 h 22 min), a plain run with the kit's
+  extra DRC rules: **SIGNOFF PASS beluga_cfr: 30 passed**; not applicable:
+  frozen, rebuilt, levels, record (figures written to runs/signoff.csv);
+- ECO sign-off: `signoff run signoff/beluga_cfr_eco.toml -j 4 --release` on
+  be32322 with the recorded runs/signoff.csv of 1282fb6 (build/signoff/eco,
+  56 min): **SIGNOFF PASS beluga_cfr_eco: 32 passed**; not applicable:
+  rebuilt, levels; record 17 of 17. A first release run failed only record,
+  on two figures still recorded from 1.0, until the ECO's figure checks were
+  recorded with `--record --only` (runs/signoff_1_1.rst).
 
-The base's release sign-off, `signoff run signoff/beluga_cfr.toml -j 3
---release` on a61ee75, was started beside the ECO. Every check that it
-finished passed (design, size, structure, antenna, placement, equiv 6 of 6,
-coverage, grid, bench 16 of 16, lvs 12 of 12, crossings 9 of 9, drc 3 of 3
-without the extra rules, macros, power, parasitics, electrical 19 of 19,
-corners, slack 36 of 36), but it had not reached its verdict when the records
-were written, so the base of 1.1 is not signed off. ECO rounds 1 and 2
-changed no cell (runs/eco_rounds.rst).
+| Item | Base, 138.24 MHz | 144 MHz ECO database | Run |
+|---|---|---|---|
+| Bench on RTL | 12 of 12 runs, 16 of 16 items; 4 cycles a sample, latency 512 samples | the same | sign-off, bench |
+| Gate-level simulation, synthesized and final netlists | 24 of 24 (12 runs each, from three random starts and all ones), the new runs included | 24 of 24, the same runs | sign-off, gatesim |
+| Coverage, at least 90% | 99.84% of lines (1,838 of 1,841), 99.48% of branches (949 of 954) | the same | sign-off, coverage |
+| Mutants, at least 85% of 30 and 70% of 20 | 28 of 30 (93.3%), 20 of 20 (100%); survivors 13 and 15 (runs/mutants.rst) | the same (28 of 30, 20 of 20) | sign-off, mutants |
+| Final netlist against synthesized and RTL | equiv 6 of 6 (19,107 registers); rtl 7 of 7 (20,150 of 20,238 register next states proved, 88 compare points on 20,000 random cycles in 64 runs, 0 differences) | equiv 6 of 6; frozen 8 of 8; rtl 7 of 7 (19,157 of 19,248 register next states proved, 91 compare points on random cycles, 0 differences) | sign-off, equiv, rtl, frozen |
+| Carriers per stage: planned 3, accepted 2 to 3 | built 2 (`CARRIERS`) | the same | sign-off, bench |
+| Cell count: about 146,000 logic cells (check at most 438,000) | 166,873 logic cells (179,275 synthesized cells) | the same netlist | sign-off, size |
+| Utilization at most 54% | 52.63% (2,937,949 um2 of cells in 196,298 instances, 341,655 um2 of SRAMs) | 52.63%; 0 of 196,298 cells changed (limit 4%) | `make utilization-check`, `make eco-changes` |
+| Die area at most 6,350,000 um2 | 3550.08 x 1787.94 um, 6,347,330 um2 | the same | sign-off, goals |
+| Setup and hold, func and shift, slow, typical and fast | at 7.2338 ns: setup +0.346 ns (slow), hold +0.049 ns (fast), +0.127 ns (slow); shift setup +5.41 ns; 36 of 36 items | at 6.9444 ns: setup +0.057 ns (slow), hold +0.049 ns (fast), +0.127 ns (slow); shift setup +5.41 ns; 36 of 36 items | sign-off, slack |
+| Slew at most 0.64 ns, capacitance, fanout 8 | 0 pins over at every corner; worst slew 0.607 ns (slow); fanout at most 8 | the same: 0 pins over, worst slew 0.607 ns (slow) | sign-off, electrical |
+| Clock trees | 16 of 16 items; sample_clk port skew 0.105 ns, clock slew 121 ps (typ); `make clock-tree-check`: sample_clk skew 0.376 ns, SRAM lead 0.572 ns (slow) | 16 of 16 items; sample_clk port skew 0.106 ns; `make CHECKED=eco clock-tree-check`: the same as the base | sign-off, clocks |
+| Routing and antennas | 0 opens of 195,370 nets, 0 shorts, 0 rule violations, 0 antenna violations | the same: 0 opens, 0 shorts, 0 rule violations, 0 antenna violations | sign-off, routing and antenna |
+| DRC | 862 rules with the kit's extra rules, no marker | 590 rules, no marker; the extra rules were not run on it (release run) | sign-off, drc |
+| LVS | 12 of 12 items | 12 of 12 items | sign-off, lvs |
+| IR drop at most 3% | 0.161% VDD, 0.155% VSS (static, ideal supplies at the 141 TopMetal1 pin shapes of each rail) | 0.168% VDD, 0.161% VSS | sign-off, ir |
+| Power on the workload | 270.2 mW at 7.2338 ns (typical corner) | 281.1 mW at 6.9444 ns | sign-off, power |
+| Scan: 8 chains, shift through every chain | 8 chains, 19,107 flops, pass | the same | `make scan-check`, `make CHECKED=eco scan-check` |
+| No unknown control output after reset | passes | the same netlist | `make four-state` |
 
-Not yet done for 1.1: the base's whole sign-off, the ECO's round 2, final
-report and sign-off, the plain recorded sign-off runs of both databases with the kit's
-extra DRC rules, and the release `make signoff`. The figures in the table
-below are release 1.0's, and both 1.0 databases carry the four faults
-repaired above.
+Not run for 1.1: the release `make signoff` from a clean clone, the
+hand-off views (`make handoff`) of the new databases, and the kit's extra
+DRC rules on the ECO database, whose sign-off was a release run (its cells,
+placement and routing are the base's: 0 cells changed). Both 1.0 databases
+carry the four faults repaired above (doc/integration.rst, open items).
 
 **Release 1.0: both databases signed off, SIGNOFF PASS.** Release 1.0 is
 the `make signoff NUM_CORES=8` run on commit 37f890d, recorded in commit
