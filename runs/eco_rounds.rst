@@ -60,8 +60,12 @@ database. On it (be32322, the same build):
 
 Since no round changed a cell, each round's database has the base's cells,
 connections and placement, and the equivalence of the ECO database with
-the synthesized netlist is the ECO sign-off run's equiv check (runs/signoff_1_1.rst). No
-round was proved equivalent by a run of its own.
+the synthesized netlist is the ECO sign-off run's equiv check (runs/signoff_1_1.rst).
+Each round's database was also proved by a run of its own, ``signoff run
+signoff/beluga_cfr_eco.toml -D stage=roundN --only equiv,frozen -j 2`` on
+be32322 (build/signoff/eco_round1 and eco_round2): round 1 equiv 6 of 6 and
+frozen 8 of 8, round 2 equiv 6 of 6 and frozen 8 of 8 (SIGNOFF PARTIAL, as
+``--only`` gives).
 
 So the base keeps its margin toward 144 MHz: +0.057 ns against +0.020 ns for
 1.0's base and -0.010 and -0.083 ns for the two trial bases of the 1.1 RTL

@@ -78,7 +78,10 @@ folder:
   clock-tree-check timing-report` on it, all pass;
 - 144 MHz ECO: `make eco NUM_CORES=8` on a61ee75 (rounds 0 to 2), finished by
   `make -o .../eco/round2.rpt eco NUM_CORES=8` on be32322 (its slew pass,
-  final report and GDS); no round changed a cell (runs/eco_rounds.rst); then
+  final report and GDS); no round changed a cell, and each round's database
+  passed equiv 6 of 6 and frozen 8 of 8 in a run of its own (`signoff run
+  signoff/beluga_cfr_eco.toml -D stage=roundN --only equiv,frozen`,
+  runs/eco_rounds.rst); then
   `make eco-changes` and `make CHECKED=eco scan-check utilization-check
   clock-tree-check timing-report`, all pass;
 - base sign-off: `signoff run signoff/beluga_cfr.toml -j 3 --record` on
